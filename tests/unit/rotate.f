@@ -1,0 +1,7 @@
+rtl/kvc_rope_freq.v
+rtl/kvc_rope_table.v
+rtl/kvc_rope_phase.v
+rtl/kvc_rope_sum.v
+rtl/kvc_rope_pair.v
+rtl/kvc_rotate.v
+tests/unit/kvc_rotate_tb.sv
