@@ -1,0 +1,6 @@
+rtl/kvc_group_stats.v
+rtl/kvc_scale.v
+rtl/kvc_group_buffer.v
+rtl/kvc_quantizer.v
+rtl/kvc_compress.v
+tests/unit/kvc_compress_tb.sv
