@@ -1,0 +1,31 @@
+// Behavioural model of the kit macro fakeram7_64x256 for simulation
+module fakeram7_64x256 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [255:0] rd_out;
+    input [5:0] addr_in;
+    input we_in;
+    input [255:0] wd_in;
+    input clk;
+    input ce_in;
+
+    reg [255:0] mem [0:63];
+
+    // Read data follows one cycle after ce_in and is unknown after a cycle without it.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= {256{1'bx}};
+        end
+    end
+
+endmodule

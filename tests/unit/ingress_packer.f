@@ -1,0 +1,8 @@
+rtl/models/fakeram7_64x256.v
+rtl/models/fakeram7_128x64.v
+rtl/kvc_sram_64x256.v
+rtl/kvc_sram_128x64.v
+rtl/kvc_outlier_list.v
+rtl/kvc_ingress.v
+rtl/kvc_packer.v
+tests/unit/tb_ingress_packer.sv
