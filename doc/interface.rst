@@ -139,9 +139,10 @@ offset  name          access reset     fields
 0x020   PT_INDEX      RW     0         [9:0] page-table entry addressed by PT_ENTRY and PT_FILLED
 0x024   PT_ENTRY      RW     0         [31] VALID, [21:16] TAG, [9:0] PAGE of the entry
 0x028   PT_FILLED     RW     0         [15:0] FILLED tokens of the entry
+0x02C   RELEASE_COUNT RO     0         [15:0] releases accepted since ``rst_n``, wrapping
 ======= ============= ====== ========= ==========================================================
 
-STATUS.INIT_DONE goes high once the free list holds pages 0 to 1,023 after ``rst_n``, and stays high. STATUS.KV_IDLE is high when the partition is stopped and empty, as defined under Power states. FRAMING is set when ``in_last`` disagrees with the beat count, and AXI_ERROR when any write response is an error. A write to PT_ENTRY replaces VALID, TAG and PAGE and keeps FILLED. Writing PT_ENTRY with VALID low clears the entry.
+STATUS.INIT_DONE goes high once the free list holds pages 0 to 1,023 after ``rst_n``, and stays high. STATUS.KV_IDLE is high when the partition is stopped and empty, as defined under Power states. FRAMING is set when ``in_last`` disagrees with the beat count, and AXI_ERROR when any write response is an error. A write to PT_ENTRY replaces VALID, TAG and PAGE and keeps FILLED. Writing PT_ENTRY with VALID low clears the entry. A write with VALID high to an entry that is already valid is refused with ``apb_slverr`` and has no effect, so that a lookup that has just mapped the entry cannot be overwritten. RELEASE_COUNT lets software learn whether a release cut by ``presetn`` took effect.
 
 Memory layout
 -------------
@@ -194,7 +195,7 @@ valid, other tag             the same frame is reused in place; TAG is replaced,
 
 The page is then written. After the last write response of the page, the page's tokens are set in FILLED if every response was a success, and a descriptor is sent. After an error response the tokens stay cleared in FILLED and the descriptor has ERROR set. Descriptors leave in the order in which pages closed.
 
-Software returns a frame by writing RELEASE, after it has cleared the entry that mapped the frame. The block does not check this.
+Software returns a frame by writing RELEASE, after it has cleared the entry that mapped the frame. The block does not check this, nor that a frame released after ``rst_n`` was one that software held. A descriptor names a frame that a later wrap of its window will overwrite, so software must read a page's data before its window comes round again, 1,024 positions later.
 
 Where requests meet
 -------------------
@@ -208,6 +209,8 @@ lookup of an invalid entry with an empty free list          the lookup waits, an
 more than four pages between lookup and descriptor          the fifth lookup waits, so a write response is never held up by ``desc_ready``
 RELEASE into a full free list (1,024 frames)                ``apb_slverr``, no effect
 RELEASE and a lookup's pop on one free-list word            both take effect; the pop takes the released value by a bypass
+APB access and a lookup or completion on one entry          paging takes one operation at a time, each reading the entry and writing it back before the next starts, so the order is free and each sees the other's result
+PT_ENTRY write with VALID high to a valid entry             ``apb_slverr``, no effect
 fill write and drain read on one outlier list               the write goes first and the read is retried in the next cycle
 CTRL.FLUSH while a page is closing for another reason       the page closes once; an empty flush has no effect
 CTRL.FLUSH during power-down or with KV off                 no effect beyond the power-down's own closing
@@ -236,7 +239,7 @@ Resets
 ======================= ==================================================================================================
 reset                   effect
 ======================= ==================================================================================================
-``rst_n`` alone         the whole ``clk`` domain: registers to their reset values, power state OFF, page table invalid, pages in flight lost, free list reloaded with frames 0 to 1,023 (about 260 cycles, until INIT_DONE); frames software held before are void. An APB transfer under way or started before INIT_DONE ends with ``apb_slverr``, and a cut transfer's effect may or may not have happened
+``rst_n`` alone         the whole ``clk`` domain, and the AXI port with it, since ``rst_n`` is that interface's reset and the memory fabric must be reset with it: registers to their reset values, power state OFF, page table invalid, pages in flight lost, free list reloaded with frames 0 to 1,023 (about 260 cycles, until INIT_DONE); frames software held before are void. An APB transfer under way or started before INIT_DONE ends with ``apb_slverr``, and a cut transfer's effect may or may not have happened
 ``presetn`` alone       the APB bridge alone; a transfer under way is dropped, and the ``clk`` side abandons an access that was waiting for an entry, without acknowledging it. Registers and traffic are unaffected
 partition reset         only through the sequencer, in UP and DOWN, when the partition is idle
 ======================= ==================================================================================================
