@@ -17,7 +17,7 @@ Serious findings
    * - R1
      - In decode order every vector closed a one-token page that replaced its slot's table entry, so after 16 steps a slot pointed at a frame holding one token. A power-down in mid-window did the same.
      - A 16-position window owns one frame. Token *k* lands at 64k and 1024 + 32k, stage rows 2k and 2k+1, and the entry keeps a filled mask.
-     - bench ``decode`` (every token's bytes over 16 steps) and ``powerdown`` (resume in mid-window)
+     - bench ``decode`` (every token's bytes over 16 steps) and ``power`` (resume in mid-window)
    * - R2
      - With all 1,024 frames mapped, position 1,024 needed a pop before any release, and the block hung with ``in_ready`` low.
      - A wrap reuses the window's frame in place and sets EVICT. Only invalid entries pop, so mapped plus in-flight frames never exceed 1,024.
@@ -29,7 +29,7 @@ Serious findings
    * - R4
      - A power-down at beat 12 cut the vector, and a 19-beat vector followed power-up. Egress also looked idle between a flush and its first address, so a page was lost.
      - ``in_ready`` drops only after a beat with ``in_last``, the pipeline empties, and the sequencer waits for a defined idle status.
-     - bench ``powerdown`` (beats 0, 1, 12, 31, ``desc_ready`` low); power-down simulation on the final netlist
+     - bench ``power`` (beats 0, 1, 12, 31, ``desc_ready`` low); power-down simulation on the final netlist
    * - R5
      - ``rst_n`` alone during an APB release replayed the release after reset, which duplicated a frame. ``presetn`` alone let the next transfer take a stale acknowledge.
      - Four-phase handshake, a synchronized ready flag, ``apb_slverr`` while not ready and for a cut transfer, and a clk side that acts only on a request first seen low. A release into a full list is refused.
@@ -73,7 +73,7 @@ Second reading
    * - S1
      - On power-up the partition left reset while ``in_ready`` was still clamped, so it took the beat that the vector unit was holding on the port in every cycle until the clamps opened.
      - The sequencer keeps the partition's ingress stopped through its reset and until the cycle after the clamps open.
-     - bench ``powerdown`` (``in_valid`` held high through power-up)
+     - bench ``power`` (``in_valid`` held high through power-up)
    * - S2
      - A page-table entry needs 33 bits (valid, page, tag, filled) in a 32-bit table. Dropping a tag bit aliases windows 32,768 positions apart.
      - The 1,024 valid bits are always-on flops beside the table, cleared by ``rst_n`` in one cycle.
@@ -85,11 +85,11 @@ Second reading
    * - S4
      - With an empty free list, a lookup stalled with its entry in flight, and a software read of that entry, issued before the release, waited for ever.
      - A lookup that waits for a frame does not hold its entry, and it is repeated after each release.
-     - bench ``errors`` (empty free list, read, then release); paging protocol models
+     - bench ``paging_errors`` (empty free list, read, then release); paging protocol models
    * - S5
      - A rewrite of a filled token that ended in an error response left the token marked filled with mixed data.
      - A same-tag lookup clears the page's tokens in FILLED, and only good responses set them again.
-     - bench ``errors`` (error on a rewrite)
+     - bench ``paging_errors`` (error on a rewrite)
 
 Minor findings
 --------------
