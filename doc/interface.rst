@@ -23,7 +23,7 @@ port            dir   width   meaning
 ``scan_out``    out   39      scan chain outputs, in the same order
 =============== ===== ======= ===============================================================
 
-Both resets must be held for at least 4 cycles of their own clock.
+Both resets must be held for at least 4 cycles of their own clock. Each is registered once where it enters, so the block's outputs take their reset values at the second rising edge of their clock with the reset low, and leave reset one cycle after the port rises. A transfer offered before that second edge may be taken and is then lost with the rest of the domain's state.
 
 Ingress
 ~~~~~~~
