@@ -282,6 +282,7 @@ module calypso_kvc (
 
     wire        init_done;
     wire [10:0] free_count;
+    wire [15:0] release_count;
 
     // Paging and its memories
     kvc_paging u_paging (
@@ -303,6 +304,7 @@ module calypso_kvc (
         .desc_data    (desc_data),
         .init_done    (init_done),
         .free_count   (free_count),
+        .release_count (release_count),
         .tbl_req      (tbl_req),
         .tbl_write    (tbl_write),
         .tbl_sel      (tbl_sel),
@@ -356,6 +358,7 @@ module calypso_kvc (
         .kv_idle_status  (kv_idle_status),
         .init_done       (init_done),
         .free_count      (free_count),
+        .release_count   (release_count),
         .st_framing      (iso_st_framing),
         .st_axi_error    (iso_st_axi_error),
         .kv_on           (kv_on),

@@ -21,6 +21,7 @@ module kvc_regs (
     input  wire        kv_idle_status,
     input  wire        init_done,
     input  wire [10:0] free_count,
+    input  wire [15:0] release_count,
     input  wire        st_framing,
     input  wire        st_axi_error,
 
@@ -56,6 +57,7 @@ module kvc_regs (
     localparam [9:0] A_PT_INDEX = 10'd8;
     localparam [9:0] A_PT_ENTRY = 10'd9;
     localparam [9:0] A_PT_FILLED = 10'd10;
+    localparam [9:0] A_RELEASE_COUNT = 10'd11;
 
     localparam [31:0] BLOCK_ID = 32'h4B564301;
     localparam [1:0] POWER_ON = 2'd2;
@@ -76,8 +78,9 @@ module kvc_regs (
     wire hit_pt_index = (bus_addr == A_PT_INDEX);
     wire hit_pt_entry = (bus_addr == A_PT_ENTRY);
     wire hit_pt_filled = (bus_addr == A_PT_FILLED);
+    wire hit_release_count = (bus_addr == A_RELEASE_COUNT);
 
-    wire mapped = (bus_addr <= A_PT_FILLED);
+    wire mapped = (bus_addr <= A_RELEASE_COUNT);
     wire table_access = hit_pt_entry | hit_pt_filled | (hit_release & bus_write);
     wire plain_write = bus_req & ~bus_abort & bus_write & mapped & ~table_access;
 
@@ -166,6 +169,9 @@ module kvc_regs (
         end
         if (hit_pt_index) begin
             read_word = {22'd0, pt_index_q};
+        end
+        if (hit_release_count) begin
+            read_word = {16'd0, release_count};
         end
     end
 

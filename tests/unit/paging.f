@@ -1,0 +1,6 @@
+rtl/models/fakeram7_256x32.v
+rtl/kvc_sram_256x32.v
+rtl/kvc_page_table.v
+rtl/kvc_free_list.v
+rtl/kvc_paging.v
+tests/unit/kvc_paging_tb.sv
