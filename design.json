@@ -69,7 +69,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=decode +seed=2",
@@ -78,7 +78,11 @@
       "+test=power +seed=5",
       "+test=resets +seed=6",
       "+test=paging_errors +seed=7",
-      "+test=numerics +seed=8"
+      "+test=numerics +seed=8",
+      "+test=decode +seed=9",
+      "+test=axi_random +seed=10",
+      "+test=power +seed=11",
+      "+test=numerics +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

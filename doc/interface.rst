@@ -23,7 +23,7 @@ port            dir   width   meaning
 ``scan_out``    out   39      scan chain outputs, in the same order
 =============== ===== ======= ===============================================================
 
-Both resets must be held for at least 4 cycles of their own clock. Each is registered once where it enters, so the block's outputs take their reset values at the second rising edge of their clock with the reset low, and leave reset one cycle after the port rises. A transfer offered before that second edge may be taken and is then lost with the rest of the domain's state.
+Both resets must be held for at least 4 cycles of their own clock. Each is registered once where it enters, so the block's outputs hold their reset values from the second rising edge of their clock with the reset low, and leave reset one cycle after the port rises. A transfer that completes at either of the first two edges may be taken and is then lost with the rest of the domain's state.
 
 Ingress
 ~~~~~~~
@@ -123,7 +123,7 @@ Every access crosses into the ``clk`` domain, so it takes at least four ``pclk``
 Registers
 ---------
 
-All registers live in the ``clk`` domain and are reset by ``rst_n`` alone. An access to an address not listed ends with ``apb_slverr`` and has no effect. Fields not listed read as zero and ignore writes.
+All registers live in the ``clk`` domain and are reset by ``rst_n`` alone. An access to an address not listed ends with ``apb_slverr`` and has no effect. A write to a read-only register is ignored and ends without ``apb_slverr``. Fields not listed read as zero and ignore writes.
 
 ======= ============= ====== ========= ==========================================================
 offset  name          access reset     fields
