@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Times are at SS with ideal clocks, since no level has a
+clock tree yet, so hold is the figure before any hold repair. Overflow is the global router's total at the
+end of placement (a check run after the stage, with 0.3 adjustment on M2 to M7). No level has been routed in
+detail, so there is no DRC count yet.
+
+===================================== =========== ======== ========= ========== ========== ===== ============
+run                                   stage       WNS (ps) TNS (ps)  hold (ps)  overflow   DRC   area (um2)
+===================================== =========== ======== ========= ========== ========== ===== ============
+`first_synthesis`_ kv_core            synthesis   +3 est.  --        --         --         --    10,699
+`first_synthesis`_ calypso_kvc        synthesis   0 est.   --        --         --         --    3,608
+`kv_core_placement`_                  placement   0        0         -10.2      43         --    11,495
+`top_region_exclusion`_ (before)      placement   -601.7   -117,194  -9.0       --         --    20,874
+`top_region_exclusion`_ (after)       placement   -8.8     -14.7     -8.6       --         --    20,502
+`top_memory_rows`_ (rows low)         placement   -69.4    -334.6    -8.3       4          --    21,544
+`top_memory_rows`_ (rows high)        placement   0        0         -8.6       658        --    21,524
+`top_memory_rows`_ (strip blockage)   placement   0        0         -8.6       447        --    21,524
+`top_memory_rows`_ (rows apart)       placement   0        0         -8.3       14         --    21,470
+`top_clock_gate`_                     placement   0        0         -9.1       7          --    21,522
+`top_ground_join`_                    grid        --       --        --         --         --    --
+`floorplan_check`_                    check       --       --        --         --         --    --
+===================================== =========== ======== ========= ========== ========== ===== ============
+
+Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
+give synthesis's own area with the memories. "est." marks synthesis's estimate of the layout. The two
+top_region_exclusion rows placed a provisional top netlist, before the top's RTL was complete. Every timing
+figure of the top rests on kv_core's timing view from its placement, so it is an estimate.
+
+.. _first_synthesis: first_synthesis.rst
+.. _kv_core_placement: kv_core_placement.rst
+.. _top_region_exclusion: top_region_exclusion.rst
+.. _top_memory_rows: top_memory_rows.rst
+.. _top_clock_gate: top_clock_gate.rst
+.. _top_ground_join: top_ground_join.rst
+.. _floorplan_check: floorplan_check.rst
