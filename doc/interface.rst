@@ -118,31 +118,31 @@ port            dir   width   meaning
 ``apb_slverr``  out   1       valid with ``apb_ready``
 =============== ===== ======= ===============================================================
 
-Every access crosses into the ``clk`` domain, so it takes at least four ``pclk`` cycles.
+Every access crosses into the ``clk`` domain, so it takes at least four ``pclk`` cycles. An access refused because the ``clk`` side is not ready, or during ``presetn``, ends in its first cycle with ``apb_slverr``.
 
 Registers
 ---------
 
 All registers live in the ``clk`` domain and are reset by ``rst_n`` alone. An access to an address not listed ends with ``apb_slverr`` and has no effect. A write to a read-only register is ignored and ends without ``apb_slverr``. Fields not listed read as zero and ignore writes.
 
-======= ============= ====== ========= ==========================================================
-offset  name          access reset     fields
-======= ============= ====== ========= ==========================================================
+======= ============= ====== ========== ======================================================================
+offset  name          access reset      fields
+======= ============= ====== ========== ======================================================================
 0x000   ID            RO     0x4B564301 block identifier
-0x004   CTRL          RW     0         [0] KV_ON: 1 requests VDD_KV up, 0 requests it down; [8] FLUSH: write 1 to close every open page, reads 0
-0x008   STATUS        RO/W1C 0         [1:0] POWER: 0 OFF, 1 UP, 2 ON, 3 DOWN; [4] INIT_DONE; [5] KV_IDLE; [8] FRAMING (W1C); [9] AXI_ERROR (W1C)
-0x00C   POOL_BASE     RW     0         [31:11] base of the frame pool; [10:0] read as zero
-0x010   BIAS          RW     0         [4:0] KEY_BIAS, [12:8] VALUE_BIAS, exponent bias of the group scale
-0x014   IDLE          RW     256       [15:0] cycles without a vector of a kind after which that kind's open page closes; 0 never closes
-0x018   FREE_COUNT    RO     1024      [10:0] frames in the free list
-0x01C   RELEASE       WO     --        [9:0] frame returned to the free list
-0x020   PT_INDEX      RW     0         [9:0] page-table entry addressed by PT_ENTRY and PT_FILLED
-0x024   PT_ENTRY      RW     0         [31] VALID, [21:16] TAG, [9:0] PAGE of the entry
-0x028   PT_FILLED     RW     0         [15:0] FILLED tokens of the entry
-0x02C   RELEASE_COUNT RO     0         [15:0] releases accepted since ``rst_n``, wrapping
-======= ============= ====== ========= ==========================================================
+0x004   CTRL          RW     0          [0] KV_ON: 1 requests VDD_KV up, 0 requests it down; [8] FLUSH: write 1 to close every open page, reads 0
+0x008   STATUS        RO/W1C 0          [1:0] POWER: 0 OFF, 1 UP, 2 ON, 3 DOWN; [4] INIT_DONE; [5] KV_IDLE; [8] FRAMING (W1C); [9] AXI_ERROR (W1C)
+0x00C   POOL_BASE     RW     0          [31:11] base of the frame pool; [10:0] read as zero
+0x010   BIAS          RW     0          [4:0] KEY_BIAS, [12:8] VALUE_BIAS, exponent bias of the group scale
+0x014   IDLE          RW     256        [15:0] cycles without a vector of a kind after which that kind's open page closes; 0 never closes
+0x018   FREE_COUNT    RO     1024       [10:0] frames in the free list
+0x01C   RELEASE       WO     --         [9:0] frame returned to the free list
+0x020   PT_INDEX      RW     0          [9:0] page-table entry addressed by PT_ENTRY and PT_FILLED
+0x024   PT_ENTRY      RW     0          [31] VALID, [21:16] TAG, [9:0] PAGE of the entry
+0x028   PT_FILLED     RW     0          [15:0] FILLED tokens of the entry
+0x02C   RELEASE_COUNT RO     0          [15:0] releases accepted since ``rst_n``, wrapping
+======= ============= ====== ========== ======================================================================
 
-STATUS.INIT_DONE goes high once the free list holds pages 0 to 1,023 after ``rst_n``, and stays high. STATUS.KV_IDLE is high when the partition is stopped and empty, as defined under Power states. FRAMING is set when ``in_last`` disagrees with the beat count, and AXI_ERROR when any write response is an error. A write to PT_ENTRY replaces VALID, TAG and PAGE and keeps FILLED. Writing PT_ENTRY with VALID low clears the entry. A write with VALID high to an entry that is already valid is refused with ``apb_slverr`` and has no effect, so that a lookup that has just mapped the entry cannot be overwritten. RELEASE_COUNT lets software learn whether a release cut by ``presetn`` took effect.
+STATUS.INIT_DONE goes high once the free list holds pages 0 to 1,023 after ``rst_n``, and stays high. STATUS.KV_IDLE is high in OFF, and in the other states when the partition is stopped and empty, as defined under Power states, and paging has no lookup or completion under way. FRAMING is set when ``in_last`` disagrees with the beat count, and AXI_ERROR when any write response is an error. A write to PT_ENTRY replaces VALID, TAG and PAGE and keeps FILLED, so a write with VALID low clears the entry. A write with VALID high to an entry that is already valid is refused with ``apb_slverr`` and has no effect, so that a lookup that has just mapped the entry cannot be overwritten. RELEASE_COUNT lets software learn whether a release cut by ``presetn`` took effect.
 
 Memory layout
 -------------
@@ -208,12 +208,12 @@ two pages of one entry                                      the second lookup wa
 lookup of an invalid entry with an empty free list          the lookup waits, and the entry is not in flight, so APB accesses to it complete; the lookup is repeated after each RELEASE
 more than four pages between lookup and descriptor          the fifth lookup waits, so a write response is never held up by ``desc_ready``
 RELEASE into a full free list (1,024 frames)                ``apb_slverr``, no effect
-RELEASE and a lookup's pop on one free-list word            both take effect; the pop takes the released value by a bypass
+RELEASE and a lookup's pop on one free-list word            both take effect in the order paging takes them; a pop after the release can take the released frame
 APB access and a lookup or completion on one entry          paging takes one operation at a time, each reading the entry and writing it back before the next starts, so the order is free and each sees the other's result
 PT_ENTRY write with VALID high to a valid entry             ``apb_slverr``, no effect
 fill write and drain read on one outlier list               the write goes first and the read is retried in the next cycle
 CTRL.FLUSH while a page is closing for another reason       the page closes once; an empty flush has no effect
-CTRL.FLUSH during power-down or with KV off                 no effect beyond the power-down's own closing
+CTRL.FLUSH in any power state but ON                        no effect; a power-down closes pages itself
 CTRL.KV_ON changed during UP or DOWN                        the transition completes, then the new request is followed
 =========================================================== =====================================================================
 
@@ -228,7 +228,7 @@ STATUS.POWER     the partition
 OFF              clamped, in reset, clock stopped; ``in_ready`` low
 UP               clock on with reset held for 16 cycles, then reset released, then clamps opened; ``in_ready`` stays low until the cycle after the clamps open
 ON               running
-DOWN             ``in_ready`` goes low after the next beat with ``in_last`` (at once between vectors), open pages close, and the sequencer waits for KV_IDLE: no vector in the pipeline, no open, full or draining page, no lookup waiting or in flight, no write waiting for a response, and every completion taken; then it clamps, asserts the partition's reset and stops its clock
+DOWN             ``in_ready`` goes low after the 32nd beat of the vector under way by the block's own count, which is the beat with ``in_last`` in a well-formed stream (at once between vectors), open pages close, and the sequencer waits for KV_IDLE: no vector in the pipeline, no open, full or draining page, no lookup waiting or in flight, no write waiting for a response, and every completion taken; then it clamps, asserts the partition's reset and stops its clock
 ================ ======================================================================================
 
 Software switches VDD_KV off only in OFF and requests ON only once VDD_KV is up. The page table, the free list and every register are on VDD and survive.

@@ -85,3 +85,394 @@ pass-through                     two register stages of the 512-bit activation b
 The running top-three merge is one cycle, because its result feeds the next cycle's compares. The four new magnitudes are sorted a stage ahead of it, so the loop only merges two sorted lists of three.
 
 The datapath never stalls. Ingress counts each kind's stage pages from the vector that opens a page until egress has read the page out, and it admits a vector that opens a page only while fewer than two are in use. Every accepted beat therefore reaches the packer, and the pipeline needs no advance signal. The group buffer releases a group's beats once its scale is known, so the latency after it varies with the gaps in the input, but the order never changes.
+
+Levels and power domains
+------------------------
+
+The block is built in two levels. The switched datapath is a hardened partition, ``kv_core``, so that VDD_KV is one rectangle with its own grid and every cell in it is on VDD_KV by construction. The top level, ``calypso_kvc``, is always on and places the partition as a block.
+
+=========== ================ ======== ========================================================================= ===================
+level       module           supply   contents                                                                  cells at synthesis
+=========== ================ ======== ========================================================================= ===================
+top         ``calypso_kvc``  VDD      APB bridge, registers, sequencer, paging with the page table and free      11,515
+                                      list, pass-through, clamps, KV clock gate, reset registers
+partition   ``kv_core``      VDD_KV   ingress, rotation, compression, packer, stage pages, outlier lists,        27,267
+                                      egress
+=========== ================ ======== ========================================================================= ===================
+
+The cell counts are from the run record First synthesis. Together they make 38,782 cells against the planned 48,000, with the top above its estimate of 7,000, mostly because of the pass-through's 1,024 flops and paging.
+
+Isolation
+~~~~~~~~~
+
+Every output of ``kv_core`` passes an AND gate in the always-on area (``u_iso``), which gives 0 while the clamp enable ``kv_iso_n`` is low. There are 401 clamps:
+
+================================== ======
+outputs                            clamps
+================================== ======
+AXI W channel                      290
+AXI AW channel                     46
+AXI ``bready``                     1
+paging requests and completions    28
+``in_ready``                       1
+status (``kv_idle``, two flags)    3
+``scan_out[31:0]``                 32
+================================== ======
+
+``kv_iso_n`` comes straight from a register of the sequencer (``clamp_open``). ``scan_en`` also opens the clamps, so that the partition's chains reach ``scan_out`` in shift. With the clamps closed, the ports see ``in_ready`` and every AXI valid and ready low, and paging sees no request. Inputs into ``kv_core`` need no isolation, because they are driven from the always-on side.
+
+Power intent
+~~~~~~~~~~~~
+
+The UPF names two domains. PD_TOP holds the top's scope on VDD, and PD_KV holds ``u_core`` on VDD_KV. VSS is one net for both. The clamp strategy covers the outputs of PD_KV with a clamp value of 0, placed in the parent, powered by VDD and VSS, and controlled by ``u_seq/kv_iso_n`` active low. The clamps are the RTL's own gates, so no tool inserts cells for it. Both rails are 0.63 V at SS, so the UPF states that no level shifters are needed.
+
+======== ======== ======== ========
+state    VDD      VDD_KV   VSS
+======== ======== ======== ========
+ON       0.63 V   0.63 V   0 V
+KV_OFF   0.63 V   off      0 V
+======== ======== ======== ========
+
+Sequence
+~~~~~~~~
+
+The sequencer resets to OFF, with the clamps closed, the partition in reset and its clock stopped, because after ``rst_n`` it cannot know whether VDD_KV is up. Writing CTRL.KV_ON = 1 in OFF starts the power-up. The cycles count from the edge at which STATUS.POWER becomes UP:
+
+====== ================================================================================
+cycle  power-up
+====== ================================================================================
+0      the KV clock gate is enabled, with the partition's reset held
+16     the reset is released, after 16 clock edges in reset
+17     the clamps open
+18     ingress is released and STATUS.POWER reads ON
+====== ================================================================================
+
+Clearing CTRL.KV_ON in ON starts the power-down, and STATUS.POWER reads DOWN:
+
+1. Ingress stops at the end of the vector in progress, by its own beat count, or at once between vectors.
+2. A close marker closes the open page of each kind, and the pipeline empties into the stage pages.
+3. The sequencer waits until the partition reports ``kv_idle`` and paging has no lookup or completion in progress. ``kv_idle`` means that ingress has stopped and sent its marker, no slot is in rotation, compression or the packer, no stage page is in use, and egress has no queued page, no lookup, no write without its response and no completion waiting.
+4. The clamps close.
+5. One cycle later the partition's reset is asserted, with its clock still running.
+6. Four cycles later the clock gate is disabled and STATUS.POWER reads OFF.
+
+Software then has the PMIC switch VDD_KV off. The page table, the free list and every register are on VDD and keep their contents.
+
+Clocks, resets and modes
+------------------------
+
+================ ============ =============== ===============================================================
+clock            period       modes           source
+================ ============ =============== ===============================================================
+``clk``          909 ps       func, kvoff     ``clk`` port, root in the always-on area, ``kv_core`` through the KV clock gate
+``clk``          10 ns        shift           the same
+``pclk``         10 ns        all             ``pclk`` port, asynchronous to ``clk``, APB bridge only
+================ ============ =============== ===============================================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps, on both clocks in every mode. Timing applies 5% OCV to cell and net delays, early and late. The memories take 10% instead, because the kit has typical Liberty views of them only. A register-to-register path in ``clk`` therefore has 909 - 27 = 882 ps, or about 840 ps of late delay after the derate.
+
+Modes
+~~~~~
+
+============ ====================================== =====================================================================
+mode         held by case analysis                  timed
+============ ====================================== =====================================================================
+``func``     ``scan_en`` = 0                        both levels at 909 ps, ``kv_core`` through its timing view at the top
+``kvoff``    ``scan_en`` = 0, clamps closed         the always-on logic at 909 ps, with the partition's outputs constant and the paths into it timed against ``clk``
+``shift``    ``scan_en`` = 1                        every chain at 10 ns, both rails up, every port at 4 ns
+============ ====================================== =====================================================================
+
+In ``kvoff`` the case is set on the output of the sequencer's ``clamp_open`` register, since ``kv_iso_n`` keeps no net name of its own in the netlist. The KV clock gate's enable is left free, so that paths into ``kv_core`` still end at clocked checks. ``kv_core`` has only ``func`` and ``shift``, because it is off in ``kvoff``.
+
+The layout uses a constraint file of its own in which ``scan_en`` is free, so that the shift paths get hold repair. ``scan_en`` changes only at the shift rate (10 ns, eleven ``clk`` periods) and reaches the clamped outputs through one gate, so its paths take a multicycle of 11 for setup and 10 for hold there, and its paths to ``pclk`` flops a maximum delay of 10 ns.
+
+Resets
+~~~~~~
+
+Both resets are synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` belongs to ``clk`` and ``presetn`` to ``pclk``. Each is registered once where it enters, and only the register fans out. Straight from the port, ``rst_n`` would leave 909 - 410 - 27 = 472 ps to reach every reset flop of both levels. The partition's reset is the registered ``rst_n`` AND the sequencer's reset of the partition. The KV clock gate is held enabled while the registered ``rst_n`` is low, so that the partition sees a reset with its clock running.
+
+APB crossing
+~~~~~~~~~~~~
+
+APB transfers cross into ``clk`` by a four-phase request and acknowledge through two-flop synchronizers (``kvc_sync2``). The request goes to ``clk``, and the acknowledge and the ready flag go to ``pclk``. The address, data and response are held in registers and stay stable while the request or the acknowledge is high. Every path between the clocks is therefore bounded to 909 ps without clock latency, in both directions, so that the held data lands before the synchronized request can sample it. Hold is not checked between the clocks, since they are asynchronous and the bound covers the data. An access takes at least four ``pclk`` cycles.
+
+KV clock gate
+~~~~~~~~~~~~~
+
+``kv_core`` is clocked through one ICG (``u_kv_cg``, ``ICGx1_ASAP7_75t_L`` behind ``kvc_clock_gate``) in the always-on area. Its enable comes from the sequencer and is forced on during ``rst_n``, and ``scan_en`` drives its test enable. The floorplan places it in the band's top row directly under the partition's clock pin, 1.39 um from it (run record Top placement: the KV clock gate), so that the gated clock has no run of its own along the band. The top's tree is to take the partition's clock pin as a sink with the insertion delay of the partition's timing view, so that the registers of both levels meet near one mean arrival. No tree has been built in the recorded runs.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port delays below are the time spent outside the level, measured from the mean clock arrival of the level's registers. Every input is driven by ``BUFx4_ASAP7_75t_L``, and outputs carry 4 fF with a maximum transition of 150 ps. The timing views are written without the driving cell on clock ports, which would otherwise add about 25 ps to every arc.
+
+======================== ================================ ======= ========== =========== ======== =============
+group                    ports                            clock   input (ps) output (ps) load     inside (ps)
+======================== ================================ ======= ========== =========== ======== =============
+ingress                  ``in_*``                         clk     410        410         4 fF     472 / 472
+pass-through             ``act_in``, ``act_out``          clk     500        450         8 fF     382 / 432
+AXI write master         ``m_axi_*``                      clk     450        500         4 fF     432 / 382
+descriptor               ``desc_*``                       clk     410        410         4 fF     472 / 472
+reset                    ``rst_n``                        clk     410                             472
+APB                      ``apb_*``, ``presetn``           pclk    4,000      4,000       4 fF
+scan outside shift       ``scan_*``                       both    410        410         4 fF
+every port in shift                                               4,000      4,000
+======================== ================================ ======= ========== =========== ======== =============
+
+The last column is what remains in the block of a 909 ps cycle after the outside delay and the setup uncertainty. Outside shift the scan ports are timed against ``clk``, except chain 38, which is on ``pclk``. ``act_out`` carries 8 fF because the vector unit takes it far from the block's edge.
+
+The partition's budgets follow from the top's. Where a partition port faces a block port, its budget is the top's budget plus what the top spends between the two (port buffers, clamps and the band's wires). The ports to the top's paging, sequencer and registers share the cycle between the levels: the top's registers launch 300 ps before the partition needs the data, and the top takes the partition's outputs 450 ps before the edge, after the clamps and the run along the band.
+
+================================================ ============= ============================ ============= =============
+partition ports                                  top's budget  spent in the top             kv_core       inside (ps)
+================================================ ============= ============================ ============= =============
+ingress inputs                                   410           30, port buffers             440           442
+``in_ready``                                     410           50, clamp                    460           422
+AXI inputs                                       450           40, port buffer and band     490           392
+AXI outputs                                      500           60, clamp, buffer and band   560           322
+``scan_en``, ``scan_in``                         410           40                           450           432
+``scan_out``                                     410           60                           470           412
+inputs from the top's logic                                                                 300           582
+outputs to the top's logic                                                                  450           432
+every port in shift                              4,000         100                          4,100
+================================================ ============= ============================ ============= =============
+
+The top's logic is paging, the sequencer and the registers. Its inputs to the partition are ``pg_*``, ``seq_stop``, ``cfg_*`` and ``rst_n``, and the partition's outputs to it are ``pg_*``, ``kv_idle`` and ``st_*``. These budgets stand in the partition's constraints and in its sign-off configuration. The placement of ``kv_core`` met them at SS with ideal clocks, the worst endpoint being ``m_axi_wready`` into egress at +10.3 ps (run record kv_core placement). The run's timing rests on the memories' typical-only views, so its figures are estimates.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper of its own, which keeps the kit macro's pins (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``). Read data is valid in the cycle after ``ce_in`` with ``we_in`` low, and the kit model gives unknown data after a cycle without ``ce_in``, so it is sampled only then.
+
+=============== ==================== ===================== ====== =========== ==========================================================
+use             macro                wrapper               count  level       organisation
+=============== ==================== ===================== ====== =========== ==========================================================
+stage pages     fakeram7_64x256      ``kvc_sram_64x256``   4      kv_core     K0, K1, V0, V1, token *k* in rows 2k and 2k+1, 32 rows used
+outlier lists   fakeram7_128x64      ``kvc_sram_128x64``   2      kv_core     one a kind, entry {page, *k*, *g*}, a half for each stage page
+page table      fakeram7_256x32      ``kvc_sram_256x32``   4      top         entry *i* in memory i[9:8], word i[7:0]
+free list       fakeram7_256x32      ``kvc_sram_256x32``   2      top         ring of 1,024 slots, two a word
+=============== ==================== ===================== ====== =========== ==========================================================
+
+Stage pages
+~~~~~~~~~~~
+
+Each kind fills one of its two stage pages while egress drains the other, and it changes page at every open. A 256-bit row holds 16 beats of residues, beat *b* in bits [16(b mod 16)+15 : 16(b mod 16)]. The packer writes row 2k after beat 15 and row 2k+1 after beat 31 of token *k*, so a row is exactly the 32 bytes at offset 64k + 32 x (b div 16) of the frame. Rows 32 to 63 are never used, because 64x256 is the kit's smallest memory 256 bits wide. A page is written only while it fills and read only while it drains, so a plain select on its pins serves both, and an assertion in ``kv_core`` checks that no stage page is written and read in one cycle.
+
+Outlier lists
+~~~~~~~~~~~~~
+
+An outlier list holds the entries of both stage pages of its kind, at address {page, k, g}, in the format of the memory layout. The list is single-ported and serves the filling page and the draining page at once. The fill write wins, the drain read is refused for that cycle, and egress repeats it in the next. A fill write comes at most once in eight beats of its kind, and egress reads four entries ahead of each outlier beat.
+
+Page table
+~~~~~~~~~~
+
+An entry is 33 bits (VALID, PAGE, TAG and FILLED), one more than the table memories hold. The memories keep {FILLED[15:0], TAG[5:0], PAGE[9:0]}, and the 1,024 valid bits are always-on flops beside them, which ``rst_n`` clears in one cycle. A valid bit is read in two registered steps of 32 ways, so that it arrives with the memory's row. Dropping a tag bit instead would alias windows 32,768 positions apart.
+
+After ``rst_n``, paging writes all 256 words of the six table memories at once for 256 cycles. Every page-table row becomes zero, and free-list slot *s* holds frame *s*. STATUS.INIT_DONE then rises.
+
+Free list
+~~~~~~~~~
+
+The free list is a ring of 1,024 slots of 10 bits, two to a 32-bit word. Slot *s* lies in memory s[9], word s[8:1], bits [15:0] for an even *s* and [31:16] for an odd one. A lookup of an invalid entry pops the slot at the head. A release reads the tail word and writes it back with the new half, because the other half may still be listed. Paging runs one operation at a time, and a pop reads its word after the last release has written it, so the pop always sees the released frame.
+
+Paging
+~~~~~~
+
+Paging takes one operation at a time, in the order completion, table access from APB, lookup. An operation picks, reads the valid bit and the memories, captures the data, writes the entry or the free-list word back and answers, and settles for a cycle. Back to back, that is one operation every five cycles, and a page needs two (lookup and completion). A request is picked in its second cycle, because the in-flight compares are registered. Up to four pages can be between lookup and descriptor, and the descriptor queue has four entries, so a write response is never held up by ``desc_ready``.
+
+Floorplan
+---------
+
+The outline is fixed by 53% utilization at 1.3:1, east-west, from the measured synthesized area with scan and the macros at their LEF size. The areas are from the run record First synthesis, and the floorplan computes the outline from them on a grid of four rows (1.08 um).
+
+====================================== ================= ==========================================
+item                                   area (um2)        source
+====================================== ================= ==========================================
+``kv_core`` cells, scan flops counted   4,336             synthesis of the complete RTL
+top cells, scan flops counted           1,745             first synthesis
+stage pages                             4 x 1,556         33.25 x 46.80 um
+outlier lists                           2 x 361           16.72 x 21.60 um
+page table and free list                6 x 351           8.36 x 42.00 um
+total                                   15,134
+core at 53%                             28,555
+====================================== ================= ==========================================
+
+The height is the square root of 28,555 / 1.3, or 148.2 um, which rounds to 147.96 um on the grid, and the width is then 193.32 um (aspect 1.307). The top's die adds a margin of 1.08 um on every side for the pins, so it is 195.48 x 150.12 um. The later synthesis of the top at 1,759 um2 falls on the same outline, at 53.0%.
+
+The remaining 47% also holds the hold buffers. By the estimate of the design review (finding R10), every SRAM input misses hold at FF by 22 to 32 ps against the macros' 50 ps hold, which is 1,454 input pins, and scan adds about 1,600 more hold buffers. We budget 3,000 hold cells (300 um2), about 1% of the core. Hold repair has not run yet, so the budget is not yet measured.
+
+Regions
+~~~~~~~
+
+========================== ======================================= =================================================================
+region                     rectangle in core coordinates (um)      holds
+========================== ======================================= =================================================================
+south band (VDD)           x 0 to 193.32, y 0 to 32.40             pass-through stage 1 at the west end and stage 2 at the east end, the bus on M4 and M6, AXI clamps and port buffers under ``kv_core``'s AXI pins, paging logic, sequencer and APB bridge to the east, the KV clock gate
+east column (VDD)          x 156.60 to 193.32, y 32.40 to 147.96   the six 256x32 macros in two rows of three, and the clamp enable on its way north
+north strip (VDD)          x 0 to 156.60, y 141.48 to 147.96       ingress port buffers and the ``in_ready`` clamp
+``kv_core`` (VDD_KV)       x 0 to 156.60, y 32.40 to 141.48        the datapath, stage pages and outlier lists
+========================== ======================================= =================================================================
+
+The band is 32.40 um high (120 rows). It must carry 512 pass-through pins on each side at two-track spacing, which is 0.096 um a pin on M4 and 0.128 um on M6. Using both layers, 512 pins need 512 / (1/0.096 + 1/0.128) = 28.1 um of edge, and the band adds room for the bus's tracks along its length. No macro stands in the band, so the bus keeps both horizontal layers from end to end, and its flops and repeaters stay in always-on rows. The two pass-through stages are held by placement regions 30 um wide, 6 um in from each edge, so that the port buffers fit between them and the pins. The column is 36.72 um wide, three 8.36 um macros with their channels, and the strip 6.48 um (24 rows).
+
+The areas are not shared evenly. ``kv_core``'s rectangle (156.60 x 109.08 um) holds its cells and macros at 66% after synthesis and 68% placed (run record kv_core placement), while the always-on area is about a third used, because the band and the column are sized by pins and macros rather than by cells. The whole top places at 75% with ``kv_core`` counted as a block (run record Top placement: the KV clock gate).
+
+Macros
+~~~~~~
+
+``kv_core``'s origin is at the band's top edge, at (0, 32.40) in the top's core, in orientation R0. Positions below are of the macro's lower-left corner, in ``kv_core``'s die or in the top's die.
+
+================================= =========== ================== ======== ==================================================
+macro                             level       position (um)      orient.  placement
+================================= =========== ================== ======== ==================================================
+K0 (``g_stage[0]``)               kv_core     (0.54, 14.98)      MY       west edge, below K1, pins east
+K1 (``g_stage[1]``)               kv_core     (0.54, 61.78)      MY       west edge, against the north edge, pins east
+V0 (``g_stage[2]``)               kv_core     (122.81, 14.98)    R0       east edge, below V1, pins west
+V1 (``g_stage[3]``)               kv_core     (122.81, 61.78)    R0       east edge, against the north edge, pins west
+key outlier list                  kv_core     (53.48, 13.54)     MY       west of the 16.2 um channel at the south centre
+value outlier list                kv_core     (86.40, 13.54)     R0       east of that channel
+free list 0, 1                    top         (159.48, 56.40),   MY, R0   lower row of the column, facing across one channel
+                                              (172.34, 56.40)
+page table 0                      top         (185.20, 56.40)    R0       lower row, facing the second's back
+page table 1, 2, 3                top         x as above,        MY, R0,  upper row, against the top of the column
+                                              y 107.04           R0
+================================= =========== ================== ======== ==================================================
+
+Inside ``kv_core`` the data flows from ingress at the north to the packer at the south, between the two columns of stage pages. Each kind's read data is selected and registered beside its column (``kvc_egress_column``), so only 256 bits a kind reach the AXI mux at the south centre. The column's two rows of 256x32 macros stand 8.64 um apart, which leaves rows for buffers next to the upper row's pins, and both rows stand against the top of the column, which leaves a pocket above the band for paging's logic (run record Top placement: the memory column). Every macro has a keep-out of 2 um, and ``kv_core`` one of 1 um.
+
+Pins
+~~~~
+
+Horizontal pins are on M4 and M6, and vertical pins on M5 and M7. The spans below are those of the top's placed die.
+
+====================================== ======== ============================= ===============
+ports                                  edge     span (um)                     layers
+====================================== ======== ============================= ===============
+``act_in``, 512 pins                   west     y 1.6 to 32.9                 M4, M6
+``act_out``, 512 pins                  east     y 1.6 to 32.9                 M4, M6
+ingress                                north    x 53.3 to 94.3                M5, M7
+``clk``, ``rst_n``, scan               south    x 3.1 to 45.3                 M5, M7
+AXI                                    south    x 47.5 to 111.4               M5, M7
+descriptor, APB, ``pclk``, ``presetn`` south    x 114.4 to 192.3              M5, M7
+====================================== ======== ============================= ===============
+
+``kv_core`` has its ingress pins on its north edge over the block's own, its AXI pins at the south centre, ``clk``, ``rst_n`` and scan at the south-west, and every other pin at the south-east, toward paging and the registers at the band's east end.
+
+Layers
+~~~~~~
+
+Signals route on M2 to M7, and M1 carries the cells' pins and rails. M8 and M9 carry power only, and no signal pin lies above M7. The floorplan check holds both levels to these rules.
+
+Power grid and IR drop
+----------------------
+
+``kv_core`` has a grid of its own. VDD and VSS rails run on M1 and M2 along the rows, with straps on M5 (0.12 um) and M6 (0.288 um) at a pitch of 5.4 um, and M7 straps of 0.544 um at a pitch of 10.8 um. The M7 straps are the block's supply pins. The memories' supply pins are on M4 and are reached from the M5 straps.
+
+The top builds the same lower grid over the always-on area and adds a mesh of 1.6 um straps at a pitch of 20 um on M8 and M9. Over the always-on area the mesh carries VDD and VSS. Over ``kv_core`` a grid of its own carries VDD_KV and VSS on M8 and M9 and lands on the partition's M7 straps. VDD_KV has no strap outside the partition, and its M9 straps are its pins. VSS is shared, and the grid script joins each of the partition's M9 ground straps to the top's strap at the same x across the gap (7 joins). The connectivity check passes on VDD, VDD_KV and VSS (run record Top grid: the shared ground).
+
+Bumps
+~~~~~
+
+The bump array has a pitch of 40 um and is centred on the die, with power and VSS alternating in both directions and power at the bottom-left position. On the 195.48 x 150.12 um die that is 5 columns (x 17.74 to 177.74 um) and 4 rows (y 15.06 to 135.06 um), 20 bumps in all. A power bump over ``kv_core`` feeds VDD_KV, and any other feeds VDD.
+
+======== ======= =====================================================================
+net      bumps   where
+======== ======= =====================================================================
+VDD      4       three in the band's row (x 17.74, 97.74, 177.74) and one over the column
+VDD_KV   6       over ``kv_core``
+VSS      10      the alternate positions
+======== ======= =====================================================================
+
+The M9 straps come in pairs at a pitch of 20 um, and a pair lies under every bump column, power 4 um west of the column's centre and VSS 4 um east, so that every bump's landing covers one strap of its own net. Sign-off takes each bump as up to five feed points along that strap, under a landing of 16 um. The 16 um landing is an assumption of ours, since no package data is given.
+
+IR budget
+~~~~~~~~~
+
+The limit is a static drop of 3% per rail at 1.25 times the peak workload. Static drop is linear in current, so that is 2.4% at the workload itself. The drops of the two levels add, so the 2.4% is shared out.
+
+============ ========== ============== ============================================================
+level        share      at 0.63 V      rails
+============ ========== ============== ============================================================
+top          1.9%       12.0 mV        VDD, VSS, and VDD_KV on the top's M8 and M9
+``kv_core``  0.5%       3.2 mV         VDD_KV and VSS inside the partition
+total        2.4%       15.1 mV
+============ ========== ============== ============================================================
+
+VDD has no partition share, but it is still held to 1.9%, because a level has one limit. The SRAM power for IR analysis is taken at an access every cycle:
+
+================= ========== ================ ============ ============
+macro             count      each             total        rail
+================= ========== ================ ============ ============
+fakeram7_64x256   4          4 mW             16 mW        VDD_KV
+fakeram7_128x64   2          2 mW             4 mW         VDD_KV
+fakeram7_256x32   6          2 mW             12 mW        VDD
+================= ========== ================ ============ ============
+
+The memories alone draw about 32 mA from VDD_KV at 0.63 V (5.3 mA a bump) and 19 mA from VDD. The peak workload is full-rate keys and values with page writes while the pass-through carries random data every cycle, and its activity is the bench's workload run. Static IR drop has not been analysed yet.
+
+Test
+----
+
+Every flop is a scan flop. Synthesis maps flops only to cells that have a scan twin, and the floorplan swaps each for its twin, with SE on ``scan_en``. The chains are stitched by location after the first global placement. A chain belongs to one level and one clock domain, holds at most about 500 flops, and never ends on a synchronizer's first stage, because the crossing check would fail on it. The chains of ``kv_core`` come out through the top's scan ports 0 to 31.
+
+=============== ========== ======= ======== ==============
+scan ports      level      clock   chains   flops a chain
+=============== ========== ======= ======== ==============
+0 to 31         kv_core    clk     32       177 to 183
+32 to 37        top        clk     6        450 to 454
+38              top        pclk    1        86
+=============== ========== ======= ======== ==============
+
+The counts are from the placement runs of both levels: 5,850 flops in ``kv_core`` and 2,806 in the top. The RTL ties ``scan_out`` low, and the layout drives it. There is one clock gate, the KV clock gate, and its test enable is on ``scan_en``, so that the partition is clocked in shift. ``scan_en`` also opens the clamps. In shift both rails must be up.
+
+The floorplan check walks every chain through the placed netlist from its ``scan_in`` bit to its ``scan_out`` bit and passes at both levels (run record Floorplan check on a bad input).
+
+Throughput and latency
+----------------------
+
+The datapath has ``LANES`` = 4 element lanes, so it takes one beat a cycle, and a 128-element head vector takes 32 cycles, keys and values alike. At 1.1 GHz that is 34 million vectors a second. A vector of 256 bytes leaves as 64 bytes of residues and 32 bytes of outlier entries, which is 3 bytes a cycle on a 32-byte AXI bus, so the AXI port is busy about a tenth of the time at full rate.
+
+The bench's workload run (``+test=workload``) streams eight heads of 32 prefill positions, keys and values, 512 vectors in all, with AXI and ``desc_ready`` always ready and random data on the pass-through. It measured 32.000 cycles a vector over vectors 64 to 448 and printed ``FIGURE vector_cycles 32``, against the specification's limit of 32.
+
+A stage page fills in 16 x 32 = 512 cycles in prefill, and draining it takes 32 residue beats, 16 outlier beats of up to four cycles each, the lookup and the responses, so the other page is free long before it is needed. In decode, where every vector closes a one-token page, paging's two operations a page take about 10 cycles of each 32.
+
+====================== ================== ================================================================
+unit                   latency (cycles)   stages
+====================== ================== ================================================================
+ingress                2                  skid register, output slot
+rotation               9 (``ROT_LAT``)    phase and table 4, products and the rounded sum 4, output 1
+group statistics       3                  pairwise compares, top three of the beat, merge into the running three
+scale                  2                  divide by 7 with the exponent, round and saturate
+group buffer           varies             a group's beats wait until its scale is known, 11 entries
+quantizer              4                  capture, align, threshold compares, residues
+packer                 1                  row and outlier entry registers
+====================== ================== ================================================================
+
+A group's first beat can leave the group buffer 4 cycles after its last beat has entered it, so at full rate every beat spends 11 cycles there, and an element reaches the packer about 28 cycles after it arrives at the port. Its row is written with the 16th beat of its half of the token, so an element lands in its stage page 28 to 43 cycles after it arrives, about 35 on average. These figures are counted from the RTL's stages, not measured.
+
+Details of operation
+--------------------
+
+The RTL settles the following where the text above and the interface document leave a choice.
+
+Ingress and the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Beat *b* carries the rotation pairs 2b and 2b+1. Pair 2b is bits [31:0], with *x* (element 4b) in bits [15:0] and *y* (element 4b+1) in bits [31:16]. Pair 2b+1 is bits [63:32] in the same way.
+- An exact zero from the rotation is always 0x0000, while an underflow keeps the sign of the result, so 0x8000 can appear. Values pass with their sign, and an outlier is kept as its BF16 word, so a negative zero can be an outlier. A negative element that rounds to zero gets the residue 0x0, since the 4-bit code has no negative zero.
+- Ingress stops for power-down by its own beat count. It stops after the 32nd beat of a vector whether or not ``in_last`` was on it, and a framing error does not move the stop.
+- A kind's idle timer is cleared by every beat of that kind and runs only while the kind has an open page. Its close marker goes out IDLE + 3 cycles after the cycle in which the kind's last beat left the skid buffer, or at the end of the vector then in progress if that is later. With IDLE = 0 the timer never fires.
+- A close marker goes ahead of a vector that waits at the boundary. When one marker closes both kinds, the key page is reported to egress first, so its bursts and its descriptor come before the value page's.
+- A new exponent bias applies from the groups that end a cycle after the new value reaches the partition.
+
+Registers and APB
+~~~~~~~~~~~~~~~~~
+
+- STATUS.KV_IDLE reads 1 in OFF. In the other states it reads the condition that ends a power-down (the partition reports ``kv_idle`` and paging is idle), so it is low while ingress runs.
+- CTRL.FLUSH takes effect only in ON. A write with FLUSH set in OFF, UP or DOWN has no effect beyond the write of KV_ON.
+- While the ``clk`` side is not ready (in its reset, before INIT_DONE, or before it has seen the request low), an access is refused in its first access cycle, with ``apb_ready`` and ``apb_slverr`` high and no wait states. The same holds while the registered ``presetn`` is low. In the two ``pclk`` cycles after it rises, an access waits instead, until the synchronizers hold real samples.
+- A write to PT_ENTRY with VALID low clears the valid bit and writes TAG and PAGE from the data, and FILLED keeps its value. A write with VALID high to an invalid entry writes all three in the same way.
+- After initialization every entry reads zero, in PT_ENTRY (VALID, TAG and PAGE) and in PT_FILLED.
+- In STATUS, a FRAMING or AXI_ERROR event in the same cycle as a write that clears the flag wins, and the flag stays set.
+- RELEASE reads as zero, and a read of CTRL returns KV_ON alone.
+- A lookup that finds an invalid entry and an empty free list does not hold its entry, and paging tries it again after every table access (a release or an entry write).
