@@ -58,9 +58,21 @@
     "inc": [],
     "instance": "dut.u_core",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=decode +seed=2",
+      "+test=wrap +seed=3",
+      "+test=axi_random +seed=4",
+      "+test=power +seed=5",
+      "+test=resets +seed=6",
+      "+test=paging_errors +seed=7",
+      "+test=numerics +seed=8",
+      "+test=decode +seed=9",
+      "+test=axi_random +seed=10",
+      "+test=power +seed=11",
+      "+test=numerics +seed=12"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "seconds": 10
   },
   "spec": "doc/spec.rst",
   "model": "tb/kvc_ref_pkg.sv",
