@@ -1,0 +1,50 @@
+# Checks of our own beside sign-off: reset X-propagation, scan shift, power-down and the threshold mix.
+# Each prints a PASS or FAIL line and exits non-zero on a failure. Netlists are taken as they stand,
+# never rebuilt from here, so a missing one fails the check.
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+
+# synthesized netlists, and the placed ones where present
+XPROP_NETLISTS ?= synth:$(TOP)/synth.v:$(KV)/synth.v \
+	$(if $(wildcard $(TOP)/4_place.v $(KV)/4_place.v),place:$(TOP)/4_place.v:$(KV)/4_place.v)
+
+# placed, scan-stitched netlists and their chain lists
+SCAN_TOP_NETLIST ?= $(TOP)/4_place.v
+SCAN_KV_NETLIST ?= $(KV)/4_place.v
+SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+SCAN_KV_CHAINS ?= $(KV)/scan_chains.txt
+
+# the final netlists replace these once routing is done
+POWERDOWN_TOP_NETLIST ?= $(TOP)/4_place.v
+POWERDOWN_KV_NETLIST ?= $(KV)/4_place.v
+POWERDOWN_RUN ?= +test=power +seed=5
+
+SLVT_DEFS ?= $(KV)/4_place.def $(TOP)/4_place.def
+SLVT_MAX_SHARE ?= 0.25
+
+.PHONY: checks check-xprop check-scan check-powerdown check-slvt cell-models
+
+checks: check-xprop check-scan check-powerdown check-slvt
+
+cell-models: $(CELL_MODELS)
+
+# simulation models of the LVT and SLVT cells, made from the kit's RVT ones
+$(CELL_MODELS): tests/cells/cell_models.py
+	@mkdir -p $(dir $@)
+	@python3 tests/cells/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+check-xprop: $(CELL_MODELS)
+	@$(SIM_ENV) tests/xprop/xprop.sh $(CHECKS_DIR)/xprop $(CELL_MODELS) "$(RTL_FILES)" $(XPROP_NETLISTS)
+
+check-scan: $(CELL_MODELS)
+	@$(SIM_ENV) python3 tests/scan/scan_check.py $(CHECKS_DIR)/scan $(CELL_MODELS) \
+		$(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_KV_NETLIST) $(SCAN_KV_CHAINS)
+
+check-powerdown: $(CELL_MODELS)
+	@$(SIM_ENV) python3 tests/powerdown/powerdown.py $(CHECKS_DIR)/powerdown $(CELL_MODELS) \
+		$(POWERDOWN_TOP_NETLIST) $(POWERDOWN_KV_NETLIST) $(POWERDOWN_RUN)
+
+check-slvt:
+	@python3 tests/slvt/vt_mix.py --max-share $(SLVT_MAX_SHARE) \
+		$(patsubst %,--lef %,$(CELL_LEFS) $(MACRO_LEFS) $(KV)/kv_core.lef) $(SLVT_DEFS)

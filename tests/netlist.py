@@ -1,0 +1,29 @@
+"""Instances of a flat Verilog netlist, as the layout writes it."""
+import re
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+
+
+def instances(path):
+    """Map of instance name (escapes removed) to cell name."""
+    cells = {}
+    with open(path) as netlist:
+        text = netlist.read()
+    for cell, name in INSTANCE.findall(text):
+        if cell in KEYWORDS:
+            continue
+        cells[name.lstrip("\\")] = cell
+    return cells
+
+
+def layout_name(name):
+    """A name as the layout database prints it, with escaped brackets, in the form a netlist uses."""
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+def verilog_reference(name):
+    """A hierarchical path element for a flat instance name."""
+    if re.fullmatch(r"[A-Za-z_]\w*", name):
+        return name
+    return "\\" + name + " "
