@@ -103,6 +103,7 @@ module kv_core (
     kvc_rotate u_rotate (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .in_valid(ingress_valid),
         .in_data(ingress_data),
         .in_tag(ingress_tag),
@@ -134,6 +135,7 @@ module kv_core (
     kvc_compress u_compress (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .cfg_key_bias(cfg_key_bias),
         .cfg_value_bias(cfg_value_bias),
         .in_valid(rotate_valid),
@@ -166,6 +168,7 @@ module kv_core (
     kvc_packer u_packer (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .in_valid(compress_valid),
         .in_res(compress_res),
         .in_tag(compress_tag),
@@ -246,6 +249,7 @@ module kv_core (
     kvc_egress u_egress (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .cfg_pool_base(cfg_pool_base),
         .close_valid(close_valid),
         .close_kind(close_kind),

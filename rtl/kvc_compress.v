@@ -4,6 +4,7 @@
 module kvc_compress (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [4:0]  cfg_key_bias,
     input  wire [4:0]  cfg_value_bias,
     input  wire        in_valid,
@@ -31,6 +32,7 @@ module kvc_compress (
     kvc_group_stats u_stats (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .in_valid   (in_valid),
         .in_data    (in_data),
         .in_tag     (in_tag),
@@ -77,6 +79,7 @@ module kvc_compress (
     kvc_group_buffer u_buffer (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .in_valid       (slot_valid),
         .in_data        (slot_data),
         .in_tag         (slot_tag),
@@ -105,6 +108,7 @@ module kvc_compress (
     kvc_quantizer u_quantizer (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .in_valid     (release_valid),
         .in_data      (release_data),
         .in_tag       (release_tag),

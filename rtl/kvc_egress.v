@@ -6,6 +6,7 @@
 module kvc_egress (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [31:11] cfg_pool_base,
 
     input  wire         close_valid,
@@ -326,6 +327,8 @@ module kvc_egress (
 
     kvc_egress_column u_column0 (
         .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .row_load   (row_arrive[0]),
         .row_sel    (row_sel),
         .row_data0  (sp_rdata0),
@@ -338,6 +341,8 @@ module kvc_egress (
 
     kvc_egress_column u_column1 (
         .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .row_load   (row_arrive[1]),
         .row_sel    (row_sel),
         .row_data0  (sp_rdata2),
@@ -390,13 +395,33 @@ module kvc_egress (
         end
     end
 
-    always @(posedge clk) begin
-        if (w_free && skid_valid)
-            m_axi_wdata <= skid_data;
-        else if (w_free && beat_move)
-            m_axi_wdata <= column_beat;
-        if (!w_free && beat_move)
-            skid_data <= column_beat;
+    // Both registers have clock gates, open in reset. Their enables take m_axi_wready, which
+    // arrives late, but only through a gate or two, and the data mux no longer needs it.
+    wire w_load = w_free && (skid_valid || beat_move);
+    wire skid_load = !w_free && beat_move;
+    wire w_clk;
+    wire skid_clk;
+
+    kvc_clock_gate u_w_gate (
+        .clk     (clk),
+        .en      (w_load || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (w_clk)
+    );
+
+    kvc_clock_gate u_skid_gate (
+        .clk     (clk),
+        .en      (skid_load || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (skid_clk)
+    );
+
+    always @(posedge w_clk) begin
+        m_axi_wdata <= skid_valid ? skid_data : column_beat;
+    end
+
+    always @(posedge skid_clk) begin
+        skid_data <= column_beat;
     end
 
     // Beat flags wait in a three-entry shift queue from the first read to the W handshake,

@@ -5,6 +5,7 @@
 module kvc_group_buffer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        in_valid,
     input  wire [63:0] in_data,
     input  wire [31:0] in_tag,
@@ -39,8 +40,8 @@ module kvc_group_buffer (
     // them at vector boundaries.
     localparam DEPTH = 11;
 
-    reg [63:0] slot_data [0:DEPTH-1];
-    reg [31:0] slot_tag [0:DEPTH-1];
+    wire [63:0] slot_data [0:15];
+    wire [31:0] slot_tag [0:15];
     reg [3:0]  write_pointer;
     reg [3:0]  read_pointer;
     reg [3:0]  count;
@@ -58,13 +59,38 @@ module kvc_group_buffer (
     assign release_data = slot_data[read_pointer];
     assign busy = not_empty;
 
-    // slot storage
-    always @(posedge clk) begin
-        if (in_valid) begin
-            slot_data[write_pointer] <= in_data;
-            slot_tag[write_pointer] <= in_tag;
+    // slot storage, a clock gate per entry, open in reset
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_slot
+            wire       slot_clk;
+            reg [63:0] data;
+            reg [31:0] tag;
+
+            kvc_clock_gate u_gate (
+                .clk     (clk),
+                .en      ((in_valid & (write_pointer == entry)) | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                data <= in_data;
+                tag <= in_tag;
+            end
+
+            assign slot_data[entry] = data;
+            assign slot_tag[entry] = tag;
         end
-    end
+
+        // The pointers never pass DEPTH-1. The spare entries read as zero, so that the
+        // read mux is fully defined.
+        for (entry = DEPTH; entry < 16; entry = entry + 1) begin : g_spare
+            assign slot_data[entry] = 64'd0;
+            assign slot_tag[entry] = 32'd0;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -85,22 +111,45 @@ module kvc_group_buffer (
     // Group store. Two entries suffice, because a group's beat 7 leaves within
     // 11 cycles of its scale, and the next but one group writes its outliers at
     // least 14 cycles later.
-    reg [15:0] store_value1 [0:1];
-    reg [4:0]  store_index1 [0:1];
-    reg [15:0] store_value2 [0:1];
-    reg [4:0]  store_index2 [0:1];
+    wire [15:0] store_value1 [0:1];
+    wire [4:0]  store_index1 [0:1];
+    wire [15:0] store_value2 [0:1];
+    wire [4:0]  store_index2 [0:1];
     reg [7:0]  store_code [0:1];
     reg [4:0]  store_bias [0:1];
     reg        store_write;
     reg        store_read;
 
-    always @(posedge clk) begin
-        if (stats_valid) begin
-            store_value1[store_write] <= top1_value;
-            store_index1[store_write] <= top1_index;
-            store_value2[store_write] <= top2_value;
-            store_index2[store_write] <= top2_index;
+    generate
+        for (entry = 0; entry < 2; entry = entry + 1) begin : g_store
+            wire       store_clk;
+            reg [15:0] value1;
+            reg [4:0]  index1;
+            reg [15:0] value2;
+            reg [4:0]  index2;
+
+            kvc_clock_gate u_gate (
+                .clk     (clk),
+                .en      ((stats_valid & (store_write == entry)) | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (store_clk)
+            );
+
+            always @(posedge store_clk) begin
+                value1 <= top1_value;
+                index1 <= top1_index;
+                value2 <= top2_value;
+                index2 <= top2_index;
+            end
+
+            assign store_value1[entry] = value1;
+            assign store_index1[entry] = index1;
+            assign store_value2[entry] = value2;
+            assign store_index2[entry] = index2;
         end
+    endgenerate
+
+    always @(posedge clk) begin
         if (scale_valid) begin
             store_code[store_write] <= scale_code;
             store_bias[store_write] <= scale_bias;

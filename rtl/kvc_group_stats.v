@@ -7,6 +7,7 @@
 module kvc_group_stats (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        in_valid,
     input  wire [63:0] in_data,
     input  wire [31:0] in_tag,
@@ -35,6 +36,11 @@ module kvc_group_stats (
     reg above13;
     reg above23;
 
+    // Banks are gated by their stage's valid, and the gates are open in reset.
+    wire slot_clk;
+    wire sort_clk;
+    wire top_clk;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             slot_valid <= 1'b0;
@@ -43,17 +49,22 @@ module kvc_group_stats (
         end
     end
 
-    always @(posedge clk) begin
-        if (in_valid) begin
-            slot_data <= in_data;
-            slot_tag <= in_tag;
-            above01 <= in_magnitude0 >= in_magnitude1;
-            above02 <= in_magnitude0 >= in_magnitude2;
-            above03 <= in_magnitude0 >= in_magnitude3;
-            above12 <= in_magnitude1 >= in_magnitude2;
-            above13 <= in_magnitude1 >= in_magnitude3;
-            above23 <= in_magnitude2 >= in_magnitude3;
-        end
+    kvc_clock_gate u_slot_gate (
+        .clk     (clk),
+        .en      (in_valid | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (slot_clk)
+    );
+
+    always @(posedge slot_clk) begin
+        slot_data <= in_data;
+        slot_tag <= in_tag;
+        above01 <= in_magnitude0 >= in_magnitude1;
+        above02 <= in_magnitude0 >= in_magnitude2;
+        above03 <= in_magnitude0 >= in_magnitude3;
+        above12 <= in_magnitude1 >= in_magnitude2;
+        above13 <= in_magnitude1 >= in_magnitude3;
+        above23 <= in_magnitude2 >= in_magnitude3;
     end
 
     wire data_beat = slot_valid & ~slot_tag[0];
@@ -105,16 +116,21 @@ module kvc_group_stats (
         end
     end
 
-    always @(posedge clk) begin
-        if (data_beat) begin
-            sort_first <= slot_tag[23:21] == 3'd0;
-            sort_last <= slot_tag[23:21] == 3'd7;
-            sort_kind <= slot_tag[1];
-            sort_beat <= slot_tag[23:21];
-            new1 <= sorted0;
-            new2 <= sorted1;
-            new3 <= sorted2;
-        end
+    kvc_clock_gate u_sort_gate (
+        .clk     (clk),
+        .en      (data_beat | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (sort_clk)
+    );
+
+    always @(posedge sort_clk) begin
+        sort_first <= slot_tag[23:21] == 3'd0;
+        sort_last <= slot_tag[23:21] == 3'd7;
+        sort_kind <= slot_tag[1];
+        sort_beat <= slot_tag[23:21];
+        new1 <= sorted0;
+        new2 <= sorted1;
+        new3 <= sorted2;
     end
 
     // merge of two sorted lists of three; a new group starts from the new list
@@ -151,14 +167,19 @@ module kvc_group_stats (
     wire [15:0] merged3 = ({16{pick3_running1}} & top1_value) | ({16{pick3_running2}} & top2_value) | ({16{pick3_running3}} & top3_value) | ({16{pick3_incoming1}} & new1[17:2]) | ({16{pick3_incoming2}} & new2[17:2]) | ({16{pick3_incoming3}} & new3[17:2]);
 
     // running top three; the third needs no index
-    always @(posedge clk) begin
-        if (sort_valid) begin
-            top1_value <= merged1[20:5];
-            top1_index <= merged1[4:0];
-            top2_value <= merged2[20:5];
-            top2_index <= merged2[4:0];
-            top3_value <= merged3;
-        end
+    kvc_clock_gate u_top_gate (
+        .clk     (clk),
+        .en      (sort_valid | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (top_clk)
+    );
+
+    always @(posedge top_clk) begin
+        top1_value <= merged1[20:5];
+        top1_index <= merged1[4:0];
+        top2_value <= merged2[20:5];
+        top2_index <= merged2[4:0];
+        top3_value <= merged3;
     end
 
     always @(posedge clk) begin
@@ -169,10 +190,8 @@ module kvc_group_stats (
         end
     end
 
-    always @(posedge clk) begin
-        if (sort_valid) begin
-            done_kind <= sort_kind;
-        end
+    always @(posedge top_clk) begin
+        done_kind <= sort_kind;
     end
 
 endmodule

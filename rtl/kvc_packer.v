@@ -5,6 +5,7 @@
 module kvc_packer (
     input clk,
     input rst_n,
+    input scan_en,
 
     input in_valid,
     input [15:0] in_res,
@@ -15,7 +16,7 @@ module kvc_packer (
     output reg row_wr_en,
     output reg [1:0] row_wr_page,
     output reg [5:0] row_wr_addr,
-    output reg [255:0] row_wr_data,
+    output [255:0] row_wr_data,
 
     output reg [1:0] ol_wr_en,
     output reg [6:0] ol_wr_addr,
@@ -51,15 +52,28 @@ module kvc_packer (
     assign marker_mask = in_tag[29:28];
     assign data = in_valid & ~marker;
 
-    // row assembly
-    integer i;
+    // row assembly, a clock gate per 16-bit slice, open in reset
+    genvar slice;
 
-    always @(posedge clk) begin
-        for (i = 0; i < 16; i = i + 1) begin
-            if (data & (beat[3:0] == i[3:0]))
-                row_wr_data[16 * i +: 16] <= in_res;
+    generate
+        for (slice = 0; slice < 16; slice = slice + 1) begin : g_slice
+            wire slice_clk;
+            reg [15:0] slice_data;
+
+            kvc_clock_gate u_gate (
+                .clk(clk),
+                .en((data & (beat[3:0] == slice)) | ~rst_n),
+                .scan_en(scan_en),
+                .gclk(slice_clk)
+            );
+
+            always @(posedge slice_clk) begin
+                slice_data <= in_res;
+            end
+
+            assign row_wr_data[16 * slice +: 16] = slice_data;
         end
-    end
+    endgenerate
 
     // page state per kind
     reg [1:0] fill_valid;

@@ -6,6 +6,7 @@
 module kvc_quantizer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        in_valid,
     input  wire [63:0] in_data,
     input  wire [31:0] in_tag,
@@ -41,6 +42,14 @@ module kvc_quantizer (
 
     wire in_last = in_valid & ~in_tag[0] & (in_tag[23:21] == 3'd7);
 
+    // Banks are gated by their stage's valid, the outlier entry by beat 7, and the
+    // gates are open in reset.
+    wire capture_clk;
+    wire entry_clk;
+    wire align_clk;
+    wire compare_clk;
+    wire out_clk;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             capture_valid <= 1'b0;
@@ -49,25 +58,21 @@ module kvc_quantizer (
         end
     end
 
-    always @(posedge clk) begin
-        if (in_valid) begin
-            capture_data <= in_data;
-            capture_tag <= in_tag;
-            capture_index1 <= in_index1;
-            capture_index2 <= in_index2;
-            capture_code <= in_code;
-            capture_bias <= in_bias;
-        end
+    always @(posedge capture_clk) begin
+        capture_data <= in_data;
+        capture_tag <= in_tag;
+        capture_index1 <= in_index1;
+        capture_index2 <= in_index2;
+        capture_code <= in_code;
+        capture_bias <= in_bias;
     end
 
-    always @(posedge clk) begin
-        if (in_last) begin
-            entry_value1 <= in_value1;
-            entry_index1 <= in_index1;
-            entry_value2 <= in_value2;
-            entry_index2 <= in_index2;
-            entry_code <= in_code[6:0];
-        end
+    always @(posedge entry_clk) begin
+        entry_value1 <= in_value1;
+        entry_index1 <= in_index1;
+        entry_value2 <= in_value2;
+        entry_index2 <= in_index2;
+        entry_code <= in_code[6:0];
     end
 
     assign out_ol_entry = {9'd0, entry_code, 3'd0, entry_index2, entry_value2, 3'd0, entry_index1, entry_value1};
@@ -97,6 +102,42 @@ module kvc_quantizer (
     reg [3:0]  compare_sign;
     reg [31:0] compare_passed;
 
+    // clock gates
+    kvc_clock_gate u_capture_gate (
+        .clk     (clk),
+        .en      (in_valid | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (capture_clk)
+    );
+
+    kvc_clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (in_last | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+    );
+
+    kvc_clock_gate u_align_gate (
+        .clk     (clk),
+        .en      (capture_valid | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (align_clk)
+    );
+
+    kvc_clock_gate u_compare_gate (
+        .clk     (clk),
+        .en      (align_valid | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (compare_clk)
+    );
+
+    kvc_clock_gate u_out_gate (
+        .clk     (clk),
+        .en      (compare_valid | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (out_clk)
+    );
+
     // thresholds (2k + 1) x significand of the scale
     wire [7:0] threshold0 = {4'd0, align_significand};
     wire [7:0] threshold1 = {4'd0, align_significand} * 8'd3;
@@ -123,14 +164,12 @@ module kvc_quantizer (
             wire       above = ~distance[9] & (distance[8:3] != 6'd0);
             wire       below = distance[9];
 
-            always @(posedge clk) begin
-                if (capture_valid) begin
-                    align_sign[lane] <= word[15] & ~zero;
-                    align_fraction[7 * lane + 6:7 * lane] <= word[6:0];
-                    align_shift[3 * lane + 2:3 * lane] <= distance[2:0];
-                    align_all[lane] <= above & ~zero;
-                    align_none[lane] <= below | zero;
-                end
+            always @(posedge align_clk) begin
+                align_sign[lane] <= word[15] & ~zero;
+                align_fraction[7 * lane + 6:7 * lane] <= word[6:0];
+                align_shift[3 * lane + 2:3 * lane] <= distance[2:0];
+                align_all[lane] <= above & ~zero;
+                align_none[lane] <= below | zero;
             end
 
             // element x 2^7 against each threshold x 2^7
@@ -148,11 +187,9 @@ module kvc_quantizer (
             assign passed[6] = (high > threshold6) | ((high == threshold6) & rest);
             assign passed[7] = (high > threshold7) | (high == threshold7);
 
-            always @(posedge clk) begin
-                if (align_valid) begin
-                    compare_sign[lane] <= align_sign[lane];
-                    compare_passed[8 * lane + 7:8 * lane] <= align_none[lane] ? 8'd0 : align_all[lane] ? 8'hff : passed;
-                end
+            always @(posedge compare_clk) begin
+                compare_sign[lane] <= align_sign[lane];
+                compare_passed[8 * lane + 7:8 * lane] <= align_none[lane] ? 8'd0 : align_all[lane] ? 8'hff : passed;
             end
 
             // thermometer to magnitude, clamped to 7 up and -8 down
@@ -164,31 +201,23 @@ module kvc_quantizer (
             wire [3:0] positive = thermometer[7] ? 4'd7 : {1'b0, count};
             wire [3:0] negative = thermometer[7] ? 4'b1000 : 4'd0 - {1'b0, count};
 
-            always @(posedge clk) begin
-                if (compare_valid) begin
-                    out_res[4 * lane + 3:4 * lane] <= compare_sign[lane] ? negative : positive;
-                end
+            always @(posedge out_clk) begin
+                out_res[4 * lane + 3:4 * lane] <= compare_sign[lane] ? negative : positive;
             end
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (capture_valid) begin
-            align_tag <= capture_tag;
-            align_significand <= scale_significand;
-        end
+    always @(posedge align_clk) begin
+        align_tag <= capture_tag;
+        align_significand <= scale_significand;
     end
 
-    always @(posedge clk) begin
-        if (align_valid) begin
-            compare_tag <= align_tag;
-        end
+    always @(posedge compare_clk) begin
+        compare_tag <= align_tag;
     end
 
-    always @(posedge clk) begin
-        if (compare_valid) begin
-            out_tag <= compare_tag;
-        end
+    always @(posedge out_clk) begin
+        out_tag <= compare_tag;
     end
 
     always @(posedge clk) begin

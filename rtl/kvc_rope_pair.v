@@ -3,8 +3,7 @@
 // products rounded once to BF16 in kvc_rope_sum.  Both sums of a pair share
 // the exponent comparison, because x' and y' take their terms from x and y alike.
 module kvc_rope_pair (
-    input  wire        clk,
-    input  wire [3:0]  stage_en,
+    input  wire [3:0]  stage_clk,
     input  wire [15:0] x,
     input  wire [15:0] y,
     input  wire [14:0] cos_mag,
@@ -56,57 +55,53 @@ assign exp_distance = exp_swap ? (9'd0 - exp_diff) : exp_diff;
 assign shift_value = (exp_distance > 9'd32) ? 6'd32 : exp_distance[5:0];
 
 // products and term signs
-always @(posedge clk) begin
-    if (stage_en[0]) begin
-        xc_product <= {1'b1, x[6:0]} * cos_mag;
-        xs_product <= {1'b1, x[6:0]} * sin_mag;
-        yc_product <= {1'b1, y[6:0]} * cos_mag;
-        ys_product <= {1'b1, y[6:0]} * sin_mag;
-        xc_neg <= x[15] ^ cos_neg;
-        xs_neg <= x[15] ^ sin_neg;
-        yc_neg <= y[15] ^ cos_neg;
-        minus_ys_neg <= ~(y[15] ^ sin_neg);
-        x_zero_q <= x_zero;
-        y_zero_q <= y_zero;
-        special <= (x_exp == 8'hFF) | (y_exp == 8'hFF);
-        swap <= exp_swap;
-        shift <= shift_value;
-        exp_max <= exp_swap ? y_exp_used : x_exp_used;
-    end
+always @(posedge stage_clk[0]) begin
+    xc_product <= {1'b1, x[6:0]} * cos_mag;
+    xs_product <= {1'b1, x[6:0]} * sin_mag;
+    yc_product <= {1'b1, y[6:0]} * cos_mag;
+    ys_product <= {1'b1, y[6:0]} * sin_mag;
+    xc_neg <= x[15] ^ cos_neg;
+    xs_neg <= x[15] ^ sin_neg;
+    yc_neg <= y[15] ^ cos_neg;
+    minus_ys_neg <= ~(y[15] ^ sin_neg);
+    x_zero_q <= x_zero;
+    y_zero_q <= y_zero;
+    special <= (x_exp == 8'hFF) | (y_exp == 8'hFF);
+    swap <= exp_swap;
+    shift <= shift_value;
+    exp_max <= exp_swap ? y_exp_used : x_exp_used;
 end
 
 // x' = x c - y s
 kvc_rope_sum u_x_sum (
-    .clk      (clk),
-    .stage_en (stage_en[3:1]),
-    .a_mag    (xc_product),
-    .a_neg    (xc_neg),
-    .a_zero   (x_zero_q),
-    .b_mag    (ys_product),
-    .b_neg    (minus_ys_neg),
-    .b_zero   (y_zero_q),
-    .swap     (swap),
-    .shift    (shift),
-    .exp_max  (exp_max),
-    .special  (special),
-    .result   (x_rotated)
+    .stage_clk (stage_clk[3:1]),
+    .a_mag     (xc_product),
+    .a_neg     (xc_neg),
+    .a_zero    (x_zero_q),
+    .b_mag     (ys_product),
+    .b_neg     (minus_ys_neg),
+    .b_zero    (y_zero_q),
+    .swap      (swap),
+    .shift     (shift),
+    .exp_max   (exp_max),
+    .special   (special),
+    .result    (x_rotated)
 );
 
 // y' = x s + y c
 kvc_rope_sum u_y_sum (
-    .clk      (clk),
-    .stage_en (stage_en[3:1]),
-    .a_mag    (xs_product),
-    .a_neg    (xs_neg),
-    .a_zero   (x_zero_q),
-    .b_mag    (yc_product),
-    .b_neg    (yc_neg),
-    .b_zero   (y_zero_q),
-    .swap     (swap),
-    .shift    (shift),
-    .exp_max  (exp_max),
-    .special  (special),
-    .result   (y_rotated)
+    .stage_clk (stage_clk[3:1]),
+    .a_mag     (xs_product),
+    .a_neg     (xs_neg),
+    .a_zero    (x_zero_q),
+    .b_mag     (yc_product),
+    .b_neg     (yc_neg),
+    .b_zero    (y_zero_q),
+    .swap      (swap),
+    .shift     (shift),
+    .exp_max   (exp_max),
+    .special   (special),
+    .result    (y_rotated)
 );
 
 endmodule

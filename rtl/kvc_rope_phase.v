@@ -1,7 +1,7 @@
 // Sine and cosine of one rotation pair at a position, four register stages.
+// Each stage runs on its own gated clock from the rotation lanes.
 module kvc_rope_phase (
-    input  wire        clk,
-    input  wire [3:0]  stage_en,
+    input  wire [3:0]  stage_clk,
     input  wire [15:0] pos,
     input  wire [5:0]  pair,
     output reg  [14:0] cos_mag,
@@ -31,30 +31,24 @@ kvc_rope_freq u_freq (
     .freq (freq)
 );
 
-always @(posedge clk) begin
-    if (stage_en[0]) begin
-        freq_q <= freq;
-        pos_q <= pos;
-    end
+always @(posedge stage_clk[0]) begin
+    freq_q <= freq;
+    pos_q <= pos;
 end
 
 assign low_product = pos_q[7:0] * freq_q;
 assign high_product = pos_q[15:8] * freq_q[15:0];
 
-always @(posedge clk) begin
-    if (stage_en[1]) begin
-        low_part <= low_product;
-        high_part <= high_product;
-    end
+always @(posedge stage_clk[1]) begin
+    low_part <= low_product;
+    high_part <= high_product;
 end
 
 assign phase = low_part + {high_part, 8'd0};
 
-always @(posedge clk) begin
-    if (stage_en[2]) begin
-        quadrant <= phase[23:22];
-        index <= phase[21:15];
-    end
+always @(posedge stage_clk[2]) begin
+    quadrant <= phase[23:22];
+    index <= phase[21:15];
 end
 
 // quarter-wave lookup, mirrored index in odd quadrants
@@ -68,13 +62,11 @@ kvc_rope_table u_sin_table (
     .value (sin_value)
 );
 
-always @(posedge clk) begin
-    if (stage_en[3]) begin
-        cos_mag <= cos_value;
-        sin_mag <= sin_value;
-        cos_neg <= quadrant[1] ^ quadrant[0];
-        sin_neg <= quadrant[1];
-    end
+always @(posedge stage_clk[3]) begin
+    cos_mag <= cos_value;
+    sin_mag <= sin_value;
+    cos_neg <= quadrant[1] ^ quadrant[0];
+    sin_neg <= quadrant[1];
 end
 
 endmodule

@@ -6,8 +6,7 @@
 // or more, and because every table entry is at least 201, a nonzero product
 // is at least 2^14, so the result then keeps 13 bits above the sticky bit.
 module kvc_rope_sum (
-    input  wire        clk,
-    input  wire [2:0]  stage_en,
+    input  wire [2:0]  stage_clk,
     input  wire [22:0] a_mag,
     input  wire        a_neg,
     input  wire        a_zero,
@@ -73,17 +72,15 @@ assign larger = swap ? b_used : a_used;
 assign smaller = swap ? a_used : b_used;
 assign smaller_shifted = {smaller, 41'd0} >> shift;
 
-always @(posedge clk) begin
-    if (stage_en[0]) begin
-        larger_q <= larger;
-        smaller_kept <= smaller_shifted[63:32];
-        smaller_sticky <= |smaller_shifted[31:0];
-        larger_neg <= swap ? b_neg : a_neg;
-        subtract <= a_neg ^ b_neg;
-        exp_align <= exp_max;
-        zero_align <= a_zero & b_zero;
-        special_align <= special;
-    end
+always @(posedge stage_clk[0]) begin
+    larger_q <= larger;
+    smaller_kept <= smaller_shifted[63:32];
+    smaller_sticky <= |smaller_shifted[31:0];
+    larger_neg <= swap ? b_neg : a_neg;
+    subtract <= a_neg ^ b_neg;
+    exp_align <= exp_max;
+    zero_align <= a_zero & b_zero;
+    special_align <= special;
 end
 
 // add or subtract magnitudes, both differences at once
@@ -93,20 +90,18 @@ assign word_sum = {1'b0, larger_word} + {1'b0, smaller_word};
 assign word_diff = {1'b0, larger_word} - {1'b0, smaller_word};
 assign word_diff_swapped = {1'b0, smaller_word} - {1'b0, larger_word};
 
-always @(posedge clk) begin
-    if (stage_en[1]) begin
-        if (~subtract) begin
-            magnitude <= word_sum;
-        end else if (word_diff[33]) begin
-            magnitude <= word_diff_swapped;
-        end else begin
-            magnitude <= word_diff;
-        end
-        sign_add <= larger_neg ^ (subtract & word_diff[33]);
-        exp_add <= exp_align;
-        zero_add <= zero_align;
-        special_add <= special_align;
+always @(posedge stage_clk[1]) begin
+    if (~subtract) begin
+        magnitude <= word_sum;
+    end else if (word_diff[33]) begin
+        magnitude <= word_diff_swapped;
+    end else begin
+        magnitude <= word_diff;
     end
+    sign_add <= larger_neg ^ (subtract & word_diff[33]);
+    exp_add <= exp_align;
+    zero_add <= zero_align;
+    special_add <= special_align;
 end
 
 // normalize
@@ -124,16 +119,14 @@ assign normalized = magnitude << lead_zeros;
 // the leading bit at word bit j has the biased exponent j + exp - 32
 assign exp_normal = {2'b00, exp_add} + 10'd1 - {4'd0, lead_zeros};
 
-always @(posedge clk) begin
-    if (stage_en[2]) begin
-        mantissa <= normalized[33:26];
-        round_bit <= normalized[25];
-        sticky_bit <= |normalized[24:0];
-        exp_round <= exp_normal;
-        sign_round <= sign_add;
-        zero_round <= zero_add | (magnitude == 34'd0);
-        special_round <= special_add;
-    end
+always @(posedge stage_clk[2]) begin
+    mantissa <= normalized[33:26];
+    round_bit <= normalized[25];
+    sticky_bit <= |normalized[24:0];
+    exp_round <= exp_normal;
+    sign_round <= sign_add;
+    zero_round <= zero_add | (magnitude == 34'd0);
+    special_round <= special_add;
 end
 
 // round to nearest even, then range

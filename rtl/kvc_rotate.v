@@ -6,6 +6,7 @@
 module kvc_rotate (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        in_valid,
     input  wire [63:0] in_data,
     input  wire [31:0] in_tag,
@@ -19,14 +20,19 @@ localparam ROT_LAT = 9;
 wire        in_key;
 reg  [ROT_LAT-1:1] valid_q;
 reg  [ROT_LAT-1:1] key_q;
-reg  [63:0] data_q [1:ROT_LAT-1];
-reg  [31:0] tag_q [1:ROT_LAT-1];
+wire [63:0] data_q [0:ROT_LAT-1];
+wire [31:0] tag_q [0:ROT_LAT-1];
 
 wire [14:0] cos_mag [0:1];
 wire [14:0] sin_mag [0:1];
 wire        cos_neg [0:1];
 wire        sin_neg [0:1];
 wire [63:0] rotated;
+
+wire [ROT_LAT-1:0] slot_load;
+wire [ROT_LAT-1:0] slot_clk;
+wire [7:0]  key_load;
+wire [7:0]  key_clk;
 
 genvar      stage;
 genvar      pair;
@@ -46,21 +52,47 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (in_valid) begin
-        data_q[1] <= in_data;
-        tag_q[1] <= in_tag;
-    end
-end
+// Each slot bank is gated by its stage's valid, and the phase and product banks of
+// both pairs by the stage's key flag. The gates are open in reset, so no bank keeps
+// an unknown afterwards.
+assign slot_load = {valid_q, in_valid};
+assign key_load = {key_q[7:1], in_key};
 
 generate
-    for (stage = 2; stage < ROT_LAT; stage = stage + 1) begin : g_stage
-        always @(posedge clk) begin
-            if (valid_q[stage-1]) begin
-                data_q[stage] <= data_q[stage-1];
-                tag_q[stage] <= tag_q[stage-1];
-            end
+    for (stage = 0; stage < ROT_LAT; stage = stage + 1) begin : g_slot_gate
+        kvc_clock_gate u_gate (
+            .clk     (clk),
+            .en      (slot_load[stage] | ~rst_n),
+            .scan_en (scan_en),
+            .gclk    (slot_clk[stage])
+        );
+    end
+
+    for (stage = 0; stage < 8; stage = stage + 1) begin : g_key_gate
+        kvc_clock_gate u_gate (
+            .clk     (clk),
+            .en      (key_load[stage] | ~rst_n),
+            .scan_en (scan_en),
+            .gclk    (key_clk[stage])
+        );
+    end
+endgenerate
+
+assign data_q[0] = in_data;
+assign tag_q[0] = in_tag;
+
+generate
+    for (stage = 1; stage < ROT_LAT; stage = stage + 1) begin : g_stage
+        reg [63:0] data;
+        reg [31:0] tag;
+
+        always @(posedge slot_clk[stage-1]) begin
+            data <= data_q[stage-1];
+            tag <= tag_q[stage-1];
         end
+
+        assign data_q[stage] = data;
+        assign tag_q[stage] = tag;
     end
 endgenerate
 
@@ -68,19 +100,17 @@ endgenerate
 generate
     for (pair = 0; pair < 2; pair = pair + 1) begin : g_pair
         kvc_rope_phase u_phase (
-            .clk      (clk),
-            .stage_en ({key_q[3:1], in_key}),
-            .pos      (in_tag[20:5]),
-            .pair     ({in_tag[25:21], pair[0]}),
-            .cos_mag  (cos_mag[pair]),
-            .sin_mag  (sin_mag[pair]),
-            .cos_neg  (cos_neg[pair]),
-            .sin_neg  (sin_neg[pair])
+            .stage_clk (key_clk[3:0]),
+            .pos       (in_tag[20:5]),
+            .pair      ({in_tag[25:21], pair[0]}),
+            .cos_mag   (cos_mag[pair]),
+            .sin_mag   (sin_mag[pair]),
+            .cos_neg   (cos_neg[pair]),
+            .sin_neg   (sin_neg[pair])
         );
 
         kvc_rope_pair u_pair (
-            .clk       (clk),
-            .stage_en  (key_q[7:4]),
+            .stage_clk (key_clk[7:4]),
             .x         (data_q[4][32*pair+15:32*pair]),
             .y         (data_q[4][32*pair+31:32*pair+16]),
             .cos_mag   (cos_mag[pair]),
@@ -94,11 +124,9 @@ generate
 endgenerate
 
 // output bank
-always @(posedge clk) begin
-    if (valid_q[ROT_LAT-1]) begin
-        out_data <= key_q[ROT_LAT-1] ? rotated : data_q[ROT_LAT-1];
-        out_tag <= tag_q[ROT_LAT-1];
-    end
+always @(posedge slot_clk[ROT_LAT-1]) begin
+    out_data <= key_q[ROT_LAT-1] ? rotated : data_q[ROT_LAT-1];
+    out_tag <= tag_q[ROT_LAT-1];
 end
 
 endmodule

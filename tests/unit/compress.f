@@ -1,3 +1,5 @@
+tests/models/ICGx1_ASAP7_75t_L.v
+rtl/kvc_clock_gate.v
 rtl/kvc_group_stats.v
 rtl/kvc_scale.v
 rtl/kvc_group_buffer.v

@@ -21,6 +21,7 @@ module kvc_compress_tb;
     kvc_compress dut (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
         .cfg_key_bias   (cfg_key_bias),
         .cfg_value_bias (cfg_value_bias),
         .in_valid       (in_valid),

@@ -62,6 +62,7 @@ module kvc_egress_tb;
     kvc_egress dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .cfg_pool_base (cfg_pool_base),
         .close_valid   (close_valid),
         .close_kind    (close_kind),

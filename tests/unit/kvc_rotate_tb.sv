@@ -16,6 +16,7 @@ logic [31:0] out_tag;
 kvc_rotate dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_data   (in_data),
     .in_tag    (in_tag),

@@ -1,3 +1,5 @@
+tests/models/ICGx1_ASAP7_75t_L.v
+rtl/kvc_clock_gate.v
 rtl/kvc_rope_freq.v
 rtl/kvc_rope_table.v
 rtl/kvc_rope_phase.v

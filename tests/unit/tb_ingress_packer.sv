@@ -104,6 +104,7 @@ module tb_ingress_packer;
     kvc_packer u_packer (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .in_valid(delay_valid[DELAY-1]),
         .in_res(delay_res[DELAY-1]),
         .in_tag(delay_tag[DELAY-1]),
