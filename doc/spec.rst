@@ -423,7 +423,7 @@ scan ports      level      clock   chains   flops a chain
 38              top        pclk    1        86
 =============== ========== ======= ======== ==============
 
-The counts are from the placement runs of both levels: 5,850 flops in ``kv_core`` and 2,806 in the top. The RTL ties ``scan_out`` low, and the layout drives it. There is one clock gate, the KV clock gate, and its test enable is on ``scan_en``, so that the partition is clocked in shift. ``scan_en`` also opens the clamps. In shift both rails must be up.
+The counts are from the placement runs of both levels: 5,850 flops in ``kv_core`` and 2,806 in the top. The RTL ties ``scan_out`` low, and the layout drives it. Every clock gate has its test enable on ``scan_en``, so that every bank is clocked in shift. Besides the KV clock gate, ``kv_core`` has 64 gates on its stage register banks (rotation stages, group statistics, the group buffer's entries, quantizer stages, the packer's row slices and egress's per-kind and W registers), which clock 82% of its flops. Each gate's enable is the bank's load condition or the module's reset, so that no bank keeps an unknown after reset. ``scan_en`` also opens the clamps. In shift both rails must be up.
 
 The floorplan check walks every chain through the placed netlist from its ``scan_in`` bit to its ``scan_out`` bit and passes at both levels (run record Floorplan check on a bad input).
 
