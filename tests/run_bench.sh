@@ -14,7 +14,7 @@ fi
 models=$(ls rtl/models/*.v tests/models/*.v 2>/dev/null)
 bench="tb/kvc_ref_pkg.sv tb/kvc_apb_master.sv tb/kvc_axi_slave.sv tb/kvc_ingress_driver.sv tb/calypso_kvc_tb.sv"
 
-verilator --binary --timing --timescale 1ns/1ps -j 2 --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+verilator --binary --timing --timescale 1ns/1ps -j 2 --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
   --top-module calypso_kvc_tb -o bench --Mdir "$out/obj" $models $rtl $bench > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
