@@ -48,3 +48,27 @@ check-powerdown: $(CELL_MODELS)
 check-slvt:
 	@python3 tests/slvt/vt_mix.py --max-share $(SLVT_MAX_SHARE) \
 		$(patsubst %,--lef %,$(CELL_LEFS) $(MACRO_LEFS) $(KV)/kv_core.lef) $(SLVT_DEFS)
+
+# Flat timing across both levels, from the sign-off runs' final netlists and parasitics
+FLAT_TOP_DIR ?= $(BUILD_DIR)/signoff/calypso_kvc
+FLAT_KV_DIR ?= $(BUILD_DIR)/signoff/kv_core
+FLAT_DIR := $(BUILD_DIR)/checks/flat
+FLAT_MODES := func kvoff shift
+FLAT_CORNERS := SS FF
+
+.PHONY: check-flat
+check-flat:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    libs="$(SLOW_LIBS) $(MACRO_LIBS)"; \
+	    [ $$corner = FF ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
+	    MODE=$$mode CORNER=$$corner TOP_DIR=$(FLAT_TOP_DIR) KV_DIR=$(FLAT_KV_DIR) LIBS="$$libs" \
+	      REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
+	      sta -no_splash -exit tests/flat/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1; \
+	    grep -h "^flat \|FLAT FAIL" $(FLAT_DIR)/$$mode.$$corner.log || echo "FLAT FAIL: $$mode $$corner did not finish"; \
+	    grep -q "FLAT PASS" $(FLAT_DIR)/$$mode.$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
