@@ -194,8 +194,6 @@ module kvc_group_buffer (
         if (rst_n) begin
             assert (!(in_valid && !release_valid && count == DEPTH));
             assert (!(in_valid && in_tag[0] && collecting));
-            assert (!(stats_valid && ready_groups == 2'd2 && !group_done));
-            assert (!(scale_valid && ready_groups == 2'd2 && !group_done));
         end
     end
 

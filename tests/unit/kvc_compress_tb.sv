@@ -487,4 +487,13 @@ module kvc_compress_tb;
         $finish;
     end
 
+    // The group store holds two groups. These checks stood in the buffer's RTL, where a random start
+    // state before the partition's registered reset could fire them; here they run after reset only.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(dut.u_buffer.stats_valid && dut.u_buffer.ready_groups == 2'd2 && !dut.u_buffer.group_done));
+            assert (!(dut.u_buffer.scale_valid && dut.u_buffer.ready_groups == 2'd2 && !dut.u_buffer.group_done));
+        end
+    end
+
 endmodule
