@@ -309,10 +309,4 @@ module kv_core (
             kv_idle <= ingress_stopped & pages_empty & (rotate_slots == 5'd0) & ~rotate_valid & ~compress_busy & ~packer_busy & egress_idle;
     end
 
-    // a macro is never written and read in one cycle
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((page_write & sp_ce) == 4'd0);
-    end
-
 endmodule

@@ -105,10 +105,6 @@ module kvc_egress (
             close_ptr <= close_ptr + 3'd1;
     end
 
-    always @(posedge clk) begin
-        if (rst_n)
-            assert (!(close_valid && queue_full));
-    end
 
     // frame lookup
     wire lookup_free = !pg_req_valid || pg_req_ready;
@@ -147,10 +143,6 @@ module kvc_egress (
         end
     end
 
-    always @(posedge clk) begin
-        if (rst_n)
-            assert (!(pg_rsp_valid && lookups_out == 3'd0 && !lookup_sent));
-    end
 
     // write addresses, residues then outliers of each page
     reg       address_outlier;
@@ -372,10 +364,6 @@ module kvc_egress (
         end
     end
 
-    always @(posedge clk) begin
-        if (rst_n)
-            assert (!(beat_full[0] && beat_full[1]));
-    end
 
     // W register and skid register
     reg [255:0] skid_data;
@@ -502,10 +490,6 @@ module kvc_egress (
         end
     end
 
-    always @(posedge clk) begin
-        if (rst_n)
-            assert (!(response_taken && pages_out == 3'd0));
-    end
 
     // idle once nothing is queued, looked up, written or waiting for completion
     always @(posedge clk) begin

@@ -179,22 +179,4 @@ module kvc_group_buffer (
     assign release_code = store_code[store_read];
     assign release_bias = store_bias[store_read];
 
-    // depth and framing checks
-    reg collecting;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            collecting <= 1'b0;
-        end else if (in_valid & ~in_tag[0]) begin
-            collecting <= in_tag[23:21] != 3'd7;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(in_valid && !release_valid && count == DEPTH));
-            assert (!(in_valid && in_tag[0] && collecting));
-        end
-    end
-
 endmodule

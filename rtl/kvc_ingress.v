@@ -291,12 +291,4 @@ module kvc_ingress (
 
     assign stopped = stop_close & (open_valid == 2'b00) & at_boundary & ~out_valid;
 
-    // stage page count per kind stays within two
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(credits[0] == 2'd3 || credits[1] == 2'd3));
-            assert (!(free_valid && credits[free_kind] == 2'd0));
-        end
-    end
-
 endmodule

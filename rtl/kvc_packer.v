@@ -169,12 +169,4 @@ module kvc_packer (
 
     assign busy = close_valid | row_wr_en | (ol_wr_en != 2'b00);
 
-    // a kind closes again only after its previous close has been reported
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(close_now[0] && close_pending[0] && close_pick != 1'b0));
-            assert (!(close_now[1] && close_pending[1] && close_pick != 1'b1));
-        end
-    end
-
 endmodule

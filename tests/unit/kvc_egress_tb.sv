@@ -557,4 +557,15 @@ module kvc_egress_tb;
         $finish;
     end
 
+    // Invariants of the RTL, checked here after reset. In the RTL they fired in gate-level simulation at the
+    // top, where the partition starts from random state before its registered reset arrives.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(dut.close_valid && dut.queue_full));
+            assert (!(dut.pg_rsp_valid && dut.lookups_out == 3'd0 && !dut.lookup_sent));
+            assert (!(dut.beat_full[0] && dut.beat_full[1]));
+            assert (!(dut.response_taken && dut.pages_out == 3'd0));
+        end
+    end
+
 endmodule

@@ -487,4 +487,15 @@ module tb_ingress_packer;
         $finish;
     end
 
+    // Invariants of the RTL, checked here after reset. In the RTL they fired in gate-level simulation at the
+    // top, where the partition starts from random state before its registered reset arrives.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(u_ingress.credits[0] == 2'd3 || u_ingress.credits[1] == 2'd3));
+            assert (!(u_ingress.free_valid && u_ingress.credits[u_ingress.free_kind] == 2'd0));
+            assert (!(u_packer.close_now[0] && u_packer.close_pending[0] && u_packer.close_pick != 1'b0));
+            assert (!(u_packer.close_now[1] && u_packer.close_pending[1] && u_packer.close_pick != 1'b1));
+        end
+    end
+
 endmodule

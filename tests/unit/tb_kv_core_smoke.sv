@@ -352,4 +352,24 @@ module tb_kv_core_smoke;
         $finish;
     end
 
+    // markers reach the group buffer only between groups
+    reg buffer_collecting = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            buffer_collecting <= 1'b0;
+        else if (u_core.u_compress.u_buffer.in_valid & ~u_core.u_compress.u_buffer.in_tag[0])
+            buffer_collecting <= u_core.u_compress.u_buffer.in_tag[23:21] != 3'd7;
+    end
+
+    // Invariants of the RTL, checked here after reset. In the RTL they fired in gate-level simulation at the
+    // top, where the partition starts from random state before its registered reset arrives.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert ((u_core.page_write & u_core.sp_ce) == 4'd0);
+            assert (!(u_core.u_compress.u_buffer.in_valid && !u_core.u_compress.u_buffer.release_valid && u_core.u_compress.u_buffer.count == u_core.u_compress.u_buffer.DEPTH));
+            assert (!(u_core.u_compress.u_buffer.in_valid && u_core.u_compress.u_buffer.in_tag[0] && buffer_collecting));
+        end
+    end
+
 endmodule
