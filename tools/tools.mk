@@ -8,6 +8,10 @@ EQCHECK ?= eqcheck
 # swapped in after the floorplan), and flops without a scan twin.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
+# The tree builder spends skew on setup unless bounded; its slew aim is at the slow corner, which leaves the
+# typical corner's clock pins under 60 ps.
+CTS_ARGS = -max_skew 30 -max_slew 60
+
 # synthesis of one level: $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES,BLACKBOXES)
 synthesize = echo "synthesis $(1)" && mkdir -p $(2) && \
 	TOP=$(1) SYNTH_DIR=$(2) SDC_FILE=$(3) RTL_FILES="$(4)" BLACKBOXES="$(5)" RTL_INCLUDE=$(RTL_DIR) \
@@ -52,7 +56,7 @@ $(KV)/equivalence/layout.pass: $(KV)/synth.v $(KV)/4_place.odb flow/strip_scan_o
 
 # ---------------------------------------------------------------------------------------------------------
 # Simulation for the checks under tests/ (mk/checks.mk). The scripts there compose a run as
-#   $(SIM) [$(SIM_GATES)] $(SIM_FILES) LIST.f $(SIM_TOP) TOP +PLUSARGS
+#   $(SIM) [$(SIM_GATES)] [$(SIM_KNOWN_CELLS)] $(SIM_FILES) LIST.f $(SIM_TOP) TOP +PLUSARGS
 # and read its log; they name no simulator or option themselves.
 POPPY ?= poppy
 SIM_THREADS ?= 3
@@ -60,4 +64,7 @@ SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --tim
 SIM_GATES = -nospecify
 SIM_FILES = -f
 SIM_TOP = --top
-SIM_ENV = SIM="$(SIM)" SIM_GATES="$(SIM_GATES)" SIM_FILES="$(SIM_FILES)" SIM_TOP="$(SIM_TOP)"
+# flops and latches of the kit's models start from a seeded random value instead of unknown
+SIM_KNOWN_CELLS = -initreg random:1
+SIM_ENV = SIM="$(SIM)" SIM_GATES="$(SIM_GATES)" SIM_FILES="$(SIM_FILES)" SIM_TOP="$(SIM_TOP)" \
+	SIM_KNOWN_CELLS="$(SIM_KNOWN_CELLS)"
