@@ -1,10 +1,12 @@
-# kv_core's views for the top: the LEF, or the Liberty of one corner
+# kv_core's views for the top, from its routed database: the LEF, or the Liberty of one corner
 set timing_view 1
+set ::clock_tree_built 1
 source flow/setup.tcl
 
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $build/kv_core.lef
 } else {
-    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_timing_model -library_name kv_core_$::env(VIEW) $build/kv_core_$::env(VIEW).lib
 }

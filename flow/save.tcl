@@ -4,3 +4,16 @@ proc save_stage {name} {
     write_def $::build/$name.def
     write_verilog $::build/$name.v
 }
+
+# timing, area and limits of the stage just run, at every corner loaded
+proc report_stage {name} {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::build/${name}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::build/${name}_hold.rpt
+    report_wns > $::build/${name}_summary.rpt
+    report_tns >> $::build/${name}_summary.rpt
+    report_worst_slack -min >> $::build/${name}_summary.rpt
+    report_tns -min >> $::build/${name}_summary.rpt
+    report_clock_skew >> $::build/${name}_summary.rpt
+    report_design_area >> $::build/${name}_summary.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::build/${name}_summary.rpt
+}

@@ -13,6 +13,21 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# kv_core's pins lie on the tracks of its own die. Its origin here is on no track of M4 to M7, so the top's
+# tracks on those layers are moved by the origin's remainder to meet the pins; M1 to M3 keep the cells' grid.
+set block [ord::get_db_block]
+set partition_x [ord::microns_to_dbu [expr {$margin + $kv_x}]]
+set partition_y [ord::microns_to_dbu [expr {$margin + $kv_y}]]
+foreach name {M4 M5 M6 M7} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $name]]
+    lassign [$grid getGridPatternX 0] x_offset - x_pitch
+    lassign [$grid getGridPatternY 0] y_offset - y_pitch
+    odb::dbTrackGrid_destroy $grid
+    make_tracks $name \
+        -x_offset [ord::dbu_to_microns [expr {($partition_x + $x_offset) % $x_pitch}]] -x_pitch [ord::dbu_to_microns $x_pitch] \
+        -y_offset [ord::dbu_to_microns [expr {($partition_y + $y_offset) % $y_pitch}]] -y_pitch [ord::dbu_to_microns $y_pitch]
+}
+
 set left $margin
 set bottom $margin
 set right [expr {$margin + $core_width}]
@@ -20,7 +35,6 @@ set top [expr {$margin + $core_height}]
 set band_top [expr {$bottom + $band_height}]
 set strip_bottom [expr {$top - $strip_height}]
 set column_left [expr {$left + $kv_width}]
-set block [ord::get_db_block]
 
 proc macros_of {master} {
     set found {}

@@ -31,12 +31,15 @@ proc macros_of {master} {
 # stage pages: keys K0, K1 stacked on the west edge with pins facing east, values V0, V1 on the east edge with
 # pins facing west, both stacks against the north edge. The wrappers sort keys first.
 lassign [macros_of fakeram7_64x256] key0 key1 value0 value1
+# Stacked pages stand four rows apart: abutting, the router found no legal way into the M4 pins at the seam.
 set page_width 33.25
 set page_height 46.8
+set seam 1.08
+set lower [expr {$top - 2 * $page_height - $seam}]
 place_macro -macro_name $key1 -location [list $left [expr {$top - $page_height}]] -orientation MY
-place_macro -macro_name $key0 -location [list $left [expr {$top - 2 * $page_height}]] -orientation MY
+place_macro -macro_name $key0 -location [list $left $lower] -orientation MY
 place_macro -macro_name $value1 -location [list [expr {$right - $page_width}] [expr {$top - $page_height}]] -orientation R0
-place_macro -macro_name $value0 -location [list [expr {$right - $page_width}] [expr {$top - 2 * $page_height}]] -orientation R0
+place_macro -macro_name $value0 -location [list [expr {$right - $page_width}] $lower] -orientation R0
 
 # outlier lists either side of the AXI mux's channel at the south centre, pins facing it
 lassign [macros_of fakeram7_128x64] key_outliers value_outliers

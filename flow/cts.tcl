@@ -1,0 +1,106 @@
+# clock tree of one level, then setup repair at the slow corner and hold repair at both
+source flow/setup.tcl
+source flow/save.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and above, which has 19.
+set_wire_rc -clock -layer M5
+
+# The memories' clock pins come off the net while the tree is built, since the tree builder would give them a
+# tree of their own, balanced apart from the registers' and clocked well before them.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram7_* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend memory_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+    {*}$::env(CTS_ARGS)
+
+# the nets of a tree that reach register clock pins, below its root net, through its buffers and inverters
+proc leaf_nets {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set further {}
+        foreach net $nets {
+            set registers 0
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} continue
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|CKINV|CKBUF)} $master]} {
+                    lappend further [[$inst findITerm Y] getNet]
+                } elseif {[[$term getMTerm] getName] eq "CLK" && [string match SDF* $master]} {
+                    incr registers
+                }
+            }
+            if {$registers} { lappend leaves $net }
+        }
+        set nets $further
+    }
+    return $leaves
+}
+
+# Each memory hangs on the register tree beside its nearest registers: a copy of their leaf buffer, on the same
+# net, drives the memory's clock pin alone, so that the memory is clocked with them and their leaf keeps its load.
+set index 0
+foreach item $memory_clocks {
+    lassign $item pin root
+    lassign [$pin getAvgXY] - x y
+    set leaf ""
+    set nearest 1e12
+    foreach net [leaf_nets $root] {
+        foreach term [$net getITerms] {
+            if {[[$term getMTerm] getName] ne "CLK"} continue
+            lassign [$term getAvgXY] - sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set leaf $net
+            }
+        }
+    }
+    foreach term [$leaf getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_memory_$index]
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$driver getLocation] dx dy
+    $buffer setLocation [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "memory clock [[$pin getInst] getName] beside [$driver getName], [format %.1f [ord::dbu_to_microns $nearest]] um from a register"
+    incr index
+}
+global_connect
+detailed_placement
+
+# port budgets follow the tree, so the constraints are read again with it built
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 5_cts_before_repair
+
+# setup at the slow corner, then hold at both, with a margin for flat timing across the levels
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin 12
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_cts -out_file $build/5_cts_tree.rpt
+report_stage 5_cts
+save_stage 5_cts

@@ -1,0 +1,34 @@
+# kv_core ECO on the routed database: port buffers, then hold at the fast corner on extracted wires
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/save.tcl
+source flow/port_buffers.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set_propagated_clock [all_clocks]
+
+# The route stage repaired hold on global-route estimates; extracted, the memories' write data missed by up to
+# 15 ps at the fast corner, so hold is repaired again here on the extracted wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 8_eco_before
+
+remove_fillers
+global_route -start_incremental
+
+# Sign-off wants a buffer at every port that switches; placement left 72 ports on logic directly.
+buffer_ports_left [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+save_stage 8_eco
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 8_eco

@@ -1,0 +1,36 @@
+# global route, repair on its wires, then the detailed route of one level
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/save.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# Without -allow_congestion, global route stops here on edges short of tracks, so that the cause is mended in
+# placement rather than routed through. Edges over the adjusted capacity with tracks free only show in its log.
+set_global_routing_layer_adjustment M2-M7 0.3
+global_route -congestion_report_file $build/6_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 6_global_route
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage 6_global_repair
+
+# antennas: the platform's LEF states no rules, so the check counts what there is and repair runs only on a find
+set antennas [check_antennas -report_file $build/6_route_antenna.rpt]
+puts "antenna violations on global routes: $antennas"
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+}
+
+detailed_route -output_drc $build/6_route_drc.rpt -verbose 1
+save_stage 6_route
