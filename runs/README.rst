@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Times are at SS with ideal clocks, since no level has a
-clock tree yet, so hold is the figure before any hold repair. Overflow is the global router's total at the
-end of placement (a check run after the stage, with 0.3 adjustment on M2 to M7). No level has been routed in
-detail, so there is no DRC count yet.
+Each row is a run of the flow that decided something. Placement rows are timed at SS with ideal clocks, so
+their hold is the figure before any hold repair, and their overflow is the global router's total in a check
+after the stage, with 0.3 adjustment on M2 to M7. Sign-off rows give sign-off's worst slack over its modes and
+corners on extracted wires (0 where setup is met), the overflow of the route stage's global route (edges over
+the adjusted capacity, all with free tracks), and the DRC markers beyond a stock block's.
 
 ===================================== =========== ======== ========= ========== ========== ===== ============
 run                                   stage       WNS (ps) TNS (ps)  hold (ps)  overflow   DRC   area (um2)
@@ -21,12 +22,20 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `top_clock_gate`_                     placement   0        0         -9.1       7          --    21,522
 `top_ground_join`_                    grid        --       --        --         --         --    --
 `floorplan_check`_                    check       --       --        --         --         --    --
+`kv_core_first_route`_ (first)        sign-off    0        0         +8.0       7          0     11,194
+`kv_core_first_route`_ (second)       sign-off    0        0         +9.1       13         0     11,187
+`kv_core_first_route`_ (third)        sign-off    0        0         +10.3      32         0     11,202
+`top_first_route`_ (first)            sign-off    0        0         +7.5       8          0     20,866
+`top_first_route`_ (second)           sign-off    0        0         +7.5       8          0     20,866
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
-give synthesis's own area with the memories. "est." marks synthesis's estimate of the layout. The two
-top_region_exclusion rows placed a provisional top netlist, before the top's RTL was complete. Every timing
-figure of the top rests on kv_core's timing view from its placement, so it is an estimate.
+give synthesis's own area with the memories, and the first two sign-off rows of kv_core sign-off's utilisation
+times the core, since their databases were rebuilt before the area was read. "est." marks synthesis's estimate of the layout. The two
+top_region_exclusion rows placed a provisional top netlist, before the top's RTL was complete. The top's
+placement rows rest on kv_core's timing view from its placement, and its sign-off rows on the view from its
+routed database; neither includes the paths inside kv_core, and paths through the memories rest on their
+typical-only views, so all of these are estimates.
 
 .. _first_synthesis: first_synthesis.rst
 .. _kv_core_placement: kv_core_placement.rst
@@ -35,3 +44,5 @@ figure of the top rests on kv_core's timing view from its placement, so it is an
 .. _top_clock_gate: top_clock_gate.rst
 .. _top_ground_join: top_ground_join.rst
 .. _floorplan_check: floorplan_check.rst
+.. _kv_core_first_route: kv_core_first_route.rst
+.. _top_first_route: top_first_route.rst

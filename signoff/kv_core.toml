@@ -4,8 +4,8 @@ design = "designs/kv_core.json"
 
 [files]
 synth = "build/kv_core/synth.v"
-def = "build/kv_core/6_final.def"
-gds = "build/kv_core/6_final.gds"
+def = "build/kv_core/8_eco.def"
+gds = "build/kv_core/8_eco.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +23,18 @@ model = ["rtl/models/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
+
+# Egress writes whole 32-byte beats in incrementing bursts, so these AXI fields are fixed by the RTL.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awsize", "m_axi_awburst", "m_axi_wstrb"]
+reason = "every write is an INCR burst of full 32-byte beats with all strobes set"
+
+# For a write that is not exclusive, OKAY and EXOKAY are both success; only bresp[1] tells an error.
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]"]
+reason = "egress reads only bresp[1], which marks SLVERR and DECERR"
 
 [[inserted]]
 hold = { scan_en = 0 }
