@@ -1,6 +1,6 @@
 # Sign-off of the top level, calypso_kvc, with kv_core as a hardened block
 # The bumps' feed points follow the die, so the grid step writes them beside the layout.
-include = ["signoff/calypso_kvc.limits.toml", "build/calypso_kvc/power_sources.toml"]
+include = ["signoff/calypso_kvc.limits.toml", "signoff/calypso_kvc.power.toml"]
 design = "design.json"
 
 [files]
@@ -85,3 +85,9 @@ scheme = "static"
 from = ["u_core.m_axi_wstrb", "u_core.m_axi_awsize", "u_core.m_axi_awburst"]
 to = ["m_axi_wstrb", "m_axi_awsize", "m_axi_awburst"]
 reason = "kv_core ties these AXI fields (INCR bursts of full beats), and its timing view gives them no clock"
+
+# The bump feed points are written by the top's grid step and committed, so that a clean checkout can read
+# this configuration before any layout exists; this holds the copy to the build.
+[[rebuilt]]
+committed = "signoff/calypso_kvc.power.toml"
+built = "build/calypso_kvc/power_sources.toml"
