@@ -5,7 +5,7 @@ Calypso-KVC is delivered as one hard block, ``calypso_kvc``, on two supplies. VD
 
 The ports, registers and their rules are in the Calypso-KVC interface document, and the floorplan, clocking, budgets and power intent in the Calypso-KVC specification. These notes say what the chip has to provide and what it gets.
 
-The block is not signed off yet. Both levels are placed and pass their floorplan check, while the clock tree, routing and sign-off are in progress. The README carries the current status.
+The block is not signed off yet. Both levels are routed to GDS, ``kv_core`` has passed sign-off, and the top still misses its static IR-drop limit. The README carries the current status.
 
 Deliverables
 ------------
@@ -23,8 +23,8 @@ SDC, scan shift                 ``constraints/calypso_kvc.shift.sdc``           
 synthesized netlists            ``synth.v`` of each level                                    ``synth``    built
 placed netlists and DEF         ``4_place.v`` and ``4_place.def`` of each level              ``place``    built
 partition's LEF and Liberty     ``build/kv_core/kv_core.lef``, ``kv_core_{ss,tt,ff}.lib``    ``abstract`` built, for the top's own use
-final netlists and DEF          ``7_final.v`` and ``7_final.def`` of each level              ``final``    not yet produced
-GDS                             ``build/calypso_kvc/7_final.gds``                            ``gds``      not yet produced
+final netlists and DEF          ``8_eco.v`` and ``8_eco.def`` of each level                  ``gds``      built
+GDS                             ``build/calypso_kvc/8_eco.gds``, ``kv_core`` merged in       ``gds``      built
 block LEF                                                                                                 not yet written by the flow
 Liberty, ON and KV_OFF                                                                                    not yet written by the flow
 SPEF                                                                                                      not yet written by the flow
@@ -112,7 +112,7 @@ The counts are from the placement runs and can change until the final netlists a
 Supply and IR drop
 ------------------
 
-The block expects a 40 um bump array centred on its die, with power and VSS alternating in both directions and power at the bottom-left position. Over the 195.48 x 150.12 um die that gives 4 VDD bumps, 6 VDD_KV bumps over the partition and 10 VSS bumps (specification, Power grid and IR drop). A chip bump plan with another phase or pitch needs the block's grid to be rebuilt.
+The block expects a 40 um bump array centred on its die, with power and VSS alternating in both directions and power at the bottom-left position. Over the 191.16 x 147.96 um die that gives 4 VDD bumps, 6 VDD_KV bumps over the partition and 10 VSS bumps (specification, Power grid and IR drop). A chip bump plan with another phase or pitch needs the block's grid to be rebuilt.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak workload, measured from the bump landings down. The block's share of it is 2.4% at the workload itself, 1.9% in the top and 0.5% in ``kv_core``, on every rail. Drop in the package and bumps is the chip's. The analysis assumes a 16 um bump landing on the M9 straps, and a different landing changes the feed points that the grid step writes.
 
@@ -121,19 +121,16 @@ Not yet signed off
 
 The block is not signed off. These steps have run:
 
-- synthesis of both levels, and equivalence of ``kv_core``'s RTL, synthesized and placed netlists,
-- floorplan, power grid and placement of both levels, with the floorplan and scan check passing at both,
-- the grid's connectivity check on VDD, VDD_KV and VSS,
-- the bench's workload run, which measured 32 cycles a vector.
+- synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS of both levels, with the floorplan and scan check passing at both and equivalence of ``kv_core``'s RTL, synthesized and placed netlists,
+- a full sign-off of ``kv_core``, which passed, and of the top, which met timing, DRC and LVS and failed static IR drop on VDD, VDD_KV and VSS,
+- flat timing across both levels in every mode at SS and FF,
+- the reset, scan shift and power-down simulations on the placed netlists.
 
-These have not run yet:
+These have not run or not passed yet:
 
-- the clock tree and hold repair at FF,
-- detailed routing and extraction,
-- sign-off timing in ``func``, ``kvoff`` and ``shift`` at the slow and fast corners,
-- static IR drop on both rails,
-- DRC and LVS,
-- the power-down simulation on the final netlist (it runs on the placed netlists until then),
-- the block's LEF, its Liberty models for both power states, and its SPEF.
+- the top's static IR drop (VDD 10.96%, VDD_KV 4.67%, VSS 4.37% against 1.9%),
+- a sign-off of both levels on the frozen RTL,
+- the power-down simulation on the routed netlists,
+- the block's LEF, its Liberty models for both power states, and its SPEF as hand-off views.
 
-Until those pass, every timing figure is from placement with ideal clocks and rests on the memories' typical-only views, so it is an estimate.
+Every slack through a memory rests on the memories' typical-only views, so it is an estimate.

@@ -283,23 +283,23 @@ Paging takes one operation at a time, in the order completion, table access from
 Floorplan
 ---------
 
-The outline is fixed by 53% utilization at 1.3:1, east-west, from the measured synthesized area with scan and the macros at their LEF size. The areas are from the run record First synthesis, and the floorplan computes the outline from them on a grid of four rows (1.08 um).
+The outline follows from 53% utilization at 1.3:1, east-west, of the measured synthesized area with scan and the macros at their LEF size, on a grid of four rows (1.08 um). It was first computed from the run record First synthesis and fixed at RTL freeze from the synthesis of the frozen RTL, with the stage banks' clock gates, which made ``kv_core`` smaller.
 
 ====================================== ================= ==========================================
 item                                   area (um2)        source
 ====================================== ================= ==========================================
-``kv_core`` cells, scan flops counted   4,336             synthesis of the complete RTL
-top cells, scan flops counted           1,745             first synthesis
+``kv_core`` cells, scan flops counted   3,753             synthesis at RTL freeze
+top cells, scan flops counted           1,759             synthesis at RTL freeze
 stage pages                             4 x 1,556         33.25 x 46.80 um
 outlier lists                           2 x 361           16.72 x 21.60 um
 page table and free list                6 x 351           8.36 x 42.00 um
-total                                   15,134
-core at 53%                             28,555
+total                                   14,565
+core at 53%                             27,481
 ====================================== ================= ==========================================
 
-The height is the square root of 28,555 / 1.3, or 148.2 um, which rounds to 147.96 um on the grid, and the width is then 193.32 um (aspect 1.307). The top's die adds a margin of 1.08 um on every side for the pins, so it is 195.48 x 150.12 um. The later synthesis of the top at 1,759 um2 falls on the same outline, at 53.0%.
+The height is the square root of 27,481 / 1.3, or 145.4 um, which rounds to 145.80 um on the grid, and the width is then 189.00 um (aspect 1.296). The top's die adds a margin of 1.08 um on every side for the pins, so it is 191.16 x 147.96 um, or 28,284 um2. The floorplan script now holds these figures, and the floorplan check holds later synthesis to 53% on them.
 
-The remaining 47% also holds the hold buffers. By the estimate of the design review (finding R10), every SRAM input misses hold at FF by 22 to 32 ps against the macros' 50 ps hold, which is 1,454 input pins, and scan adds about 1,600 more hold buffers. We budget 3,000 hold cells (300 um2), about 1% of the core. Hold repair has not run yet, so the budget is not yet measured.
+The remaining 47% also holds the hold buffers. By the estimate of the design review (finding R10), every SRAM input misses hold at FF by 22 to 32 ps against the macros' 50 ps hold, which is 1,454 input pins, and scan adds about 1,600 more hold buffers. We budget 3,000 hold cells (300 um2), about 1% of the core. Hold repair has run in the routed builds, but the number of cells it added has not been counted against this budget.
 
 Regions
 ~~~~~~~
@@ -307,15 +307,15 @@ Regions
 ========================== ======================================= =================================================================
 region                     rectangle in core coordinates (um)      holds
 ========================== ======================================= =================================================================
-south band (VDD)           x 0 to 193.32, y 0 to 32.40             pass-through stage 1 at the west end and stage 2 at the east end, the bus on M4 and M6, AXI clamps and port buffers under ``kv_core``'s AXI pins, paging logic, sequencer and APB bridge to the east, the KV clock gate
-east column (VDD)          x 156.60 to 193.32, y 32.40 to 147.96   the six 256x32 macros in two rows of three, and the clamp enable on its way north
-north strip (VDD)          x 0 to 156.60, y 141.48 to 147.96       ingress port buffers and the ``in_ready`` clamp
-``kv_core`` (VDD_KV)       x 0 to 156.60, y 32.40 to 141.48        the datapath, stage pages and outlier lists
+south band (VDD)           x 0 to 189.00, y 0 to 32.40             pass-through stage 1 at the west end and stage 2 at the east end, the bus on M4 and M6, AXI clamps and port buffers under ``kv_core``'s AXI pins, paging logic, sequencer and APB bridge to the east, the KV clock gate
+east column (VDD)          x 152.28 to 189.00, y 32.40 to 145.80   the six 256x32 macros in two rows of three, and the clamp enable on its way north
+north strip (VDD)          x 0 to 152.28, y 139.32 to 145.80       ingress port buffers and the ``in_ready`` clamp
+``kv_core`` (VDD_KV)       x 0 to 152.28, y 32.40 to 139.32        the datapath, stage pages and outlier lists
 ========================== ======================================= =================================================================
 
 The band is 32.40 um high (120 rows). It must carry 512 pass-through pins on each side at two-track spacing, which is 0.096 um a pin on M4 and 0.128 um on M6. Using both layers, 512 pins need 512 / (1/0.096 + 1/0.128) = 28.1 um of edge, and the band adds room for the bus's tracks along its length. No macro stands in the band, so the bus keeps both horizontal layers from end to end, and its flops and repeaters stay in always-on rows. The two pass-through stages are held by placement regions 30 um wide, 6 um in from each edge, so that the port buffers fit between them and the pins. The column is 36.72 um wide, three 8.36 um macros with their channels, and the strip 6.48 um (24 rows).
 
-The areas are not shared evenly. ``kv_core``'s rectangle (156.60 x 109.08 um) holds its cells and macros at 66% after synthesis and 68% placed (run record kv_core placement), while the always-on area is about a third used, because the band and the column are sized by pins and macros rather than by cells. The whole top places at 75% with ``kv_core`` counted as a block (run record Top placement: the KV clock gate).
+The areas are not shared evenly. ``kv_core``'s rectangle (152.28 x 106.92 um) holds its cells and macros at 70% after routing (run record kv_core: first route and sign-off), while the always-on area is about a third used, because the band and the column are sized by pins and macros rather than by cells. The whole top places at 75% with ``kv_core`` counted as a block (run record Top placement: the KV clock gate).
 
 Macros
 ~~~~~~
@@ -325,17 +325,17 @@ Macros
 ================================= =========== ================== ======== ==================================================
 macro                             level       position (um)      orient.  placement
 ================================= =========== ================== ======== ==================================================
-K0 (``g_stage[0]``)               kv_core     (0.54, 14.98)      MY       west edge, below K1, pins east
-K1 (``g_stage[1]``)               kv_core     (0.54, 61.78)      MY       west edge, against the north edge, pins east
-V0 (``g_stage[2]``)               kv_core     (122.81, 14.98)    R0       east edge, below V1, pins west
-V1 (``g_stage[3]``)               kv_core     (122.81, 61.78)    R0       east edge, against the north edge, pins west
-key outlier list                  kv_core     (53.48, 13.54)     MY       west of the 16.2 um channel at the south centre
-value outlier list                kv_core     (86.40, 13.54)     R0       east of that channel
-free list 0, 1                    top         (159.48, 56.40),   MY, R0   lower row of the column, facing across one channel
-                                              (172.34, 56.40)
-page table 0                      top         (185.20, 56.40)    R0       lower row, facing the second's back
+K0 (``g_stage[0]``)               kv_core     (0.54, 11.71)      MY       west edge, below K1, pins east
+K1 (``g_stage[1]``)               kv_core     (0.54, 59.62)      MY       west edge, against the north edge, pins east
+V0 (``g_stage[2]``)               kv_core     (118.49, 11.71)    R0       east edge, below V1, pins west
+V1 (``g_stage[3]``)               kv_core     (118.49, 59.62)    R0       east edge, against the north edge, pins west
+key outlier list                  kv_core     (51.32, 13.54)     MY       west of the 16.2 um channel at the south centre
+value outlier list                kv_core     (84.24, 13.54)     R0       east of that channel
+free list 0, 1                    top         (155.16, 54.26),   MY, R0   lower row of the column, facing across one channel
+                                              (168.02, 54.26)
+page table 0                      top         (180.88, 54.26)    R0       lower row, facing the second's back
 page table 1, 2, 3                top         x as above,        MY, R0,  upper row, against the top of the column
-                                              y 107.04           R0
+                                              y 104.90           R0
 ================================= =========== ================== ======== ==================================================
 
 Inside ``kv_core`` the data flows from ingress at the north to the packer at the south, between the two columns of stage pages. Each kind's read data is selected and registered beside its column (``kvc_egress_column``), so only 256 bits a kind reach the AXI mux at the south centre. The column's two rows of 256x32 macros stand 8.64 um apart, which leaves rows for buffers next to the upper row's pins, and both rows stand against the top of the column, which leaves a pocket above the band for paging's logic (run record Top placement: the memory column). Every macro has a keep-out of 2 um, and ``kv_core`` one of 1 um.
