@@ -1,4 +1,4 @@
-# outline of the block and its regions, from both levels' synthesized areas with scan
+# outline of the block and its regions, and the synthesized area with scan that the floorplan check holds to it
 
 # 53% utilization at 1.3:1 east-west, memories at their LEF size
 set utilization 0.53
@@ -12,14 +12,12 @@ foreach name {kv_core calypso_kvc} {
         set area [expr {$area + $count * [ord::dbu_to_microns [$cell getWidth]] * [ord::dbu_to_microns [$cell getHeight]]}]
     }
 }
-set core_area [expr {$area / $utilization}]
 
-# sizes on a grid of four rows (1.08 um), which is also 20 sites
-proc on_grid {value} {
-    expr {round($value / 1.08) * 1.08}
-}
-set core_height [on_grid [expr {sqrt($core_area / $aspect)}]]
-set core_width [on_grid [expr {$core_area / $core_height}]]
+# The outline was fixed at RTL freeze. The areas measured then (kv_core 3,753.4 um2 and the top 1,758.6 um2
+# with scan, and the memories) at 53% and 1.3:1 gave 189.00 x 145.80 um of core on a grid of four rows
+# (1.08 um). The floorplan check holds later synthesis to the same utilization.
+set core_width 189.00
+set core_height 145.80
 
 # regions of the top, in core coordinates: the band is set by the 512 pass-through pins a side, the column by
 # three 256x32 memories and their channels
