@@ -20,3 +20,19 @@ $(KV)/4_place.def: $(KV)/4_place.odb ;
 ci-early: $(KV)/4_place.def $(TOP)/synth.v
 	$(SIGNOFF) run signoff/kv_core.toml --early $(KV)/4_place.def -j 6
 	$(SIGNOFF) run signoff/calypso_kvc.toml --early $(TOP)/synth.v -j 6
+
+# The whole sign-off, outside CI: both levels to GDS, the sign-off command at each level, then the project's
+# own checks on the final netlists. Every step runs, and the target fails if any of them failed.
+SIGNOFF_CORES ?= 8
+FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/8_eco.v SCAN_KV_NETLIST=$(KV)/8_eco.v \
+	POWERDOWN_TOP_NETLIST=$(TOP)/8_eco.v POWERDOWN_KV_NETLIST=$(KV)/8_eco.v SLVT_DEFS="$(KV)/8_eco.def $(TOP)/8_eco.def"
+
+.PHONY: signoff
+signoff: gds abstract
+	@status=0; \
+	$(SIGNOFF) run signoff/kv_core.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/calypso_kvc.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in check-flat check-xprop check-scan check-powerdown check-slvt; do \
+	  $(MAKE) --no-print-directory $$check $(FINAL_NETLISTS) || status=1; \
+	done; \
+	exit $$status

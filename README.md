@@ -1,0 +1,79 @@
+Calypso-KVC
+===========
+
+Calypso-KVC is the key/value cache compression and paging unit of an on-device NPU. It takes key and value head vectors from the vector unit, four BF16 elements a cycle, rotates the keys by their position, keeps the two largest elements of every 32-element group as BF16 outliers and packs the rest as signed 4-bit residues against an FP8 scale. Pages of 16 tokens go to memory over a 256-bit AXI4 write master, and a descriptor tells software what landed where. The block also carries the 512-bit activation bus from the matrix engine to the vector unit, two register stages deep. The datapath is a hardened partition, `kv_core`, on the switched supply VDD_KV; the top level, `calypso_kvc`, is always on.
+
+The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
+
+![calypso_kvc after routing, with kv_core as a block at the north west and the memory column at the east](runs/calypso_kvc_route.png)
+
+Status
+------
+
+The block is **not signed off**. `kv_core` reached SIGNOFF PASS in its third full run (RTL of commit 6d955f3, flow of commit e5f7911). The top, `calypso_kvc`, is routed to GDS with no DRC marker and meets setup and hold in every mode, but fails static IR drop on all three rails, and its last full run also failed `levels`, because kv_core's RTL changed after kv_core's passing run. Both levels must be rebuilt and signed off from the current RTL.
+
+RTL freeze is declared at the commit that carries this README. The RTL changed last to move kv_core's invariant checks into its unit tests (no logic change), and from now on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core).
+
+Closed:
+- specification, interface, integration notes and design review (`doc/`), the paging protocol's model check (`make model`)
+- the whole RTL at four lanes, the self-checking bench (twelve runs) and its reference model
+- bench, 100% line and branch coverage and mutants at both levels in sign-off; CI
+- both levels through clock tree, routing, ECO and GDS; kv_core SIGNOFF PASS
+- flat timing across both levels in every mode at SS and FF; scan shift, reset, power-down and Vt-mix checks
+
+Open (`signoff/pending` and below):
+- the top's static IR drop: VDD 10.96%, VDD_KV 4.67% and VSS 4.37% against 1.9%; the memory column's path from M8 to the memories' pins and the partition's feed through M8 straps at 20 um are the causes found so far
+- a full sign-off of both levels on the current RTL (the top's `levels` check)
+- the power-down, scan and reset simulations have run on the placed netlists, not yet on the routed ones
+- the hold margin across the boundary at FF is +1.1 ps in the flat run
+
+Targets and results
+-------------------
+
+Figures come from the runs named, all at commit fa24cb6 or the RTL noted above; `runs/README.rst` has the run table.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock | 909 ps at SS, 5% OCV, 27/8 ps uncertainty | kv_core setup +17.7 ps, hold +10.3 ps; top setup +25.1 ps, hold +7.5 ps | sign-off of each level |
+| flat timing, both levels | no negative slack | worst setup +10.5 ps (func SS), worst hold +1.1 ps (func and kvoff FF) | `make check-flat` |
+| throughput | at most 32 cycles a 128-element vector | 32 | bench `workload` run in sign-off |
+| lanes | 2 to 4 | 4 | RTL |
+| cells (synthesis) | kv_core at most 1.5 x 82,000; top 1.5 x 14,000 | kv_core 21,743; top 11,601 | sign-off `size` |
+| outline | 53% at 1.3:1 | core 189.00 x 145.80 um (1.296:1), die 28,284 um2 | floorplan check |
+| SLVT share | at most 25% | kv_core 5.3%, top 0.8% | `make check-slvt` (placed) |
+| static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core 0.44%; top VDD 10.96%, VDD_KV 4.67%, VSS 4.37% | sign-off `ir` |
+| DRC, LVS | clean | 0 markers and LVS pass at both levels | sign-off |
+| scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` (placed) |
+| clock gating | stage banks gated | 64 gates in kv_core over 82% of its flops, plus the KV clock gate | RTL, synthesis |
+| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the placed netlists | `make check-powerdown` |
+| power at the workload | | kv_core 46.9 mW (36.5 mW of it in the memories), top with kv_core 88.3 mW | sign-off `power` |
+
+Memory timing rests on the kit's typical-only SRAM views with a 10% derate, so every slack through a memory is an estimate.
+
+Documents
+---------
+
+| document | contents |
+|---|---|
+| `doc/spec.rst` | the specification: numerics, units, levels, clocks and modes, memories, floorplan, power grid, test |
+| `doc/interface.rst` | ports, registers, memory layout, where requests meet, power states, resets |
+| `doc/integration.rst` | notes for chip integration |
+| `doc/design_review.rst` | the plan review's findings, fixes and covering tests |
+| `doc/paging_model.rst` | the model check of the page ownership protocol |
+| `runs/README.rst` | the table of layout runs and a record of each run that decided something |
+| `tools/README.rst` | the tools, their versions and which one runs each step |
+
+Building and testing
+--------------------
+
+The project needs the machine's chip tools: synthesis, place and route, simulation and equivalence (see `tools/README.rst`), OpenROAD for pictures, Verilator, and the `signoff` command, which is the project's sign-off. `make model` also needs rumur (`apt-get install rumur`). `build/` may be a link to a cache folder.
+
+| command | does |
+|---|---|
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 23 minutes on a clean clone, measured with a sign-off running beside it |
+| `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
+| `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
+| `make signoff` is not written yet | run `signoff run signoff/kv_core.toml`, then `signoff run signoff/calypso_kvc.toml`, and `make check-flat` on their results |
+| `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core` |
+| `make model` | the two Murphi models of the paging protocol (outside CI) |
+| `make check-xprop check-scan check-powerdown check-slvt` | the project's own checks (`mk/checks.mk`) |
