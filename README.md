@@ -73,7 +73,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 23 minutes on a clean clone, measured with a sign-off running beside it |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
-| `make signoff` is not written yet | run `signoff run signoff/kv_core.toml`, then `signoff run signoff/calypso_kvc.toml`, and `make check-flat` on their results |
+| `make signoff` | both levels to GDS, the sign-off command at each level, then flat timing and the reset, scan, power-down and Vt checks on the final netlists (outside CI; it has not yet been run whole from a clean checkout) |
 | `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core` |
 | `make model` | the two Murphi models of the paging protocol (outside CI) |
 | `make check-xprop check-scan check-powerdown check-slvt` | the project's own checks (`mk/checks.mk`) |
