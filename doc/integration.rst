@@ -124,13 +124,12 @@ The block is not signed off. These steps have run:
 - synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS of both levels, with the floorplan and scan check passing at both and equivalence of ``kv_core``'s RTL, synthesized and placed netlists,
 - a full sign-off of ``kv_core``, which passed, and of the top, which met timing, DRC and LVS and failed static IR drop on VDD, VDD_KV and VSS,
 - flat timing across both levels in every mode at SS and FF,
-- the reset, scan shift and power-down simulations on the placed netlists.
+- the scan shift and power-down simulations on the routed netlists, and the reset simulation on the placed ones.
 
 These have not run or not passed yet:
 
 - the top's static IR drop (VDD 10.96%, VDD_KV 4.67%, VSS 4.37% against 1.9%),
 - a sign-off of both levels on the frozen RTL,
-- the power-down simulation on the routed netlists,
 - the block's LEF, its Liberty models for both power states, and its SPEF as hand-off views.
 
 Every slack through a memory rests on the memories' typical-only views, so it is an estimate.

@@ -19,12 +19,12 @@ Closed:
 - the whole RTL at four lanes, the self-checking bench (twelve runs) and its reference model
 - bench, 100% line and branch coverage and mutants at both levels in sign-off; CI
 - both levels through clock tree, routing, ECO and GDS; kv_core SIGNOFF PASS
-- flat timing across both levels in every mode at SS and FF; scan shift, reset, power-down and Vt-mix checks
+- flat timing across both levels in every mode at SS and FF; scan shift and power-down simulations on the routed netlists; reset and Vt-mix checks on the placed ones
 
 Open (`signoff/pending` and below):
 - the top's static IR drop: VDD 10.96%, VDD_KV 4.67% and VSS 4.37% against 1.9%; the memory column's path from M8 to the memories' pins and the partition's feed through M8 straps at 20 um are the causes found so far
 - a full sign-off of both levels on the current RTL (the top's `levels` check)
-- the power-down, scan and reset simulations have run on the placed netlists, not yet on the routed ones
+- the four-state reset simulation has run on the synthesized and placed netlists, not yet on the routed ones
 - the hold margin across the boundary at FF is +1.1 ps in the flat run
 
 Targets and results
@@ -43,9 +43,9 @@ Figures come from the runs named, all at commit fa24cb6 or the RTL noted above; 
 | SLVT share | at most 25% | kv_core 5.3%, top 0.8% | `make check-slvt` (placed) |
 | static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core 0.44%; top VDD 10.96%, VDD_KV 4.67%, VSS 4.37% | sign-off `ir` |
 | DRC, LVS | clean | 0 markers and LVS pass at both levels | sign-off |
-| scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` (placed) |
+| scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` on the routed netlists |
 | clock gating | stage banks gated | 64 gates in kv_core over 82% of its flops, plus the KV clock gate | RTL, synthesis |
-| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the placed netlists | `make check-powerdown` |
+| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the routed netlists (kv_core from the frozen RTL, the top from its recorded run) | `make check-powerdown` |
 | power at the workload | | kv_core 46.9 mW (36.5 mW of it in the memories), top with kv_core 88.3 mW | sign-off `power` |
 
 Memory timing rests on the kit's typical-only SRAM views with a 10% derate, so every slack through a memory is an estimate.
