@@ -90,10 +90,22 @@ before the last one also passed, in 9 minutes. The bad power-down run went on to
 15 minutes with the partition's outputs unknown everywhere. The harness now ends a run after 200 failures,
 which has not been exercised yet.
 
+Routed netlists
+---------------
+
+After routing, check-scan and check-powerdown ran on ``8_eco.v`` of both levels, kv_core's rebuilt from the
+frozen RTL and the top's from its recorded sign-off run. Both passed:
+
+::
+
+    check-scan: PASS (39 chains, longest 454)
+    POWERDOWN PASS (4 windows, 0 of 2806 always-on flops unknown before the first)
+    check-powerdown: PASS (+test=power +seed=5)
+
+The power-down run took 223 s of simulation.
+
 Not yet checked
 ---------------
 
-- The power-down check on the routed (final) netlists: set ``POWERDOWN_TOP_NETLIST`` and
-  ``POWERDOWN_KV_NETLIST`` to them once routing writes them.
-- check-scan and check-slvt on the routed netlists and DEFs (``SCAN_*`` and ``SLVT_DEFS``).
+- check-xprop and check-slvt on the routed netlists and DEFs (``make signoff`` runs them there).
 - Only one seed of the power test (``POWERDOWN_RUN``) has been run on netlists.
