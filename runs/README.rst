@@ -25,6 +25,7 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `kv_core_first_route`_ (first)        sign-off    0        0         +8.0       7          0     11,194
 `kv_core_first_route`_ (second)       sign-off    0        0         +9.1       13         0     11,187
 `kv_core_first_route`_ (third)        sign-off    0        0         +10.3      32         0     11,202
+`kv_core_first_route`_ (frozen RTL)   sign-off    0        0         +10.3      32         0     11,202
 `top_first_route`_ (first)            sign-off    0        0         +7.5       8          0     20,866
 `top_first_route`_ (second)           sign-off    0        0         +7.5       8          0     20,866
 ===================================== =========== ======== ========= ========== ========== ===== ============

@@ -10,7 +10,7 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 Status
 ------
 
-The block is **not signed off**. `kv_core` reached SIGNOFF PASS in its third full run (RTL of commit 6d955f3, flow of commit e5f7911). The top, `calypso_kvc`, is routed to GDS with no DRC marker and meets setup and hold in every mode, but fails static IR drop on all three rails, and its last full run also failed `levels`, because kv_core's RTL changed after kv_core's passing run. Both levels must be rebuilt and signed off from the current RTL.
+The block is **not signed off**. `kv_core` reached SIGNOFF PASS on the frozen RTL (RTL of commit 2416a5c, flow of commit e5f7911 with the outline then fixed at the same figures), 28 checks passed. The top, `calypso_kvc`, is routed to GDS with no DRC marker and meets setup and hold in every mode, but fails static IR drop on all three rails, and its last full run also failed `levels`, because it was made before kv_core's last RTL change. The top must be rebuilt on kv_core's new views and signed off again.
 
 RTL freeze is declared at the commit that carries this README. The RTL changed last to move kv_core's invariant checks into its unit tests (no logic change), and from now on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core).
 
@@ -18,19 +18,19 @@ Closed:
 - specification, interface, integration notes and design review (`doc/`), the paging protocol's model check (`make model`)
 - the whole RTL at four lanes, the self-checking bench (twelve runs) and its reference model
 - bench, 100% line and branch coverage and mutants at both levels in sign-off; CI
-- both levels through clock tree, routing, ECO and GDS; kv_core SIGNOFF PASS
+- both levels through clock tree, routing, ECO and GDS; kv_core SIGNOFF PASS on the frozen RTL
 - flat timing across both levels in every mode at SS and FF; scan shift and power-down simulations on the routed netlists; reset and Vt-mix checks on the placed ones
 
 Open (`signoff/pending` and below):
 - the top's static IR drop: VDD 10.96%, VDD_KV 4.67% and VSS 4.37% against 1.9%; the memory column's path from M8 to the memories' pins and the partition's feed through M8 straps at 20 um are the causes found so far
-- a full sign-off of both levels on the current RTL (the top's `levels` check)
+- a full sign-off of the top on kv_core's views from the frozen RTL (the top's `levels` check)
 - the four-state reset simulation has run on the synthesized and placed netlists, not yet on the routed ones
 - the hold margin across the boundary at FF is +1.1 ps in the flat run
 
 Targets and results
 -------------------
 
-Figures come from the runs named, all at commit fa24cb6 or the RTL noted above; `runs/README.rst` has the run table.
+Figures come from the runs named: kv_core's from its sign-off on the frozen RTL, the top's from its second full run (commit fa24cb6's flow, kv_core's RTL of commit 6d955f3), flat timing from those two levels' final netlists; `runs/README.rst` has the run table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,7 +60,7 @@ Documents
 | `doc/integration.rst` | notes for chip integration |
 | `doc/design_review.rst` | the plan review's findings, fixes and covering tests |
 | `doc/paging_model.rst` | the model check of the page ownership protocol |
-| `runs/README.rst` | the table of layout runs and a record of each run that decided something |
+| `runs/README.rst` | the table of layout runs and a record of each run that decided something; `runs/kv_core_route.png` shows the routed partition |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 Building and testing
