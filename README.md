@@ -27,6 +27,12 @@ Open (`signoff/pending` and below):
 - the four-state reset simulation has run on the synthesized and placed netlists, not yet on the routed ones
 - the hold margin across the boundary at FF is +1.1 ps in the flat run
 
+Known weaknesses:
+- five mutants survive at the top: four change nothing at any port (a close flag read only on the last beat, the partition's clock running while it is held in reset, a queue flag masked by the stage-page credits, a rotation stage's test enable) and one only delays an APB access by a `clk` cycle, which the interface allows
+- the placement equivalence proof runs with the checker's pulse rule off, so glitches there are not judged, and sign-off's RTL check rests 208 of 19,127 compare points (rotation products) on random cycles
+- the power-down simulation has run with one seed of the bench's power run
+- the kit's SRAM views are typical only
+
 Targets and results
 -------------------
 
