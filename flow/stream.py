@@ -45,5 +45,8 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(out)
+# Without timestamps the same layout always streams to the same bytes, so a rebuilt GDS matches the one signed off.
+saving = pya.SaveLayoutOptions()
+saving.gds2_write_timestamps = False
+merged.write(out, saving)
 print(f"wrote {out}")
