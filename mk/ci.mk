@@ -25,7 +25,8 @@ ci-early: $(KV)/4_place.def $(TOP)/synth.v
 # own checks on the final netlists. Every step runs, and the target fails if any of them failed.
 SIGNOFF_CORES ?= 8
 FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/8_eco.v SCAN_KV_NETLIST=$(KV)/8_eco.v \
-	POWERDOWN_TOP_NETLIST=$(TOP)/8_eco.v POWERDOWN_KV_NETLIST=$(KV)/8_eco.v SLVT_DEFS="$(KV)/8_eco.def $(TOP)/8_eco.def"
+	POWERDOWN_TOP_NETLIST=$(TOP)/8_eco.v POWERDOWN_KV_NETLIST=$(KV)/8_eco.v SLVT_DEFS="$(KV)/8_eco.def $(TOP)/8_eco.def" \
+	XPROP_NETLISTS="synth:$(TOP)/synth.v:$(KV)/synth.v route:$(TOP)/8_eco.v:$(KV)/8_eco.v"
 
 .PHONY: signoff
 signoff: gds abstract
