@@ -368,22 +368,24 @@ Power grid and IR drop
 
 ``kv_core`` has a grid of its own. VDD and VSS rails run on M1 and M2 along the rows, with straps on M5 (0.12 um) and M6 (0.288 um) at a pitch of 5.4 um, and M7 straps of 0.544 um at a pitch of 10.8 um. The M7 straps are the block's supply pins. The memories' supply pins are on M4 and are reached from the M5 straps.
 
-The top builds the same lower grid over the always-on area and adds a mesh of 1.6 um straps at a pitch of 20 um on M8 and M9. Over the always-on area the mesh carries VDD and VSS. Over ``kv_core`` a grid of its own carries VDD_KV and VSS on M8 and M9 and lands on the partition's M7 straps. VDD_KV has no strap outside the partition, and its M9 straps are its pins. VSS is shared, and the grid script joins each of the partition's M9 ground straps to the top's strap at the same x across the gap (7 joins). The connectivity check passes on VDD, VDD_KV and VSS (run record Top grid: the shared ground).
+The top builds the same lower grid over the always-on area. Above it, M8 and M9 carry power only, and since the kit gives them 0.4 ohm a square they are covered as far as the rules allow: straps of 2 um (the widest M8 takes) with 1 um between them, alternating between the supply and VSS at a pitch of 6 um. Over the always-on area these straps carry VDD and VSS. Over ``kv_core`` a grid of its own carries VDD_KV and VSS with the same straps, lands on the partition's M7 straps, and stops 0.5 um short of the top's. VDD_KV has no strap outside the partition, and its M9 straps are its pins. VSS is shared, and the grid script joins each of the partition's M9 ground straps to the top's strap at the same x across the gap (50 joins). The connectivity check passes on VDD, VDD_KV and VSS.
+
+The six memories of the column draw about 26 mA from VDD, most of it from the one VDD bump over the column. Their supply pins are rows on M4, so over each memory the grid adds M5 straps at 1.08 um, M6 straps at 2.7 um and M7 straps at 1.62 um, which take the current from every pin row up to the M8 straps. M7 over the memories is then mostly power, and signals cross the column on M7 in the channels between the memories.
 
 Bumps
 ~~~~~
 
-The bump array has a pitch of 40 um and is centred on the die, with power and VSS alternating in both directions and power at the bottom-left position. On the 195.48 x 150.12 um die that is 5 columns (x 17.74 to 177.74 um) and 4 rows (y 15.06 to 135.06 um), 20 bumps in all. A power bump over ``kv_core`` feeds VDD_KV, and any other feeds VDD.
+The bump array has a pitch of 40 um and is centred on the die, with power and VSS alternating in both directions and power at the bottom-left position. On the 191.16 x 147.96 um die that is 5 columns (x 15.58 to 175.58 um) and 4 rows (y 13.98 to 133.98 um), 20 bumps in all. A power bump over ``kv_core`` feeds VDD_KV, and any other feeds VDD.
 
 ======== ======= =====================================================================
 net      bumps   where
 ======== ======= =====================================================================
-VDD      4       three in the band's row (x 17.74, 97.74, 177.74) and one over the column
+VDD      4       three in the band's row (x 15.58, 95.58, 175.58) and one over the column (175.58, 93.98)
 VDD_KV   6       over ``kv_core``
 VSS      10      the alternate positions
 ======== ======= =====================================================================
 
-The M9 straps come in pairs at a pitch of 20 um, and a pair lies under every bump column, power 4 um west of the column's centre and VSS 4 um east, so that every bump's landing covers one strap of its own net. Sign-off takes each bump as up to five feed points along that strap, under a landing of 16 um. The 16 um landing is an assumption of ours, since no package data is given.
+Every bump's landing is taken as 16 um square, and it covers two or three M9 straps of its own net. Sign-off takes each bump as feed points every 2 um along each strap of its net that lies wholly under the landing. The 16 um landing is an assumption of ours, since no package data is given.
 
 IR budget
 ~~~~~~~~~
@@ -391,14 +393,16 @@ IR budget
 The limit is a static drop of 3% per rail at 1.25 times the peak workload. Static drop is linear in current, so that is 2.4% at the workload itself. The drops of the two levels add, so the 2.4% is shared out.
 
 ============ ========== ============== ============================================================
-level        share      at 0.63 V      rails
+level        share      at 0.7 V       rails
 ============ ========== ============== ============================================================
-top          1.9%       12.0 mV        VDD, VSS, and VDD_KV on the top's M8 and M9
-``kv_core``  0.5%       3.2 mV         VDD_KV and VSS inside the partition
-total        2.4%       15.1 mV
+top          1.9%       13.3 mV        VDD, VSS, and VDD_KV on the top's M8 and M9
+``kv_core``  0.5%       3.5 mV         VDD_KV and VSS inside the partition
+total        2.4%       16.8 mV
 ============ ========== ============== ============================================================
 
-VDD has no partition share, but it is still held to 1.9%, because a level has one limit. The SRAM power for IR analysis is taken at an access every cycle:
+Sign-off takes the drop at the typical corner, where the supply is 0.7 V.
+
+VDD has no partition share, but it is still held to 1.9%, because a level has one limit. The SRAM power for IR analysis is taken at an access every cycle, and sign-off adds it to each memory's own Liberty power at the workload:
 
 ================= ========== ================ ============ ============
 macro             count      each             total        rail

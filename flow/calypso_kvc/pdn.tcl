@@ -27,10 +27,14 @@ proc bump_positions {low high} {
 set bump_x [bump_positions [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]]]
 set bump_y [bump_positions [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die yMax]]]
 
-# M9 straps in pairs under every bump column, power 4 um west of its centre and VSS 4 um east, so that each
-# bump's 16 um landing covers one strap of its net
-set core_x [ord::dbu_to_microns [$core xMin]]
-set strap_offset [format %.3f [expr {fmod([lindex $bump_x 0] - 4.0 - $core_x + 200.0, 20.0)}]]
+# M8 and M9 carry power only, and the kit gives them 0.4 ohm a square, so they are covered as far as the rules
+# let them be: straps of 2 um (M8's widest) with 1 um between, VDD and VSS alternating at a 6 um pitch. A bump's
+# 16 um landing then always covers two straps of its own net. With straps of 1.6 um at a 20 um pitch the
+# memory column, 44 mA from its one bump, dropped 11% (the top's second full sign-off run).
+set strap_width 2.0
+set strap_spacing 1.0
+set strap_pitch [expr {2 * ($strap_width + $strap_spacing)}]
+set strap_offset 1.0
 
 # always-on cells
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -39,8 +43,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 20.0 -offset $strap_offset -nets {VDD VSS} -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS} -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -49,16 +53,28 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# kv_core: VDD_KV and VSS on M8 and M9 over its rectangle, down onto its M7 straps
-define_pdn_grid -name partition -voltage_domains CORE -macro -instances {^u_core$} -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0 -nets {VDD_KV VSS}
-add_pdn_stripe -grid partition -layer M9 -width 1.6 -spacing 6.4 -pitch 20.0 -offset $strap_offset -nets {VDD_KV VSS} -starts_with POWER
+# kv_core: VDD_KV and VSS on M8 and M9 over its rectangle, down onto its M7 straps. The grid keeps 0.5 um from
+# the top's: with 1 um or more, the grid builder's repair of the partition's ground, which the top's ground
+# reaches only through the joins below, failed (PDN-0179) at this strap pitch.
+define_pdn_grid -name partition -voltage_domains CORE -macro -instances {^u_core$} -grid_over_boundary -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid partition -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -nets {VDD_KV VSS}
+add_pdn_stripe -grid partition -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -nets {VDD_KV VSS} -starts_with POWER
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# page table and free list: supply pins on M4, reached from the M5 straps
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_.*} -halo {2.0 2.0 2.0 2.0}
+# page table and free list: supply pins on M4. Over each memory, M5 straps five times as dense as the core's
+# take its current from every pin row, and M6 straps at half the core's pitch and M7 straps at a sixth of it
+# carry it to the M8 mesh; with the core's M5 alone the upper row sat 20 mV below the column's bump. The grid
+# reaches 0.5 um past a memory's sides, so that no strap of it lands in the 4.5 um channel between two
+# memories, where it could not reach the M6 straps (PDN-0110).
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_.*} -halo {0.5 2.0 0.5 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -pitch 1.62 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid memories -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 
@@ -113,18 +129,20 @@ foreach wire [$switched getSWires] {
         odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 }
-# feed points for sign-off's drop analysis: up to five along the strap under each bump's landing, each on metal
-proc on_strap {net x y} {
+# feed points for sign-off's drop analysis: under each bump's 16 um landing, every M9 strap of its net that lies
+# wholly inside the landing, with a point every 2 um along it
+proc straps_under {net x0 x1} {
     set layer [[ord::get_db_tech] findLayer M9]
-    set x [ord::microns_to_dbu $x]
-    set y [ord::microns_to_dbu $y]
+    set found {}
     foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+            if {[$box xMin] >= [ord::microns_to_dbu $x0] && [$box xMax] <= [ord::microns_to_dbu $x1]} {
+                lappend found $box
+            }
         }
     }
-    return 0
+    return $found
 }
 set sources [open $build/power_sources.toml w]
 puts $sources "# Written by flow/calypso_kvc/pdn.tcl from the die and the grid: feed points under each bump."
@@ -141,10 +159,12 @@ foreach net {VDD VDD_KV VSS} {
                                       [ord::microns_to_dbu $y] > [$partition_box yMin] && [ord::microns_to_dbu $y] < [$partition_box yMax]}]
             set bump_net [expr {$power ? ($over_partition ? "VDD_KV" : "VDD") : "VSS"}]
             if {$bump_net eq $net} {
-                set strap_x [expr {$power ? $x - 4.0 : $x + 4.0}]
-                foreach step {-6.0 -3.0 0.0 3.0 6.0} {
-                    if {[on_strap $net $strap_x [expr {$y + $step}]]} {
-                        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step}]]
+                foreach box [straps_under $net [expr {$x - 8.0}] [expr {$x + 8.0}]] {
+                    set strap_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                    for {set step -7.0} {$step <= 7.0} {set step [expr {$step + 2.0}]} {
+                        set point_y [expr {$y + $step}]
+                        if {[ord::microns_to_dbu $point_y] < [$box yMin] || [ord::microns_to_dbu $point_y] > [$box yMax]} continue
+                        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
                     }
                 }
             }
@@ -152,6 +172,8 @@ foreach net {VDD VDD_KV VSS} {
         }
         incr row
     }
+    if {[llength $points] == 0} { error "no feed point for $net" }
+    puts "pdn: [llength $points] feed points for $net"
     puts $sources "sources.$net = \[[join $points {, }]\]"
 }
 close $sources
