@@ -12,5 +12,5 @@ check_placement -verbose
 
 save_stage 7_final
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_wires 7_final
 report_stage 7_final

@@ -17,3 +17,15 @@ proc report_stage {name} {
     report_design_area >> $::build/${name}_summary.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::build/${name}_summary.rpt
 }
+
+# extracted wires of the stage into the timer, which takes them only from a SPEF, at every corner loaded
+proc extract_wires {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+        read_spef -corner slow $::build/$name.spef
+        read_spef -corner fast $::build/$name.spef
+    } else {
+        read_spef $::build/$name.spef
+    }
+}

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 # The route stage repaired hold on global-route estimates; extracted, the memories' write data missed by up to
 # 15 ps at the fast corner, so hold is repaired again here on the extracted wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_wires 8_eco_before
 report_stage 8_eco_before
 
 remove_fillers
@@ -30,5 +30,5 @@ global_connect
 check_placement -verbose
 save_stage 8_eco
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_wires 8_eco
 report_stage 8_eco
