@@ -18,6 +18,19 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# A clock gate in front of a hardened block drives the block's clock root too, 10 fF of wire and buffer inside
+# kv_core. As an ICGx1 it took 61 ps there with a 123 ps edge at SS, so it is sized up before the tree is built.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeram7_* [[$inst getMaster] getName]]} continue
+    foreach term [[[$inst findITerm clk] getNet] getITerms] {
+        set gate [$term getInst]
+        if {![$term isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+        $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+        $gate setPlacementStatus PLACED
+        puts "clock gate [$gate getName] in front of [$inst getName]: ICGx4"
+    }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
