@@ -31,7 +31,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The timing views leave the clock ports undriven, so that their arcs start at the port itself.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+}
 set_load 4 [delete_from_list [all_outputs] [get_ports act_out[*]]]
 # The vector unit takes act_out far from the block's edge.
 set_load 8 [get_ports act_out[*]]

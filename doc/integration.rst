@@ -1,7 +1,7 @@
 Calypso-KVC integration notes
 =============================
 
-Calypso-KVC is delivered as one hard block, ``calypso_kvc``, on two supplies. VDD is always on and feeds the APB bridge, the registers, the power sequencer, paging with its page table and free list, the pass-through bus and the isolation clamps. VDD_KV feeds the hardened partition ``kv_core``, which holds the compression datapath and its stage memories, and the PMIC switches it off in standby and whenever the model runs uncompressed. The block is 195.48 x 150.12 um in ASAP7 and runs at 1.1 GHz at SS, 0.63 V, 100 C.
+Calypso-KVC is delivered as one hard block, ``calypso_kvc``, on two supplies. VDD is always on and feeds the APB bridge, the registers, the power sequencer, paging with its page table and free list, the pass-through bus and the isolation clamps. VDD_KV feeds the hardened partition ``kv_core``, which holds the compression datapath and its stage memories, and the PMIC switches it off in standby and whenever the model runs uncompressed. The block is 191.16 x 147.96 um in ASAP7 and runs at 1.1 GHz at SS, 0.63 V, 100 C.
 
 The ports, registers and their rules are in the Calypso-KVC interface document, and the floorplan, clocking, budgets and power intent in the Calypso-KVC specification. These notes say what the chip has to provide and what it gets.
 
@@ -10,31 +10,31 @@ The block is not signed off yet. Both levels are routed to GDS, ``kv_core`` has 
 Deliverables
 ------------
 
-Every view is built from a clean checkout by ``make``, into ``build/calypso_kvc/`` for the block and ``build/kv_core/`` for the partition.
+Every view is built from a clean checkout by ``make``, into ``build/calypso_kvc/`` and ``build/kv_core/`` for the two levels, and ``make handoff`` collects the block's views in ``build/handoff/``.
 
-=============================== ============================================================ ============ ======================================
-view                            file                                                         make target  state
-=============================== ============================================================ ============ ======================================
-RTL                             ``rtl/``, with ``rtl/models/`` for the memories               (source)     complete
-UPF                             ``constraints/calypso_kvc.upf``                              (source)     complete
-SDC, functional                 ``constraints/calypso_kvc.func.sdc``                         (source)     complete
-SDC, KV-off                     ``constraints/calypso_kvc.kvoff.sdc``                        (source)     complete
-SDC, scan shift                 ``constraints/calypso_kvc.shift.sdc``                        (source)     complete
-synthesized netlists            ``synth.v`` of each level                                    ``synth``    built
-placed netlists and DEF         ``4_place.v`` and ``4_place.def`` of each level              ``place``    built
-partition's LEF and Liberty     ``build/kv_core/kv_core.lef``, ``kv_core_{ss,tt,ff}.lib``    ``abstract`` built, for the top's own use
-final netlists and DEF          ``8_eco.v`` and ``8_eco.def`` of each level                  ``gds``      built
-GDS                             ``build/calypso_kvc/8_eco.gds``, ``kv_core`` merged in       ``gds``      built
-block LEF                                                                                                 not yet written by the flow
-Liberty, ON and KV_OFF                                                                                    not yet written by the flow
-SPEF                                                                                                      not yet written by the flow
-=============================== ============================================================ ============ ======================================
+=============================== ================================================================ ============ ======================================
+view                            file                                                             make target  state
+=============================== ================================================================ ============ ======================================
+RTL                             ``rtl/``, with ``rtl/models/`` for the memories                   (source)     complete
+UPF                             ``constraints/calypso_kvc.upf``                                  (source)     complete
+SDC, by mode                    ``constraints/calypso_kvc.{func,kvoff,shift}.sdc``               (source)     complete
+SDC, resolved                   ``build/handoff/calypso_kvc_{func,kvoff,shift}.sdc``             ``handoff``  built
+GDS                             ``build/handoff/calypso_kvc.gds``, ``kv_core`` merged in         ``handoff``  built
+LEF                             ``build/handoff/calypso_kvc.lef``                                ``handoff``  built
+Liberty, ON                     ``build/handoff/calypso_kvc_func_{ss,tt,ff}.lib``                ``handoff``  built
+Liberty, KV_OFF                 ``build/handoff/calypso_kvc_kvoff_{ss,tt,ff}.lib``               ``handoff``  built
+netlists                        ``build/handoff/calypso_kvc.v`` and ``kv_core.v``                ``handoff``  built
+SPEF                            ``build/handoff/calypso_kvc_{ss,tt,ff}.spef``                    ``handoff``  built
+partition's LEF and Liberty     ``build/kv_core/kv_core.lef``, ``kv_core_{ss,tt,ff}.lib``        ``abstract`` built, for the top's own use
+=============================== ================================================================ ============ ======================================
+
+The resolved SDC files are the mode files as the timer reads them on the final netlist, with every port delay a plain number against a register clock pin (``-reference_pin``), so a chip flow needs none of the sign-off command's procedures. They carry no comments, and the reasons for the timing exceptions stay in the mode files. The kit has one set of extraction rules, so the three SPEF files are the same extraction. The Liberty models are written one corner a session, from the extracted top, with no driving cell on the clock ports.
 
 The mode files each read ``calypso_kvc.common.sdc``, which holds the clocks and port budgets of the functional modes, and the SDC procedures of the sign-off command, which place every port delay against the mean clock arrival of the block's registers. A chip flow without them has to define ``at_mean_arrival`` in the same sense.
 
 The memories (``fakeram7_*``) are the kit's abstract macros and have no layout. The GDS keeps them as empty cells, so the chip's DRC and LVS must treat them as black boxes. Their Liberty views are typical only, and the block's timing derates them by 10% instead of the 5% OCV of the cells.
 
-The Liberty models will cover both power states at SS, TT and FF. In KV_OFF the partition's outputs are clamped, so every AXI output and ``in_ready`` is a constant 0 in that model.
+The Liberty models cover both power states at SS, TT and FF. In KV_OFF the partition's outputs are clamped, so ``in_ready``, every AXI output and the partition's scan outputs have no timing arc in that model.
 
 Clocks and resets
 -----------------
