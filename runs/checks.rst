@@ -104,6 +104,56 @@ frozen RTL and the top's from its recorded sign-off run. Both passed:
 
 The power-down run took 223 s of simulation.
 
+Clock arrival across both levels
+--------------------------------
+
+``make check-flat`` also measures the clock arrival at the registers of both levels, in the same session as the
+flat timing (``tests/flat/flat_clocks.tcl``, sourced by ``flat_timing.tcl``). For each propagated clock it takes
+the arrival at every register's clock pin, midway between early and late as sign-off does, and gives the mean of
+the top's registers, of the registers under ``u_core`` and of both together (the flat mean). The port registers
+are those that a top input reaches, or that reach a top output, through logic and through kv_core's ports, with
+the mode's case analysis applied. Memories and clock gates are not counted. A port register further from its
+clock's flat mean than 30 ps or 5% of the period, whichever is larger, fails the run, which is the rule of
+sign-off's clock check on ASAP7 applied across both levels (45.5 ps at 909 ps, 500 ps on the 10 ns clocks).
+
+Its first run, on the second full runs of both levels, failed in every mode. kv_core's registers arrived 86 ps
+after the top's at SS, and in shift none of them had a clock at all, because the timer passes no edge through a
+clock gate whose SE pin is held at 1::
+
+    flat func SS clk: 8570 registers, flat mean 274.8 ps, top 2720 at 216.3 ps, u_core 5850 at 302.0 ps, u_core - top +85.8 ps
+    FLAT FAIL: func SS clk: 1267 port registers more than 30 ps from the flat mean
+    FLAT FAIL: shift SS clk: 5850 registers without clock arrival, such as u_core/g_outlier[0].u_list.rd_valid$_SDFF_PP0_/CLK (early INF, late -INF)
+
+The first was a fault of the flow, whose timing views had no wires (runs/top_grid_and_views.rst). For the second,
+the flat run now takes the clock gates' SE pins as 0 in shift, so the edge passes as it does on the chip. The
+flat shift figures recorded before this (runs/top_first_route.rst) did not cover kv_core's registers.
+
+To see it fail on a bad input, a copy of the top's SPEF had the last resistor of the net from the KV clock gate
+to ``u_core``'s clock pin raised from 2.3 ohm to 10 kohm. In func at SS kv_core's mean moved from 302.0 to 356.6
+ps, and both the timing and the clock check failed::
+
+    flat func SS: setup -47.8 ps, hold -5.5 ps
+    FLAT FAIL: func SS setup or hold
+    FLAT FAIL: func SS clk: 1764 port registers more than 30 ps from the flat mean
+
+On the fourth full runs of both levels it passes in every mode and corner. ``clk`` reaches 2,720 registers in the
+top and 5,850 in kv_core, and ``pclk`` only the top's 86 APB registers, whose port registers lie within 1.0 ps of
+their mean:
+
+====== ====== ======== ======== ============ ============== =============== =======
+mode   corner top      u_core   u_core - top port registers worst from mean limit
+====== ====== ======== ======== ============ ============== =============== =======
+func   SS     244.8    250.1    +5.3         1,764          14.0            45.4
+func   FF     141.3    144.5    +3.3         1,764          10.6            45.4
+kvoff  SS     244.8    250.1    +5.3         1,505          14.0            45.4
+kvoff  FF     141.3    144.5    +3.3         1,505          10.6            45.4
+shift  SS     244.8    250.1    +5.3         1,763          14.0            500
+shift  FF     141.3    144.5    +3.3         1,763          10.6            500
+====== ====== ======== ======== ============ ============== =============== =======
+
+Figures are in ps. Each mode and corner takes about a minute and a half in ``sta``, of which the clock check
+takes 2 s.
+
 Not yet checked
 ---------------
 
