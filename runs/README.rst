@@ -28,6 +28,9 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `kv_core_first_route`_ (frozen RTL)   sign-off    0        0         +10.3      32         0     11,202
 `top_first_route`_ (first)            sign-off    0        0         +7.5       8          0     20,866
 `top_first_route`_ (second)           sign-off    0        0         +7.5       8          0     20,866
+`top_grid_and_views`_ kv_core (4th)   sign-off    0        0         +11.7      32         0     11,266
+`top_grid_and_views`_ top (3rd)       sign-off    0        0         +6.9       --         0     --
+`top_grid_and_views`_ top (4th)       sign-off    0        0         +13.6      7          0     21,039
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
@@ -47,3 +50,4 @@ typical-only views, so all of these are estimates.
 .. _floorplan_check: floorplan_check.rst
 .. _kv_core_first_route: kv_core_first_route.rst
 .. _top_first_route: top_first_route.rst
+.. _top_grid_and_views: top_grid_and_views.rst
