@@ -10,49 +10,50 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 Status
 ------
 
-The block is **not signed off**. `kv_core` reached SIGNOFF PASS on the frozen RTL (RTL of commit 2416a5c, flow of commit e5f7911 with the outline then fixed at the same figures), 28 checks passed. The top, `calypso_kvc`, is routed to GDS with no DRC marker and meets setup and hold in every mode, but fails static IR drop on all three rails, and its last full run also failed `levels`, because it was made before kv_core's last RTL change. The top must be rebuilt on kv_core's new views and signed off again.
+The block is **not signed off** yet. In their fourth full runs `kv_core` reached SIGNOFF PASS (28 checks) and the top, `calypso_kvc`, passed every one of its 30 checks but `record`, whose figures had moved with the new grid and clock tree and were then recorded again (`runs/top_grid_and_views.rst`). A whole `make signoff` from a clean checkout has not yet given both levels a SIGNOFF PASS.
 
-RTL freeze is declared at the commit that carries this README. The RTL changed last to move kv_core's invariant checks into its unit tests (no logic change), and from now on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core).
+RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which has not changed since. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core).
 
 Closed:
 - specification, interface, integration notes and design review (`doc/`), the paging protocol's model check (`make model`)
 - the whole RTL at four lanes, the self-checking bench (twelve runs) and its reference model
-- bench, 100% line and branch coverage and mutants at both levels in sign-off; CI
-- both levels through clock tree, routing, ECO and GDS; kv_core SIGNOFF PASS on the frozen RTL
-- flat timing across both levels in every mode at SS and FF; scan shift and power-down simulations on the routed netlists; reset and Vt-mix checks on the placed ones
+- bench, line and branch coverage (100% in kv_core, 99.8% in the top) and mutants at both levels in sign-off; CI
+- both levels through clock tree, routing, ECO and GDS, every sign-off check of each level passing in its fourth run, static IR drop included
+- flat timing across both levels in every mode at SS and FF, with the clock arrival of both levels' registers; scan shift and power-down simulations on the routed netlists
+- the hand-off views for chip integration (`make handoff`)
 
-Open (`signoff/pending` and below):
-- the top's static IR drop: VDD 10.96%, VDD_KV 4.67% and VSS 4.37% against 1.9%; the memory column's path from M8 to the memories' pins and the partition's feed through M8 straps at 20 um are the causes found so far
-- a full sign-off of the top on kv_core's views from the frozen RTL (the top's `levels` check)
-- the four-state reset simulation has run on the synthesized and placed netlists, not yet on the routed ones
-- the hold margin across the boundary at FF is +1.1 ps in the flat run
+Open:
+- a whole `make signoff` from a clean checkout, with SIGNOFF PASS at both levels and the four-state reset check on the routed netlists
+- kv_core's setup margin is +1.0 ps at one input port (`pg_rsp_page[0]`); over both levels, flat, it is +9.2 ps
 
 Known weaknesses:
 - five mutants survive at the top: four change nothing at any port (a close flag read only on the last beat, the partition's clock running while it is held in reset, a queue flag masked by the stage-page credits, a rotation stage's test enable) and one only delays an APB access by a `clk` cycle, which the interface allows
 - the placement equivalence proof runs with the checker's pulse rule off, so glitches there are not judged, and sign-off's RTL check rests 208 of 19,127 compare points (rotation products) on random cycles
 - the power-down simulation has run with one seed of the bench's power run
-- the kit's SRAM views are typical only
+- the kit's SRAM views are typical only, and the kit has one set of extraction rules for every corner
+- in shift, flat timing takes the clock gates' SE pins as 0, since the timer passes no clock edge through a gate whose SE is held at 1
 
 Targets and results
 -------------------
 
-Figures come from the runs named: kv_core's from its sign-off on the frozen RTL, the top's from its second full run (commit fa24cb6's flow, kv_core's RTL of commit 6d955f3), flat timing from those two levels' final netlists; `runs/README.rst` has the run table.
+Figures come from the fourth full sign-off run of each level and from `make check-flat` on those two runs' final netlists (flow of commit 8347154, RTL of commit 2416a5c); `runs/README.rst` has the run table and `runs/top_grid_and_views.rst` the record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 909 ps at SS, 5% OCV, 27/8 ps uncertainty | kv_core setup +17.7 ps, hold +10.3 ps; top setup +25.1 ps, hold +7.5 ps | sign-off of each level |
-| flat timing, both levels | no negative slack | worst setup +10.5 ps (func SS), worst hold +1.1 ps (func and kvoff FF) | `make check-flat` |
+| clock | 909 ps at SS, 5% OCV, 27/8 ps uncertainty | kv_core setup +1.0 ps, hold +11.7 ps; top setup +13.8 ps, hold +13.6 ps | sign-off of each level |
+| flat timing, both levels | no negative slack | worst setup +9.2 ps (func SS), worst hold +11.7 ps (FF) | `make check-flat` |
+| clock arrival, both levels | port registers within 30 ps or 5% of the period of the mean | kv_core's registers 5.3 ps after the top's at SS; port registers within 14.0 ps | `make check-flat` |
 | throughput | at most 32 cycles a 128-element vector | 32 | bench `workload` run in sign-off |
 | lanes | 2 to 4 | 4 | RTL |
 | cells (synthesis) | kv_core at most 1.5 x 82,000; top 1.5 x 14,000 | kv_core 21,743; top 11,601 | sign-off `size` |
 | outline | 53% at 1.3:1 | core 189.00 x 145.80 um (1.296:1), die 28,284 um2 | floorplan check |
 | SLVT share | at most 25% | kv_core 5.3%, top 0.8% | `make check-slvt` (placed) |
-| static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core 0.44%; top VDD 10.96%, VDD_KV 4.67%, VSS 4.37% | sign-off `ir` |
+| static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core 0.42% VDD, 0.44% VSS; top VDD 1.25%, VDD_KV 0.82%, VSS 0.88% | sign-off `ir` |
 | DRC, LVS | clean | 0 markers and LVS pass at both levels | sign-off |
-| scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` on the routed netlists |
+| scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` on the second runs' routed netlists |
 | clock gating | stage banks gated | 64 gates in kv_core over 82% of its flops, plus the KV clock gate | RTL, synthesis |
-| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the routed netlists (kv_core from the frozen RTL, the top from its recorded run) | `make check-powerdown` |
-| power at the workload | | kv_core 46.9 mW (36.5 mW of it in the memories), top with kv_core 88.3 mW | sign-off `power` |
+| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the second runs' routed netlists | `make check-powerdown` |
+| power at the workload | | kv_core 47.0 mW, top with kv_core 89.1 mW | sign-off `power` |
 
 Memory timing rests on the kit's typical-only SRAM views with a 10% derate, so every slack through a memory is an estimate.
 
@@ -80,6 +81,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
 | `make signoff` | both levels to GDS, the sign-off command at each level, then flat timing and the reset, scan, power-down and Vt checks on the final netlists (outside CI; it has not yet been run whole from a clean checkout) |
+| `make handoff` | the block's views for chip integration in `build/handoff/` (GDS, LEF, Liberty for both power states at SS, TT and FF, netlists, SPEF, resolved SDC) |
 | `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core` |
 | `make model` | the two Murphi models of the paging protocol (outside CI) |
 | `make check-xprop check-scan check-powerdown check-slvt` | the project's own checks (`mk/checks.mk`) |
