@@ -5,7 +5,7 @@ Calypso-KVC is delivered as one hard block, ``calypso_kvc``, on two supplies. VD
 
 The ports, registers and their rules are in the Calypso-KVC interface document, and the floorplan, clocking, budgets and power intent in the Calypso-KVC specification. These notes say what the chip has to provide and what it gets.
 
-The block is not signed off yet. Both levels are routed to GDS, ``kv_core`` has passed sign-off, and the top still misses its static IR-drop limit. The README carries the current status.
+The block is not signed off yet; the README carries the current status.
 
 Deliverables
 ------------
@@ -116,20 +116,17 @@ The block expects a 40 um bump array centred on its die, with power and VSS alte
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak workload, measured from the bump landings down. The block's share of it is 2.4% at the workload itself, 1.9% in the top and 0.5% in ``kv_core``, on every rail. Drop in the package and bumps is the chip's. The analysis assumes a 16 um bump landing on the M9 straps, and a different landing changes the feed points that the grid step writes.
 
-Not yet signed off
-------------------
+Sign-off state
+--------------
 
-The block is not signed off. These steps have run:
+The block is not signed off yet. These steps have run:
 
 - synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS of both levels, with the floorplan and scan check passing at both and equivalence of ``kv_core``'s RTL, synthesized and placed netlists,
-- a full sign-off of ``kv_core``, which passed, and of the top, which met timing, DRC and LVS and failed static IR drop on VDD, VDD_KV and VSS,
-- flat timing across both levels in every mode at SS and FF,
-- the scan shift and power-down simulations on the routed netlists, and the reset simulation on the placed ones.
+- full sign-off runs of both levels on the frozen RTL, in which ``kv_core`` passed and the top passed every check but the comparison with its recorded figures, which were then recorded again,
+- flat timing across both levels in every mode at SS and FF, with the clock arrival at both levels' registers,
+- the scan shift and power-down simulations on the routed netlists of the levels' second runs, and the reset simulation on the placed ones,
+- the hand-off views (``make handoff``).
 
-These have not run or not passed yet:
-
-- the top's static IR drop (VDD 10.96%, VDD_KV 4.67%, VSS 4.37% against 1.9%),
-- a sign-off of both levels on the frozen RTL,
-- the block's LEF, its Liberty models for both power states, and its SPEF as hand-off views.
+A whole ``make signoff`` from a clean checkout has yet to give both levels SIGNOFF PASS. The README carries the current state.
 
 Every slack through a memory rests on the memories' typical-only views, so it is an estimate.

@@ -199,7 +199,7 @@ APB transfers cross into ``clk`` by a four-phase request and acknowledge through
 KV clock gate
 ~~~~~~~~~~~~~
 
-``kv_core`` is clocked through one ICG (``u_kv_cg``, ``ICGx1_ASAP7_75t_L`` behind ``kvc_clock_gate``) in the always-on area. Its enable comes from the sequencer and is forced on during ``rst_n``, and ``scan_en`` drives its test enable. The floorplan places it in the band's top row directly under the partition's clock pin, 1.39 um from it (run record Top placement: the KV clock gate), so that the gated clock has no run of its own along the band. The top's tree is to take the partition's clock pin as a sink with the insertion delay of the partition's timing view, so that the registers of both levels meet near one mean arrival. No tree has been built in the recorded runs.
+``kv_core`` is clocked through one ICG (``u_kv_cg`` behind ``kvc_clock_gate``) in the always-on area. Its enable comes from the sequencer and is forced on during ``rst_n``, and ``scan_en`` drives its test enable. The floorplan places it in the band's top row directly under the partition's clock pin, 1.39 um from it (run record Top placement: the KV clock gate), so that the gated clock has no run of its own along the band. The RTL names an ``ICGx1_ASAP7_75t_L``, and the clock tree step sizes it up to an ``ICGx4_ASAP7_75t_L``, because it drives about 10 fF of kv_core's clock root. The top's tree takes the partition's clock pin as a sink with the insertion delay of the partition's timing view (158 to 189 ps at SS), so that the registers of both levels meet near one mean arrival. In flat timing of the fourth runs, kv_core's registers arrive 5.3 ps after the top's at SS (run record Top: power grid, timing views and the KV clock gate).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -412,7 +412,16 @@ fakeram7_128x64   2          2 mW             4 mW         VDD_KV
 fakeram7_256x32   6          2 mW             12 mW        VDD
 ================= ========== ================ ============ ============
 
-The memories alone draw about 32 mA from VDD_KV at 0.63 V (5.3 mA a bump) and 19 mA from VDD. The peak workload is full-rate keys and values with page writes while the pass-through carries random data every cycle, and its activity is the bench's workload run. Static IR drop has not been analysed yet.
+The peak workload is full-rate keys and values with page writes while the pass-through carries random data every cycle, and its activity is the bench's workload run. In the fourth full runs sign-off measured these drops:
+
+============ ========== ========== ==========
+level        VDD        VDD_KV     VSS
+============ ========== ========== ==========
+top          1.25%      0.82%      0.88%
+``kv_core``  0.42%                 0.44%
+============ ========== ========== ==========
+
+Inside ``kv_core`` its own supply is named VDD; the top connects it to VDD_KV.
 
 Test
 ----
