@@ -299,7 +299,7 @@ core at 53%                             27,481
 
 The height is the square root of 27,481 / 1.3, or 145.4 um, which rounds to 145.80 um on the grid, and the width is then 189.00 um (aspect 1.296). The top's die adds a margin of 1.08 um on every side for the pins, so it is 191.16 x 147.96 um, or 28,284 um2. The floorplan script now holds these figures, and the floorplan check holds later synthesis to 53% on them.
 
-The remaining 47% also holds the hold buffers. By the estimate of the design review (finding R10), every SRAM input misses hold at FF by 22 to 32 ps against the macros' 50 ps hold, which is 1,454 input pins, and scan adds about 1,600 more hold buffers. We budget 3,000 hold cells (300 um2), about 1% of the core. Hold repair has run in the routed builds, but the number of cells it added has not been counted against this budget.
+The remaining 47% also holds the hold buffers. By the estimate of the design review (finding R10), every SRAM input misses hold at FF by 22 to 32 ps against the macros' 50 ps hold, which is 1,454 input pins, and scan adds about 1,600 more hold buffers. We budget 3,000 hold cells (300 um2), about 1% of the core. In the fourth full runs hold repair added 4,070 cells (322 um2) in ``kv_core`` and 2,505 (221 um2) in the top, about twice the budget, counted by name (``hold*``) in the final netlists. The core's free area absorbed them: the top's placed utilization is 76% with the memories and kv_core.
 
 Regions
 ~~~~~~~
