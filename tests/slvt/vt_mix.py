@@ -48,6 +48,10 @@ def read_def(path, sizes):
         if block:
             macro_area += width * height
             continue
+        # Fillers only close the gaps of a routed row, so they count neither as cells nor as area.
+        if master.startswith("FILLER"):
+            physical += 1
+            continue
         cell_area += width * height
         if master.startswith(PHYSICAL):
             physical += 1
@@ -95,7 +99,7 @@ def main():
     failed |= share > arguments.max_share
     print(f"{'both levels':36} {cells:7} {total['R']:7} {total['L']:7} {total['SL']:7} {100 * share:7.1f}")
     print("util: cells and macros over the core; rows: cells over the core less the macros; "
-          f"taps and other physical cells are not counted as instances")
+          f"taps and other physical cells are not counted as instances, and fillers not as area either")
     verdict = "FAIL" if failed else "PASS"
     print(f"check-slvt: {verdict} (SLVT {100 * share:.1f}% of {cells} instances, limit {100 * arguments.max_share:.0f}%)")
     return 1 if failed else 0
