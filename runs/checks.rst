@@ -3,9 +3,9 @@ Checks of our own
 
 Four checks in ``mk/checks.mk`` cover what sign-off does not: reset from unknown state (``make check-xprop``),
 scan shift through every chain (``make check-scan``), the power-down simulation (``make check-powerdown``) and
-the threshold mix with each level's utilization (``make check-slvt``). ``make checks`` runs all four. They were
-run on the synthesized and placed netlists of both levels. No level has been routed, so the power-down check
-has not yet run on the final netlists, which the requirements ask for.
+the threshold mix with each level's utilization (``make check-slvt``). ``make checks`` runs all four, and
+``make signoff`` runs them with flat timing on the final netlists of both levels. The first runs below were on
+the synthesized and placed netlists; the last section gives the final ones.
 
 Results
 -------
@@ -93,16 +93,41 @@ which has not been exercised yet.
 Routed netlists
 ---------------
 
-After routing, check-scan and check-powerdown ran on ``8_eco.v`` of both levels, kv_core's rebuilt from the
-frozen RTL and the top's from its recorded sign-off run. Both passed:
+After the first routing, check-scan and check-powerdown ran on ``8_eco.v`` of both levels' second runs, and
+both passed (the power-down run took 223 s of simulation).
+
+A whole ``make signoff`` from a clean checkout of commit 86115ef then built both levels to GDS, signed them off
+(SIGNOFF PASS at both, 28 checks in kv_core and 31 in the top) and ran every check of ours on the final netlists
+and DEFs. It took 74 minutes. Its layouts are the same as the fourth runs' (runs/top_grid_and_views.rst), figure
+for figure.
+
+================= ======================================================= ======== ==========
+check             input                                                   result   time
+================= ======================================================= ======== ==========
+check-flat        final netlists and parasitics, 3 modes at SS and FF     pass     10 min
+check-xprop       RTL, synthesized and routed (both levels)               pass     5 s
+check-scan        routed, 39 chains, longest 454                          pass     2 s
+check-powerdown   routed, ``+test=power +seed=5``                         pass     256 s
+check-slvt        routed DEF of both levels                               pass     1 s
+================= ======================================================= ======== ==========
 
 ::
 
+    route    XPROP PASS (813 clk samples), 3 s
     check-scan: PASS (39 chains, longest 454)
     POWERDOWN PASS (4 windows, 0 of 2806 always-on flops unknown before the first)
-    check-powerdown: PASS (+test=power +seed=5)
+    check-slvt: PASS (SLVT 5.5% of 48546 instances, limit 25%)
 
-The power-down run took 223 s of simulation.
+Threshold mix and utilization of the routed levels (``make check-slvt`` after fillers were left out of the area;
+the clean run had counted them and read 94.0% and 93.5%):
+
+=================== ======= ======= ====== ====== ======= ============================
+level               cells   RVT     LVT    SLVT   SLVT    cells and macros over core
+=================== ======= ======= ====== ====== ======= ============================
+kv_core             27,613  22,403  2,989  2,221  8.0%    70.4%
+calypso_kvc         20,933  18,809  1,664  460    2.2%    76.3%
+both levels         48,546  41,212  4,653  2,681  5.5%
+=================== ======= ======= ====== ====== ======= ============================
 
 Clock arrival across both levels
 --------------------------------
@@ -157,5 +182,4 @@ takes 2 s.
 Not yet checked
 ---------------
 
-- check-xprop and check-slvt on the routed netlists and DEFs (``make signoff`` runs them there).
 - Only one seed of the power test (``POWERDOWN_RUN``) has been run on netlists.

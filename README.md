@@ -10,7 +10,7 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 Status
 ------
 
-The block is **not signed off** yet. In their fourth full runs `kv_core` reached SIGNOFF PASS (28 checks) and the top, `calypso_kvc`, passed every one of its 30 checks but `record`, whose figures had moved with the new grid and clock tree and were then recorded again (`runs/top_grid_and_views.rst`). A whole `make signoff` from a clean checkout has not yet given both levels a SIGNOFF PASS.
+The block is **signed off**. A whole `make signoff` from a clean checkout of commit 86115ef gave SIGNOFF PASS at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block), and every check of ours passed on the final netlists: flat timing with the clock arrival of both levels, the four-state reset, scan shift, power-down and Vt-mix checks (`runs/checks.rst`). It took 74 minutes on 8 threads. Later commits change documents and the Vt-mix check's report only.
 
 RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which has not changed since. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core).
 
@@ -18,13 +18,13 @@ Closed:
 - specification, interface, integration notes and design review (`doc/`), the paging protocol's model check (`make model`)
 - the whole RTL at four lanes, the self-checking bench (twelve runs) and its reference model
 - bench, line and branch coverage (100% in kv_core, 99.8% in the top) and mutants at both levels in sign-off; CI
-- both levels through clock tree, routing, ECO and GDS, every sign-off check of each level passing in its fourth run, static IR drop included
-- flat timing across both levels in every mode at SS and FF, with the clock arrival of both levels' registers; scan shift and power-down simulations on the routed netlists
+- both levels through clock tree, routing, ECO and GDS, and sign-off of both, static IR drop included
+- flat timing across both levels in every mode at SS and FF, with the clock arrival of both levels' registers; the reset, scan shift, power-down and Vt-mix checks on the final netlists
 - the hand-off views for chip integration (`make handoff`)
 
 Open:
-- a whole `make signoff` from a clean checkout, with SIGNOFF PASS at both levels and the four-state reset check on the routed netlists
-- kv_core's setup margin is +1.0 ps at one input port (`pg_rsp_page[0]`); over both levels, flat, it is +9.2 ps
+- nothing of the specification; `signoff/pending` is empty
+- kv_core's setup margin is +1.0 ps at one input port (`pg_rsp_page[0]`), against its budget from the top; over both levels, flat, the worst setup slack is +9.2 ps
 
 Known weaknesses:
 - five mutants survive at the top: four change nothing at any port (a close flag read only on the last beat, the partition's clock running while it is held in reset, a queue flag masked by the stage-page credits, a rotation stage's test enable) and one only delays an APB access by a `clk` cycle, which the interface allows
@@ -36,7 +36,7 @@ Known weaknesses:
 Targets and results
 -------------------
 
-Figures come from the fourth full sign-off run of each level and from `make check-flat` on those two runs' final netlists (flow of commit 8347154, RTL of commit 2416a5c); `runs/README.rst` has the run table and `runs/top_grid_and_views.rst` the record.
+Figures come from `make signoff` on a clean checkout of commit 86115ef (RTL of commit 2416a5c), whose layouts equal the fourth full runs of both levels; `runs/README.rst` has the run table, `runs/top_grid_and_views.rst` the record of those runs and `runs/checks.rst` the checks of ours.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,12 +47,13 @@ Figures come from the fourth full sign-off run of each level and from `make chec
 | lanes | 2 to 4 | 4 | RTL |
 | cells (synthesis) | kv_core at most 1.5 x 82,000; top 1.5 x 14,000 | kv_core 21,743; top 11,601 | sign-off `size` |
 | outline | 53% at 1.3:1 | core 189.00 x 145.80 um (1.296:1), die 28,284 um2 | floorplan check |
-| SLVT share | at most 25% | kv_core 5.3%, top 0.8% | `make check-slvt` (placed) |
+| SLVT share | at most 25% | kv_core 8.0%, top 2.2% | `make check-slvt` (routed) |
 | static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core 0.42% VDD, 0.44% VSS; top VDD 1.25%, VDD_KV 0.82%, VSS 0.88% | sign-off `ir` |
 | DRC, LVS | clean | 0 markers and LVS pass at both levels | sign-off |
-| scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` on the second runs' routed netlists |
+| scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` on the final netlists |
 | clock gating | stage banks gated | 64 gates in kv_core over 82% of its flops, plus the KV clock gate | RTL, synthesis |
-| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the second runs' routed netlists | `make check-powerdown` |
+| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the final netlists | `make check-powerdown` |
+| reset from unknown state | no control output unknown after reset | passes on the RTL, synthesized and final netlists | `make check-xprop` |
 | power at the workload | | kv_core 47.0 mW, top with kv_core 89.1 mW | sign-off `power` |
 
 Memory timing rests on the kit's typical-only SRAM views with a 10% derate, so every slack through a memory is an estimate.
@@ -80,7 +81,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 23 minutes on a clean clone, measured with a sign-off running beside it |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
-| `make signoff` | both levels to GDS, the sign-off command at each level, then flat timing and the reset, scan, power-down and Vt checks on the final netlists (outside CI; it has not yet been run whole from a clean checkout) |
+| `make signoff` | both levels to GDS, the sign-off command at each level, then flat timing and the reset, scan, power-down and Vt checks on the final netlists (outside CI; 74 minutes on a clean checkout) |
 | `make handoff` | the block's views for chip integration in `build/handoff/` (GDS, LEF, Liberty for both power states at SS, TT and FF, netlists, SPEF, resolved SDC) |
 | `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core` |
 | `make model` | the two Murphi models of the paging protocol (outside CI) |
