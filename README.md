@@ -78,7 +78,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 23 minutes on a clean clone, measured with a sign-off running beside it |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 26 minutes on a clean clone with an empty HOME (commit dfea74b) |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
 | `make signoff` | both levels to GDS, the sign-off command at each level, then flat timing and the reset, scan, power-down and Vt checks on the final netlists (outside CI; 74 minutes on a clean checkout) |
