@@ -41,10 +41,11 @@ for VDD, 102 for VDD_KV, 176 for VSS).
 Timing views without wires
 --------------------------
 
-The new flat clock check (``make check-flat``, runs/checks.rst) then failed on the earlier layouts:
-kv_core's registers arrived 86 ps after the top's at SS. The router's extraction reaches the timer only
-through a SPEF (the router's log says so after every extraction), and the view, final and ECO stages never
-wrote or read one, so they timed with no wires at all. kv_core's timing view was therefore far off, and the top's tree was balanced against it:
+The new flat clock check (``make check-flat``, runs/checks.rst) then failed on the earlier layouts: kv_core's
+registers arrived 86 ps after the top's at SS. The router's extraction reaches the timer only through a SPEF
+(the router's log says so after every extraction), and the view, final and ECO stages never wrote or read one,
+so they timed with no wires at all. kv_core's timing view was therefore far off, and the top's tree was balanced
+against it:
 
 ============================================= ============= =============
 kv_core_ss.lib, clock pin at 0 ps slew        without wires with wires
