@@ -32,6 +32,7 @@ Known weaknesses:
 - the power-down simulation has run with one seed of the bench's power run
 - the kit's SRAM views are typical only, and the kit has one set of extraction rules for every corner
 - in shift, flat timing takes the clock gates' SE pins as 0, since the timer passes no clock edge through a gate whose SE is held at 1
+- hold repair added 6,575 cells (543 um2) over both levels, about twice the 3,000 the specification budgets, which the core's free area took
 
 Targets and results
 -------------------
