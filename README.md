@@ -10,7 +10,7 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 Status
 ------
 
-The block is **signed off**. A whole `make signoff` from a clean checkout of commit 86115ef gave SIGNOFF PASS at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block), and every check of ours passed on the final netlists: flat timing with the clock arrival of both levels, the four-state reset, scan shift, power-down and Vt-mix checks (`runs/checks.rst`). It took 74 minutes on 8 threads. Later commits change documents and the Vt-mix check's report only.
+The block is **signed off**. A whole `make signoff` from a clean checkout of commit 86115ef gave SIGNOFF PASS at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block), and every check of ours passed on the final netlists: flat timing with the clock arrival of both levels, the four-state reset, scan shift, power-down and Vt-mix checks (`runs/checks.rst`). It took 74 minutes on 8 threads. Sign-off with its release bars (`signoff run --release`, nothing may be open) then passed at both levels on the same build. Later commits change documents and the Vt-mix check's report only.
 
 RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which has not changed since. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core).
 
