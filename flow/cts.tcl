@@ -3,6 +3,8 @@ source flow/setup.tcl
 source flow/save.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+# The delay cells come back for hold repair: one replaces a chain of two to four buffers, and they routed clean.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and above, which has 19.
@@ -103,12 +105,98 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A memory needs 50 ps of hold on every input, against about 30 ps of clock-to-output from the registers that
+# feed it. Where its inputs have setup to spare at the slow corner, its clock buffer moves one level up the
+# tree, so that the memory is clocked a buffer's delay ahead of those registers and needs fewer hold buffers.
+set memory_early_slack 40
+foreach buffer [$block getInsts] {
+    if {![string match clkbuf_memory_* [$buffer getName]]} continue
+    set memory [[lindex [lmap term [[[$buffer findITerm Y] getNet] getITerms] {
+        expr {[$term isInputSignal] ? $term : [continue]}
+    }] 0] getInst]
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells [$memory getName]] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "clk"} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    set input [$buffer findITerm A]
+    set parent ""
+    foreach term [[$input getNet] getITerms] {
+        if {[$term isOutputSignal]} { set parent [$term getInst] }
+    }
+    if {$worst < $memory_early_slack || $parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+        puts "memory clock [$memory getName]: stays with its registers, input setup slack [format %.1f $worst] ps"
+        continue
+    }
+    set upper [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    puts "memory clock [$memory getName]: one level up the tree, input setup slack [format %.1f $worst] ps"
+}
+
+# Registers that take an input port straight into D, such as the pass-through's first stage at the west edge,
+# sit at the far ends of the tree, up to 45 ps after the mean arrival that the port budgets count from at SS.
+# Each leaf buffer that clocks mostly such registers moves one level up the tree, so that they are clocked near
+# the mean and the ports need little hold delay. Their setup slack is checked as for the memories.
+proc port_fed {term} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set net [$term getNet]
+        if {$net eq "NULL"} { return 0 }
+        if {[llength [$net getBTerms]]} { return 1 }
+        set term ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
+                set term [[$pin getInst] findITerm A]
+            }
+        }
+        if {$term eq ""} { return 0 }
+    }
+    return 0
+}
+
+set port_leaf_slack 100
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    set fed 0
+    set worst 1e9
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isOutputSignal]} { set driver $inst; continue }
+        if {[[$term getMTerm] getName] ne "CLK" || ![string match SDF* [[$inst getMaster] getName]]} continue
+        incr registers
+        if {![port_fed [$inst findITerm D]]} continue
+        incr fed
+        set slack [get_property [get_pins [$inst getName]/D] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    if {$driver eq "" || $registers == 0 || 2 * $fed <= $registers} continue
+    if {![string match BUF* [[$driver getMaster] getName]] || ![string match clkbuf_leaf_* [$driver getName]]} continue
+    set input [$driver findITerm A]
+    set parent ""
+    foreach term [[$input getNet] getITerms] {
+        if {[$term isOutputSignal]} { set parent [$term getInst] }
+    }
+    if {$worst < $port_leaf_slack || $parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+        puts "port registers on [$net getName]: stay, setup slack [format %.1f $worst] ps"
+        continue
+    }
+    $input disconnect
+    $input connect [[$parent findITerm A] getNet]
+    puts "port registers on [$net getName]: $fed of $registers, one level up the tree, setup slack [format %.1f $worst] ps"
+}
+
+estimate_parasitics -placement
 report_stage 5_cts_before_repair
 
-# setup at the slow corner, then hold at both, with a margin for flat timing across the levels
+# setup at the slow corner, then hold at both with no margin, since the later stages repair hold again on
+# better wires
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 10
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -4,6 +4,8 @@ source flow/setup.tcl
 source flow/save.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+# The delay cells come back for hold repair: one replaces a chain of two to four buffers, and they routed clean.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
@@ -18,7 +20,7 @@ report_stage 6_global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

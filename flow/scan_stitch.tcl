@@ -70,6 +70,15 @@ foreach inst [dict keys $clock_of] {
     }
 }
 
+# the clock gate or port that drives a flop's clock net before the tree is built
+proc clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return [[$pin getInst] getName] }
+    }
+    return [$net getName]
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -102,6 +111,18 @@ dict for {clock range} $scan_chains {
             list $inst $band [expr {$band % 2 ? -$x : $x}]
         }]
         set order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
+
+        # Flops behind one clock gate stay together, in the order that their first flop comes up the stripe.
+        # Between two gates' branches the tree leaves tens of ps of skew, which each Q-to-SI hop would need in
+        # hold buffers.
+        set rank {}
+        foreach inst $order {
+            set driver [clock_driver $inst]
+            if {![dict exists $rank $driver]} { dict set rank $driver [dict size $rank] }
+        }
+        set order [lmap item [lsort -integer -index 1 [lmap inst $order {
+            list $inst [dict get $rank [clock_driver $inst]]
+        }]] { lindex $item 0 }]
 
         # a synchronizer's first stage may not be last: the last other flop ends the chain
         for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {

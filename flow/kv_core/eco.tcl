@@ -5,6 +5,8 @@ source flow/save.tcl
 source flow/port_buffers.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+# The delay cells come back for hold repair: one replaces a chain of two to four buffers, and they routed clean.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_propagated_clock [all_clocks]
 
 # The route stage repaired hold on global-route estimates; extracted, the memories' write data missed by up to
@@ -19,7 +21,8 @@ global_route -start_incremental
 buffer_ports_left [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+# 3 ps over the hold uncertainty covers flat timing across the levels, where the top's clock edge reaches kv_core
+repair_timing -hold -hold_margin 3
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
