@@ -27,35 +27,6 @@ set_max_transition 150 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# ingress: the top's 410 ps, plus 30 ps for its port buffers on inputs and 50 ps for the in_ready clamp
-set ingress_in [get_ports {in_valid in_data[*] in_pos[*] in_head[*] in_kv in_last}]
-set_input_delay {*}$outside -max 440 $ingress_in
-set_input_delay {*}$outside -min 0 $ingress_in
-set_output_delay {*}$outside -max 460 [get_ports in_ready]
-set_output_delay {*}$outside -min 0 [get_ports in_ready]
-
-# AXI: the top's 450 and 500 ps, plus 40 ps of port buffer and band wire on inputs and 60 ps of clamp, buffer
-# and band wire on outputs
-set axi_in [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp[*]}]
-set axi_out [get_ports -filter "direction == output" m_axi_*]
-set_input_delay {*}$outside -max 490 $axi_in
-set_input_delay {*}$outside -min 0 $axi_in
-set_output_delay {*}$outside -max 560 $axi_out
-set_output_delay {*}$outside -min 0 $axi_out
-
-# scan: the top's 410 ps, plus the same port buffer (40 ps) and clamp (60 ps)
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 450 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 470 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
-
-# paging, sequencer and registers of the top, every other port: their registers launch 300 ps before the
-# partition's inputs need the data, and they take its outputs 450 ps before the edge, after the clamps and the
-# run along the band
-set top_in [delete_from_list [all_inputs -no_clocks] [concat $ingress_in $axi_in $scan_inputs]]
-set top_out [delete_from_list [all_outputs] [concat [get_ports in_ready] $axi_out [get_ports scan_out[*]]]]
-set_input_delay {*}$outside -max 300 $top_in
-set_input_delay {*}$outside -min 0 $top_in
-set_output_delay {*}$outside -max 450 $top_out
-set_output_delay {*}$outside -min 0 $top_out
+# Port budgets toward the top: each bus's latest arrival or required time at the partition's pins in the flat
+# run of both levels, with a margin (derived in the specification's section on port budgets)
+source constraints/kv_core.budgets.sdc

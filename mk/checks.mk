@@ -58,6 +58,8 @@ FLAT_CORNERS := SS FF
 # Port registers must lie within this (ps) or 5% of the period, whichever is larger, of their clock's flat
 # mean, as in the sign-off clock check on ASAP7.
 FLAT_CLOCK_LIMIT ?= 30
+# the port budgets that kv_core is signed off against
+FLAT_BUDGETS ?= constraints/kv_core.budgets.csv
 
 .PHONY: check-flat
 check-flat:
@@ -69,6 +71,7 @@ check-flat:
 	    [ $$corner = FF ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
 	    MODE=$$mode CORNER=$$corner TOP_DIR=$(FLAT_TOP_DIR) KV_DIR=$(FLAT_KV_DIR) LIBS="$$libs" \
 	      REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt CLOCK_LIMIT=$(FLAT_CLOCK_LIMIT) \
+	      BUDGETS=$(FLAT_DIR)/budgets.$$corner.csv BUDGET_TABLE=$(FLAT_BUDGETS) \
 	      sta -no_splash -exit tests/flat/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1; \
 	    grep -h "^flat \|FLAT FAIL" $(FLAT_DIR)/$$mode.$$corner.log || echo "FLAT FAIL: $$mode $$corner did not finish"; \
 	    grep -q "FLAT PASS" $(FLAT_DIR)/$$mode.$$corner.log || status=1; \

@@ -69,6 +69,13 @@ if {$setup < 0 || $hold < 0} {
 # clock arrival at the registers of both levels, in the same session
 source [file join [file dirname [info script]] flat_clocks.tcl]
 
+# kv_core's port budgets as seen over both levels
+if {$mode eq "func"} {
+  set budgets [require BUDGETS]
+  set budget_table [require BUDGET_TABLE]
+  source [file join [file dirname [info script]] flat_budgets.tcl]
+}
+
 if {$failed} {
   exit 1
 }
