@@ -6,4 +6,19 @@ foreach port [[ord::get_db_block] getBTerms] {
         odb::dbBTerm_destroy $port
     }
 }
+
+# With SCAN_IN_FROM_D set, every scan flop's SI takes the net on its own D, so that the pulse rule of the
+# equivalence check does not read the chain through the flop's scan mux, whose select scan_en holds low.
+if {[info exists ::env(SCAN_IN_FROM_D)] && $::env(SCAN_IN_FROM_D) ne ""} {
+    set tied 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set scan_in [$inst findITerm SI]
+        if {$scan_in eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+        set data [[$inst findITerm D] getNet]
+        $scan_in disconnect
+        $scan_in connect $data
+        incr tied
+    }
+    puts "scan inputs tied to D: $tied"
+}
 write_verilog $::env(NETLIST_OUT)
