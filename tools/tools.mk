@@ -22,19 +22,21 @@ synthesize = echo "synthesis $(1)" && mkdir -p $(2) && \
 layout = echo "$(basename $(notdir $(1))) $(notdir $(patsubst %/,%,$(dir $(1))))" && \
 	$(3) $(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(1) $(2) > /dev/null 2>&1 || { tail -30 $(1); exit 1; }
 
-# Equivalence of kv_core in two proofs: the RTL against the synthesized netlist, guided by synthesis's stages,
-# then that netlist against the placed one, register by register. scan_en is held low, and the second proof
-# leaves out the scan outputs, which the layout drives and the RTL ties low. The second proof runs with
-# control_rule off, because without it the checker stops at a repaired enable cone it takes for a possible
-# pulse (INCONCLUSIVE: control-hazard); glitches are then not judged. eqcheck takes no path through a symbolic
-# link and no input in its working folder.
+# Equivalence of kv_core in three proofs: the RTL against the synthesized netlist, guided by synthesis's
+# stages, then that netlist against the placed one, register by register, with the pulse rule off and again
+# with it on. scan_en is held low, and the placement proofs leave out the scan outputs, which the layout drives
+# and the RTL ties low. On the placed netlist itself the pulse rule stops at a scan flop's data pin
+# (INCONCLUSIVE: control-hazard at REG:data), because the checker reads the chain through the flop's scan mux
+# and does not use the held scan_en there. The pulse proof therefore runs on a copy whose scan flops take SI
+# from their own D, with controls: plain. eqcheck takes no path through a symbolic link and no input in its
+# working folder.
 EQ_DIR = $(or $(realpath $(KV)),$(error $(KV) is missing))/equivalence
 comma := ,
 EQ_LIBS = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIBS) $(MACRO_LIBS)))]
 EQ_COMMON = verilog_design1_top: kv_core\nverilog_design2_top: kv_core\nliberty_files: $(EQ_LIBS)\nclock: [clk]\nconstants: {scan_en: 0}\nthreads: $(THREADS)\nbudget_wall_s: 1500\n
 
 .PHONY: equivalence
-equivalence: $(KV)/equivalence/rtl.pass $(KV)/equivalence/layout.pass
+equivalence: $(KV)/equivalence/rtl.pass $(KV)/equivalence/layout.pass $(KV)/equivalence/pulse.pass
 
 $(KV)/equivalence/rtl.pass: $(KV)/synth.v $(RTL_FILES)
 	@echo "equivalence kv_core: RTL against synthesis"
@@ -53,6 +55,13 @@ $(KV)/equivalence/layout.pass: $(KV)/synth.v $(KV)/4_place.odb flow/strip_scan_o
 	@printf "input_paths: [in/golden.v, in/placed.v]\n$(EQ_COMMON)registers: paired\nignored_cells: [TAPCELL_ASAP7_75t_R]\ncontrol_rule: off\nlog_file: layout.eq.log\n" > $(EQ_DIR)/layout.yaml
 	@cd $(EQ_DIR) && $(EQCHECK) --config layout.yaml > layout.log 2>&1 || { tail -5 layout.log; exit 1; }
 	@grep -o "Verdict: [A-Z]*" $(EQ_DIR)/layout.log && touch $@
+
+$(KV)/equivalence/pulse.pass: $(KV)/equivalence/layout.pass
+	@echo "equivalence kv_core: synthesis against placement, pulses judged"
+	@$(call layout,$(EQ_DIR)/strip_pulse.log,flow/strip_scan_out.tcl,$(KV_ENV) SDC_FILE= STAGE_IN=$(KV)/4_place.odb SCAN_IN_FROM_D=1 NETLIST_OUT=$(EQ_DIR)/in/placed_scan_in_d.v)
+	@printf "input_paths: [in/golden.v, in/placed_scan_in_d.v]\n$(EQ_COMMON)registers: paired\nignored_cells: [TAPCELL_ASAP7_75t_R]\ncontrol_rule: on\ncontrols: plain\nlog_file: pulse.eq.log\n" > $(EQ_DIR)/pulse.yaml
+	@cd $(EQ_DIR) && $(EQCHECK) --config pulse.yaml > pulse.log 2>&1 || { tail -5 pulse.log; exit 1; }
+	@grep -o "Verdict: [A-Z]*" $(EQ_DIR)/pulse.log && touch $@
 
 # ---------------------------------------------------------------------------------------------------------
 # Simulation for the checks under tests/ (mk/checks.mk). The scripts there compose a run as
