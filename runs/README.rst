@@ -22,6 +22,7 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `top_clock_gate`_                     placement   0        0         -9.1       7          --    21,522
 `top_ground_join`_                    grid        --       --        --         --         --    --
 `floorplan_check`_                    check       --       --        --         --         --    --
+`equivalence_pulse`_                  check       --       --        --         --         --    --
 `kv_core_first_route`_ (first)        sign-off    0        0         +8.0       7          0     11,194
 `kv_core_first_route`_ (second)       sign-off    0        0         +9.1       13         0     11,187
 `kv_core_first_route`_ (third)        sign-off    0        0         +10.3      32         0     11,202
@@ -48,6 +49,7 @@ typical-only views, so all of these are estimates.
 .. _top_clock_gate: top_clock_gate.rst
 .. _top_ground_join: top_ground_join.rst
 .. _floorplan_check: floorplan_check.rst
+.. _equivalence_pulse: equivalence_pulse.rst
 .. _kv_core_first_route: kv_core_first_route.rst
 .. _top_first_route: top_first_route.rst
 .. _top_grid_and_views: top_grid_and_views.rst

@@ -28,7 +28,7 @@ Open:
 
 Known weaknesses:
 - five mutants survive at the top: four change nothing at any port (a close flag read only on the last beat, the partition's clock running while it is held in reset, a queue flag masked by the stage-page credits, a rotation stage's test enable) and one only delays an APB access by a `clk` cycle, which the interface allows
-- the placement equivalence proof runs with the checker's pulse rule off, so glitches there are not judged, and sign-off's RTL check rests 208 of 19,127 compare points (rotation products) on random cycles
+- the placement equivalence proof judges glitches only on a copy whose scan flops take their scan input from their own data input, since the checker reads the scan mux as a possible pulse even with scan_en held low, and sign-off's RTL check rests 208 of 19,127 compare points (rotation products) on random cycles
 - the power-down simulation has run with one seed of the bench's power run
 - the kit's SRAM views are typical only, and the kit has one set of extraction rules for every corner
 - in shift, flat timing takes the clock gates' SE pins as 0, since the timer passes no clock edge through a gate whose SE is held at 1
