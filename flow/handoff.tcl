@@ -76,3 +76,120 @@ if {$view eq "sdc_check"} {
     file delete $again
     puts "$output: [llength [lindex $lines 0]] lines read back the same"
 }
+
+# Power intent on the final netlist. kv_iso_n keeps no net of its own there, so the UPF names the net of the
+# register behind it (clamp_open). Its QN is high while the clamps are closed, which turns the sense round.
+if {$view eq "upf"} {
+    set file [open $::env(UPF_SOURCE)]
+    set text [read $file]
+    close $file
+
+    set register [get_cells u_seq.clamp_open*]
+    set pin [get_pins -of_objects $register -filter "direction == output"]
+    if {[llength $register] != 1 || [llength $pin] != 1} {
+        error "found [llength $register] clamp_open registers with [llength $pin] outputs, not one"
+    }
+    set signal [get_full_name [get_nets -of_objects $pin]]
+    set sense [expr {[get_property $pin lib_pin_name] eq "QN" ? "high" : "low"}]
+    set rtl_signal "-isolation_signal u_seq/kv_iso_n -isolation_sense low"
+    if {[string first $rtl_signal $text] < 0} {
+        error "$::env(UPF_SOURCE) no longer holds \"$rtl_signal\""
+    }
+
+    set file [open $output w]
+    puts $file "# Written by make handoff from $::env(UPF_SOURCE) for the final netlist: the clamp enable is net"
+    puts $file "# $signal, at [get_full_name $pin] ([get_property $register ref_name]), active $sense."
+    puts -nonewline $file [string map [list $rtl_signal "-isolation_signal $signal -isolation_sense $sense"] $text]
+    close $file
+}
+
+# Each instance and logic net that the UPF names must be in the netlist, each supply port a supply pin of the
+# LEF, and each supply net one that the UPF creates. The UPF runs in an interpreter of its own, in which each
+# command looks up its names, and a command not listed here fails.
+if {$view eq "upf_check"} {
+    set block [ord::get_db_block]
+    set file [open $::env(LEF_FILE)]
+    set supply_pins {}
+    foreach {match pin} [regexp -all -inline {PIN (\S+)\s+DIRECTION \S+ ;\s+USE (?:POWER|GROUND) ;} [read $file]] {
+        lappend supply_pins $pin
+    }
+    close $file
+
+    set missing {}
+    set supply_nets {}
+    set checked 0
+    proc upf_names {command name args} {
+        global block supply_pins missing supply_nets checked
+        set options {}
+        for {set index 0} {$index < [llength $args]} {incr index} {
+            set value [lindex $args [expr {$index + 1}]]
+            if {$index + 1 < [llength $args] && ![string match -* $value]} {
+                dict set options [lindex $args $index] $value
+                incr index
+            }
+        }
+        switch -- $command {
+            create_power_domain {
+                if {[dict exists $options -elements]} {
+                    foreach element [dict get $options -elements] {
+                        incr checked
+                        if {[$block findInst $element] eq "NULL"} {
+                            lappend missing "instance $element of $name"
+                        }
+                    }
+                }
+            }
+            create_supply_port {
+                incr checked
+                if {$name ni $supply_pins} {
+                    lappend missing "supply pin $name"
+                }
+            }
+            create_supply_net {
+                lappend supply_nets $name
+            }
+            connect_supply_net {
+                foreach port [dict get $options -ports] {
+                    incr checked
+                    if {$port ni $supply_pins} {
+                        lappend missing "supply pin $port of $name"
+                    }
+                }
+            }
+            set_domain_supply_net {
+                foreach supply {-primary_power_net -primary_ground_net} {
+                    incr checked
+                    if {[dict get $options $supply] ni $supply_nets} {
+                        lappend missing "supply net [dict get $options $supply] of $name"
+                    }
+                }
+            }
+            set_isolation {
+                set signal [dict get $options -isolation_signal]
+                incr checked
+                if {[$block findNet $signal] eq "NULL" && [$block findBTerm $signal] eq "NULL"} {
+                    lappend missing "isolation signal $signal of $name"
+                }
+                foreach supply {-isolation_power_net -isolation_ground_net} {
+                    incr checked
+                    if {[dict get $options $supply] ni $supply_nets} {
+                        lappend missing "supply net [dict get $options $supply] of $name"
+                    }
+                }
+            }
+        }
+    }
+    set upf [interp create -safe]
+    foreach command {upf_version create_power_domain create_supply_port create_supply_net connect_supply_net
+                     set_domain_supply_net add_port_state create_pst add_pst_state set_isolation set_level_shifter} {
+        interp alias $upf $command {} upf_names $command
+    }
+    set file [open $::env(UPF_FILE)]
+    interp eval $upf [read $file]
+    close $file
+
+    if {[llength $missing]} {
+        error "$::env(UPF_FILE) names [llength $missing] object(s) that the netlist or LEF lacks: [join $missing {, }]"
+    }
+    puts "$::env(UPF_FILE): $checked names found in the netlist and LEF"
+}

@@ -4,11 +4,15 @@ HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LIB_MODES := func kvoff
 HANDOFF_SDC_MODES := func kvoff shift
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,calypso_kvc.gds calypso_kvc.lef calypso_kvc.v kv_core.v calypso_kvc.upf) \
+	$(foreach mode,$(HANDOFF_LIB_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/calypso_kvc_$(mode)_%.lib)) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/calypso_kvc_%.spef) $(HANDOFF)/kv_core.spef \
+	$(HANDOFF_SDC_MODES:%=$(HANDOFF)/calypso_kvc_%.sdc)
+# Python with the klayout module
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: handoff
-handoff: $(HANDOFF)/calypso_kvc.gds $(HANDOFF)/calypso_kvc.lef $(HANDOFF)/calypso_kvc.v $(HANDOFF)/kv_core.v \
-	$(foreach mode,$(HANDOFF_LIB_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/calypso_kvc_$(mode)_%.lib)) \
-	$(HANDOFF_CORNERS:%=$(HANDOFF)/calypso_kvc_%.spef) $(HANDOFF_SDC_MODES:%=$(HANDOFF)/calypso_kvc_%.sdc)
+handoff: $(HANDOFF)/MANIFEST.csv
 
 $(TOP)/8_eco.v: $(TOP)/8_eco.odb ;
 $(KV)/8_eco.v: $(KV)/8_eco.odb ;
@@ -22,35 +26,66 @@ HANDOFF_LIBS_ff = $(FAST_LIBS) $(MACRO_LIBS) $(KV)/kv_core_ff.lib
 HANDOFF_ENV = $(TOP_ENV) SDC_FILE= STAGE_IN=$(TOP)/8_eco.odb OUTPUT=$@
 handoff_layout = mkdir -p $(HANDOFF)/log && $(call layout,$(HANDOFF)/log/$(notdir $@).log,flow/handoff.tcl,$(1))
 
-# copies
-$(HANDOFF)/calypso_kvc.gds: $(TOP)/8_eco.gds
-	@mkdir -p $(HANDOFF) && cp $< $@
+# Every rule leaves the commit that wrote its view beside the view's log, with the state of the tree, for the
+# manifest.
+handoff_stamp = mkdir -p $(HANDOFF)/log && { git rev-parse HEAD && \
+	{ test -z "$$(git status --porcelain --untracked-files=no)" && echo clean || echo dirty; }; } > $(HANDOFF)/log/$(notdir $@).commit
+handoff_copy = mkdir -p $(HANDOFF) && cp $< $@ && $(handoff_stamp)
+
+$(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) flow/manifest.py
+	@python3 flow/manifest.py $@ $(HANDOFF)/log $(HANDOFF_FILES)
+
+# The GDS must hold kv_core's whole layout, cell for cell as in the partition's own GDS, and not an empty cell
+# of that name.
+$(HANDOFF)/calypso_kvc.gds: $(TOP)/8_eco.gds $(KV)/8_eco.gds flow/check_gds.py
+	@mkdir -p $(HANDOFF)/log && cp $< $@
+	@$(HANDOFF_PYTHON) flow/check_gds.py $@ calypso_kvc $(KV)/8_eco.gds kv_core 'fakeram7_.*' \
+		> $(HANDOFF)/log/$(notdir $@).check.log 2>&1; status=$$?; cat $(HANDOFF)/log/$(notdir $@).check.log; exit $$status
+	@$(handoff_stamp)
 
 $(HANDOFF)/calypso_kvc.v: $(TOP)/8_eco.v
-	@mkdir -p $(HANDOFF) && cp $< $@
+	@$(handoff_copy)
 
 $(HANDOFF)/kv_core.v: $(KV)/8_eco.v
-	@mkdir -p $(HANDOFF) && cp $< $@
+	@$(handoff_copy)
 
 $(HANDOFF)/calypso_kvc.lef: $(TOP)/8_eco.odb flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=lef)
+	@$(handoff_stamp)
+
+# The power intent with the netlist's name for the clamp enable, then every name in it looked up in the
+# netlist and the LEF.
+$(HANDOFF)/calypso_kvc.upf: constraints/calypso_kvc.upf $(TOP)/8_eco.odb $(HANDOFF)/calypso_kvc.v $(HANDOFF)/calypso_kvc.lef \
+		flow/handoff.tcl flow/setup.tcl
+	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=upf UPF_SOURCE=$<)
+	@$(call layout,$(HANDOFF)/log/$(notdir $@).check.log,flow/handoff.tcl,$(HANDOFF_ENV) STAGE_IN= \
+		NETLIST=$(HANDOFF)/calypso_kvc.v LEF_FILE=$(HANDOFF)/calypso_kvc.lef UPF_FILE=$@ VIEW=upf_check)
+	@tail -1 $(HANDOFF)/log/$(notdir $@).check.log
+	@$(handoff_stamp)
 
 # The kit has one extraction rule file, with no corners in it, so the typical and fast parasitics are copies of
-# the one extraction.
+# the one extraction. kv_core's parasitics, from its own database, go with its netlist for flat timing.
 $(HANDOFF)/calypso_kvc_ss.spef: $(TOP)/8_eco.odb flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=spef)
+	@$(handoff_stamp)
 
 $(HANDOFF)/calypso_kvc_tt.spef $(HANDOFF)/calypso_kvc_ff.spef: $(HANDOFF)/calypso_kvc_ss.spef
-	@cp $< $@
+	@$(handoff_copy)
+
+$(HANDOFF)/kv_core.spef: $(KV)/8_eco.odb flow/handoff.tcl flow/setup.tcl
+	@$(call handoff_layout,$(KV_ENV) SDC_FILE= STAGE_IN=$(KV)/8_eco.odb OUTPUT=$@ VIEW=spef)
+	@$(handoff_stamp)
 
 # timing models, one corner a session
 $(HANDOFF)/calypso_kvc_func_%.lib: $(TOP)/8_eco.odb $(HANDOFF)/calypso_kvc_%.spef $(KV)/kv_core_%.lib \
 		constraints/calypso_kvc.func.sdc constraints/calypso_kvc.common.sdc flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=lib MODE=func LIB_FILES="$(HANDOFF_LIBS_$*)" PARASITICS=$(HANDOFF)/calypso_kvc_$*.spef)
+	@$(handoff_stamp)
 
 $(HANDOFF)/calypso_kvc_kvoff_%.lib: $(TOP)/8_eco.odb $(HANDOFF)/calypso_kvc_%.spef $(KV)/kv_core_%.lib \
 		constraints/calypso_kvc.kvoff.sdc constraints/calypso_kvc.common.sdc flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=lib MODE=kvoff LIB_FILES="$(HANDOFF_LIBS_$*)" PARASITICS=$(HANDOFF)/calypso_kvc_$*.spef)
+	@$(handoff_stamp)
 
 # Each mode's constraints with the sign-off procedures resolved, then read back on the final netlist.
 $(HANDOFF)/calypso_kvc_%.sdc: $(TOP)/8_eco.odb $(TOP)/8_eco.v $(HANDOFF)/calypso_kvc_ss.spef $(KV)/kv_core_ss.lib \
@@ -58,5 +93,6 @@ $(HANDOFF)/calypso_kvc_%.sdc: $(TOP)/8_eco.odb $(TOP)/8_eco.v $(HANDOFF)/calypso
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=sdc MODE=$* PARASITICS=$(HANDOFF)/calypso_kvc_ss.spef)
 	@$(call layout,$(HANDOFF)/log/$(notdir $@).check.log,flow/handoff.tcl,$(HANDOFF_ENV) STAGE_IN= \
 		NETLIST=$(TOP)/8_eco.v SDC_FILE=$@ VIEW=sdc_check)
+	@$(handoff_stamp)
 
 $(HANDOFF)/calypso_kvc_func.sdc $(HANDOFF)/calypso_kvc_kvoff.sdc: constraints/calypso_kvc.common.sdc
