@@ -21,19 +21,22 @@ ci-early: $(KV)/4_place.def $(TOP)/synth.v
 	$(SIGNOFF) run signoff/kv_core.toml --early $(KV)/4_place.def -j 6
 	$(SIGNOFF) run signoff/calypso_kvc.toml --early $(TOP)/synth.v -j 6
 
-# The whole sign-off, outside CI: both levels to GDS, the sign-off command at each level, then the project's
-# own checks on the final netlists. Every step runs, and the target fails if any of them failed.
+# The whole sign-off, outside CI: both levels to GDS, the sign-off command at each level, the project's own
+# checks on the final netlists, then the hand-off views of that build. Every step runs, and the target fails if
+# any of them failed.
 SIGNOFF_CORES ?= 8
 FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/8_eco.v SCAN_KV_NETLIST=$(KV)/8_eco.v \
 	POWERDOWN_TOP_NETLIST=$(TOP)/8_eco.v POWERDOWN_KV_NETLIST=$(KV)/8_eco.v SLVT_DEFS="$(KV)/8_eco.def $(TOP)/8_eco.def" \
 	XPROP_NETLISTS="synth:$(TOP)/synth.v:$(KV)/synth.v route:$(TOP)/8_eco.v:$(KV)/8_eco.v"
+
+SIGNOFF_STEPS := check-flat check-xprop check-scan check-powerdown check-slvt handoff
 
 .PHONY: signoff
 signoff: gds abstract
 	@status=0; \
 	$(SIGNOFF) run signoff/kv_core.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/calypso_kvc.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in check-flat check-xprop check-scan check-powerdown check-slvt; do \
-	  $(MAKE) --no-print-directory $$check $(FINAL_NETLISTS) || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || status=1; \
 	done; \
 	exit $$status
