@@ -1,40 +1,126 @@
 Calypso-KVC integration notes
 =============================
 
-Calypso-KVC is delivered as one hard block, ``calypso_kvc``, on two supplies. VDD is always on and feeds the APB bridge, the registers, the power sequencer, paging with its page table and free list, the pass-through bus and the isolation clamps. VDD_KV feeds the hardened partition ``kv_core``, which holds the compression datapath and its stage memories, and the PMIC switches it off in standby and whenever the model runs uncompressed. The block is 191.16 x 147.96 um in ASAP7 and runs at 1.1 GHz at SS, 0.63 V, 100 C.
+Calypso-KVC is delivered as one hard block, ``calypso_kvc``, of 191.16 x 147.96 um in ASAP7, on two supplies. VDD is always on and feeds the APB bridge, the registers, the power sequencer, paging with its page table and free list, the pass-through bus and the isolation clamps. VDD_KV feeds the hardened partition ``kv_core``, which holds the compression datapath and its stage memories. The PMIC switches VDD_KV off in standby and whenever the model runs uncompressed. The block runs at 1.1 GHz at SS, 0.63 V, 100 C, and it is signed off (see Sign-off below).
 
-The ports, registers and their rules are in the Calypso-KVC interface document, and the floorplan, clocking, budgets and power intent in the Calypso-KVC specification. These notes say what the chip has to provide and what it gets.
+The ports, registers and their rules are in the Calypso-KVC interface document, and the floorplan, clocking and power intent in the Calypso-KVC specification. These notes say what the chip has to provide and what it gets.
 
-The block is not signed off yet; the README carries the current status.
+Views
+-----
 
-Deliverables
-------------
+``make handoff`` writes the block's views into ``build/handoff/`` from the final databases of both levels. ``make signoff`` runs it as its last step, so that the set comes from the build that was just signed off.
 
-Every view is built from a clean checkout by ``make``, into ``build/calypso_kvc/`` and ``build/kv_core/`` for the two levels, and ``make handoff`` collects the block's views in ``build/handoff/``.
+======================================== =======================================================================
+file                                     contents
+======================================== =======================================================================
+``calypso_kvc.gds``                      layout, with ``kv_core`` merged in and the memories as empty cells
+``calypso_kvc.lef``                      abstract, with the supply pins on M9 and the signal pins on M4 to M7
+``calypso_kvc.v``                        final netlist of the top, which places ``kv_core`` as ``u_core``
+``kv_core.v``                            final netlist of ``kv_core``
+``calypso_kvc.upf``                      power intent, with the names of the final netlist
+``calypso_kvc_func_{ss,tt,ff}.lib``      timing model in the power state ON
+``calypso_kvc_kvoff_{ss,tt,ff}.lib``     timing model in the power state KV_OFF
+``calypso_kvc_{ss,tt,ff}.spef``          parasitics of the top, with ``kv_core`` as a block
+``kv_core.spef``                         parasitics of ``kv_core``
+``calypso_kvc_{func,kvoff,shift}.sdc``   constraints of each mode, resolved on the final netlist
+``MANIFEST.csv``                         each file above with its size, SHA-256 and the commit that wrote it
+======================================== =======================================================================
 
-=============================== ================================================================ ============ ======================================
-view                            file                                                             make target  state
-=============================== ================================================================ ============ ======================================
-RTL                             ``rtl/``, with ``rtl/models/`` for the memories                   (source)     complete
-UPF                             ``constraints/calypso_kvc.upf``                                  (source)     complete
-SDC, by mode                    ``constraints/calypso_kvc.{func,kvoff,shift}.sdc``               (source)     complete
-SDC, resolved                   ``build/handoff/calypso_kvc_{func,kvoff,shift}.sdc``             ``handoff``  built
-GDS                             ``build/handoff/calypso_kvc.gds``, ``kv_core`` merged in         ``handoff``  built
-LEF                             ``build/handoff/calypso_kvc.lef``                                ``handoff``  built
-Liberty, ON                     ``build/handoff/calypso_kvc_func_{ss,tt,ff}.lib``                ``handoff``  built
-Liberty, KV_OFF                 ``build/handoff/calypso_kvc_kvoff_{ss,tt,ff}.lib``               ``handoff``  built
-netlists                        ``build/handoff/calypso_kvc.v`` and ``kv_core.v``                ``handoff``  built
-SPEF                            ``build/handoff/calypso_kvc_{ss,tt,ff}.spef``                    ``handoff``  built
-partition's LEF and Liberty     ``build/kv_core/kv_core.lef``, ``kv_core_{ss,tt,ff}.lib``        ``abstract`` built, for the top's own use
-=============================== ================================================================ ============ ======================================
+At the chip level the block is the cell ``calypso_kvc`` of the LEF and of the Liberty model of the power state and corner being timed. The LEF obstructs M1 to M9 over the whole block, so the chip routes nothing across it, and the bumps land on the block's own M9 straps. The Liberty models have no driving cell on ``clk`` and ``pclk``, so every arc starts at the clock pin and includes the block's clock insertion delay. In KV_OFF the partition's outputs are clamped, so ``in_ready``, every AXI output and ``scan_out[31:0]`` have no timing arc in that model.
 
-The resolved SDC files are the mode files as the timer reads them on the final netlist, with every port delay a plain number against a register clock pin (``-reference_pin``), so a chip flow needs none of the sign-off command's procedures. They carry no comments, and the reasons for the timing exceptions stay in the mode files. The kit has one set of extraction rules, so the three SPEF files are the same extraction. The Liberty models are written one corner a session, from the extracted top, with no driving cell on the clock ports.
+To time through the block's own logic, both netlists are read with their parasitics and the constraints of one mode. In OpenSTA, after the corner's Liberty files of the cells and then of the memories:
 
-The mode files each read ``calypso_kvc.common.sdc``, which holds the clocks and port budgets of the functional modes, and the SDC procedures of the sign-off command, which place every port delay against the mean clock arrival of the block's registers. A chip flow without them has to define ``at_mean_arrival`` in the same sense.
+.. code-block:: tcl
 
-The memories (``fakeram7_*``) are the kit's abstract macros and have no layout. The GDS keeps them as empty cells, so the chip's DRC and LVS must treat them as black boxes. Their Liberty views are typical only, and the block's timing derates them by 10% instead of the 5% OCV of the cells.
+    read_verilog kv_core.v
+    read_verilog calypso_kvc.v
+    link_design calypso_kvc
+    read_spef calypso_kvc_ss.spef
+    read_spef -path u_core kv_core.spef
+    read_sdc calypso_kvc_func.sdc
 
-The Liberty models cover both power states at SS, TT and FF. In KV_OFF the partition's outputs are clamped, so ``in_ready``, every AXI output and the partition's scan outputs have no timing arc in that model.
+The resolved SDC files are the mode files under ``constraints/`` as the timer reads them on the final netlist. Every port delay is a plain number against the register clock pin whose arrival lies nearest the mean of the block's registers (``-reference_pin``), so a chip flow needs none of the sign-off command's procedures. The files carry no comments, and the reasons for the timing exceptions stay in the mode files. The kit has one set of extraction rules, so the three SPEF files of the top are one extraction, and ``kv_core.spef`` serves every corner too. Sign-off extracts its own parasitics, so slacks timed with the set can differ slightly from those of sign-off.
+
+``calypso_kvc.upf`` is ``constraints/calypso_kvc.upf`` with the names of the final netlist. The RTL's clamp enable ``kv_iso_n`` keeps no net of its own after synthesis, so the UPF names the net at QN of the sequencer's ``clamp_open`` register instead, active high. The first two lines of the file name that net and its register.
+
+The memories (``fakeram7_*``) are the kit's abstract macros and have no layout. The GDS keeps them as empty cells, so the chip's DRC and LVS must treat them as black boxes. Their Liberty views are typical only, and the block's timing derates them by 10% instead of the 5% OCV of the cells, so every slack through a memory is an estimate.
+
+``make handoff`` checks each view as it writes it, and a view that fails its check is deleted:
+
+- the GDS holds ``kv_core`` once, under the top, with every cell of its tree carrying the same shapes and instances as in the partition's own GDS, and no cell but the memories is empty,
+- the LEF has VDD, VDD_KV and VSS on M9,
+- every port of the block is a pin of each Liberty model,
+- each resolved SDC file, read on the final netlist, writes out the same again,
+- every instance and net that the UPF names is in the final netlist, and every supply port is a supply pin of the LEF.
+
+The manifest gives, for every view, the commit that wrote it and whether the work tree differed from that commit (``clean`` or ``dirty``).
+
+Power states and supplies
+-------------------------
+
+The UPF has two power states. The views that apply in each are:
+
+========= ======== ======== ====================================== ====================================
+state     VDD      VDD_KV   Liberty                                constraints
+========= ======== ======== ====================================== ====================================
+ON        0.63 V   0.63 V   ``calypso_kvc_func_*.lib``             ``func``, and ``shift`` for test
+KV_OFF    0.63 V   off      ``calypso_kvc_kvoff_*.lib``            ``kvoff``
+========= ======== ======== ====================================== ====================================
+
+VSS is one net for both domains. Every supply pin is a set of vertical M9 straps, 2 um wide with 1 um between them, in which a supply and VSS alternate, so that each net has a strap every 6 um.
+
+=========== ========= ================================== ===================================================================
+pin         domain    M9 straps                          feeds
+=========== ========= ================================== ===================================================================
+``VDD``     PD_TOP    outside ``kv_core``                APB bridge, registers, sequencer, paging, page table and free list, pass-through, clamps, clock root
+``VDD_KV``  PD_KV     over ``kv_core`` only              ``kv_core`` with its stage pages and outlier lists
+``VSS``     both      over the whole block               ground of both domains
+=========== ========= ================================== ===================================================================
+
+``kv_core`` lies at x 1.08 to 153.36 um and y 33.48 to 140.40 um of the die. The block expects a 40 um bump array centred on its die, with power and VSS alternating in both directions and power at the bottom-left position. A power bump over ``kv_core`` is VDD_KV, and any other is VDD. The bumps, at their centres in die coordinates (um), are:
+
+============ ========= ========= ========= ========= =========
+y \\ x        15.58     55.58     95.58     135.58    175.58
+============ ========= ========= ========= ========= =========
+133.98       VSS       VDD_KV    VSS       VDD_KV    VSS
+93.98        VDD_KV    VSS       VDD_KV    VSS       VDD
+53.98        VSS       VDD_KV    VSS       VDD_KV    VSS
+13.98        VDD       VSS       VDD       VSS       VDD
+============ ========= ========= ========= ========= =========
+
+That is 4 VDD bumps, 6 VDD_KV and 10 VSS. The VDD bump at (175.58, 93.98) stands over the memory column and carries most of the current of its six memories. A chip bump plan with another phase or pitch needs the block's grid to be rebuilt. Sign-off takes each bump as a 16 um square landing, with feed points every 2 um along each M9 strap of its net that lies wholly under it. The landing is our assumption, since no package data was given, and a different one changes the feed points that the grid step writes.
+
+The static IR-drop limit is 3% per rail at 1.25 times the peak workload, measured from the bump landings down. The block's share of it is 2.4% at the workload itself, 1.9% in the top and 0.5% in ``kv_core``, on every rail (specification, IR budget). Drop in the package and bumps is the chip's.
+
+Power-up and power-down
+-----------------------
+
+The block's sequencer does the steps inside a power transition, and software and the PMIC do the rest (specification, Sequence). ``clk`` must run through every transition, because the sequencer counts its cycles.
+
+At power-on:
+
+1. VDD comes up with ``rst_n`` and ``presetn`` asserted, and each reset is held for at least 4 cycles of its own clock once the clock runs. The block resets into power state OFF, with the clamps closed, the partition in reset and its clock stopped, whatever VDD_KV does.
+2. The block loads its free list, which takes about 260 ``clk`` cycles. APB accesses end with ``apb_slverr`` until STATUS.INIT_DONE is set.
+3. The PMIC brings VDD_KV up, and software waits until the rail is stable.
+4. Software sets CTRL.KV_ON and polls STATUS.POWER until it reads ON (2), about 18 ``clk`` cycles after the write. The sequencer runs the partition's clock with its reset held for 16 cycles, releases the reset, opens the clamps and then releases ingress.
+
+To switch VDD_KV off:
+
+1. Software clears CTRL.KV_ON.
+2. The block stops ingress at the end of the vector in progress, closes its open pages, writes them out and waits until everything is idle. Their descriptors leave on the descriptor port as usual. Up to four can still wait there when the state reaches OFF, because they are kept on VDD, but a fifth page holds the power-down until ``desc_ready`` takes one.
+3. Software polls STATUS.POWER until it reads OFF (0). By then the clamps are closed, the partition is in reset and its clock is stopped.
+4. Software has the PMIC switch VDD_KV off.
+
+Switching it on again follows steps 3 and 4 of power-on. To power the chip down, VDD_KV is switched off as above before VDD goes down.
+
+The chip must keep these rules:
+
+- VDD_KV is up only while VDD is up. The UPF has no state with VDD off, so VDD comes up first and goes down last.
+- VDD_KV is switched off only while STATUS.POWER reads OFF, and CTRL.KV_ON is set only while VDD_KV is up.
+- ``scan_en`` is high only while both rails are up. It opens the clamps and enables the partition's clock gate, so with VDD_KV off it would pass the unpowered partition's outputs into the always-on logic and to the ports.
+- VDD stays up whenever the block is used, because the page table, the free list and the registers live on it.
+
+``rst_n`` returns the block to OFF, whatever the state of VDD_KV, and voids every frame that software held. Software sets KV_ON again once the free list is loaded. The pass-through, APB and paging keep running while VDD_KV is off. Both rails are 0.63 V, so the block needs no level shifting between them.
 
 Clocks and resets
 -----------------
@@ -43,51 +129,45 @@ Clocks and resets
 input        to provide                                    notes
 ============ ============================================= ==============================================================
 ``clk``      909 ps (1.1 GHz), 10 ns in scan shift         the block builds its own tree and gates the partition's clock itself
-``pclk``     10 ns (100 MHz), asynchronous to ``clk``       APB and scan chain 38 only
-``rst_n``    synchronous to ``clk``, active low            held at least 4 ``clk`` cycles, within 410 ps of the edge
-``presetn``  synchronous to ``pclk``, active low           held at least 4 ``pclk`` cycles, within 4 ns of the edge
+``pclk``     10 ns (100 MHz), asynchronous to ``clk``      APB and scan chain 38 only
+``rst_n``    synchronous to ``clk``, active low            held at least 4 ``clk`` cycles
+``presetn``  synchronous to ``pclk``, active low           held at least 4 ``pclk`` cycles
 ``scan_en``  low in functional use                         high only for scan shift, with both rails up
 ============ ============================================= ==============================================================
 
-Both resets are registered once where they enter the block. Either may be asserted alone, and the interface document (Resets) gives what each does. ``rst_n`` also returns the block to power state OFF, whatever the state of VDD_KV, and voids every frame that software held.
+Both resets are registered once where they enter the block. Either may be asserted alone, and the interface document (Resets) gives what each does. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks. The port budgets are measured from the clock arrival of the block's registers, so the chip's timing must take the block's clock insertion delay from its timing model.
 
-Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks. The port budgets (specification, Port budgets) are measured from the mean clock arrival of the block's registers, so the chip's timing must take the block's clock insertion delay from its timing model. The timing models are written without a driving cell on the clock ports.
+Port budgets
+------------
+
+The block was signed off with the port delays below, in every mode at SS and FF. An input delay is the time that the neighbour takes before the data reaches the pin, and an output delay the time that the neighbour needs after the pin, both counted from the clock arrival of the block's registers. Every minimum delay is 0. In ``func`` and ``kvoff``, at 909 ps on ``clk``:
+
+==================================================================================== ===== ====== ====== ====
+ports                                                                                clock input  output load
+==================================================================================== ===== ====== ====== ====
+``in_valid``, ``in_data``, ``in_pos``, ``in_head``, ``in_kv``, ``in_last``           clk   410 ps
+``in_ready``                                                                         clk          410 ps 4 fF
+``act_in``                                                                           clk   500 ps
+``act_out``                                                                          clk          450 ps 8 fF
+``m_axi_awready``, ``m_axi_wready``, ``m_axi_bvalid``, ``m_axi_bresp``               clk   450 ps
+the other ``m_axi_*``, all outputs                                                   clk          500 ps 4 fF
+``desc_ready``                                                                       clk   410 ps
+``desc_valid``, ``desc_data``                                                        clk          410 ps 4 fF
+``rst_n``                                                                            clk   410 ps
+``scan_in[37:0]``, ``scan_out[37:0]``                                                clk   410 ps 410 ps 4 fF
+``scan_in[38]``, ``scan_out[38]``                                                    pclk  410 ps 410 ps 4 fF
+``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``, ``apb_wdata``, ``presetn`` pclk  4 ns
+``apb_rdata``, ``apb_ready``, ``apb_slverr``                                         pclk         4 ns   4 fF
+==================================================================================== ===== ====== ====== ====
+
+In ``shift``, with ``clk`` at 10 ns, every port has 4 ns in and out, against ``pclk`` for APB, ``presetn`` and chain 38 and against ``clk`` for the rest. Sign-off drives every input with ``BUFx4_ASAP7_75t_L``, and the timing models leave that cell off the clock pins. Outside shift every output is held to a transition of 150 ps. ``scan_en`` is a constant in every mode, so no mode times a path from it (see Scan).
 
 Pass-through
 ------------
 
 The 512-bit activation bus enters on the west edge (``act_in``) and leaves on the east edge (``act_out``), both in the band at the bottom of the block, between y = 1.6 and 32.9 um of the die, on M4 and M6. The chip brings the bus from the matrix engine to the west span and on from the east span to the vector unit.
 
-``act_out`` is ``act_in`` delayed by exactly two cycles of ``clk``. A word that the block samples at ``act_in`` on rising edge *n* leaves on ``act_out`` after edge *n* + 1, so the vector unit samples it on edge *n* + 2. Both neighbours schedule on this latency.
-
-=============== =========== ====================================================
-port            budget      meaning for the neighbour
-=============== =========== ====================================================
-``act_in``      500 ps in   the matrix engine may use 500 ps of the cycle
-``act_out``     450 ps out  the vector unit may use 450 ps, with 8 fF of load
-=============== =========== ====================================================
-
-The two stages have no reset and no enable. They run in every power state, with VDD_KV off, and through either reset. Note that their flops are scan flops on the top's chains, so while ``scan_en`` is high ``act_out`` carries shift data.
-
-Power sequencing
-----------------
-
-Software and the PMIC share the sequence, and the block's sequencer does the steps inside it (specification, Levels and power domains).
-
-To switch VDD_KV off:
-
-1. Software clears CTRL.KV_ON.
-2. The block stops ingress at the end of the vector in progress, closes its open pages, writes them out and waits until everything is idle. Their descriptors leave on the descriptor port as usual. Up to four can still wait there when the state reaches OFF, because they are kept on VDD, but a fifth page holds the power-down until ``desc_ready`` takes one.
-3. Software polls STATUS.POWER until it reads OFF (0).
-4. Software has the PMIC switch VDD_KV off.
-
-To switch it on:
-
-1. Software has the PMIC switch VDD_KV on and waits until the rail is up.
-2. Software sets CTRL.KV_ON.
-3. Software polls STATUS.POWER until it reads ON (2), about 18 ``clk`` cycles after the write.
-
-VDD_KV may be switched off only while STATUS.POWER reads OFF, and KV_ON may be set only while VDD_KV is up. After ``rst_n`` the block is in OFF. APB accesses end with ``apb_slverr`` until the free list is loaded, about 260 cycles, and software then sets KV_ON again. VDD must stay up whenever the block is used, because the page table, the free list and the registers live on it. Both rails are 0.63 V, so the block needs no level shifting between them. The pass-through, APB and paging keep running while VDD_KV is off.
+``act_out`` is ``act_in`` delayed by exactly two cycles of ``clk``. A word that the block samples at ``act_in`` on rising edge *n* leaves on ``act_out`` after edge *n* + 1, so the vector unit samples it on edge *n* + 2. Both neighbours schedule on this latency. The two stages have no reset and no enable. They run in every power state, with VDD_KV off, and through either reset. Note that their flops are scan flops on the top's chains, so while ``scan_en`` is high ``act_out`` carries shift data.
 
 AXI and the memory fabric
 -------------------------
@@ -97,36 +177,22 @@ AXI and the memory fabric
 Scan
 ----
 
-The block has full scan in 39 chains on ``scan_in[38:0]`` and ``scan_out[38:0]``, shifted at 10 ns with ``scan_en`` high and both rails up. ``scan_en`` also enables the partition's clock gate and opens the clamps, so that the partition's chains reach the ports.
+The block has full scan in 39 chains on ``scan_in[38:0]`` and ``scan_out[38:0]``, shifted at 10 ns with ``scan_en`` high and both rails up. Chains 0 to 31 are ``kv_core``'s, chains 32 to 37 the top's on ``clk`` and chain 38 the top's on ``pclk`` (specification, Test). The placement stage writes the order of every chain to ``scan_chains.txt`` of each level, and the final netlists keep it. ``scan_en`` also enables the partition's clock gate and opens the clamps, so that the partition's chains reach the ports.
 
-============ ========== ======== ======== =========================
-chains       level      clock    count    flops a chain
-============ ========== ======== ======== =========================
-0 to 31      kv_core    clk      32       177 to 183
-32 to 37     top        clk      6        450 to 454
-38           top        pclk     1        86
-============ ========== ======== ======== =========================
+The layout times ``scan_en`` with a multicycle of 11 ``clk`` periods, since it changes only at the shift rate. The chip must therefore change it at least 10 ns, eleven cycles of the functional ``clk``, before the first edge that is to see the new value.
 
-The counts are from the placement runs and can change until the final netlists are built. The placement stage writes the order of every chain to ``scan_chains.txt`` of each level. In shift every scan port has a budget of 4 ns in and out.
+Sign-off
+--------
 
-Supply and IR drop
-------------------
+The block was signed off at commit 86115ef. A whole ``make signoff`` from a clean checkout of that commit took 74 minutes on 8 threads and gave:
 
-The block expects a 40 um bump array centred on its die, with power and VSS alternating in both directions and power at the bottom-left position. Over the 191.16 x 147.96 um die that gives 4 VDD bumps, 6 VDD_KV bumps over the partition and 10 VSS bumps (specification, Power grid and IR drop). A chip bump plan with another phase or pitch needs the block's grid to be rebuilt.
+================================= ================================================================ ==============
+run                               covers                                                           result
+================================= ================================================================ ==============
+sign-off of ``kv_core``           28 checks                                                        SIGNOFF PASS
+sign-off of ``calypso_kvc``       31 checks, with ``kv_core`` as a hardened block                  SIGNOFF PASS
+checks of ours                    flat timing of both levels in every mode at SS and FF, reset     pass
+                                  from unknown state, scan shift, power-down, Vt mix
+================================= ================================================================ ==============
 
-The static IR-drop limit is 3% per rail at 1.25 times the peak workload, measured from the bump landings down. The block's share of it is 2.4% at the workload itself, 1.9% in the top and 0.5% in ``kv_core``, on every rail. Drop in the package and bumps is the chip's. The analysis assumes a 16 um bump landing on the M9 straps, and a different landing changes the feed points that the grid step writes.
-
-Sign-off state
---------------
-
-The block is not signed off yet. These steps have run:
-
-- synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS of both levels, with the floorplan and scan check passing at both and equivalence of ``kv_core``'s RTL, synthesized and placed netlists,
-- full sign-off runs of both levels on the frozen RTL, in which ``kv_core`` passed and the top passed every check but the comparison with its recorded figures, which were then recorded again,
-- flat timing across both levels in every mode at SS and FF, with the clock arrival at both levels' registers,
-- the scan shift and power-down simulations on the routed netlists of the levels' second runs, and the reset simulation on the placed ones,
-- the hand-off views (``make handoff``).
-
-A whole ``make signoff`` from a clean checkout has yet to give both levels SIGNOFF PASS. The README carries the current state.
-
-Every slack through a memory rests on the memories' typical-only views, so it is an estimate.
+The README gives the measured figures against every target. That run did not yet include the hand-off step, which now follows the checks in ``make signoff``.

@@ -124,7 +124,7 @@ status (``kv_idle``, two flags)    3
 Power intent
 ~~~~~~~~~~~~
 
-The UPF names two domains. PD_TOP holds the top's scope on VDD, and PD_KV holds ``u_core`` on VDD_KV. VSS is one net for both. The clamp strategy covers the outputs of PD_KV with a clamp value of 0, placed in the parent, powered by VDD and VSS, and controlled by ``u_seq/kv_iso_n`` active low. The clamps are the RTL's own gates, so no tool inserts cells for it. Both rails are 0.63 V at SS, so the UPF states that no level shifters are needed.
+The UPF names two domains. PD_TOP holds the top's scope on VDD, and PD_KV holds ``u_core`` on VDD_KV. VSS is one net for both. The clamp strategy covers the outputs of PD_KV with a clamp value of 0, placed in the parent, powered by VDD and VSS, and controlled by ``u_seq/kv_iso_n`` active low. The clamps are the RTL's own gates, so no tool inserts cells for it. Both rails are 0.63 V at SS, so the UPF states that no level shifters are needed. ``kv_iso_n`` keeps no net of its own in the final netlist, so the UPF of the hand-off set names the net at QN of the sequencer's ``clamp_open`` register, active high.
 
 ======== ======== ======== ========
 state    VDD      VDD_KV   VSS

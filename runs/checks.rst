@@ -183,3 +183,54 @@ Not yet checked
 ---------------
 
 - Only one seed of the power test (``POWERDOWN_RUN``) has been run on netlists.
+
+Hand-off views
+--------------
+
+``make handoff`` checks each view as it writes it (integration notes, Views). It ran on a copy of a build whose
+final databases the sign-off command had checked, since the top's GDS in the set has the SHA-256 that the top's
+sign-off report lists for its input. It wrote the 18 views and the manifest in 79 s, one session at a time on 3
+threads, and every check passed:
+
+======= ======================================================================================= ======
+check   outcome                                                                                 result
+======= ======================================================================================= ======
+GDS     ``kv_core`` placed once at (1.08, 33.48) um, its tree of 206 cells the same as in its   pass
+        own GDS, with 509,202 instances and 308,587 shapes of its own
+UPF     14 names found in the final netlist and the LEF, the clamp enable as the net at QN of   pass
+        ``clamp_open``, active high
+SDC     each mode's file read back the same on the final netlist (6,063 lines in func, 6,064 in pass
+        kvoff, 5,075 in shift)
+LEF     VDD, VDD_KV and VSS on M9                                                               pass
+Liberty every one of the 1,686 ports a pin of each of the six models                            pass
+======= ======================================================================================= ======
+
+The source UPF names the clamp enable ``u_seq/kv_iso_n``, which the final netlist does not have, so the set's
+UPF is written with the netlist's net in its place. The set's SPEF comes from the layout tool's extraction, not
+from sign-off's. With the set read flat (both netlists, both SPEF files and the resolved func SDC at SS), the
+worst setup slack was +15.2 ps, against +9.2 ps in the flat check on sign-off's parasitics in the sign-off run
+of commit 86115ef.
+
+Each hand-off check was run once on a bad input, made outside the build and not kept:
+
+============== ================================================================== ==========================================
+check          bad input                                                          outcome
+============== ================================================================== ==========================================
+GDS            the set's GDS with ``kv_core``'s cells pruned and its shapes       ``kv_core`` a cell without layout, FAIL
+               cleared, an empty cell of that name
+GDS            ``kv_core`` with its own shapes but no instances, as from an       206 cells of ``kv_core`` differ from its
+               abstract                                                           own GDS, FAIL
+GDS            ``kv_core``'s instances deleted, its cells left unplaced           74 top cells, FAIL
+UPF            the source UPF as it stands                                        isolation signal ``u_seq/kv_iso_n`` not
+                                                                                  in the netlist, FAIL
+UPF            PD_KV on ``u_cor``                                                 instance ``u_cor`` not found, FAIL
+UPF            supply port ``VDDKV``                                              not a supply pin of the LEF, FAIL
+UPF            primary ground net ``GND``                                         supply net not created, FAIL
+UPF            ``set_retention`` in place of ``set_level_shifter``                command not known, FAIL
+SDC            func file with ``act_in[0]`` renamed ``act_in[512]``               does not read back the same, FAIL
+manifest       a view without the record of the commit that wrote it              manifest stops, FAIL
+make signoff   hand-off step whose GDS check can't run (its Python replaced by    target fails, and the GDS copy is
+               ``false``), with the sign-off command replaced by ``true``         deleted
+============== ================================================================== ==========================================
+
+The LEF and Liberty checks have not been run on a bad input.

@@ -10,7 +10,7 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 Status
 ------
 
-The block is **signed off**. A whole `make signoff` from a clean checkout of commit 86115ef gave SIGNOFF PASS at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block), and every check of ours passed on the final netlists: flat timing with the clock arrival of both levels, the four-state reset, scan shift, power-down and Vt-mix checks (`runs/checks.rst`). It took 74 minutes on 8 threads. Sign-off with its release bars (`signoff run --release`, nothing may be open) then passed at both levels on the same build. Later commits change documents and the Vt-mix check's report only.
+The block is **signed off**. A whole `make signoff` from a clean checkout of commit 86115ef gave SIGNOFF PASS at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block), and every check of ours passed on the final netlists: flat timing with the clock arrival of both levels, the four-state reset, scan shift, power-down and Vt-mix checks (`runs/checks.rst`). It took 74 minutes on 8 threads. Sign-off with its release bars (`signoff run --release`, nothing may be open) then passed at both levels on the same build. Later commits change documents, the Vt-mix check's report and the hand-off step only, none of which touches a layout.
 
 RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which has not changed since. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core).
 
@@ -20,7 +20,7 @@ Closed:
 - bench, line and branch coverage (100% in kv_core, 99.8% in the top) and mutants at both levels in sign-off; CI
 - both levels through clock tree, routing, ECO and GDS, and sign-off of both, static IR drop included
 - flat timing across both levels in every mode at SS and FF, with the clock arrival of both levels' registers; the reset, scan shift, power-down and Vt-mix checks on the final netlists
-- the hand-off views for chip integration (`make handoff`)
+- the hand-off views for chip integration (`make handoff`, also the last step of `make signoff`), each checked as it is written
 
 Open:
 - nothing of the specification; `signoff/pending` is empty
@@ -33,6 +33,8 @@ Known weaknesses:
 - the kit's SRAM views are typical only, and the kit has one set of extraction rules for every corner
 - in shift, flat timing takes the clock gates' SE pins as 0, since the timer passes no clock edge through a gate whose SE is held at 1
 - hold repair added 6,575 cells (543 um2) over both levels, about twice the 3,000 the specification budgets, which the core's free area took
+- the hand-off set's parasitics come from the layout tool's extraction and not from sign-off's, and its manifest names the commit that wrote each view, not the one that built the layouts under it
+- the hand-off's LEF and Liberty checks have not been run on a bad input
 
 Targets and results
 -------------------
@@ -82,8 +84,8 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 26 minutes on a clean clone with an empty HOME (commit dfea74b) |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
-| `make signoff` | both levels to GDS, the sign-off command at each level, then flat timing and the reset, scan, power-down and Vt checks on the final netlists (outside CI; 74 minutes on a clean checkout) |
-| `make handoff` | the block's views for chip integration in `build/handoff/` (GDS, LEF, Liberty for both power states at SS, TT and FF, netlists, SPEF, resolved SDC) |
+| `make signoff` | both levels to GDS, the sign-off command at each level, flat timing and the reset, scan, power-down and Vt checks on the final netlists, then the hand-off views (outside CI; 74 minutes on a clean checkout of commit 86115ef, before the hand-off step joined it) |
+| `make handoff` | the block's views for chip integration in `build/handoff/` (GDS, LEF, UPF, Liberty for both power states at SS, TT and FF, netlists and SPEF of both levels, resolved SDC, and a manifest with each file's SHA-256 and commit) |
 | `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core` |
 | `make model` | the two Murphi models of the paging protocol (outside CI) |
 | `make check-xprop check-scan check-powerdown check-slvt` | the project's own checks (`mk/checks.mk`) |
