@@ -16,6 +16,8 @@ BENCH = ["tb/kvc_ref_pkg.sv", "tb/kvc_apb_master.sv", "tb/kvc_axi_slave.sv", "tb
          "tb/calypso_kvc_tb.sv"]
 DUT = "calypso_kvc_tb.dut"
 SEQUENCER = {"clamp_open": "u_seq.clamp_open", "clock_on": "u_seq.clock_on", "partition_reset_n": "u_seq.reset_n"}
+# beats of a key vector after which the bench must request power-down, desc_ready low
+REQUIRED_BEATS = {0, 1, 12, 31}
 
 
 def is_flop(cell):
@@ -156,20 +158,35 @@ def main():
 
     bench = re.findall(r"^BENCH (PASS|FAIL).*$", log, re.M)
     harness = re.findall(r"^POWERDOWN (PASS|FAIL).*$", log, re.M)
+    requests = re.findall(r"power-down requested after beat (\d+) of a key vector, desc_ready (\S+)$", log, re.M)
+    clamps = re.findall(r"^window \d+: .*, desc_ready (\S+)$", log, re.M)
+    covered = {int(beat) for beat, ready in requests if ready == "0"}
+    missing = sorted(REQUIRED_BEATS - covered)
+    coverage = []
+    if missing:
+        coverage.append(f"no power-down with desc_ready low after beat {', '.join(map(str, missing))}")
+    if len(clamps) != len(requests) or any(ready != "0" for ready in clamps):
+        coverage.append(f"{len(requests)} requests, {len(clamps)} windows, desc_ready at the clamps {' '.join(clamps)}")
     shown = 0
     for line in log.splitlines():
-        if line.startswith(("POWERDOWN", "BENCH", "window")):
+        if line.startswith(("POWERDOWN", "BENCH", "window")) or "power-down requested" in line:
             print(line)
         elif "FAIL" in line and shown < 20:
             shown += 1
             print(line)
     print(f"simulation: {seconds:.0f} s, log {out / 'powerdown.log'}")
-    if bench == ["PASS"] and harness == ["PASS"]:
-        print(f"check-powerdown: PASS ({' '.join(plusargs)})")
+    run = f"{' '.join(plusargs)}, {seconds:.0f} s"
+    if coverage:
+        print("coverage: " + "; ".join(coverage))
+    else:
+        print(f"coverage: power-down after beats {', '.join(map(str, sorted(covered)))} of a key vector, "
+              f"desc_ready low at every request and clamp")
+    if bench == ["PASS"] and harness == ["PASS"] and not coverage:
+        print(f"check-powerdown: PASS ({run})")
         return 0
     if not bench or not harness:
         print("\n".join(log.splitlines()[-8:]))
-    print(f"check-powerdown: FAIL ({' '.join(plusargs)})")
+    print(f"check-powerdown: FAIL ({run})")
     return 1
 
 

@@ -33,6 +33,8 @@ module powerdown_harness;
   bit clamp_was_open = 0;
   int windows = 0;
   realtime opened_at;
+  int beats_at_clamp;
+  logic desc_ready_at_clamp;
 
   bit watching = 0;
   logic [ALWAYS_ON-1:0] unknown_before;
@@ -58,6 +60,14 @@ module powerdown_harness;
       powered_off = 1;
       windows++;
       opened_at = $realtime;
+
+      // a vector under way at the clamp would be cut
+      beats_at_clamp = calypso_kvc_tb.monitor_beat;
+      desc_ready_at_clamp = calypso_kvc_tb.desc_ready;
+      if (beats_at_clamp != 0) begin
+        failures++;
+        $display("[%0t] FAIL clamp closes after %0d beats of a vector", $realtime, beats_at_clamp);
+      end
       if (!watching) begin
         watching = 1;
         for (int i = 0; i < ALWAYS_ON; i++) begin
@@ -92,7 +102,8 @@ module powerdown_harness;
     if (window && partition_reset_n === 1'b1) begin
       window = 0;
       probes.release_partition_outputs();
-      $display("window %0d: %0t to %0t ps", windows, opened_at, $realtime);
+      $display("window %0d: %0t to %0t ps, %0d beats of a vector at the clamp, desc_ready %b", windows, opened_at,
+               $realtime, beats_at_clamp, desc_ready_at_clamp);
     end
   end
 
