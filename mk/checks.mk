@@ -18,7 +18,8 @@ SCAN_KV_CHAINS ?= $(KV)/scan_chains.txt
 # the final netlists replace these once routing is done
 POWERDOWN_TOP_NETLIST ?= $(TOP)/4_place.v
 POWERDOWN_KV_NETLIST ?= $(KV)/4_place.v
-POWERDOWN_RUN ?= +test=power +seed=5
+# one run of the bench's power test for each seed
+POWERDOWN_SEEDS ?= 5 11 17
 
 SLVT_DEFS ?= $(KV)/4_place.def $(TOP)/4_place.def
 SLVT_MAX_SHARE ?= 0.25
@@ -41,9 +42,19 @@ check-scan: $(CELL_MODELS)
 	@$(SIM_ENV) python3 tests/scan/scan_check.py $(CHECKS_DIR)/scan $(CELL_MODELS) \
 		$(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_KV_NETLIST) $(SCAN_KV_CHAINS)
 
+# Every seed runs even after one has failed, and the target fails if any did.
 check-powerdown: $(CELL_MODELS)
-	@$(SIM_ENV) python3 tests/powerdown/powerdown.py $(CHECKS_DIR)/powerdown $(CELL_MODELS) \
-		$(POWERDOWN_TOP_NETLIST) $(POWERDOWN_KV_NETLIST) $(POWERDOWN_RUN)
+	@[ $(words $(POWERDOWN_SEEDS)) -ge 3 ] || { echo "check-powerdown: FAIL (fewer than three seeds)"; exit 1; }
+	@failed=0; \
+	for seed in $(POWERDOWN_SEEDS); do \
+	  $(MAKE) --no-print-directory check-powerdown-$$seed || failed=$$((failed + 1)); \
+	done; \
+	echo "check-powerdown: $$failed of $(words $(POWERDOWN_SEEDS)) seeds failed"; \
+	[ $$failed -eq 0 ]
+
+check-powerdown-%: $(CELL_MODELS)
+	@$(SIM_ENV) python3 tests/powerdown/powerdown.py $(CHECKS_DIR)/powerdown/seed$* $(CELL_MODELS) \
+		$(POWERDOWN_TOP_NETLIST) $(POWERDOWN_KV_NETLIST) +test=power +seed=$*
 
 check-slvt:
 	@python3 tests/slvt/vt_mix.py --max-share $(SLVT_MAX_SHARE) \
