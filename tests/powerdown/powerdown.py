@@ -18,6 +18,8 @@ DUT = "calypso_kvc_tb.dut"
 SEQUENCER = {"clamp_open": "u_seq.clamp_open", "clock_on": "u_seq.clock_on", "partition_reset_n": "u_seq.reset_n"}
 # beats of a key vector after which the bench must request power-down, desc_ready low
 REQUIRED_BEATS = {0, 1, 12, 31}
+# a passing run takes 2 to 4 minutes
+TIME_LIMIT = 1200
 
 
 def is_flop(cell):
@@ -152,7 +154,11 @@ def main():
                + shlex.split(os.environ["SIM_TOP"]) + ["powerdown_harness"] + plusargs + ["+period_ns=0.909"])
     start = time.time()
     with open(out / "powerdown.log", "w") as log:
-        subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        try:
+            subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=TIME_LIMIT)
+        except subprocess.TimeoutExpired:
+            print(f"check-powerdown: FAIL ({' '.join(plusargs)}, no end after {TIME_LIMIT} s)")
+            return 1
     seconds = time.time() - start
     log = (out / "powerdown.log").read_text()
 

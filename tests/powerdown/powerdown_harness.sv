@@ -131,11 +131,16 @@ module powerdown_harness;
     end
   end
 
-  // an unknown flood slows the netlist down many times, so the run ends early
+  // An unknown flood slows the netlist down many times, so the run ends 2,000 cycles after the first failure
+  // of the harness or the bench, or at once after 200.
+  int cycles_failing = 0;
   always @(negedge clk) begin
-    if (failures > 200) begin
-      $display("POWERDOWN stopping the run after %0d failures", failures);
-      $finish;
+    if (failures > 0 || calypso_kvc_tb.errors > 0)
+      cycles_failing++;
+    if (failures > 200 || cycles_failing > 2000) begin
+      $display("POWERDOWN stopping the run after %0d failures of the harness and %0d of the bench", failures,
+               calypso_kvc_tb.errors);
+      calypso_kvc_tb.finish_run();
     end
   end
 
