@@ -29,7 +29,7 @@ Serious findings
    * - R4
      - A power-down at beat 12 cut the vector, and a 19-beat vector followed power-up. Egress also looked idle between a flush and its first address, so a page was lost.
      - ``in_ready`` drops only after a beat with ``in_last``, the pipeline empties, and the sequencer waits for a defined idle status.
-     - bench ``power`` (beats 0, 1, 12, 31, ``desc_ready`` low); power-down simulation on the final netlist
+     - bench ``power`` (beats 0, 1, 12, 31, ``desc_ready`` low); power-down simulation on the final netlists with three seeds
    * - R5
      - ``rst_n`` alone during an APB release replayed the release after reset, which duplicated a frame. ``presetn`` alone let the next transfer take a stale acknowledge.
      - Four-phase handshake, a synchronized ready flag, ``apb_slverr`` while not ready and for a cut transfer, and a clk side that acts only on a request first seen low. A release into a full list is refused.

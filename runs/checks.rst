@@ -87,8 +87,8 @@ The gate-level runs do not share that optimism, which is one reason the check ru
 
 The synthesized run was made on the synthesis before the last one, and the placed netlists of the placement
 before the last one also passed, in 9 minutes. The bad power-down run went on to the bench's watchdog and took
-15 minutes with the partition's outputs unknown everywhere. The harness now ends a run after 200 failures,
-which has not been exercised yet.
+15 minutes with the partition's outputs unknown everywhere. A failing run now ends early, as described under
+Power-down at four beats with three seeds.
 
 Routed netlists
 ---------------
@@ -128,6 +128,79 @@ kv_core             27,613  22,403  2,989  2,221  8.0%    70.4%
 calypso_kvc         20,933  18,809  1,664  460    2.2%    76.3%
 both levels         48,546  41,212  4,653  2,681  5.5%
 =================== ======= ======= ====== ====== ======= ============================
+
+Power-down at four beats with three seeds
+-----------------------------------------
+
+The bench's power test asks for power-down four times, after beats 0, 1, 12 and 31 of a key vector. For each
+one the ingress driver stops after that beat, desc_ready is held low, KV_ON is cleared, and the driver then
+sends the rest of the vector. After beat 1 the bench sets KV_ON again at once, so that cycle goes down and
+comes straight back up. The bench checks that the block stays in DOWN while the vector is cut, that exactly
+the rest of that vector is taken before OFF while the next one waits, and that the closed pages' descriptors
+are still waiting in OFF. Its reference model then checks every descriptor, written line and page-table entry
+after power-up, so a cut vector or a lost page fails the bench on RTL as well. On the netlists the harness
+also fails a clamp that closes while part of a vector has been taken, and the script fails a run in which
+any of the four requests is missing or desc_ready was high at a request or a clamp.
+
+``make check-powerdown`` runs the test once for each seed in ``POWERDOWN_SEEDS`` (5, 11 and 17), each as its
+own target ``check-powerdown-SEED`` with its own folder and verdict. Every seed runs even after one has failed,
+and the target fails if any seed failed. ``make signoff`` calls it with the final netlists as before. The
+seeds change the data, positions, biases, AXI response delays and the phase of ``pclk`` against ``clk``.
+
+The three runs below used the final netlists (``8_eco.v``) of both levels from the layout of commit 223f5a7,
+with the simulator on two threads:
+
+==== ================ ======= ====== ==========
+seed beats covered    windows result run time
+==== ================ ======= ====== ==========
+5    0, 1, 12, 31     4       pass   199 s
+11   0, 1, 12, 31     4       pass   231 s
+17   0, 1, 12, 31     4       pass   195 s
+==== ================ ======= ====== ==========
+
+The whole target took 10.5 minutes. An earlier pass of the same three seeds, whose harness differed only in
+how a failing run ends, took 121, 157 and 143 s on a less loaded machine, so the times mostly show the load.
+The run of seed 5::
+
+    [1035086] power-down requested after beat 0 of a key vector, desc_ready 0
+    window 1: 1613020 to 2463844 ps, 0 beats of a vector at the clamp, desc_ready 0
+    [3995086] power-down requested after beat 1 of a key vector, desc_ready 0
+    window 2: 4213669 to 4233667 ps, 0 beats of a vector at the clamp, desc_ready 0
+    [5775086] power-down requested after beat 12 of a key vector, desc_ready 0
+    window 3: 6334366 to 7203370 ps, 0 beats of a vector at the clamp, desc_ready 0
+    [8765086] power-down requested after beat 31 of a key vector, desc_ready 0
+    window 4: 8837752 to 9694030 ps, 0 beats of a vector at the clamp, desc_ready 0
+    BENCH PASS
+    POWERDOWN PASS (4 windows, 0 of 2806 always-on flops unknown before the first)
+    coverage: power-down after beats 0, 1, 12, 31 of a key vector, desc_ready low at every request and clamp
+    check-powerdown: PASS (+test=power +seed=5, 199 s)
+
+A request is printed when the APB write of CTRL has finished, which is after the block has acted on it.
+
+The bad inputs were made in ``build/checks/bad`` and not kept:
+
+================================================== ==================================================
+bad input                                          outcome
+================================================== ==================================================
+top netlist with ``u_core``'s ``kv_idle`` cut and  every seed FAIL in 50 to 73 s, and the target
+the sequencer's side tied high, so it clamps       failed with 3 of 3 seeds failed. The clamp closed
+without waiting for the partition to empty         after 1 beat of the vector, STATUS read OFF where
+                                                   DOWN was expected, and the vector's beats did not
+                                                   add up
+top netlist with the clamp enable tied open        seed 5 FAIL in 72 s, with unknown ``in_ready`` and
+                                                   AXI outputs and unknowns in always-on flops
+bench asking after beat 13 instead of 12           bench and harness pass, and the run fails on
+                                                   ``no power-down with desc_ready low after beat 12``
+RTL copy of the sequencer with ``kv_idle`` left    bench on RTL, power test seeds 5, 11 and 17: all
+out of its idle condition                          FAIL, with a descriptor that differs from the
+                                                   reference model and three pages without one
+================================================== ==================================================
+
+The first bad netlist at first ran on towards the bench's watchdog and had covered 3 of the run's 11 us
+after 4 minutes. The harness now ends a run through the bench's own finish 2,000 cycles after the first
+failure of either, so the bench still gives its verdict, and the script fails a run that has not ended after
+20 minutes. The RTL bench (``tests/run_bench.sh``) passes all 12 runs with these changes, and the power test
+also passed on RTL with seeds 17 and 23.
 
 Clock arrival across both levels
 --------------------------------
@@ -182,7 +255,11 @@ takes 2 s.
 Not yet checked
 ---------------
 
-- Only one seed of the power test (``POWERDOWN_RUN``) has been run on netlists.
+- The power-down seeds vary the data and the clock phase, not the order of the four power cycles. Every
+  request reaches the block while the driver pauses between two beats, never in a cycle that takes one.
+- In the beat 1 cycle, with KV_ON set again during DOWN, the bench does not count the beats taken before OFF.
+  The harness's clamp check and the reference model cover that cycle.
+- The always-on cells start from the same random values (seed 1 of the simulator) in every power-down run.
 
 Hand-off views
 --------------

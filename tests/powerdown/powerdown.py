@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Power-down run of the testbench on the netlists, with VDD_KV's logic held unknown while it is off."""
-# Seen to fail on a copy of the top netlist whose clamps were tied open (runs/checks.rst).
+# Seen to fail on copies of the top netlist with the clamps tied open and with the partition always idle to
+# the sequencer, and on a bench that skipped beat 12 (runs/checks.rst).
 import os
 import pathlib
 import re

@@ -29,7 +29,7 @@ Open:
 Known weaknesses:
 - five mutants survive at the top: four change nothing at any port (a close flag read only on the last beat, the partition's clock running while it is held in reset, a queue flag masked by the stage-page credits, a rotation stage's test enable) and one only delays an APB access by a `clk` cycle, which the interface allows
 - the placement equivalence proof judges glitches only on a copy whose scan flops take their scan input from their own data input, since the checker reads the scan mux as a possible pulse even with scan_en held low, and sign-off's RTL check rests 208 of 19,127 compare points (rotation products) on random cycles
-- the power-down simulation has run with one seed of the bench's power run
+- the power-down simulation runs three seeds of one power test, whose requests all reach the block while ingress pauses between beats
 - the kit's SRAM views are typical only, and the kit has one set of extraction rules for every corner
 - in shift, flat timing takes the clock gates' SE pins as 0, since the timer passes no clock edge through a gate whose SE is held at 1
 - hold repair added 6,575 cells (543 um2) over both levels, about twice the 3,000 the specification budgets, which the core's free area took
@@ -55,7 +55,7 @@ Figures come from `make signoff` on a clean checkout of commit 86115ef (RTL of c
 | DRC, LVS | clean | 0 markers and LVS pass at both levels | sign-off |
 | scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` on the final netlists |
 | clock gating | stage banks gated | 64 gates in kv_core over 82% of its flops, plus the KV clock gate | RTL, synthesis |
-| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the final netlists | `make check-powerdown` |
+| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the final netlists, seeds 5, 11 and 17, power-down after beats 0, 1, 12 and 31 | `make check-powerdown` |
 | reset from unknown state | no control output unknown after reset | passes on the RTL, synthesized and final netlists | `make check-xprop` |
 | power at the workload | | kv_core 47.0 mW, top with kv_core 89.1 mW | sign-off `power` |
 
