@@ -3,23 +3,38 @@
 
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD_DIR)/signoff
+CI_CHECKS := lock,design,bench,coverage,mutants
 LEVELS := kv_core calypso_kvc
 
-.PHONY: ci ci-function ci-layout ci-early
+# The function checks need only the sources, and the top's early run only its netlist, so make runs them beside
+# the layout of kv_core. The cores given to the four sign-off runs add up to the machine's 15, and the layout
+# takes its own THREADS for the two minutes it needs. Every count is fixed, so that a run repeats exactly.
+CI_JOBS := 6
 
-ci: ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-layout ci-early ci-function-kv_core ci-function-calypso_kvc ci-early-kv_core ci-early-calypso_kvc
 
-ci-function:
-	$(SIGNOFF) run signoff/calypso_kvc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/ci_calypso_kvc
-	$(SIGNOFF) run signoff/kv_core.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/ci_kv_core
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-function ci-layout ci-early
+
+ci-function: ci-function-calypso_kvc ci-function-kv_core
+
+ci-function-calypso_kvc:
+	$(SIGNOFF) run signoff/calypso_kvc.toml --only $(CI_CHECKS) -j 6 --out $(CI_DIR)/ci_calypso_kvc
+
+ci-function-kv_core:
+	$(SIGNOFF) run signoff/kv_core.toml --only $(CI_CHECKS) -j 5 --out $(CI_DIR)/ci_kv_core
 
 ci-layout: $(KV)/4_place.odb equivalence check-kv_core
 
 $(KV)/4_place.def: $(KV)/4_place.odb ;
 
-ci-early: $(KV)/4_place.def $(TOP)/synth.v
-	$(SIGNOFF) run signoff/kv_core.toml --early $(KV)/4_place.def -j 6
-	$(SIGNOFF) run signoff/calypso_kvc.toml --early $(TOP)/synth.v -j 6
+ci-early: ci-early-kv_core ci-early-calypso_kvc
+
+ci-early-kv_core: $(KV)/4_place.def
+	$(SIGNOFF) run signoff/kv_core.toml --early $(KV)/4_place.def -j 2
+
+ci-early-calypso_kvc: $(TOP)/synth.v
+	$(SIGNOFF) run signoff/calypso_kvc.toml --early $(TOP)/synth.v -j 2
 
 # The whole sign-off, outside CI: both levels to GDS, the sign-off command at each level, the project's own
 # checks on the final netlists, then the hand-off views of that build. Every step runs, and the target fails if
