@@ -9,6 +9,9 @@ LEVELS := kv_core calypso_kvc
 # The function checks need only the sources, and the top's early run only its netlist, so make runs them beside
 # the layout of kv_core. The cores given to the four sign-off runs add up to the machine's 15, and the layout
 # takes its own THREADS for the two minutes it needs. Every count is fixed, so that a run repeats exactly.
+# A clean clone with an empty HOME took 931 s at commit b4840cb, on a machine that other runs shared (mean
+# load 16). The top's function checks set that time (927 s), and kv_core's layout with its three proofs was
+# done after 126 s.
 CI_JOBS := 6
 
 .PHONY: ci ci-function ci-layout ci-early ci-function-kv_core ci-function-calypso_kvc ci-early-kv_core ci-early-calypso_kvc

@@ -81,7 +81,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 26 minutes on a clean clone with an empty HOME (commit dfea74b) |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 16 minutes on a clean clone with an empty HOME (commit b4840cb), on a machine shared with other runs |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
 | `make signoff` | both levels to GDS, the sign-off command at each level, flat timing and the reset, scan, power-down and Vt checks on the final netlists, then the hand-off views (outside CI; 74 minutes on a clean checkout of commit 86115ef, before the hand-off step joined it) |
