@@ -39,7 +39,8 @@ export PLATFORM_DIR TECH_LEF BUILD_DIR
 # synthesis
 synth: $(KV)/synth.v $(TOP)/synth.v
 
-$(KV)/synth.v: $(RTL_FILES) constraints/kv_core.common.sdc constraints/kv_core.flow.sdc tools/synth.tcl
+$(KV)/synth.v: $(RTL_FILES) constraints/kv_core.common.sdc constraints/kv_core.flow.sdc \
+		constraints/kv_core.layout_budgets.sdc tools/synth.tcl
 	@$(call synthesize,kv_core,$(KV),constraints/kv_core.flow.sdc,$(RTL_FILES),)
 
 $(TOP)/synth.v: $(RTL_FILES) constraints/calypso_kvc.common.sdc constraints/calypso_kvc.flow.sdc tools/synth.tcl

@@ -26,7 +26,3 @@ set_load 4 [all_outputs]
 set_max_transition 150 [all_outputs]
 
 set outside [at_mean_arrival clk]
-
-# Port budgets toward the top: each bus's latest arrival or required time at the partition's pins in the flat
-# run of both levels, with a margin (derived in the specification's section on port budgets)
-source constraints/kv_core.budgets.sdc

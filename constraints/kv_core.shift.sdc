@@ -22,9 +22,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# every port, the top's 4 ns plus its port buffer or clamp
+# every port, the top's 4 ns plus its port buffer or clamp, and the same min budgets as outside shift
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4100 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4100 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+source constraints/kv_core.min_budgets.sdc

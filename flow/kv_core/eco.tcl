@@ -20,9 +20,9 @@ global_route -start_incremental
 # Sign-off wants a buffer at every port that switches; placement left 72 ports on logic directly.
 buffer_ports_left [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 5
 # 3 ps over the hold uncertainty covers flat timing across the levels, where the top's clock edge reaches kv_core
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 -setup_margin 5
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
