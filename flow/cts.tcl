@@ -136,59 +136,6 @@ foreach buffer [$block getInsts] {
     puts "memory clock [$memory getName]: one level up the tree, input setup slack [format %.1f $worst] ps"
 }
 
-# Registers that take an input port straight into D, such as the pass-through's first stage at the west edge,
-# sit at the far ends of the tree, up to 45 ps after the mean arrival that the port budgets count from at SS.
-# Each leaf buffer that clocks mostly such registers moves one level up the tree, so that they are clocked near
-# the mean and the ports need little hold delay. Their setup slack is checked as for the memories.
-proc port_fed {term} {
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set net [$term getNet]
-        if {$net eq "NULL"} { return 0 }
-        if {[llength [$net getBTerms]]} { return 1 }
-        set term ""
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal] && [regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
-                set term [[$pin getInst] findITerm A]
-            }
-        }
-        if {$term eq ""} { return 0 }
-    }
-    return 0
-}
-
-set port_leaf_slack 100
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set registers 0
-    set fed 0
-    set worst 1e9
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {[$term isOutputSignal]} { set driver $inst; continue }
-        if {[[$term getMTerm] getName] ne "CLK" || ![string match SDF* [[$inst getMaster] getName]]} continue
-        incr registers
-        if {![port_fed [$inst findITerm D]]} continue
-        incr fed
-        set slack [get_property [get_pins [$inst getName]/D] slack_max]
-        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-    }
-    if {$driver eq "" || $registers == 0 || 2 * $fed <= $registers} continue
-    if {![string match BUF* [[$driver getMaster] getName]] || ![string match clkbuf_leaf_* [$driver getName]]} continue
-    set input [$driver findITerm A]
-    set parent ""
-    foreach term [[$input getNet] getITerms] {
-        if {[$term isOutputSignal]} { set parent [$term getInst] }
-    }
-    if {$worst < $port_leaf_slack || $parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-        puts "port registers on [$net getName]: stay, setup slack [format %.1f $worst] ps"
-        continue
-    }
-    $input disconnect
-    $input connect [[$parent findITerm A] getNet]
-    puts "port registers on [$net getName]: $fed of $registers, one level up the tree, setup slack [format %.1f $worst] ps"
-}
-
 estimate_parasitics -placement
 report_stage 5_cts_before_repair
 
