@@ -39,21 +39,29 @@ ci-early-kv_core: $(KV)/4_place.def
 ci-early-calypso_kvc: $(TOP)/synth.v
 	$(SIGNOFF) run signoff/calypso_kvc.toml --early $(TOP)/synth.v -j 2
 
-# The whole sign-off, outside CI: both levels to GDS, the sign-off command at each level, the project's own
-# checks on the final netlists, then the hand-off views of that build. Every step runs, and the target fails if
-# any of them failed.
-SIGNOFF_CORES ?= 8
+# The whole sign-off, outside CI: both levels to GDS, the sign-off command at kv_core and then at the top, whose
+# check of levels needs kv_core's passing run, the project's own checks on the final netlists while the top
+# signs off, then flat timing and the hand-off views of that build. Every step runs, and the target fails if any
+# of them failed. SIGNOFF_FLAGS passes options to the sign-off command, such as --release.
+SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/8_eco.v SCAN_KV_NETLIST=$(KV)/8_eco.v \
 	POWERDOWN_TOP_NETLIST=$(TOP)/8_eco.v POWERDOWN_KV_NETLIST=$(KV)/8_eco.v SLVT_DEFS="$(KV)/8_eco.def $(TOP)/8_eco.def" \
 	XPROP_NETLISTS="synth:$(TOP)/synth.v:$(KV)/synth.v route:$(TOP)/8_eco.v:$(KV)/8_eco.v"
 
-SIGNOFF_STEPS := check-flat check-xprop check-scan check-powerdown check-slvt handoff
+NETLIST_STEPS := check-xprop check-scan check-powerdown check-slvt hold-classes
+SIGNOFF_STEPS := check-flat handoff
 
 .PHONY: signoff
 signoff: gds abstract
 	@status=0; \
-	$(SIGNOFF) run signoff/kv_core.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/calypso_kvc.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/kv_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/calypso_kvc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff_calypso_kvc.log 2>&1 & top=$$!; \
+	for step in $(NETLIST_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || status=1; \
+	done; \
+	wait $$top || status=1; \
+	cat $(BUILD_DIR)/signoff_calypso_kvc.log; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || status=1; \
 	done; \
