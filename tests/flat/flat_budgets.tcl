@@ -130,6 +130,21 @@ foreach pin [get_pins u_core/*] {
   }
 }
 close $file
+# worst slack at kv_core's own endpoints, to set beside kv_core's sign-off
+set inside_setup 1e9
+set inside_hold 1e9
+foreach pin [all_registers -data_pins] {
+  if {![string match u_core/* [get_full_name $pin]]} continue
+  set slack [get_property $pin slack_max]
+  if {[finite $slack] && $slack < $inside_setup} { set inside_setup $slack }
+  set slack [get_property $pin slack_min]
+  if {[finite $slack] && $slack < $inside_hold} { set inside_hold $slack }
+}
+if {$inside_setup == 1e9 || $inside_hold == 1e9} {
+  budget_fail "no timed endpoint under u_core"
+}
+puts [format "flat %s %s budgets: worst at kv_core's registers and memories, setup %.1f ps, hold %.1f ps" \
+  $mode $corner $inside_setup $inside_hold]
 puts [format "flat %s %s budgets: kv_core mean clock arrival %.1f ps, %d ports without a timed path or a cell,\
  %d beyond kv_core's budgets" $mode $corner $mean $unconstrained [llength $beyond]]
 if {[llength $beyond]} {
