@@ -221,23 +221,25 @@ every port in shift                                               4,000      4,0
 
 The last column is what remains in the block of a 909 ps cycle after the outside delay and the setup uncertainty. Outside shift the scan ports are timed against ``clk``, except chain 38, which is on ``pclk``. ``act_out`` carries 8 fF because the vector unit takes it far from the block's edge.
 
-The partition's budgets follow from the top's. Where a partition port faces a block port, its budget is the top's budget plus what the top spends between the two (port buffers, clamps and the band's wires). The ports to the top's paging, sequencer and registers share the cycle between the levels: the top's registers launch 300 ps before the partition needs the data, and the top takes the partition's outputs 450 ps before the edge, after the clamps and the run along the band.
+The partition's budgets were first planned from the top's. Where a partition port faces a block port, its budget was the top's budget plus what the top spends between the two (port buffers, clamps and the band's wires), and the ports to the top's paging, sequencer and registers shared the cycle as 300 ps in and 450 ps out. These planned figures left kv_core +1.0 ps at ``pg_rsp_page[0]`` while the flat run of both levels gave +9.2 ps over the whole design, because the top's paging delivers the page 206 ps after the edge, not 300.
 
-================================================ ============= ============================ ============= =============
-partition ports                                  top's budget  spent in the top             kv_core       inside (ps)
-================================================ ============= ============================ ============= =============
-ingress inputs                                   410           30, port buffers             440           442
-``in_ready``                                     410           50, clamp                    460           422
-AXI inputs                                       450           40, port buffer and band     490           392
-AXI outputs                                      500           60, clamp, buffer and band   560           322
-``scan_en``, ``scan_in``                         410           40                           450           432
-``scan_out``                                     410           60                           470           412
-inputs from the top's logic                                                                 300           582
-outputs to the top's logic                                                                  450           432
-every port in shift                              4,000         100                          4,100
-================================================ ============= ============================ ============= =============
+The budgets are therefore taken from the layout. The flat check (run record Checks, flat timing) reads, at each of kv_core's pins, the time at which the top delivers an input or needs an output, counted from the mean clock arrival at kv_core's registers in the terms of kv_core's own ``set_input_delay`` and ``set_output_delay``: the latest at SS and the earliest at FF. Each bus then gets its latest figure plus 10 ps as its max budget and its earliest figure less 10 ps as its min budget, rounded outward to whole picoseconds. A bus with no timed path (the constant AXI fields, the unread ``bresp[0]``, and ``scan_en``, which is held at 0 outside shift) takes the widest budget of its group. The min budgets hold in shift as well, since the same registers of the top launch on the same tree there, while the max budgets in shift stay at the top's 4 ns plus 100 ps.
 
-The top's logic is paging, the sequencer and the registers. Its inputs to the partition are ``pg_*``, ``seq_stop``, ``cfg_*`` and ``rst_n``, and the partition's outputs to it are ``pg_*``, ``kv_idle`` and ``st_*``. These budgets stand in the partition's constraints and in its sign-off configuration. The placement of ``kv_core`` met them at SS with ideal clocks, the worst endpoint being ``m_axi_wready`` into egress at +10.3 ps (run record kv_core placement). The run's timing rests on the memories' typical-only views, so its figures are estimates.
+The budgets move with the top's layout, and by more than any margin would hide. Between the flat runs of commit 86115ef and of the fifth full runs, which rebuilt the top with new clock and hold steps, single pins moved by up to 96 ps late (``pg_req_tag``) and 45 ps early (``pg_cpl_error``), and half the buses by more than 18 ps. A layout built on budgets that follow the top would therefore not repeat. kv_core's layout is built on the budgets of the first derivation, from the flat run of 86115ef (``constraints/kv_core.layout_budgets.sdc``), and sign-off holds both levels to the second, from the flat run of the fifth runs (``constraints/kv_core.budgets.sdc``), which kv_core meets as laid out. The flat check fails if any pin of kv_core lies beyond these, so the top is held to what kv_core was signed off against.
+
+The 10 ps margin on both sides keeps kv_core's own sign-off a little stricter than the flat run, which times kv_core's clock port from the top's tree rather than an ideal edge and removes common path pessimism over both levels. With it, kv_core's worst path in its own sign-off stays within 10 ps of the flat run's over the same paths.
+
+================================ ============ ============ ============ ============
+group                            input max    input min    output max   output min
+================================ ============ ============ ============ ============
+ingress (``in_*``)               459 to 485   -13 to -12   485          39
+AXI (``m_axi_*``)                509 to 513   -7 to -6     559 to 670   32 to 59
+scan (``scan_*``)                559          -6           568          34
+the top's logic                  146 to 332   11 to 72     131 to 493   7 to 111
+every port in shift              4,100        as above     4,100        as above
+================================ ============ ============ ============ ============
+
+Figures are in ps, each range spanning the buses of the group. The top's logic is paging, the sequencer and the registers. Its inputs to the partition are ``pg_*``, ``seq_stop``, ``cfg_*`` and ``rst_n``, and the partition's outputs to it are ``pg_*``, ``kv_idle`` and ``st_*``. A positive output min budget means that the top takes the output later than the edge, so it relaxes kv_core's hold at that port. Each bus's budget stands in ``constraints/kv_core.budgets.csv``, in the partition's constraints and in its sign-off configuration, all three written by ``scripts/derive_budgets.py`` from the flat check's tables. The timing rests on the memories' typical-only views, so its figures are estimates.
 
 Memories
 --------
@@ -299,7 +301,29 @@ core at 53%                             27,481
 
 The height is the square root of 27,481 / 1.3, or 145.4 um, which rounds to 145.80 um on the grid, and the width is then 189.00 um (aspect 1.296). The top's die adds a margin of 1.08 um on every side for the pins, so it is 191.16 x 147.96 um, or 28,284 um2. The floorplan script now holds these figures, and the floorplan check holds later synthesis to 53% on them.
 
-The remaining 47% also holds the hold buffers. By the estimate of the design review (finding R10), every SRAM input misses hold at FF by 22 to 32 ps against the macros' 50 ps hold, which is 1,454 input pins, and scan adds about 1,600 more hold buffers. We budget 3,000 hold cells (300 um2), about 1% of the core. In the fourth full runs hold repair added 4,070 cells (322 um2) in ``kv_core`` and 2,505 (221 um2) in the top, about twice the budget, counted by name (``hold*``) in the final netlists. The core's free area absorbed them: the top's placed utilization is 76% with the memories and kv_core.
+The remaining 47% also holds the hold buffers. The design review (finding R10) estimated that every SRAM input misses hold at FF by 22 to 32 ps against the macros' 50 ps hold and that scan adds about 1,600 hold buffers, so the plan budgeted 3,000 hold cells (300 um2). The fourth full runs added 6,575 (543 um2). Split by the class of path they mend (run record Hold repair by class), most of them bought margins that no limit asks for or made up for clock skew that the flow itself had built:
+
+=========================== ============================================================== ================
+class                       cause and fix                                                  cells after
+=========================== ============================================================== ================
+memory inputs               memories clocked with their registers: a memory's clock now    203
+                            comes one level up the tree where its inputs have 40 ps of
+                            setup to spare
+scan (Q to SI)              chains that hop between clock gates' branches: each chain now  374 + 52
+                            keeps a gate's flops together
+the partition's ports       a min budget of 0 ps at every port: now the top's earliest      70 + 0
+                            arrival less 10 ps (Port budgets)
+pass-through                the first stage takes ``act_in`` straight into D under the      665
+                            block's min budget of 0 ps; it sat 44 ps after the mean at SS
+                            and now sits 4 to 17 ps before it, which leaves its hold time
+                            and the uncertainty, about one delay cell a bit
+the rest                    paths between branches of the tree                             366 + 81
+every class                 10 to 12 ps of repair margin at every stage on top of the 8 ps  --
+                            hold uncertainty: now none before the ECO and 3 ps there, and
+                            delay cells (HB) in place of buffer chains
+=========================== ============================================================== ================
+
+Where two figures are given, the first is kv_core's and the second the top's. After these changes the fifth runs add 1,811 hold cells (127 um2), 1,013 in kv_core and 798 in the top. We now budget 2,500 hold cells (200 um2): the measured count with room for about a third more, since each layout of the top moves the pass-through's and the ports' needs by tens of cells. The figures count cells by name (``hold*``) in the final netlists.
 
 Regions
 ~~~~~~~

@@ -32,6 +32,8 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `top_grid_and_views`_ kv_core (4th)   sign-off    0        0         +11.7      32         0     11,266
 `top_grid_and_views`_ top (3rd)       sign-off    0        0         +6.9       --         0     --
 `top_grid_and_views`_ top (4th)       sign-off    0        0         +13.6      7          0     21,039
+`hold_repair`_ kv_core (5th)          sign-off    0        0         +7.6       22         0     11,082
+`hold_repair`_ top (5th)              sign-off    0        0         +7.5       7          0     20,888
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
@@ -53,3 +55,4 @@ typical-only views, so all of these are estimates.
 .. _kv_core_first_route: kv_core_first_route.rst
 .. _top_first_route: top_first_route.rst
 .. _top_grid_and_views: top_grid_and_views.rst
+.. _hold_repair: hold_repair.rst

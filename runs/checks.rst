@@ -252,6 +252,32 @@ shift  FF     141.3    144.5    +3.3         1,763          10.6            500
 Figures are in ps. Each mode and corner takes about a minute and a half in ``sta``, of which the clock check
 takes 2 s.
 
+kv_core's port budgets across both levels
+-----------------------------------------
+
+In func, ``make check-flat`` also reads each pin of kv_core in the flat session (``tests/flat/flat_budgets.tcl``).
+The partition's ports are hierarchical pins there, so each is read at kv_core's own cells on it: an input at its
+loads, an output at its driver. An input gives its latest arrival at SS and its earliest at FF, and an output the
+latest and earliest time at which the top can take it, all counted from the mean clock arrival at kv_core's
+registers in the terms of kv_core's ``set_input_delay`` and ``set_output_delay``. The run writes them to
+``budgets.SS.csv`` and ``budgets.FF.csv``, which ``scripts/derive_budgets.py`` turns into kv_core's budgets, and
+fails if any pin lies beyond the budgets that kv_core is signed off against (``constraints/kv_core.budgets.csv``).
+It also gives the worst slack at kv_core's own registers and memories, to set beside kv_core's sign-off.
+
+It was seen to fail on a copy of the budget table with ``pg_rsp_page``'s max at 150 ps and ``cfg_flush``'s min
+at 60 ps, on the layouts of commit 86115ef::
+
+    flat func SS budgets: pg_rsp_page[8] late 206.1 ps over the budget of 150
+    FLAT FAIL: func SS: 10 ports of kv_core beyond the budgets it was signed off against
+    flat func FF budgets: cfg_flush early 37.0 ps under the budget of 60
+    FLAT FAIL: func FF: 1 ports of kv_core beyond the budgets it was signed off against
+
+On the layouts of the fifth runs, still held to the budgets from 86115ef, it failed on 16 pins at SS and 13
+at FF, which is how the budgets' movement between layouts was found (specification, Port budgets)::
+
+    flat func SS budgets: m_axi_wvalid late 607.6 ps over the budget of 560
+    flat func FF budgets: kv_idle early 121.5 ps under the budget of 144
+
 Not yet checked
 ---------------
 
