@@ -76,11 +76,11 @@ took it from 4,070 to 2,823 hold cells, delay cells then to 2,387 (146 um2) with
 and scan order with early memory clocks to 890. Without any hold repair at the tree stage the same run needed
 1,150, so the tree stage keeps its repair.
 
-For the pass-through we also tried hanging the first stage's leaf buffers one level up the tree. At the tree
-stage of the fifth top run it moved 15 leaves, but each level is 47 to 55 ps at SS there, and in flat timing
-the first stage and ``rst_n_q`` then arrived up to 54.7 ps before the mean, past the 45.4 ps limit on port
-registers. With the move taken only where it brings a leaf nearer the mean, no leaf qualified, since the new
-scan order had already placed the first stage 4 to 17 ps before the mean. The step was dropped. What remains
+For the pass-through we also tried hanging the first stage's leaf buffers one level up the tree. In a first
+layout of the top with the other changes it moved 15 leaves, but each level is 47 to 55 ps at SS there, and in
+flat timing the first stage and ``rst_n_q`` then arrived up to 54.7 ps before the mean, past the 45.4 ps limit on
+port registers. With the move taken only where it brings a leaf nearer the mean, no leaf qualified, since the
+new placement's tree already clocked the first stage 4 to 17 ps before the mean. The step was dropped. What remains
 is the hold time of the first stage and the 8 ps uncertainty under the locked min budget of 0 ps at ``act_in``,
 about one delay cell a bit.
 
@@ -104,7 +104,28 @@ calypso_kvc    top ports    3         4        0.3       +12.9       -27.5      
 calypso_kvc    rest         56        77       4.5       +15.2       -6.0         3
 ============== ============ ========= ======== ========= =========== ============ ===========
 
-RESULTS_TABLE
+Sign-off of both levels, before (commit 86115ef, from its clean ``make signoff``) and after (the fifth runs,
+each level's sign-off with ``--record``), with the power of the bench's workload:
+
+=============== ========== ========= ========== ============ ============= ==============
+level           run        hold      hold area  power (mW)   worst hold    worst setup
+                           cells     (um2)                   (ps)          (ps)
+=============== ========== ========= ========== ============ ============= ==============
+kv_core         before     4,070     322.0      47.0         +11.7         +1.0
+kv_core         after      1,013     63.3       46.6         +7.6          +15.8
+calypso_kvc     before     2,505     221.4      89.1         +13.6         +13.8
+calypso_kvc     after      798       63.6       88.0         +7.5          +42.7
+=============== ========== ========= ========== ============ ============= ==============
+
+The top's power includes kv_core's. kv_core's setup after is against the port budgets from the flat run, and
+before against the planned ones. Both levels' worst hold is at FF, in func and shift alike.
+
+::
+
+    SIGNOFF PASS kv_core: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: ... power_mw=46.63 period_ns=0.909 setup_slack_ns=0.01582 hold_slack_ns=0.007626 ...
+    SIGNOFF PASS calypso_kvc: 30 passed; not applicable: frozen, antenna, faults, record
+    figures: ... power_mw=87.974 period_ns=0.909 setup_slack_ns=0.042726 hold_slack_ns=0.007533 ...
 
 Hold slack stays at or above 0 at FF in every mode at both levels and in the flat run (``make check-flat``).
 The figures through the memories rest on their typical-only views, so they are estimates. Not checked: the
