@@ -52,8 +52,8 @@ Serious findings
      - ``kv_core`` global route and its worst paths from the stage pages
    * - R10
      - Every SRAM input misses hold at FF by 22 to 32 ps, and scan adds about 1,600 hold buffers, none of it in the area budget.
-     - 3,000 hold cells (300 um2) in the outline; hold buffers shared on each column's write trunk.
-     - fast-corner hold in sign-off at both levels; cell area after hold repair
+     - 3,000 hold cells (300 um2) in the outline. The fourth runs needed 6,575; split by class, the repair was brought to its causes (memories clocked a level up the tree, scan chains kept within each clock gate's branch, port min budgets from the flat run, no margin before the ECO, delay cells), and the budget is now 2,500 (200 um2) against 1,811 measured.
+     - fast-corner hold in sign-off at both levels; the hold class report (``make hold-classes``) on the final databases, run record Hold repair by class
    * - R11
      - The plan called the cell counts ceilings, but sign-off fails synthesis only above 1.5 times ``cells``.
      - The plan states the bar, and the size is tracked against the estimate.

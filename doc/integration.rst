@@ -184,15 +184,19 @@ The layout times ``scan_en`` with a multicycle of 11 ``clk`` periods, since it c
 Sign-off
 --------
 
-The block was signed off at commit 86115ef. A whole ``make signoff`` from a clean checkout of that commit took 74 minutes on 8 threads and gave:
+Release 1.0 is commit 4606fe7 (tag ``v1.0``). A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 45 minutes with 8 layout threads and 12 sign-off cores and gave:
 
 ================================= ================================================================ ==============
 run                               covers                                                           result
 ================================= ================================================================ ==============
-sign-off of ``kv_core``           28 checks                                                        SIGNOFF PASS
-sign-off of ``calypso_kvc``       31 checks, with ``kv_core`` as a hardened block                  SIGNOFF PASS
-checks of ours                    flat timing of both levels in every mode at SS and FF, reset     pass
-                                  from unknown state, scan shift, power-down, Vt mix
+sign-off of ``kv_core``           28 checks, with the release bars                                 SIGNOFF PASS
+sign-off of ``calypso_kvc``       31 checks, with ``kv_core`` as a hardened block and the release  SIGNOFF PASS
+                                  bars
+checks of ours                    flat timing of both levels in every mode at SS and FF, with the  pass
+                                  clock arrival and kv_core's port budgets; reset from unknown
+                                  state, scan shift, power-down with three seeds, Vt mix
+hand-off set                      the views above, each checked as it was written, and the         written
+                                  manifest
 ================================= ================================================================ ==============
 
-The README gives the measured figures against every target. That run did not yet include the hand-off step, which now follows the checks in ``make signoff``.
+The hand-off set in ``build/handoff/`` of that run is the one to integrate. The README gives the measured figures against every target, and the run record Release 1.0 the sign-off report's lines.

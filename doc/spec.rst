@@ -199,7 +199,7 @@ APB transfers cross into ``clk`` by a four-phase request and acknowledge through
 KV clock gate
 ~~~~~~~~~~~~~
 
-``kv_core`` is clocked through one ICG (``u_kv_cg`` behind ``kvc_clock_gate``) in the always-on area. Its enable comes from the sequencer and is forced on during ``rst_n``, and ``scan_en`` drives its test enable. The floorplan places it in the band's top row directly under the partition's clock pin, 1.39 um from it (run record Top placement: the KV clock gate), so that the gated clock has no run of its own along the band. The RTL names an ``ICGx1_ASAP7_75t_L``, and the clock tree step sizes it up to an ``ICGx4_ASAP7_75t_L``, because it drives about 10 fF of kv_core's clock root. The top's tree takes the partition's clock pin as a sink with the insertion delay of the partition's timing view (158 to 189 ps at SS), so that the registers of both levels meet near one mean arrival. In flat timing of the fourth runs, kv_core's registers arrive 5.3 ps after the top's at SS (run record Top: power grid, timing views and the KV clock gate).
+``kv_core`` is clocked through one ICG (``u_kv_cg`` behind ``kvc_clock_gate``) in the always-on area. Its enable comes from the sequencer and is forced on during ``rst_n``, and ``scan_en`` drives its test enable. The floorplan places it in the band's top row directly under the partition's clock pin, 1.39 um from it (run record Top placement: the KV clock gate), so that the gated clock has no run of its own along the band. The RTL names an ``ICGx1_ASAP7_75t_L``, and the clock tree step sizes it up to an ``ICGx4_ASAP7_75t_L``, because it drives about 10 fF of kv_core's clock root. The top's tree takes the partition's clock pin as a sink with the insertion delay of the partition's timing view, so that the registers of both levels meet near one mean arrival. In flat timing of the release run, kv_core's registers arrive 18.2 ps after the top's at SS and 8.1 ps at FF, and every port register of either level lies within 26.1 ps of the flat mean, against the 45.4 ps that the clock check allows (run record Release 1.0). In the fourth runs the gap had been 5.3 ps. The top's own registers now arrive earlier than then (221 against 245 ps at SS), and kv_core's less so (239 against 250 ps).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -339,7 +339,7 @@ north strip (VDD)          x 0 to 152.28, y 139.32 to 145.80       ingress port 
 
 The band is 32.40 um high (120 rows). It must carry 512 pass-through pins on each side at two-track spacing, which is 0.096 um a pin on M4 and 0.128 um on M6. Using both layers, 512 pins need 512 / (1/0.096 + 1/0.128) = 28.1 um of edge, and the band adds room for the bus's tracks along its length. No macro stands in the band, so the bus keeps both horizontal layers from end to end, and its flops and repeaters stay in always-on rows. The two pass-through stages are held by placement regions 30 um wide, 6 um in from each edge, so that the port buffers fit between them and the pins. The column is 36.72 um wide, three 8.36 um macros with their channels, and the strip 6.48 um (24 rows).
 
-The areas are not shared evenly. ``kv_core``'s rectangle (152.28 x 106.92 um) holds its cells and macros at 70% after routing (run record kv_core: first route and sign-off), while the always-on area is about a third used, because the band and the column are sized by pins and macros rather than by cells. The whole top places at 75% with ``kv_core`` counted as a block (run record Top placement: the KV clock gate).
+The areas are not shared evenly. ``kv_core``'s rectangle (152.28 x 106.92 um) holds its cells and macros at 69.2% after routing (run record Release 1.0), while the always-on area is about a third used, because the band and the column are sized by pins and macros rather than by cells. The whole top places at 75% with ``kv_core`` counted as a block (run record Top placement: the KV clock gate).
 
 Macros
 ~~~~~~
@@ -436,12 +436,12 @@ fakeram7_128x64   2          2 mW             4 mW         VDD_KV
 fakeram7_256x32   6          2 mW             12 mW        VDD
 ================= ========== ================ ============ ============
 
-The peak workload is full-rate keys and values with page writes while the pass-through carries random data every cycle, and its activity is the bench's workload run. In the fourth full runs sign-off measured these drops:
+The peak workload is full-rate keys and values with page writes while the pass-through carries random data every cycle, and its activity is the bench's workload run. In the release run sign-off measured these drops:
 
 ============ ========== ========== ==========
 level        VDD        VDD_KV     VSS
 ============ ========== ========== ==========
-top          1.25%      0.82%      0.88%
+top          1.07%      0.81%      0.88%
 ``kv_core``  0.42%                 0.44%
 ============ ========== ========== ==========
 

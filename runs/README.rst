@@ -34,6 +34,8 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `top_grid_and_views`_ top (4th)       sign-off    0        0         +13.6      7          0     21,039
 `hold_repair`_ kv_core (5th)          sign-off    0        0         +7.6       22         0     11,082
 `hold_repair`_ top (5th)              sign-off    0        0         +7.5       7          0     20,888
+`release_1_0`_ kv_core                sign-off    0        0         +7.6       22         0     11,082
+`release_1_0`_ top                    sign-off    0        0         +7.5       7          0     20,888
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
@@ -56,3 +58,4 @@ typical-only views, so all of these are estimates.
 .. _top_first_route: top_first_route.rst
 .. _top_grid_and_views: top_grid_and_views.rst
 .. _hold_repair: hold_repair.rst
+.. _release_1_0: release_1_0.rst

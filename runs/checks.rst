@@ -118,6 +118,9 @@ check-slvt        routed DEF of both levels                               pass  
     POWERDOWN PASS (4 windows, 0 of 2806 always-on flops unknown before the first)
     check-slvt: PASS (SLVT 5.5% of 48546 instances, limit 25%)
 
+The release run (commit 4606fe7, runs/release_1_0.rst) ran every check again on its final netlists, three
+power-down seeds and the flat check of kv_core's port budgets included, and all passed.
+
 Threshold mix and utilization of the routed levels (``make check-slvt`` after fillers were left out of the area;
 the clean run had counted them and read 94.0% and 93.5%):
 

@@ -7,59 +7,63 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
 ![calypso_kvc after routing, with kv_core as a block at the north west and the memory column at the east](runs/calypso_kvc_route.png)
 
-Status
-------
+Release 1.0
+-----------
 
-The block is **signed off**. A whole `make signoff` from a clean checkout of commit 86115ef gave SIGNOFF PASS at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block), and every check of ours passed on the final netlists: flat timing with the clock arrival of both levels, the four-state reset, scan shift, power-down and Vt-mix checks (`runs/checks.rst`). It took 74 minutes on 8 threads. Sign-off with its release bars (`signoff run --release`, nothing may be open) then passed at both levels on the same build. Later commits change documents, the Vt-mix check's report and the hand-off step only, none of which touches a layout.
+Release 1.0 is commit 4606fe7 (tag `v1.0`). A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars (nothing may be open) at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block). Every check of ours passed on the final netlists in the same run, and it wrote the hand-off set (`runs/release_1_0.rst`). It took 45 minutes with 8 layout threads and 12 sign-off cores. Every figure below comes from that run.
 
-RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which has not changed since. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core).
+RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which has not changed since. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core), which the top's sign-off holds as a goal.
 
 Closed:
 - specification, interface, integration notes and design review (`doc/`), the paging protocol's model check (`make model`)
 - the whole RTL at four lanes, the self-checking bench (twelve runs) and its reference model
-- bench, line and branch coverage (100% in kv_core, 99.8% in the top) and mutants at both levels in sign-off; CI
-- both levels through clock tree, routing, ECO and GDS, and sign-off of both, static IR drop included
-- flat timing across both levels in every mode at SS and FF, with the clock arrival of both levels' registers; the reset, scan shift, power-down and Vt-mix checks on the final netlists
-- the hand-off views for chip integration (`make handoff`, also the last step of `make signoff`), each checked as it is written
+- bench, line and branch coverage and mutants at both levels in sign-off; CI in 16 minutes
+- both levels through clock tree, routing, ECO and GDS, and sign-off of both with static IR drop
+- hold repair brought to its causes: 1,811 hold cells over both levels against 6,575 before (`runs/hold_repair.rst`)
+- kv_core's port budgets derived from the flat run of both levels, which the flat check holds the top to
+- flat timing across both levels in every mode at SS and FF with the clock arrival of both levels' registers; the four-state reset, scan shift, power-down (three seeds, power-down after beats 0, 1, 12 and 31) and Vt-mix checks on the final netlists
+- the hand-off set for chip integration (`make handoff`, the last step of `make signoff`), each view checked as it is written, with a manifest
 
 Open:
 - nothing of the specification; `signoff/pending` is empty
-- kv_core's setup margin is +1.0 ps at one input port (`pg_rsp_page[0]`), against its budget from the top; over both levels, flat, the worst setup slack is +9.2 ps
 
-Known weaknesses:
+Known weaknesses, each with its reason:
 - five mutants survive at the top: four change nothing at any port (a close flag read only on the last beat, the partition's clock running while it is held in reset, a queue flag masked by the stage-page credits, a rotation stage's test enable) and one only delays an APB access by a `clk` cycle, which the interface allows
-- the placement equivalence proof judges glitches only on a copy whose scan flops take their scan input from their own data input, since the checker reads the scan mux as a possible pulse even with scan_en held low, and sign-off's RTL check rests 208 of 19,127 compare points (rotation products) on random cycles
+- the placement equivalence proof judges glitches only on a copy whose scan flops take their scan input from their own data input, since the checker reads the scan mux as a possible pulse even with scan_en held low (`runs/equivalence_pulse.rst`), and sign-off's RTL check rests 208 of 19,127 compare points (rotation products) on random cycles
 - the power-down simulation runs three seeds of one power test, whose requests all reach the block while ingress pauses between beats
-- the kit's SRAM views are typical only, and the kit has one set of extraction rules for every corner
+- the kit's SRAM views are typical only, and the kit has one set of extraction rules for every corner, so every slack through a memory is an estimate
 - in shift, flat timing takes the clock gates' SE pins as 0, since the timer passes no clock edge through a gate whose SE is held at 1
-- hold repair added 6,575 cells (543 um2) over both levels, about twice the 3,000 the specification budgets, which the core's free area took
+- kv_core's layout is built on the port budgets from an earlier flat run and signed off on those from the final one, because the top's arrival at single pins moved by up to 96 ps between two layouts; a new top layout needs the budgets derived again
+- the pass-through keeps 665 hold cells, about one a bit, because the locked min budget of 0 ps at `act_in` leaves each first-stage flop its hold time and the hold uncertainty to cover
 - the hand-off set's parasitics come from the layout tool's extraction and not from sign-off's, and its manifest names the commit that wrote each view, not the one that built the layouts under it
 - the hand-off's LEF and Liberty checks have not been run on a bad input
 
 Targets and results
 -------------------
 
-Figures come from `make signoff` on a clean checkout of commit 86115ef (RTL of commit 2416a5c), whose layouts equal the fourth full runs of both levels; `runs/README.rst` has the run table, `runs/top_grid_and_views.rst` the record of those runs and `runs/checks.rst` the checks of ours.
+Figures come from the release run above; `runs/release_1_0.rst` has its report lines, `runs/README.rst` the run table and `runs/checks.rst` the checks of ours.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 909 ps at SS, 5% OCV, 27/8 ps uncertainty | kv_core setup +1.0 ps, hold +11.7 ps; top setup +13.8 ps, hold +13.6 ps | sign-off of each level |
-| flat timing, both levels | no negative slack | worst setup +9.2 ps (func SS), worst hold +11.7 ps (FF) | `make check-flat` |
-| clock arrival, both levels | port registers within 30 ps or 5% of the period of the mean | kv_core's registers 5.3 ps after the top's at SS; port registers within 14.0 ps | `make check-flat` |
+| clock | 909 ps at SS, 5% OCV, 27/8 ps uncertainty | kv_core setup +15.8 ps, hold +7.6 ps; top setup +42.7 ps, hold +7.5 ps | sign-off of each level |
+| flat timing, both levels | no negative slack | worst setup +24.3 ps (func SS), worst hold +7.5 ps (func FF) | `make check-flat` |
+| clock arrival, both levels | port registers within 30 ps or 5% of the period of the mean | kv_core's registers 18.2 ps after the top's at SS; port registers within 26.1 ps | `make check-flat` |
+| kv_core's port budgets | each pin within its budget | 0 pins beyond, kv_core's worst within 8.5 ps of flat | `make check-flat` |
 | throughput | at most 32 cycles a 128-element vector | 32 | bench `workload` run in sign-off |
 | lanes | 2 to 4 | 4 | RTL |
-| cells (synthesis) | kv_core at most 1.5 x 82,000; top 1.5 x 14,000 | kv_core 21,743; top 11,601 | sign-off `size` |
-| outline | 53% at 1.3:1 | core 189.00 x 145.80 um (1.296:1), die 28,284 um2 | floorplan check |
-| SLVT share | at most 25% | kv_core 8.0%, top 2.2% | `make check-slvt` (routed) |
-| static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core 0.42% VDD, 0.44% VSS; top VDD 1.25%, VDD_KV 0.82%, VSS 0.88% | sign-off `ir` |
-| DRC, LVS | clean | 0 markers and LVS pass at both levels | sign-off |
+| cells | about 48,000 in all (requirements) | planned at RTL freeze: kv_core 21,743, top 11,601; synthesized: kv_core 21,739, top 11,601; after layout: 25,761 and 19,508 instances, 45,269 in all | sign-off `size` and `placement` |
+| outline | 53% at 1.3:1 | core 189.00 x 145.80 um (1.296:1), die 28,284 um2 | sign-off `goals` |
+| hold cells | 2,500 (200 um2) | 1,811 (127 um2): kv_core 1,013, top 798 | `make hold-classes` |
+| SLVT share | at most 25% | kv_core 10.4%, top 5.8%, 8.4% of all instances | `make check-slvt` (routed) |
+| static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core 0.42% VDD, 0.44% VSS; top VDD 1.07%, VDD_KV 0.81%, VSS 0.88% | sign-off `ir` |
+| DRC, LVS | clean | 0 markers beyond a stock block's and LVS pass at both levels | sign-off |
 | scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` on the final netlists |
 | clock gating | stage banks gated | 64 gates in kv_core over 82% of its flops, plus the KV clock gate | RTL, synthesis |
-| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the final netlists, seeds 5, 11 and 17, power-down after beats 0, 1, 12 and 31 | `make check-powerdown` |
+| power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the final netlists, seeds 5, 11 and 17, power-down after beats 0, 1, 12 and 31 with `desc_ready` low | `make check-powerdown` |
 | reset from unknown state | no control output unknown after reset | passes on the RTL, synthesized and final netlists | `make check-xprop` |
-| power at the workload | | kv_core 47.0 mW, top with kv_core 89.1 mW | sign-off `power` |
+| power at the workload | | kv_core 46.6 mW, top with kv_core 88.0 mW | sign-off `power` |
 
-Memory timing rests on the kit's typical-only SRAM views with a 10% derate, so every slack through a memory is an estimate.
+The cell limits of sign-off are twice the planned figures (44,000 and 23,200). Memory timing rests on the kit's typical-only SRAM views with a 10% derate, so every slack through a memory is an estimate.
 
 Documents
 ---------
@@ -72,6 +76,7 @@ Documents
 | `doc/design_review.rst` | the plan review's findings, fixes and covering tests |
 | `doc/paging_model.rst` | the model check of the page ownership protocol |
 | `runs/README.rst` | the table of layout runs and a record of each run that decided something; `runs/kv_core_route.png` shows the routed partition |
+| `runs/release_1_0.rst` | the release run: sign-off report lines of both levels, the checks of ours and the hand-off set |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 Building and testing
@@ -84,8 +89,10 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 16 minutes on a clean clone with an empty HOME (commit b4840cb), on a machine shared with other runs |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
-| `make signoff` | both levels to GDS, the sign-off command at each level, flat timing and the reset, scan, power-down and Vt checks on the final netlists, then the hand-off views (outside CI; 74 minutes on a clean checkout of commit 86115ef, before the hand-off step joined it) |
+| `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, the reset, scan, power-down, Vt and hold class checks on the final netlists, flat timing, then the hand-off views (outside CI; 45 minutes on a clean checkout of the release commit; `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make handoff` | the block's views for chip integration in `build/handoff/` (GDS, LEF, UPF, Liberty for both power states at SS, TT and FF, netlists and SPEF of both levels, resolved SDC, and a manifest with each file's SHA-256 and commit) |
-| `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core` |
+| `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core`, the latter also with the pulse rule on a copy |
 | `make model` | the two Murphi models of the paging protocol (outside CI) |
-| `make check-xprop check-scan check-powerdown check-slvt` | the project's own checks (`mk/checks.mk`) |
+| `make check-xprop check-scan check-powerdown check-slvt check-flat` | the project's own checks (`mk/checks.mk`) |
+| `make hold-classes` | hold cells of each level's final database by the class of path they mend |
+| `python3 scripts/derive_budgets.py build/checks/flat --source RUN` | kv_core's port budgets from the flat check's tables (`--layout` for the budgets its layout is built on) |
