@@ -17,7 +17,7 @@ RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which h
 Closed:
 - specification, interface, integration notes and design review (`doc/`), the paging protocol's model check (`make model`)
 - the whole RTL at four lanes, the self-checking bench (twelve runs) and its reference model
-- bench, line and branch coverage and mutants at both levels in sign-off; CI in 16 minutes
+- bench, line and branch coverage and mutants at both levels in sign-off; CI in 9 minutes
 - both levels through clock tree, routing, ECO and GDS, and sign-off of both with static IR drop
 - hold repair brought to its causes: 1,811 hold cells over both levels against 6,575 before (`runs/hold_repair.rst`)
 - kv_core's port budgets derived from the flat run of both levels, which the flat check holds the top to
@@ -86,7 +86,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 16 minutes on a clean clone with an empty HOME (commit b4840cb), on a machine shared with other runs |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 543 s on a clean clone of the release commit with an empty HOME on an otherwise idle machine, and 931 s at commit b4840cb with other runs beside it |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
 | `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, the reset, scan, power-down, Vt and hold class checks on the final netlists, flat timing, then the hand-off views (outside CI; 45 minutes on a clean checkout of the release commit; `SIGNOFF_FLAGS=--release` applies the release bars) |
