@@ -130,7 +130,7 @@ offset  name          access reset      fields
 ======= ============= ====== ========== ======================================================================
 0x000   ID            RO     0x4B564301 block identifier
 0x004   CTRL          RW     0          [0] KV_ON: 1 requests VDD_KV up, 0 requests it down; [8] FLUSH: write 1 to close every open page, reads 0
-0x008   STATUS        RO/W1C 0          [1:0] POWER: 0 OFF, 1 UP, 2 ON, 3 DOWN; [4] INIT_DONE; [5] KV_IDLE; [8] FRAMING (W1C); [9] AXI_ERROR (W1C)
+0x008   STATUS        RO/W1C 0          [1:0] POWER: 0 OFF, 1 UP, 2 ON, 3 DOWN; [4] INIT_DONE; [5] KV_IDLE; [8] FRAMING (W1C); [9] AXI_ERROR (W1C); [10] FREE_LOW (W1C, from release 1.1)
 0x00C   POOL_BASE     RW     0          [31:11] base of the frame pool; [10:0] read as zero
 0x010   BIAS          RW     0          [4:0] KEY_BIAS, [12:8] VALUE_BIAS, exponent bias of the group scale
 0x014   IDLE          RW     256        [15:0] cycles without a vector of a kind after which that kind's open page closes; 0 never closes
@@ -140,9 +140,21 @@ offset  name          access reset      fields
 0x024   PT_ENTRY      RW     0          [31] VALID, [21:16] TAG, [9:0] PAGE of the entry
 0x028   PT_FILLED     RW     0          [15:0] FILLED tokens of the entry
 0x02C   RELEASE_COUNT RO     0          [15:0] releases accepted since ``rst_n``, wrapping
+0x030   LOW_MARK      RW     0          [10:0] THRESHOLD of the free list's low mark (from release 1.1)
 ======= ============= ====== ========== ======================================================================
 
 STATUS.INIT_DONE goes high once the free list holds pages 0 to 1,023 after ``rst_n``, and stays high. STATUS.KV_IDLE is high in OFF, and in the other states when the partition is stopped and empty, as defined under Power states, and paging has no lookup or completion under way. FRAMING is set when ``in_last`` disagrees with the beat count, and AXI_ERROR when any write response is an error. A write to PT_ENTRY replaces VALID, TAG and PAGE and keeps FILLED, so a write with VALID low clears the entry. A write with VALID high to an entry that is already valid is refused with ``apb_slverr`` and has no effect, so that a lookup that has just mapped the entry cannot be overwritten. RELEASE_COUNT lets software learn whether a release cut by ``presetn`` took effect.
+
+Free-list low mark
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds LOW_MARK and STATUS.FREE_LOW, so that software learns that the free list is running low before a lookup has to wait for a frame. In release 1.0 the offset 0x030 is not listed (an access ends with ``apb_slverr``) and STATUS[10] reads zero.
+
+FREE_LOW is set at the end of every ``clk`` cycle in which FREE_COUNT is less than THRESHOLD, and reads 1 from the next cycle. The compare uses the values that FREE_COUNT and LOW_MARK hold in that cycle. FREE_LOW stays set until software writes 1 to STATUS[10], and a write of 0 there has no effect. With THRESHOLD at 0 FREE_LOW is never set. With THRESHOLD above 1,024 it is set in every cycle, since FREE_COUNT is at most 1,024.
+
+For example, with THRESHOLD at 16, the lookup that takes the 1,009th frame brings FREE_COUNT from 16 to 15, and FREE_LOW reads 1 one cycle after FREE_COUNT reads 15. Releases that bring FREE_COUNT back to 16 or more do not clear it, but a clearing write after that does.
+
+A write of LOW_MARK lands in the ``clk`` cycle in which the access is taken there. The compare in that cycle still uses the old THRESHOLD, and from the next cycle the new one. Both LOW_MARK and FREE_LOW are on VDD, so they keep their values through OFF, UP and DOWN and while VDD_KV is off. Both are reset by ``rst_n`` alone.
 
 Memory layout
 -------------
@@ -215,6 +227,9 @@ fill write and drain read on one outlier list               the write goes first
 CTRL.FLUSH while a page is closing for another reason       the page closes once; an empty flush has no effect
 CTRL.FLUSH in any power state but ON                        no effect; a power-down closes pages itself
 CTRL.KV_ON changed during UP or DOWN                        the transition completes, then the new request is followed
+clear of FREE_LOW while FREE_COUNT < THRESHOLD              the set wins: FREE_LOW stays 1 (from release 1.1)
+LOW_MARK write in a cycle in which FREE_COUNT changes       that cycle compares the old THRESHOLD with the old FREE_COUNT, the next cycle the new with the new (from release 1.1)
+a frame taken or released in the cycle of the compare       the compare uses FREE_COUNT from before the change, which counts from the next cycle (from release 1.1)
 =========================================================== =====================================================================
 
 Power states
@@ -239,8 +254,8 @@ Resets
 ======================= ==================================================================================================
 reset                   effect
 ======================= ==================================================================================================
-``rst_n`` alone         the whole ``clk`` domain, and the AXI port with it, since ``rst_n`` is that interface's reset and the memory fabric must be reset with it: registers to their reset values, power state OFF, page table invalid, pages in flight lost, free list reloaded with frames 0 to 1,023 (about 260 cycles, until INIT_DONE); frames software held before are void. An APB transfer under way or started before INIT_DONE ends with ``apb_slverr``, and a cut transfer's effect may or may not have happened
-``presetn`` alone       the APB bridge alone; a transfer under way is dropped, and the ``clk`` side abandons an access that was waiting for an entry, without acknowledging it. Registers and traffic are unaffected
+``rst_n`` alone         the whole ``clk`` domain, and the AXI port with it, since ``rst_n`` is that interface's reset and the memory fabric must be reset with it: registers to their reset values (LOW_MARK to 0 and FREE_LOW to 0 as well, which the reset wins over a set in the same cycle), power state OFF, page table invalid, pages in flight lost, free list reloaded with frames 0 to 1,023 (about 260 cycles, until INIT_DONE); frames software held before are void. An APB transfer under way or started before INIT_DONE ends with ``apb_slverr``, and a cut transfer's effect may or may not have happened
+``presetn`` alone       the APB bridge alone; a transfer under way is dropped, and the ``clk`` side abandons an access that was waiting for an entry, without acknowledging it. Registers and traffic are unaffected, LOW_MARK and FREE_LOW included
 partition reset         only through the sequencer, in UP and DOWN, when the partition is idle
 ======================= ==================================================================================================
 
