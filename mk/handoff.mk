@@ -1,6 +1,8 @@
 # Views of the routed top for chip integration, in $(BUILD_DIR)/handoff
 
-HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF ?= $(BUILD_DIR)/handoff
+# the top's final stage, which a release's ECO replaces
+TOP_FINAL ?= $(TOP)/8_eco
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LIB_MODES := func kvoff
 HANDOFF_SDC_MODES := func kvoff shift
@@ -14,7 +16,7 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.csv
 
-$(TOP)/8_eco.v: $(TOP)/8_eco.odb ;
+$(TOP_FINAL).v: $(TOP_FINAL).odb ;
 $(KV)/8_eco.v: $(KV)/8_eco.odb ;
 
 # cell libraries of each corner, with kv_core's model of the same corner
@@ -23,7 +25,7 @@ HANDOFF_LIBS_tt = $(TYPICAL_LIBS) $(MACRO_LIBS) $(KV)/kv_core_tt.lib
 HANDOFF_LIBS_ff = $(FAST_LIBS) $(MACRO_LIBS) $(KV)/kv_core_ff.lib
 
 # Each view gets a session of its own; the sign-off corner is loaded wherever no corner is named.
-HANDOFF_ENV = $(TOP_ENV) SDC_FILE= STAGE_IN=$(TOP)/8_eco.odb OUTPUT=$@
+HANDOFF_ENV = $(TOP_ENV) SDC_FILE= STAGE_IN=$(TOP_FINAL).odb OUTPUT=$@
 handoff_layout = mkdir -p $(HANDOFF)/log && $(call layout,$(HANDOFF)/log/$(notdir $@).log,flow/handoff.tcl,$(1))
 
 # Every rule leaves the commit that wrote its view beside the view's log, with the state of the tree, for the
@@ -37,25 +39,25 @@ $(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) flow/manifest.py
 
 # The GDS must hold kv_core's whole layout, cell for cell as in the partition's own GDS, and not an empty cell
 # of that name.
-$(HANDOFF)/calypso_kvc.gds: $(TOP)/8_eco.gds $(KV)/8_eco.gds flow/check_gds.py
+$(HANDOFF)/calypso_kvc.gds: $(TOP_FINAL).gds $(KV)/8_eco.gds flow/check_gds.py
 	@mkdir -p $(HANDOFF)/log && cp $< $@
 	@$(HANDOFF_PYTHON) flow/check_gds.py $@ calypso_kvc $(KV)/8_eco.gds kv_core 'fakeram7_.*' \
 		> $(HANDOFF)/log/$(notdir $@).check.log 2>&1; status=$$?; cat $(HANDOFF)/log/$(notdir $@).check.log; exit $$status
 	@$(handoff_stamp)
 
-$(HANDOFF)/calypso_kvc.v: $(TOP)/8_eco.v
+$(HANDOFF)/calypso_kvc.v: $(TOP_FINAL).v
 	@$(handoff_copy)
 
 $(HANDOFF)/kv_core.v: $(KV)/8_eco.v
 	@$(handoff_copy)
 
-$(HANDOFF)/calypso_kvc.lef: $(TOP)/8_eco.odb flow/handoff.tcl flow/setup.tcl
+$(HANDOFF)/calypso_kvc.lef: $(TOP_FINAL).odb flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=lef)
 	@$(handoff_stamp)
 
 # The power intent with the netlist's name for the clamp enable, then every name in it looked up in the
 # netlist and the LEF.
-$(HANDOFF)/calypso_kvc.upf: constraints/calypso_kvc.upf $(TOP)/8_eco.odb $(HANDOFF)/calypso_kvc.v $(HANDOFF)/calypso_kvc.lef \
+$(HANDOFF)/calypso_kvc.upf: constraints/calypso_kvc.upf $(TOP_FINAL).odb $(HANDOFF)/calypso_kvc.v $(HANDOFF)/calypso_kvc.lef \
 		flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=upf UPF_SOURCE=$<)
 	@$(call layout,$(HANDOFF)/log/$(notdir $@).check.log,flow/handoff.tcl,$(HANDOFF_ENV) STAGE_IN= \
@@ -65,7 +67,7 @@ $(HANDOFF)/calypso_kvc.upf: constraints/calypso_kvc.upf $(TOP)/8_eco.odb $(HANDO
 
 # The kit has one extraction rule file, with no corners in it, so the typical and fast parasitics are copies of
 # the one extraction. kv_core's parasitics, from its own database, go with its netlist for flat timing.
-$(HANDOFF)/calypso_kvc_ss.spef: $(TOP)/8_eco.odb flow/handoff.tcl flow/setup.tcl
+$(HANDOFF)/calypso_kvc_ss.spef: $(TOP_FINAL).odb flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=spef)
 	@$(handoff_stamp)
 
@@ -77,22 +79,22 @@ $(HANDOFF)/kv_core.spef: $(KV)/8_eco.odb flow/handoff.tcl flow/setup.tcl
 	@$(handoff_stamp)
 
 # timing models, one corner a session
-$(HANDOFF)/calypso_kvc_func_%.lib: $(TOP)/8_eco.odb $(HANDOFF)/calypso_kvc_%.spef $(KV)/kv_core_%.lib \
+$(HANDOFF)/calypso_kvc_func_%.lib: $(TOP_FINAL).odb $(HANDOFF)/calypso_kvc_%.spef $(KV)/kv_core_%.lib \
 		constraints/calypso_kvc.func.sdc constraints/calypso_kvc.common.sdc flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=lib MODE=func LIB_FILES="$(HANDOFF_LIBS_$*)" PARASITICS=$(HANDOFF)/calypso_kvc_$*.spef)
 	@$(handoff_stamp)
 
-$(HANDOFF)/calypso_kvc_kvoff_%.lib: $(TOP)/8_eco.odb $(HANDOFF)/calypso_kvc_%.spef $(KV)/kv_core_%.lib \
+$(HANDOFF)/calypso_kvc_kvoff_%.lib: $(TOP_FINAL).odb $(HANDOFF)/calypso_kvc_%.spef $(KV)/kv_core_%.lib \
 		constraints/calypso_kvc.kvoff.sdc constraints/calypso_kvc.common.sdc flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=lib MODE=kvoff LIB_FILES="$(HANDOFF_LIBS_$*)" PARASITICS=$(HANDOFF)/calypso_kvc_$*.spef)
 	@$(handoff_stamp)
 
 # Each mode's constraints with the sign-off procedures resolved, then read back on the final netlist.
-$(HANDOFF)/calypso_kvc_%.sdc: $(TOP)/8_eco.odb $(TOP)/8_eco.v $(HANDOFF)/calypso_kvc_ss.spef $(KV)/kv_core_ss.lib \
+$(HANDOFF)/calypso_kvc_%.sdc: $(TOP_FINAL).odb $(TOP_FINAL).v $(HANDOFF)/calypso_kvc_ss.spef $(KV)/kv_core_ss.lib \
 		constraints/calypso_kvc.%.sdc flow/handoff.tcl flow/setup.tcl
 	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=sdc MODE=$* PARASITICS=$(HANDOFF)/calypso_kvc_ss.spef)
 	@$(call layout,$(HANDOFF)/log/$(notdir $@).check.log,flow/handoff.tcl,$(HANDOFF_ENV) STAGE_IN= \
-		NETLIST=$(TOP)/8_eco.v SDC_FILE=$@ VIEW=sdc_check)
+		NETLIST=$(TOP_FINAL).v SDC_FILE=$@ VIEW=sdc_check)
 	@$(handoff_stamp)
 
 $(HANDOFF)/calypso_kvc_func.sdc $(HANDOFF)/calypso_kvc_kvoff.sdc: constraints/calypso_kvc.common.sdc
