@@ -23,4 +23,8 @@ set image $::env(LEVEL_DIR)/$::env(LEVEL).png
 if {[info exists ::env(IMAGE_FILE)]} {
     set image $::env(IMAGE_FILE)
 }
+# a part of the die, in um
+if {[info exists ::env(IMAGE_AREA)]} {
+    lappend options -area $::env(IMAGE_AREA)
+}
 save_image -resolution $resolution {*}$options $image
