@@ -28,9 +28,10 @@ ci-function-calypso_kvc:
 ci-function-kv_core:
 	$(SIGNOFF) run signoff/kv_core.toml --only $(CI_CHECKS) -j 4 --out $(CI_DIR)/ci_kv_core
 
-# release 1.1's bench, on the patched copy of the tree
+# release 1.1's bench and the low mark's unit test, on the patched copy of the tree
 ci-function-eco: $(ECO_DIR)/design.json
 	$(SIGNOFF) run signoff/calypso_kvc_1_1.toml --only lock,design,bench -j 2 --out $(CI_DIR)/ci_eco
+	@$(MAKE) --no-print-directory check-low-mark-unit
 
 ci-layout: $(KV)/4_place.odb equivalence check-kv_core
 

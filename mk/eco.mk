@@ -96,11 +96,18 @@ ECO_CHECK_VARS = BUILD_DIR=$(ECO_ABS)/build KV=$(abspath $(KV)) TOP=$(abspath $(
 	FLAT_TOP_DIR=$(abspath $(BUILD_DIR)/signoff/calypso_kvc_1_1) FLAT_KV_DIR=$(abspath $(BUILD_DIR)/signoff/kv_core)
 ECO_CHECKS := check-xprop check-scan check-powerdown check-slvt
 
+# The one-cycle rules of the low mark, which the chip's ports cannot show, on the register block alone
+.PHONY: check-low-mark-unit
+check-low-mark-unit: $(ECO_TREE)/.patched
+	@cd $(ECO_TREE) && $(SIM) $(SIM_FILES) tests/unit/low_mark.f $(SIM_TOP) tb_low_mark > $(ECO_ABS)/low_mark_unit.log 2>&1; \
+	tail -1 $(ECO_ABS)/low_mark_unit.log; grep -q "^low_mark unit: PASS" $(ECO_ABS)/low_mark_unit.log
+
 eco-checks: $(ECO_STAGE).odb $(ECO_DIR)/design.json
 	@status=0; \
 	for step in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory -C $(ECO_TREE) $$step $(ECO_CHECK_VARS) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-low-mark-unit || status=1; \
 	$(MAKE) --no-print-directory $(ECO_TOP)/hold_classes.csv || status=1; \
 	exit $$status
 

@@ -91,15 +91,16 @@ reason = "kv_core ties these AXI fields (INCR bursts of full beats), and its tim
 committed = "signoff/calypso_kvc_1_1.frozen.toml"
 built = "build/eco/calypso_kvc/frozen.toml"
 
-# The ECO's own targets: no cell of release 1.0 moves, the cells added are the 230 gates and 12 registers of the
-# patched synthesis's cones, and the cells removed lie within the 252 of the old cones.
+# The ECO's own targets: no cell of release 1.0 moves; the cells added are the 230 gates and 12 registers of the
+# patched synthesis's cones and one buffer for each of the 132 nets of release 1.0 that the cones read; the cells
+# removed lie within the 252 of the old cones.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 242
+max = 374
 
 [[goal]]
 figure = "cells_removed"

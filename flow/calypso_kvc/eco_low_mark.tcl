@@ -57,6 +57,9 @@ puts "eco: [llength $eco_new_registers] registers added"
 
 # the net in the database that each leaf of the new cones stands for
 set net_of {}
+set taps {}
+set anchor {}
+set tap_master BUFx2_ASAP7_75t_R
 set tie_count 0
 foreach entry $eco_leaves {
     lassign $entry net kind what pin
@@ -100,8 +103,54 @@ foreach entry $eco_leaves {
     if {$target eq "NULL"} {
         error "eco: leaf $net ($kind $what $pin) has no net in the database"
     }
+
+    # A net of release 1.0 meets the new logic through a buffer at its driver, so that its own paths see one
+    # small load: wired straight to a register, a new gate 20 um off made the bias bits reach kv_core 45 ps late.
+    if {$kind in {register macro port} && ![dict exists $register_of $what]} {
+        set tap [odb::dbInst_create $block [$db findMaster $tap_master] "eco_low_mark_tap_[llength $taps]"]
+        lappend added $tap
+        [$tap findITerm A] connect $target
+        lappend touched $target
+        set target [odb::dbNet_create $block "eco_low_mark_tap_net_[llength $taps]"]
+        [$tap findITerm Y] connect $target
+        set source [driver_of [[$tap findITerm A] getNet]]
+        if {$source ne ""} {
+            set box [$source getBBox]
+        } else {
+            set box [[lindex [[$block findBTerm $what] getBPins] 0] getBBox]
+        }
+        dict set anchor $tap [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend taps $tap
+    }
     dict set net_of $net $target
 }
+puts "eco: [llength $taps] nets of release 1.0 tapped through a buffer"
+
+# The tap still adds half a fF to a register's weak output, about 7 ps at SS, and three pins into kv_core then
+# missed their budgets by up to 9 ps. An RVT register that is tapped becomes LVT on the same footprint, which
+# gives back 20 ps at SS and 7 at FF; hold from those registers stayed above 20 ps at FF.
+set swapped {}
+foreach tap $taps {
+    set source [driver_of [[$tap findITerm A] getNet]]
+    if {$source eq ""} continue
+    set flop [$source getInst]
+    set master [[$flop getMaster] getName]
+    if {![regexp {^(SDFH.*_ASAP7_75t_)R$} $master -> stem]} continue
+    $flop swapMaster [$db findMaster ${stem}L]
+    lappend swapped [$flop getName]
+}
+
+# Two bias bits into kv_core were within 1 ps of their budget in release 1.0's flat run, and the clock leaf
+# that takes the new flops reaches their registers a little later, so those registers become LVT as well.
+foreach name {{u_regs.value_bias_q[3]$_SDFFE_PP0P_} {u_regs.value_bias_q[4]$_SDFFE_PP0P_}} {
+    set flop [find_inst $name]
+    if {![regexp {^(SDFH.*_ASAP7_75t_)R$} [[$flop getMaster] getName] -> stem]} {
+        error "eco: $name is no RVT scan flop"
+    }
+    $flop swapMaster [$db findMaster ${stem}L]
+    lappend swapped [$flop getName]
+}
+puts "eco: [llength $swapped] registers from RVT to LVT"
 
 # the gates of the cones, each output on a net of its own
 set index 0
@@ -196,8 +245,9 @@ foreach entry $eco_new_registers {
 }
 puts "eco: [llength $eco_changed_registers] registers take new data, [llength $removed] cells removed"
 
-# Places beside their logic: each new cell at the mean of the cells that it shares a net with, repeated so
-# that the new cells settle between their fixed neighbours. Clock, scan-enable and other wide nets are left out.
+# Places beside their logic: each tap at its driver, each other new cell at the mean of the cells that it shares
+# a net with, repeated so that they settle between their fixed neighbours. Clock, scan-enable and other wide nets
+# are left out.
 proc neighbours {inst} {
     set found {}
     foreach term [$inst getITerms] {
@@ -210,9 +260,9 @@ proc neighbours {inst} {
     return $found
 }
 
-set position {}
-set fixed_count 0
+set position $anchor
 foreach inst $added {
+    if {[dict exists $anchor $inst]} continue
     set points [lmap other [neighbours $inst] { if {$other in $added} continue; centre $other }]
     if {[llength $points]} {
         dict set position $inst [list [::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] \
@@ -220,11 +270,13 @@ foreach inst $added {
     }
 }
 dict for {inst sum} $position {
+    if {[dict exists $anchor $inst]} continue
     lassign $sum x y count
     dict set position $inst [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 for {set round 0} {$round < 30} {incr round} {
     foreach inst $added {
+        if {[dict exists $anchor $inst]} continue
         set points {}
         foreach other [neighbours $inst] {
             if {$other in $added} {
