@@ -154,7 +154,7 @@ FREE_LOW is set at the end of every ``clk`` cycle in which FREE_COUNT is less th
 
 For example, with THRESHOLD at 16, the lookup that takes the 1,009th frame brings FREE_COUNT from 16 to 15, and FREE_LOW reads 1 one cycle after FREE_COUNT reads 15. Releases that bring FREE_COUNT back to 16 or more do not clear it, but a clearing write after that does.
 
-A write of LOW_MARK lands in the ``clk`` cycle in which the access is taken there. The compare in that cycle still uses the old THRESHOLD, and from the next cycle the new one. Both LOW_MARK and FREE_LOW are on VDD, so they keep their values through OFF, UP and DOWN and while VDD_KV is off. Both are reset by ``rst_n`` alone.
+A write of LOW_MARK lands in the ``clk`` cycle in which the register block takes the access, which is some cycle within its APB transfer, since the transfer crosses from ``pclk``. The compare in that cycle still uses the old THRESHOLD, and from the next cycle the new one. Both LOW_MARK and FREE_LOW are on VDD, so they keep their values through OFF, UP and DOWN and while VDD_KV is off. Both are reset by ``rst_n`` alone.
 
 Memory layout
 -------------
@@ -254,7 +254,7 @@ Resets
 ======================= ==================================================================================================
 reset                   effect
 ======================= ==================================================================================================
-``rst_n`` alone         the whole ``clk`` domain, and the AXI port with it, since ``rst_n`` is that interface's reset and the memory fabric must be reset with it: registers to their reset values (LOW_MARK to 0 and FREE_LOW to 0 as well, which the reset wins over a set in the same cycle), power state OFF, page table invalid, pages in flight lost, free list reloaded with frames 0 to 1,023 (about 260 cycles, until INIT_DONE); frames software held before are void. An APB transfer under way or started before INIT_DONE ends with ``apb_slverr``, and a cut transfer's effect may or may not have happened
+``rst_n`` alone         the whole ``clk`` domain, and the AXI port with it, since ``rst_n`` is that interface's reset and the memory fabric must be reset with it: registers to their reset values (LOW_MARK and FREE_LOW to 0 as well, even where a set falls in the same cycle), power state OFF, page table invalid, pages in flight lost, free list reloaded with frames 0 to 1,023 (about 260 cycles, until INIT_DONE); frames software held before are void. An APB transfer under way or started before INIT_DONE ends with ``apb_slverr``, and a cut transfer's effect may or may not have happened
 ``presetn`` alone       the APB bridge alone; a transfer under way is dropped, and the ``clk`` side abandons an access that was waiting for an entry, without acknowledging it. Registers and traffic are unaffected, LOW_MARK and FREE_LOW included
 partition reset         only through the sequencer, in UP and DOWN, when the partition is idle
 ======================= ==================================================================================================
