@@ -13,6 +13,20 @@ calypso_kvc,setup_slack_ns,0.042726
 calypso_kvc,synth_cells,11601
 calypso_kvc,timed_endpoints,20624
 calypso_kvc,wire_length_um,197731
+calypso_kvc_1_1,bench_vector_cycles,32
+calypso_kvc_1_1,cell_area_um2,2456.72
+calypso_kvc_1_1,core_area_um2,27556.2
+calypso_kvc_1_1,die_area_um2,28284
+calypso_kvc_1_1,excepted_endpoints,1192
+calypso_kvc_1_1,exceptions,12
+calypso_kvc_1_1,hold_slack_ns,0.007249
+calypso_kvc_1_1,max_delays_ns,0.909
+calypso_kvc_1_1,period_ns,0.909
+calypso_kvc_1_1,power_mw,88.0077
+calypso_kvc_1_1,setup_slack_ns,0.04251
+calypso_kvc_1_1,synth_cells,11534
+calypso_kvc_1_1,timed_endpoints,20696
+calypso_kvc_1_1,wire_length_um,199616
 kv_core,bench_vector_cycles,32
 kv_core,cell_area_um2,4086.19
 kv_core,core_area_um2,16003
