@@ -29,7 +29,7 @@ ci-function-kv_core:
 	$(SIGNOFF) run signoff/kv_core.toml --only $(CI_CHECKS) -j 4 --out $(CI_DIR)/ci_kv_core
 
 # release 1.1's bench and the low mark's unit test, on the patched copy of the tree
-ci-function-eco: $(ECO_DIR)/design.json
+ci-function-eco: eco-design
 	$(SIGNOFF) run signoff/calypso_kvc_1_1.toml --only lock,design,bench -j 2 --out $(CI_DIR)/ci_eco
 	@$(MAKE) --no-print-directory check-low-mark-unit
 
@@ -65,7 +65,7 @@ SIGNOFF_STEPS := check-flat handoff check-rebuild-1.0
 ECO_SIGNOFF_STEPS := eco-check-flat eco-handoff
 
 .PHONY: signoff
-signoff: gds abstract eco-gds $(ECO_DIR)/design.json
+signoff: gds abstract eco-gds eco-design
 	@status=0; \
 	$(SIGNOFF) run signoff/kv_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/calypso_kvc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff_calypso_kvc.log 2>&1 & top=$$!; \

@@ -8,9 +8,10 @@ ECO_TOP := $(ECO_DIR)/calypso_kvc
 ECO_STAGE := $(ECO_TOP)/9_low_mark
 TRACKED_FILES := $(shell git ls-files 2>/dev/null)
 
-.PHONY: eco-tree eco-synth eco-layout eco-gds
+.PHONY: eco-tree eco-design eco-synth eco-layout eco-gds
 
 eco-tree: $(ECO_TREE)/.patched
+eco-design: $(ECO_DIR)/design.json
 eco-synth: $(ECO_TOP)/synth.v
 eco-layout: $(ECO_STAGE).odb
 eco-gds: $(ECO_STAGE).gds
@@ -123,10 +124,6 @@ check-rebuild-1.0: $(KV)/synth.v $(KV)/8_eco.def $(KV)/8_eco.gds $(TOP)/synth.v 
 	@grep -v '^#' runs/release_1_0.sha256 | (cd $(BUILD_DIR) && sha256sum --check --strict) \
 		&& echo "check-rebuild-1.0: PASS" || { echo "check-rebuild-1.0: FAIL"; exit 1; }
 
-# the ECO's cells and their neighbours, from the final DEF
-$(ECO_TOP)/calypso_kvc_low_mark.png: $(ECO_STAGE).def $(KV)/kv_core.lef flow/image.tcl
-	@echo "picture calypso_kvc_low_mark"
-	@QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(ECO_TOP) LEVEL=calypso_kvc CELL_LEFS="$(CELL_LEFS)" \
-		MACRO_LEFS="$(MACRO_LEFS) $(KV)/kv_core.lef" IMAGE_DEF=$(ECO_STAGE).def IMAGE_RESOLUTION=0.02 \
-		IMAGE_AREA="$$(cat $(ECO_TOP)/eco_area.txt)" IMAGE_FILE=$@ \
-		openroad -no_splash -exit -log $(ECO_TOP)/image.log flow/image.tcl > /dev/null
+# the top after the ECO, its new cells in colour, from the final DEF
+$(ECO_TOP)/calypso_kvc_low_mark.png: $(ECO_STAGE).def $(KV)/kv_core.lef scripts/eco_picture.py
+	@$(HANDOFF_PYTHON) scripts/eco_picture.py $< eco_low_mark_,u_regs.low_mark_q,u_regs.free_low_q $@ $(CELL_LEFS) $(MACRO_LEFS) $(KV)/kv_core.lef
