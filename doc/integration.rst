@@ -181,10 +181,28 @@ The block has full scan in 39 chains on ``scan_in[38:0]`` and ``scan_out[38:0]``
 
 The layout times ``scan_en`` with a multicycle of 11 ``clk`` periods, since it changes only at the shift rate. The chip must therefore change it at least 10 ns, eleven cycles of the functional ``clk``, before the first edge that is to see the new value.
 
+Release 1.1
+-----------
+
+Release 1.1 adds LOW_MARK and STATUS.FREE_LOW (interface, Free-list low mark). It is an ECO on the routed top of release 1.0, so ``kv_core``, the pins, the outline and the power grid are those of 1.0. ``make signoff`` writes the 1.1 set to ``build/eco/handoff/`` with the same rules and checks as the 1.0 set, from the ECO's database. Against the 1.0 set:
+
+=================================================== ==================================================================
+views                                               in release 1.1
+=================================================== ==================================================================
+``calypso_kvc.lef``, ``calypso_kvc.upf``            unchanged, byte for byte (make fails if the LEF differs)
+``kv_core.v``, ``kv_core.spef``                     unchanged, byte for byte
+``calypso_kvc.gds``                                 changed: the ECO's cells and wires, ``kv_core`` as in 1.0
+``calypso_kvc.v``, ``calypso_kvc_{ss,tt,ff}.spef``  changed: 374 cells added, 88 removed, 102 registers from RVT to LVT
+``calypso_kvc_{func,kvoff}_{ss,tt,ff}.lib``         changed timing, same pins
+``calypso_kvc_{func,kvoff,shift}.sdc``              changed reference pins, which follow the registers' mean arrival
+=================================================== ==================================================================
+
+Chain 35 holds the 12 new flops, between ``u_paging.u_free.count_q[7]`` and ``count_q[8]``, so it is 466 flops long. The order of every chain of the 1.1 top is in ``build/eco/calypso_kvc/scan_chains.txt``.
+
 Sign-off
 --------
 
-Release 1.0 is commit 4606fe7 (tag ``v1.0``). A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 45 minutes with 8 layout threads and 12 sign-off cores and gave:
+Release 1.0 is commit 4606fe7. A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 45 minutes with 8 layout threads and 12 sign-off cores and gave:
 
 ================================= ================================================================ ==============
 run                               covers                                                           result

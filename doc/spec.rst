@@ -78,7 +78,7 @@ scale and quantizer              FP8 scale, 4-bit residues with outliers zeroed
 packer                           256-bit rows and outlier entries into the filling stage page
 egress                           lookup request, two AXI bursts a page, write response tracking, completion
 paging (always on)               page table, free list, lookup, completion, descriptors, APB access to the table
-APB bridge, registers, sequencer APB crossing, control registers, power sequence, clamps and the partition's clock gate
+APB bridge, registers, sequencer APB crossing, control registers, the free list's low mark (from release 1.1, an ECO), power sequence, clamps and the partition's clock gate
 pass-through                     two register stages of the 512-bit activation bus
 ================================ ===========================================================================
 

@@ -36,6 +36,11 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `hold_repair`_ top (5th)              sign-off    0        0         +7.5       7          0     20,888
 `release_1_0`_ kv_core                sign-off    0        0         +7.6       22         0     11,082
 `release_1_0`_ top                    sign-off    0        0         +7.5       7          0     20,888
+`eco_low_mark`_ (direct wiring)       sign-off    0        0         +6.5       --         --    --
+`eco_low_mark`_ (taps)                sign-off    0        0         +7.0       --         --    --
+`eco_low_mark`_ (taps, LVT)           sign-off    0        0         +7.4       --         --    --
+`eco_low_mark`_ (two more LVT)        sign-off    0        0         +7.2       2          0     20,912
+`release_1_1`_ ECO top                sign-off    0        0         +7.2       2          0     20,912
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
@@ -59,3 +64,5 @@ typical-only views, so all of these are estimates.
 .. _top_grid_and_views: top_grid_and_views.rst
 .. _hold_repair: hold_repair.rst
 .. _release_1_0: release_1_0.rst
+.. _eco_low_mark: eco_low_mark.rst
+.. _release_1_1: release_1_1.rst

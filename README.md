@@ -7,17 +7,49 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
 ![calypso_kvc after routing, with kv_core as a block at the north west and the memory column at the east](runs/calypso_kvc_route.png)
 
+Release 1.1
+-----------
+
+Release 1.1 adds a free-list low mark, so that software learns that frames are running short before paging has to wait for one: the register LOW_MARK (0x030) and the sticky bit STATUS.FREE_LOW (interface, Free-list low mark). It was made as a functional ECO on the routed top of release 1.0. The committed RTL and scripts stay those of 1.0, and `make signoff` rebuilds 1.0 first, checking each level's synthesized netlist, final DEF and GDS against the SHA-256 of the 1.0 run. The RTL, bench, model and unit-test change is `eco/low_mark.patch`, which make applies to a copy of the tree in `build/eco/tree`. The patched top is synthesized there as the ECO's equivalence reference, and `flow/calypso_kvc/eco_low_mark.tcl` brings the cones of the new and changed registers into the top's routed database (`runs/eco_low_mark.rst`). The ECO has its own sign-off configuration, `signoff/calypso_kvc_1_1.toml`, with the top's locked limits, `kv_core` as the same hardened block, a frozen table on the 1.0 database and its own goals.
+
+Release 1.1 is commit 5cbf419. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, rebuilt release 1.0 bit for bit (`check-rebuild-1.0: PASS`), applied the ECO and gave SIGNOFF PASS with the release bars at all three configurations: `kv_core` (28 checks), `calypso_kvc` (31) and `calypso_kvc_1_1` (32, the ECO). Every check of ours passed on the ECO's final netlist in the same run, and it wrote the 1.1 hand-off set (`runs/release_1_1.rst`). It took 2,373 s with 8 layout threads and 12 sign-off cores. The 1.1 figures below come from that run.
+
+What changed for integration: the top's GDS, netlist, SPEF, Liberty models and resolved SDC files (the constraints' reference pins follow the registers' mean arrival). What did not: `kv_core` and its views, the pins, the outline, the LEF (make checks that it equals 1.0's byte for byte), the UPF and the bump plan. `doc/integration.rst` lists the 1.1 set.
+
+Targets of release 1.1, where they differ from release 1.0's or are its own:
+
+| target | specification | release 1.1 | run |
+|---|---|---|---|
+| function | LOW_MARK and STATUS.FREE_LOW as the interface specifies | bench (14 runs, 12 in sign-off, two of them `low_mark`) and the low mark's unit test pass; mutants of the patched RTL caught but for the five of 1.0 | sign-off `bench`, `mutants`; `make check-low-mark-unit` |
+| equivalence | the ECO's netlist equals the patched synthesis | 6 of 6 items | sign-off `equiv` of `calypso_kvc_1_1` |
+| frozen | no cell of 1.0 moved; pins, pin order and outline kept | 0 moved; 0 changes to pins, pin order and outline | sign-off `frozen` |
+| ECO size | cells added and removed within the cones of the patch | 374 added (at most 374), 88 removed (at most 252), 102 made LVT, 842 nets rerouted | sign-off `frozen`, `goals` |
+| clock | 909 ps at SS, 5% OCV, 27/8 ps uncertainty | top setup +42.5 ps, hold +7.2 ps (1.0: +42.7, +7.5) | sign-off |
+| flat timing, both levels | no negative slack; kv_core's port budgets | worst setup +24.3 ps (func SS), worst hold +7.2 ps (FF); 0 pins beyond the budgets | `make eco-check-flat` |
+| static IR drop | top 1.9% per rail | VDD 1.07%, VDD_KV 0.81%, VSS 0.88% | sign-off `ir` |
+| DRC, LVS | clean | 0 violations and LVS pass at the top; the deck ran on 60 of its 300 windows, and on 4 further draws at each level | sign-off, `--seed` runs |
+| scan | chains of about 500 at most | 39 chains, longest 466 flops, shift simulation passes | `make eco-checks` |
+| power-down, reset, Vt mix | as for 1.0 | pass on the ECO's netlist, seeds 5, 11 and 17; SLVT 8.4% | `make eco-checks` |
+| power at the workload | | top with kv_core 88.0 mW | sign-off `power` |
+
+Open in release 1.1: nothing of the specification; `signoff/pending` is empty. Known weaknesses of the ECO, besides those of 1.0 below:
+- the one-cycle rules of the low mark (a clear against a set, a THRESHOLD write or a frame taken in the cycle of the compare) cannot be seen at the block's ports, so the top-level bench also passes an RTL in which the clear wins; the unit test of the register block checks them, and fails on that RTL and on three others
+- that unit test runs in CI and `make signoff`, while the unit tests of 1.0 under `tests/unit/` have no make target and are run by hand
+- sign-off takes at most 12 bench runs, so the patch gives the two `low_mark` runs the places of the second seeds of `decode` and `numerics`; `tests/run_bench.sh` keeps all 14
+- the changed registers are named by hand in `mk/eco.mk`, and only the ECO's equivalence check shows the list complete; the cones are copied whole, so the ECO adds gates, such as the address decode, that a tool reusing equal logic would not
+- each DRC draw checks a fifth of a die's windows; the five draws of each level placed by their markers on 84 distinct windows of kv_core's 176 and 115 of the top's 300 (`scripts/drc_windows.py`), so part of each die was never checked by the deck
+
 Release 1.0
 -----------
 
-Release 1.0 is commit 4606fe7 (tag `v1.0`). A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars (nothing may be open) at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block). Every check of ours passed on the final netlists in the same run, and it wrote the hand-off set (`runs/release_1_0.rst`). It took 45 minutes with 8 layout threads and 12 sign-off cores. Every figure below comes from that run.
+Release 1.0 is commit 4606fe7. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars (nothing may be open) at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block). Every check of ours passed on the final netlists in the same run, and it wrote the hand-off set (`runs/release_1_0.rst`). It took 45 minutes with 8 layout threads and 12 sign-off cores. Every figure below comes from that run.
 
 RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which has not changed since. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core), which the top's sign-off holds as a goal.
 
 Closed:
 - specification, interface, integration notes and design review (`doc/`), the paging protocol's model check (`make model`)
 - the whole RTL at four lanes, the self-checking bench (twelve runs) and its reference model
-- bench, line and branch coverage and mutants at both levels in sign-off; CI in 9 minutes
+- bench, line and branch coverage and mutants at both levels in sign-off; CI in 9 minutes at release 1.0
 - both levels through clock tree, routing, ECO and GDS, and sign-off of both with static IR drop
 - hold repair brought to its causes: 1,811 hold cells over both levels against 6,575 before (`runs/hold_repair.rst`)
 - kv_core's port budgets derived from the flat run of both levels, which the flat check holds the top to
@@ -56,7 +88,7 @@ Figures come from the release run above; `runs/release_1_0.rst` has its report l
 | hold cells | 2,500 (200 um2) | 1,811 (127 um2): kv_core 1,013, top 798 | `make hold-classes` |
 | SLVT share | at most 25% | kv_core 10.4%, top 5.8%, 8.4% of all instances | `make check-slvt` (routed) |
 | static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core 0.42% VDD, 0.44% VSS; top VDD 1.07%, VDD_KV 0.81%, VSS 0.88% | sign-off `ir` |
-| DRC, LVS | clean | 0 markers beyond a stock block's and LVS pass at both levels | sign-off |
+| DRC, LVS | clean | 0 markers beyond a stock block's and LVS pass at both levels; the deck ran on 36 of kv_core's 176 windows and 60 of the top's 300 | sign-off |
 | scan | full scan, chains of about 500 at most | 39 chains, longest 454 flops, shift simulation passes | `make check-scan` on the final netlists |
 | clock gating | stage banks gated | 64 gates in kv_core over 82% of its flops, plus the KV clock gate | RTL, synthesis |
 | power-down simulation | no unknown into always-on flops or outputs, pass-through running, page table intact | passes on the final netlists, seeds 5, 11 and 17, power-down after beats 0, 1, 12 and 31 with `desc_ready` low | `make check-powerdown` |
@@ -76,7 +108,9 @@ Documents
 | `doc/design_review.rst` | the plan review's findings, fixes and covering tests |
 | `doc/paging_model.rst` | the model check of the page ownership protocol |
 | `runs/README.rst` | the table of layout runs and a record of each run that decided something; `runs/kv_core_route.png` shows the routed partition |
-| `runs/release_1_0.rst` | the release run: sign-off report lines of both levels, the checks of ours and the hand-off set |
+| `runs/release_1_0.rst` | release 1.0's run: sign-off report lines of both levels, the checks of ours and the hand-off set |
+| `runs/eco_low_mark.rst` | the ECO of release 1.1: cause and fix of its timing, cells added and removed, figures before and after |
+| `runs/release_1_1.rst` | release 1.1's run: sign-off report lines of all three configurations, the checks of ours on the ECO's netlist, the further DRC draws and the 1.1 hand-off set |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 Building and testing
@@ -86,10 +120,12 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 543 s on a clean clone of the release commit with an empty HOME on an otherwise idle machine, and 931 s at commit b4840cb with other runs beside it |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, release 1.1's bench and the low mark's unit test on the patched copy, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 997 s on a clean clone of commit 5cbf419 with an empty HOME, beside the release run and two DRC runs (543 s at release 1.0's commit on an idle machine) |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
-| `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, the reset, scan, power-down, Vt and hold class checks on the final netlists, flat timing, then the hand-off views (outside CI; 45 minutes on a clean checkout of the release commit; `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, the reset, scan, power-down, Vt and hold class checks on the final netlists, flat timing, the hand-off views and the check that release 1.0 came out bit for bit; then release 1.1's ECO, its sign-off with the same checks of ours on its netlist (in the patched copy, with its bench and the low mark's unit test), its flat timing and hand-off set (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make eco-layout eco-gds eco-handoff` | release 1.1: the patched copy and its synthesis in `build/eco/`, the ECO on the top's routed database, its GDS and the 1.1 hand-off set in `build/eco/handoff/` |
+| `make check-rebuild-1.0 check-low-mark-unit eco-checks eco-check-flat` | the SHA-256 of release 1.0's netlists, DEFs and GDS; the low mark's unit test; the checks of ours and flat timing on the ECO's netlist |
 | `make handoff` | the block's views for chip integration in `build/handoff/` (GDS, LEF, UPF, Liberty for both power states at SS, TT and FF, netlists and SPEF of both levels, resolved SDC, and a manifest with each file's SHA-256 and commit) |
 | `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core`, the latter also with the pulse rule on a copy |
 | `make model` | the two Murphi models of the paging protocol (outside CI) |
