@@ -26,7 +26,8 @@ fi
 if [ $# -eq 0 ]; then
   set -- "+test=workload +seed=1" "+test=decode +seed=2" "+test=wrap +seed=3" "+test=axi_random +seed=4" \
          "+test=power +seed=5" "+test=resets +seed=6" "+test=paging_errors +seed=7" "+test=numerics +seed=8" \
-         "+test=decode +seed=9" "+test=axi_random +seed=10" "+test=power +seed=11" "+test=numerics +seed=12"
+         "+test=decode +seed=9" "+test=axi_random +seed=10" "+test=power +seed=11" "+test=numerics +seed=12" \
+         "+test=low_mark +seed=13" "+test=low_mark +seed=14"
 fi
 
 passed=0
