@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Picture of a placed DEF with the cells whose names start with a prefix in colour.
 
-Usage: eco_picture.py DEF PREFIX[,PREFIX...] OUT.png LEF [LEF ...]
+Usage: highlight_picture.py DEF PREFIX[,PREFIX...] OUT.png LEF [LEF ...]
 Cells whose names start with a prefix are red, those of the first prefix followed by "tap" blue, macros and blocks
 outlined, all other cells grey. Needs the klayout Python module.
 """
@@ -47,7 +47,7 @@ def main():
         units = int(match.group(1))
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not die:
-        raise SystemExit(f"eco_picture: no DIEAREA in {def_path}")
+        raise SystemExit(f"highlight_picture: no DIEAREA in {def_path}")
     x0, y0, x1, y1 = (int(value) * 1000 // units for value in die.groups())
     top.shapes(layers["die"]).insert(kdb.Box(x0, y0, x1, y1))
 
@@ -77,7 +77,7 @@ def main():
             counted[kind] += 1
         top.shapes(layers[kind]).insert(box)
     if not counted["eco"]:
-        raise SystemExit(f"eco_picture: no cell starts with {prefixes}")
+        raise SystemExit(f"highlight_picture: no cell starts with {prefixes}")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -97,7 +97,7 @@ def main():
     view.max_hier()
     view.zoom_fit()
     view.save_image(out, 1600, int(1600 * (y1 - y0) / (x1 - x0)))
-    print(f"eco_picture: {counted['eco']} cells and {counted['tap']} taps in colour")
+    print(f"highlight_picture: {counted['eco']} cells and {counted['tap']} taps in colour")
 
 
 if __name__ == "__main__":
