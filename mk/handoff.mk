@@ -98,3 +98,12 @@ $(HANDOFF)/calypso_kvc_%.sdc: $(TOP_FINAL).odb $(TOP_FINAL).v $(HANDOFF)/calypso
 	@$(handoff_stamp)
 
 $(HANDOFF)/calypso_kvc_func.sdc $(HANDOFF)/calypso_kvc_kvoff.sdc: constraints/calypso_kvc.common.sdc
+
+# The top's pins, pin order and outline stay those of releases 1.0 and 1.1: its hand-off LEF must equal release
+# 1.1's byte for byte.
+.PHONY: check-lef-1.1
+check-lef-1.1: $(HANDOFF)/calypso_kvc.lef
+	@expected=$$(awk '$$2 == "1.1/calypso_kvc.lef" { print $$1 }' runs/release_hand-off.sha256); \
+	actual=$$(sha256sum < $< | cut -d' ' -f1); \
+	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "check-lef-1.1: PASS, the LEF equals release 1.1's"; \
+	else echo "check-lef-1.1: FAIL, the LEF's SHA-256 $$actual is not release 1.1's $${expected:-(none recorded)}"; exit 1; fi
