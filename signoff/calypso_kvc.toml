@@ -1,6 +1,7 @@
 # Sign-off of the top level, calypso_kvc, with kv_core as a hardened block
 # The bumps' feed points follow the die, so the grid step writes them beside the layout.
-include = ["signoff/calypso_kvc.limits.toml", "signoff/calypso_kvc.power.toml"]
+include = ["signoff/calypso_kvc.limits.toml", "signoff/calypso_kvc.power.toml", "signoff/faults_mutants.toml",
+    "signoff/faults_checks.toml"]
 design = "design.json"
 
 [files]
