@@ -27,6 +27,15 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage 6_global_repair
 
+# decap beside the clock tree and the registers that switch most: the rotation lanes and the AXI write data in
+# kv_core, the pass-through stages at the top
+set decap_units [dict get {
+    kv_core {u_rotate.* u_egress.m_axi_wdata* u_egress.skid_data* u_egress.u_column*}
+    calypso_kvc {u_pass.*}
+} $level]
+source flow/decap.tcl
+check_placement -verbose
+
 # antennas: the platform's LEF states no rules, so the check counts what there is and repair runs only on a find
 set antennas [check_antennas -report_file $build/6_route_antenna.rpt]
 puts "antenna violations on global routes: $antennas"

@@ -89,3 +89,25 @@ check-flat:
 	  done; \
 	done; \
 	exit $$status
+
+# Spare clusters on each level's final database: every register within 25 um of a cluster, and every cluster
+# whole, tied and idle. Each level writes its list of clusters beside its layout.
+SPARE_KV_DB ?= $(KV)/8_eco.odb
+SPARE_TOP_DB ?= $(TOP)/8_eco.odb
+
+.PHONY: check-spares check-spares-kv_core check-spares-calypso_kvc
+check-spares:
+	@status=0; \
+	$(MAKE) --no-print-directory check-spares-kv_core || status=1; \
+	$(MAKE) --no-print-directory check-spares-calypso_kvc || status=1; \
+	exit $$status
+
+check-spares-kv_core:
+	@$(call layout,$(KV)/check_spares.log,flow/check_spares.tcl,$(KV_ENV) SDC_FILE= STAGE_IN=$(SPARE_KV_DB) \
+		SPARE_SUPPLY=VDD OUTPUT=$(KV)/spares.csv)
+	@grep -h "^spares\|^check-spares" $(KV)/check_spares.log
+
+check-spares-calypso_kvc:
+	@$(call layout,$(TOP)/check_spares.log,flow/check_spares.tcl,$(TOP_ENV) SDC_FILE= STAGE_IN=$(SPARE_TOP_DB) \
+		SPARE_SUPPLY=VDD OUTPUT=$(TOP)/spares.csv)
+	@grep -h "^spares\|^check-spares" $(TOP)/check_spares.log

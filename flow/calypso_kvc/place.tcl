@@ -9,12 +9,28 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 set scan_chains {clk {32 37} pclk {38 38}}
 source flow/scan_stitch.tcl
 
+# units whose registers own spare clusters, first match wins
+set spare_units {
+    apb      {u_apb*}
+    regs     {u_regs*}
+    freelist {u_paging.u_free*}
+    paging   {u_paging*}
+    power    {u_seq* u_kv_cg* u_iso* rst_n_q* presetn_q*}
+    pass     {u_pass*}
+}
+
 # timing-driven placement with the chains in
 global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+source flow/spares.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+spares_release
 detailed_placement
+if {[spares_cover 22.0]} {
+    spares_release
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 
@@ -22,6 +38,7 @@ check_placement -verbose
 with_output_to_variable findings {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
+set findings [spares_filter_findings $findings]
 if {[string trim $findings] ne ""} {
     puts $findings
     error "check_setup: the constraints leave paths untimed"

@@ -14,7 +14,12 @@ set_propagated_clock [all_clocks]
 extract_wires 8_eco_before
 report_stage 8_eco_before
 
-remove_fillers
+# fillers out for the repair, decap stays where the route stage put it
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 
 # Sign-off wants a buffer at every port that switches; placement left 72 ports on logic directly.

@@ -9,12 +9,30 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 set scan_chains {clk {0 31}}
 source flow/scan_stitch.tcl
 
+# units whose registers own spare clusters, first match wins
+set spare_units {
+    ingress   {u_ingress* kv_idle* rotate_slots*}
+    rotate    {u_rotate*}
+    stats     {u_compress.u_stats* u_compress.u_scale*}
+    buffer    {u_compress.u_buffer*}
+    quantizer {u_compress.*}
+    stage     {u_packer.fill_* u_packer.close_* u_packer.row_wr* u_packer.ol_wr* g_page* g_outlier*}
+    packer    {u_packer*}
+    egress    {u_egress*}
+}
+
 # timing-driven placement with the chains in
 global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+source flow/spares.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+spares_release
 detailed_placement
+if {[spares_cover 22.0]} {
+    spares_release
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 
@@ -22,6 +40,7 @@ check_placement -verbose
 with_output_to_variable findings {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
+set findings [spares_filter_findings $findings]
 if {[string trim $findings] ne ""} {
     puts $findings
     error "check_setup: the constraints leave paths untimed"
