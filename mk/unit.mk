@@ -1,10 +1,33 @@
-# Unit tests of single modules, each a self-checking bench under tests/unit/ with its file list. Each target
-# runs the simulator in its own folder and passes only on the bench's PASS line; unit-tests runs them all, each
-# even after another has failed.
+# Unit tests of single modules, each a self-checking bench under tests/unit/ with its file list (the test's name
+# with underscores for dashes). Each target runs the simulator in its own folder and passes only when the run
+# ends without an error and its log holds the bench's PASS line. unit-tests runs them all, one after another,
+# each even after another has failed.
 
 UNIT_DIR := $(BUILD_DIR)/unit
 
-UNIT_TESTS := low-mark
+UNIT_TESTS := compress control egress ingress ingress-packer kv-clock kv-core-smoke low-mark paging rotate
+
+# bench tops and PASS lines
+UNIT_TOP_compress := kvc_compress_tb
+UNIT_PASS_compress := PASS
+UNIT_TOP_control := tb_control
+UNIT_PASS_control := PASS tb_control
+UNIT_TOP_egress := kvc_egress_tb
+UNIT_PASS_egress := PASS kvc_egress_tb
+UNIT_TOP_ingress := tb_ingress
+UNIT_PASS_ingress := ingress unit: PASS
+UNIT_TOP_ingress-packer := tb_ingress_packer
+UNIT_PASS_ingress-packer := PASS
+UNIT_TOP_kv-clock := tb_kv_clock
+UNIT_PASS_kv-clock := kv_clock unit: PASS
+UNIT_TOP_kv-core-smoke := tb_kv_core_smoke
+UNIT_PASS_kv-core-smoke := PASS
+UNIT_TOP_low-mark := tb_low_mark
+UNIT_PASS_low-mark := low_mark unit: PASS
+UNIT_TOP_paging := kvc_paging_tb
+UNIT_PASS_paging := PASS kvc_paging_tb
+UNIT_TOP_rotate := kvc_rotate_tb
+UNIT_PASS_rotate := PASS
 
 .PHONY: unit-tests $(UNIT_TESTS:%=check-unit-%)
 
@@ -16,8 +39,16 @@ unit-tests:
 	echo "unit-tests: $$failed of $(words $(UNIT_TESTS)) failed"; \
 	[ $$failed -eq 0 ]
 
-# the one-cycle rules of the low mark, which the chip's ports cannot show, on the register block alone
-check-unit-low-mark:
-	@mkdir -p $(UNIT_DIR)/low-mark
-	@$(SIM) $(SIM_FILES) tests/unit/low_mark.f $(SIM_TOP) tb_low_mark > $(UNIT_DIR)/low-mark/sim.log 2>&1; \
-	tail -1 $(UNIT_DIR)/low-mark/sim.log; grep -q "^low_mark unit: PASS" $(UNIT_DIR)/low-mark/sim.log
+# On a failure the first errors of the log are printed with the verdict.
+$(UNIT_TESTS:%=check-unit-%): check-unit-%:
+	@mkdir -p $(UNIT_DIR)/$*
+	@log=$(UNIT_DIR)/$*/sim.log; start=$$(date +%s%N); \
+	$(SIM) $(SIM_FILES) tests/unit/$(subst -,_,$*).f $(SIM_TOP) $(UNIT_TOP_$*) > $$log 2>&1; status=$$?; \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	if [ $$status -eq 0 ] && grep -qxF "$(UNIT_PASS_$*)" $$log; then \
+	  echo "check-unit-$*: PASS ($$seconds s)"; \
+	else \
+	  grep -m 5 -e ERROR -e FAIL $$log; \
+	  echo "check-unit-$*: FAIL (exit $$status, $$seconds s, $$log)"; \
+	  exit 1; \
+	fi
