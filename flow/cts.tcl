@@ -137,6 +137,76 @@ foreach buffer [$block getInsts] {
 }
 
 estimate_parasitics -placement
+
+# A hardened block's registers sit behind its clock pin by the insertion delay of its view, and the tree
+# builder gives the pin's clock gate no more than a tap near the root. The gate therefore moves to the tree net
+# that brings the block's registers closest to 10 ps after the mean of this level's registers, as in the flat
+# runs that the block's budgets come from.
+set block_lag 10.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeram7_* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    set gate ""
+    foreach term [[$pin getNet] getITerms] {
+        if {[$term isOutputSignal]} { set gate [$term getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+
+    # the block's insertion delay at the slow corner, from its view
+    set insertion ""
+    foreach lib $::env(LIB_FILES) {
+        if {[file tail $lib] ne "[[$inst getMaster] getName]_ss.lib"} continue
+        set text [read [set file [open $lib]]]
+        close $file
+        regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion
+    }
+    if {$insertion eq ""} {
+        error "cts: no insertion delay for [$inst getName] in its slow view"
+    }
+
+    set total 0.0
+    set count 0
+    foreach term [get_pins -hierarchical */CLK] {
+        set cell [get_property $term instance]
+        if {![string match SDF* [get_property $cell ref_name]] || [string match spare_* [get_full_name $cell]]} continue
+        set arrival [get_property $term arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    set target [expr {$total / $count + $block_lag - $insertion}]
+    set gate_pin [$gate findITerm CLK]
+    set pin_name "[get_full_name [get_cells [$inst getName]]]/clk"
+    set through [expr {[get_property [get_pins $pin_name] arrival_max_rise] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+
+    # tree nets of this clock, by the arrival at their driver's output
+    set best ""
+    set best_error 1e9
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [string match clknet_memory_* [$net getName]]} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set error [expr {abs($arrival + $through - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    set before [get_property [get_pins $pin_name] arrival_max_rise]
+    if {$best ne "" && $best ne [$gate_pin getNet]} {
+        $gate_pin disconnect
+        $gate_pin connect $best
+        estimate_parasitics -placement
+    }
+    puts [format "block clock [$inst getName]: registers' mean %.1f ps, insertion %.1f ps, pin %.1f ps before and %.1f ps after, gate on %s" \
+        [expr {$total / $count}] $insertion $before [get_property [get_pins $pin_name] arrival_max_rise] [[$gate_pin getNet] getName]]
+}
+
 report_stage 5_cts_before_repair
 
 # setup at the slow corner, then hold at both with no margin, since the later stages repair hold again on
