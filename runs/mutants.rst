@@ -16,7 +16,7 @@ compression's ``busy`` in its place.
 15  KV clock gate's enable, ``kv_clock_enable`` stuck at 1 (``calypso_kvc.v:99``)             the partition's reset and clamps in OFF            ``make check-unit-kv-clock``
 30  compression's ``busy`` stuck at 0 (``kvc_compress.v:129``)                                ``kv_idle``, which also waits for the stage pages  ``make check-unit-compress``
 92  egress's ``queue_empty`` stuck at 1 (``kvc_egress.v:87``)                                 the same                                           ``make check-unit-egress``
-97  the match of ``if (bus_ack)`` inverted for ``abort`` alone (``kvc_apb_bridge.v:182``)     see below                                          not planted
+97  the match of ``if (bus_ack)`` inverted for ``abort`` alone (``kvc_apb_bridge.v:182``)     see below                                          ``make check-unit-control``
 ==  ========================================================================================  =================================================  ============================
 
 Two of the tests are new. The ingress bench (``tb_ingress``) checks every slot that ingress hands on against
@@ -32,15 +32,17 @@ compression and egress benches, which had no make target before.
 Mutant 97 moves the bridge's abort pulse from an access still waiting when ``req`` falls to one answered in
 that cycle. Paging clears a table access on a dropped request just as on an abort, and after a ``presetn`` cut
 ``req`` stays low for at least seven ``pclk`` cycles, so the cycle in which the abort keeps a new access from
-starting never matters. At the block's ports the mutant cannot be told apart under the interface. The control
-bench does fail on it, because its paging stand-in takes a dropped ``tbl_req`` without ``tbl_abort`` as a
-protocol error, but that bench fails on the clean tree too (below), so the mutant is not planted.
+starting never matters. At the block's ports the mutant cannot be told apart under the interface. The bridge's own
+rule is that the ``clk`` side abandons a waiting access without acknowledging it and pulses ``tbl_abort`` to
+paging (design review S3), and the control bench checks that rule at the bridge's pins: it fails on the mutant
+with ``tbl_req dropped without tbl_abort``.
 
 Planted faults
 --------------
 
-``signoff/faults_mutants.toml`` plants the four caught mutants (patches in ``tests/faults/``). The run on the
-same clone (``--only faults -j 4``) gave::
+``signoff/faults_mutants.toml`` plants all five (patches in ``tests/faults/``). The run of the first four on a
+clone of commit d1cf9c1 (``--only faults -j 4``) gave the lines below; the fifth was added once the control
+bench passed, and its result is in the release run's record::
 
     PASS  faults       4 of 4 items passed, 1 s
     mutant_close_flag: the command exited with 2 and printed 'page-end flag'
@@ -69,7 +71,8 @@ paging            pass     0.2
 rotate            pass     0.5
 ================= ======== =========
 
-The control bench fails with ``write to 0x02C without slverr``. It was written before RELEASE_COUNT took
-offset 0x02C, and still expects that offset to be unmapped, so ``make unit-tests``, and with it CI and
-``make signoff``, fails until the bench is brought up to the interface. The mutants check was not run again,
+In that run the control bench failed with ``write to 0x02C without slverr``. It was written before
+RELEASE_COUNT took offset 0x02C and still expected that offset to be unmapped. It now writes 0x034, the first
+offset after LOW_MARK, and passes (``check-unit-control: PASS``), so ``make unit-tests`` gives ``0 of 10
+failed``. The mutants check was not run again,
 since no RTL changed.

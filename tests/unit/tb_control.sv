@@ -551,8 +551,8 @@ module tb_control;
         if (cfg_pool_base != 21'h1FFFFF || cfg_key_bias != 5'h1F || cfg_value_bias != 5'h1F || cfg_idle_cycles != 16'h5678) fail("configuration outputs");
 
         // unmapped addresses
-        apb(1'b1, 12'h02C, 32'hFFFF_FFFF);
-        if (!slverr) fail("write to 0x02C without slverr");
+        apb(1'b1, 12'h034, 32'hFFFF_FFFF);
+        if (!slverr) fail("write to 0x034 without slverr");
         apb(1'b0, 12'hFFC, 32'd0);
         if (!slverr) fail("read of 0xFFC without slverr");
         apb(1'b1, 12'h810, 32'h0);
