@@ -387,6 +387,75 @@ Layers
 
 Signals route on M2 to M7, and M1 carries the cells' pins and rails. M8 and M9 carry power only, and no signal pin lies above M7. The floorplan check holds both levels to these rules.
 
+Spare cells and decoupling
+--------------------------
+
+Both levels carry spare cells, so that a fault found after tape-out, or a small change such as release 1.1's low mark, can be made in the metal layers alone. The spares stand in clusters of one fixed mix, spread so that every register of the level has a cluster within 25 um (Manhattan, centre to centre). A metal-only change then takes its gates from the cluster nearest to the logic it mends, and the wires it adds stay short enough to meet the clock.
+
+Mix of a cluster
+~~~~~~~~~~~~~~~~
+
+The mix follows the fixes that this design is likely to need: an inverted condition, a decode term one input wider, a mux leg in a datapath select, a state bit, a late timing fix and a gated clock.
+
+============ ======================= ===== ==== ============================================================
+kind         cell                    count Vt   why
+============ ======================= ===== ==== ============================================================
+``inv1``     INVx1                   2     RVT  an inverted condition, or a polarity fix on a control
+``inv2``     INVx2                   1     RVT  the same on a net with more load
+``nand2``    NAND2x1                 2     RVT  a decode or qualify term
+``nor2``     NOR2x1                  2     RVT  the same in the other sense
+``nand3``    NAND3x1                 1     RVT  a term one input wider
+``and2``     AND2x2                  1     RVT  an enable added to a load condition
+``or2``      OR2x2                   1     RVT  a second set or clear condition
+``aoi22``    AOI22x1                 1     RVT  a mux leg or a two-term decode in one cell
+``oai22``    OAI22x1                 1     RVT  the same in the other sense
+``ao22``     AO22x1                  2     RVT  a 2:1 mux with an inverter, one bit a cell
+``xor2``     XOR2x1                  1     RVT  a compare or parity bit
+``buf2``     BUFx2                   1     LVT  a repeater on a rerouted net
+``buf4``     BUFx4f                  1     LVT  the same on a longer or heavier net
+``sdff``     SDFHx1                  2     RVT  a state bit, the design's own flop
+``icg``      ICGx1                   1     LVT  a gated clock for a new register bank
+``tielo``    TIELOx1                 1     RVT  the low tie of the cluster's inputs
+``tiehi``    TIEHIx1                 1     RVT  the high tie
+============ ======================= ===== ==== ============================================================
+
+A cluster holds 22 cells, 10.5 um of row and 2.8 um2. The logic is RVT at the smallest drive, like most of the design's control logic, so that an idle spare adds little leakage. The two buffers are LVT because a spare buffer is most often wanted to win back setup on a net that a change has lengthened. The flops are the design's RVT scan flop and the clock gate the design's LVT gate, so that a new bit or bank is timed like its neighbours. A metal-only change cannot swap a cell's threshold, so the Vt chosen here is the one a fix will get.
+
+Every input of a spare is tied through its cluster's own tie cells: the inputs of the NAND, AND and NAND3 cells high, all others low, the flops' clock, data, scan input and scan enable included. Outputs are left open. The gates and ties are ``dont_touch``, so that timing repair neither sizes nor removes them. The flops are left free, since a ``dont_touch`` flop stops the clock tree builder. With their clock tied, no spare flop is on a clock tree or in a scan chain, and the scan and floorplan checks count them apart by name and by their open output.
+
+Names
+~~~~~
+
+A spare is named ``spare_UNIT_N_KIND_I``, such as ``spare_egress_3_nand2_1``, and its cluster's tie cells and nets ``spare_UNIT_N_tielo``, ``spare_UNIT_N_lo`` and ``spare_UNIT_N_hi``. The unit is the one that owns most of the registers nearest to the cluster:
+
+============ ====================================================================================
+level        units
+============ ====================================================================================
+kv_core      ``ingress``, ``rotate`` (rotation lanes), ``stats`` (group statistics and scale), ``buffer`` (group buffer), ``quantizer``, ``packer``, ``stage`` (stage-page and outlier-list control), ``egress`` (with the AXI data mux)
+top          ``apb`` (APB bridge), ``regs``, ``paging``, ``freelist``, ``power`` (power sequencer, KV clock gate and clamps), ``pass`` (pass-through stages)
+============ ====================================================================================
+
+Placement
+~~~~~~~~~
+
+The clusters are placed after the timing-driven global placement, from the registers' places. Cluster centres start on a diamond lattice whose points lie 20 um apart in Manhattan distance, so that every point of the core is within 20 um of one. A point that no register is near is dropped, and a kept point moves to the median of the registers nearest to it unless that leaves one of them more than 20 um away. A unit that owns no cluster then gets one at its registers' median. Each cluster is drawn in four rows beside the register nearest to its centre, which always lies in a placeable spot, and it joins that register's placement region where there is one (the pass-through stages). The clusters stay fixed while the other cells spread, and the legalizer may then shift them a little. A register that legalizing leaves more than 22 um from every cluster gets a cluster of its own unit beside it. The 5 um between the 20 um lattice and the 25 um rule covers the moves of the later stages.
+
+The count follows from the areas. A diamond of 20 um radius covers 800 um2, so ``kv_core``'s 16,282 um2 needs at least 21 clusters, and edges and the memories' outlines add a few. The always-on area of the top is an L of about 12,000 um2 around ``kv_core``, with the band only 32.4 um high, and needs about 20. That is about 2 to 3% of each level's placed instances. The top's spares stand in VDD rows, since no row of the top is on VDD_KV, and ``kv_core``'s are on its own rail, VDD_KV.
+
+``make check-spares`` reads each level's final database and fails unless every register is within 25 um of a cluster's centre, every cluster holds the whole mix, every spare input is tied by its own cluster, no spare output drives a net, every spare gate is ``dont_touch`` and every spare is on the level's VDD. It names the worst register and writes the list of clusters (centre, spread, cells, tie nets) to ``spares.csv`` beside each level's layout.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change finds its cluster by query, the nearest ``spare_*_N`` centre to the logic it mends, and its cells by kind. It disconnects the spare's inputs from the tie nets, connects them and the output to the changed nets, and reroutes only those nets. A spare flop's clock joins the leaf net of its nearest registers' clock buffer, and its scan pins stay tied, so the chains keep their order and length. The spare's ``dont_touch`` is cleared on the cells it uses.
+
+Decoupling
+~~~~~~~~~~
+
+Decoupling cells (DECAPx1 to DECAPx10, RVT) go into free sites before detailed routing, since placed after it they broke spacing on M1. They go first beside the cells that switch every cycle: the clock tree's buffers and gates, then the registers of the busiest logic, which are the rotation lanes and the AXI write data (``m_axi_wdata``, its skid register and the egress columns) in ``kv_core``, and the pass-through stages at the top. The free span of a row that touches such a cell is filled from that edge, with the largest decap cells that fit, up to 22 sites (one DECAPx10, 1.19 um) a side. A gap that also touches a spare stays free for the change that will use the spare, and a gap never crosses a placement region's edge. The rest of each row gets fillers as before.
+
+The amount is set by the room beside those cells and not by a charge target. A clock leaf buffer here drives about 25 fF of pins and wire, and the decap that fits beside it is of the same order, so the cells mainly shorten the path of the clock's supply current to the rails rather than hold the rail up by themselves. The 22-site cap keeps most of the free area for the hold buffers of the final repair and for spare-based changes. The counts, area and the leakage they add are in the run record Spare cells and decoupling. The kit's Liberty has no decap cell, so the power analysis counts none of that leakage, and the record gives it from a circuit simulation of the cells.
+
 Power grid and IR drop
 ----------------------
 

@@ -178,10 +178,17 @@ check [expr {$high == 0}] "no signal pin above M7"
 # scan: every flop a scan flop, chains as stitched and listed
 set plain 0
 set flops {}
+set spare_flops 0
 foreach inst $cells {
     set name [[$inst getMaster] getName]
     if {[string match DFF* $name]} { incr plain }
-    if {[string match SDFH* $name]} { dict set flops [$inst getName] 0 }
+    if {![string match SDFH* $name]} continue
+    # an idle spare flop, output open, stays off the chains
+    if {[regexp {^spare_[a-z]+_\d+_sdff_\d+$} [$inst getName]] && [[$inst findITerm QN] getNet] eq "NULL"} {
+        incr spare_flops
+        continue
+    }
+    dict set flops [$inst getName] 0
 }
 check [expr {$plain == 0}] "no flop without scan: $plain left"
 
@@ -257,7 +264,7 @@ foreach line $chains {
 }
 set unchained [llength [lsearch -all [dict values $flops] 0]]
 check [expr {![llength $broken]}] "chains walk from scan_in to scan_out, at most 520 flops [lrange $broken 0 2]"
-check [expr {$unchained == 0}] "every scan flop on a chain, $unchained left out"
+check [expr {$unchained == 0}] "every scan flop on a chain, $unchained left out, $spare_flops idle spare flops apart"
 
 puts "check_floorplan $level: $passed passed, $failed failed"
 if {$failed} {

@@ -27,3 +27,21 @@ def verilog_reference(name):
     if re.fullmatch(r"[A-Za-z_]\w*", name):
         return name
     return "\\" + name + " "
+
+
+SPARE_FLOP = re.compile(r"^\s*SDF\w+\s+(spare_([a-z]+_\d+)_sdff_\d+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def idle_spare_flops(path):
+    """Names of spare flops whose every input is on their cluster's tie nets and whose output is open."""
+    with open(path) as netlist:
+        text = netlist.read()
+    idle = set()
+    for name, cluster, body in SPARE_FLOP.findall(text):
+        pins = dict(CONNECTION.findall(body))
+        ties = {f"spare_{cluster}_lo", f"spare_{cluster}_hi"}
+        inputs_tied = all(pins.get(pin, "").strip() in ties for pin in ("CLK", "D", "SE", "SI"))
+        if inputs_tied and not pins.get("QN", "").strip():
+            idle.add(name)
+    return idle

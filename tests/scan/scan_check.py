@@ -36,7 +36,8 @@ def check_level(level, chain_path, netlist_path, problems):
     expected = {bit: clock for clock, bits in EXPECTED[level] for bit in bits}
     if sorted(chains) != sorted(expected):
         problems.append(f"{level}: chains {sorted(chains)}, expected {sorted(expected)}")
-    scan_flops = {name for name, cell in cells.items() if cell.startswith("SDF")}
+    spares = netlist.idle_spare_flops(netlist_path)
+    scan_flops = {name for name, cell in cells.items() if cell.startswith("SDF")} - spares
     seen = set()
     for bit, chain in sorted(chains.items()):
         if bit in expected and chain["clock"] != expected[bit]:
@@ -60,7 +61,7 @@ def check_level(level, chain_path, netlist_path, problems):
     if left_out:
         problems.append(f"{level}: {len(left_out)} scan flops on no chain, {sorted(left_out)[0]} among them")
     print(f"{level}: {len(chains)} chains, {sum(c['length'] for c in chains.values())} flops listed, "
-          f"{len(scan_flops)} scan flops in the netlist")
+          f"{len(scan_flops)} scan flops in the netlist, {len(spares)} idle spare flops apart")
     return chains
 
 
