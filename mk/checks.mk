@@ -90,6 +90,21 @@ check-flat:
 	done; \
 	exit $$status
 
+# Flat timing where no sign-off run has been made: each level's final netlist and the layout's own extraction,
+# laid out as the sign-off folders hold them. The one extraction stands for every corner.
+FLAT_LAYOUT_DIR := $(BUILD_DIR)/checks/flat_layout
+
+.PHONY: check-flat-layout
+check-flat-layout:
+	@for level in kv_core calypso_kvc; do \
+	  mkdir -p $(FLAT_LAYOUT_DIR)/$$level/layout $(FLAT_LAYOUT_DIR)/$$level/parasitics && \
+	  ln -sfr $(BUILD_DIR)/$$level/8_eco.v $(FLAT_LAYOUT_DIR)/$$level/layout/final.v && \
+	  for corner in $(FLAT_CORNERS); do \
+	    ln -sfr $(BUILD_DIR)/$$level/8_eco.spef $(FLAT_LAYOUT_DIR)/$$level/parasitics/$$corner.spef; \
+	  done; \
+	done
+	@$(MAKE) --no-print-directory check-flat FLAT_TOP_DIR=$(FLAT_LAYOUT_DIR)/calypso_kvc FLAT_KV_DIR=$(FLAT_LAYOUT_DIR)/kv_core
+
 # Spare clusters on each level's final database: every register within 25 um of a cluster, and every cluster
 # whole, tied and idle. Each level writes its list of clusters beside its layout.
 SPARE_KV_DB ?= $(KV)/8_eco.odb

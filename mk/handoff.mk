@@ -107,3 +107,42 @@ check-lef-1.1: $(HANDOFF)/calypso_kvc.lef
 	actual=$$(sha256sum < $< | cut -d' ' -f1); \
 	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "check-lef-1.1: PASS, the LEF equals release 1.1's"; \
 	else echo "check-lef-1.1: FAIL, the LEF's SHA-256 $$actual is not release 1.1's $${expected:-(none recorded)}"; exit 1; fi
+
+# The LEF and the func Liberty at SS written again from the final database as it stands, into a folder of their
+# own, with the checks that make handoff runs on them. Nothing is remade first, so a copied build whose dates
+# are off is checked as it is.
+HANDOFF_RECHECK := $(BUILD_DIR)/checks/handoff
+RECHECK_ENV = $(TOP_ENV) SDC_FILE= STAGE_IN=$(TOP_FINAL).odb
+
+.PHONY: check-handoff-lef check-handoff-lib check-handoff-upf check-handoff-sdc
+check-handoff-lef:
+	@mkdir -p $(HANDOFF_RECHECK)
+	@$(call layout,$(HANDOFF_RECHECK)/calypso_kvc.lef.log,flow/handoff.tcl,$(RECHECK_ENV) \
+		OUTPUT=$(HANDOFF_RECHECK)/calypso_kvc.lef VIEW=lef)
+	@echo "check-handoff-lef: PASS, VDD, VDD_KV and VSS on M9"
+
+check-handoff-lib:
+	@mkdir -p $(HANDOFF_RECHECK)
+	@$(call layout,$(HANDOFF_RECHECK)/calypso_kvc_func_ss.lib.log,flow/handoff.tcl,$(RECHECK_ENV) \
+		OUTPUT=$(HANDOFF_RECHECK)/calypso_kvc_func_ss.lib VIEW=lib MODE=func LIB_FILES="$(HANDOFF_LIBS_ss)" \
+		PARASITICS=$(TOP_FINAL).spef)
+	@tail -1 $(HANDOFF_RECHECK)/calypso_kvc_func_ss.lib.log
+
+# The power intent and the func constraints, written again and checked in the same way. The UPF is checked
+# against the LEF that check-handoff-lef writes.
+check-handoff-upf: check-handoff-lef
+	@$(call layout,$(HANDOFF_RECHECK)/calypso_kvc.upf.log,flow/handoff.tcl,$(RECHECK_ENV) \
+		OUTPUT=$(HANDOFF_RECHECK)/calypso_kvc.upf VIEW=upf UPF_SOURCE=constraints/calypso_kvc.upf)
+	@$(call layout,$(HANDOFF_RECHECK)/calypso_kvc.upf.check.log,flow/handoff.tcl,$(RECHECK_ENV) STAGE_IN= \
+		NETLIST=$(TOP_FINAL).v LEF_FILE=$(HANDOFF_RECHECK)/calypso_kvc.lef UPF_FILE=$(HANDOFF_RECHECK)/calypso_kvc.upf \
+		OUTPUT=$(HANDOFF_RECHECK)/calypso_kvc.upf VIEW=upf_check)
+	@tail -1 $(HANDOFF_RECHECK)/calypso_kvc.upf.check.log
+
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_RECHECK)
+	@$(call layout,$(HANDOFF_RECHECK)/calypso_kvc_func.sdc.log,flow/handoff.tcl,$(RECHECK_ENV) \
+		OUTPUT=$(HANDOFF_RECHECK)/calypso_kvc_func.sdc VIEW=sdc MODE=func PARASITICS=$(TOP_FINAL).spef)
+	@$(call layout,$(HANDOFF_RECHECK)/calypso_kvc_func.sdc.check.log,flow/handoff.tcl,$(RECHECK_ENV) STAGE_IN= \
+		NETLIST=$(TOP_FINAL).v SDC_FILE=$(HANDOFF_RECHECK)/calypso_kvc_func.sdc OUTPUT=$(HANDOFF_RECHECK)/calypso_kvc_func.sdc \
+		VIEW=sdc_check)
+	@tail -1 $(HANDOFF_RECHECK)/calypso_kvc_func.sdc.check.log
