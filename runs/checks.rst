@@ -339,4 +339,68 @@ make signoff   hand-off step whose GDS check can't run (its Python replaced by  
                ``false``), with the sign-off command replaced by ``true``         deleted
 ============== ================================================================== ==========================================
 
-The LEF and Liberty checks have not been run on a bad input.
+The LEF and Liberty checks were first seen to fail among the faults planted by sign-off (below).
+
+Faults planted by sign-off
+--------------------------
+
+Each check of ours has a fault in ``signoff/faults_checks.toml``, so that the top's sign-off plants a bad input
+for it and sees it fail. The bad inputs are made on the copy of the build that sign-off makes for each fault,
+by the scripts in ``tests/faults``. A database is edited by a layout script through ``tests/faults/faults.mk``,
+and a netlist, DEF, GDS, chain list or SPEF by a short Python script. The RTL and UPF faults are patches.
+
+Each command runs the check on the build as it stands and remakes no layout stage, because the copy's dates can
+be off. The hand-off's checks of the LEF, Liberty, UPF and SDC run inside the steps that write those views, so
+``make check-handoff-lef``, ``check-handoff-lib``, ``check-handoff-upf`` and ``check-handoff-sdc`` write them
+again from the top's final database into ``build/checks/handoff``, with the same checks (the Liberty for func
+at SS, the SDC for func). The GDS check is run as its script. ``make check-flat-layout`` runs flat timing on the
+layout's own netlists and extraction, where no sign-off run has been made. The floorplan and hold-class checks
+are the usual targets, with ``make -o`` keeping their databases from being remade.
+
+``signoff run signoff/calypso_kvc.toml --only faults -j 4`` on the layout of commit 53e0914 caught all 14 of these
+faults, with the five planted mutants of the top beside them, in 120 s. Every command passed on a clean copy
+first:
+
+=============== ======================================================== ============================================
+check           bad input                                                outcome
+=============== ======================================================== ============================================
+hand-off GDS    the top's GDS with ``kv_core`` pruned and its shapes     ``GDS FAIL: 1 cells without layout, such as
+                cleared, an empty cell of that name                      ['kv_core']``
+hand-off UPF    source UPF with PD_KV on ``u_cor``                       ``instance u_cor of PD_KV`` not found, FAIL
+hand-off SDC    final netlist with port ``in_last`` renamed ``in_end``,  func file does not read back the same on the
+                out of step with the database                            netlist, FAIL
+hand-off LEF    top's final database with VDD_KV's 26 pin shapes moved   ``calypso_kvc.lef has no pin VDD_KV on M9``
+                from M9 to M8
+hand-off Lib    top's final database with port ``scan_out[38]`` renamed  ``calypso_kvc_func_ss.lib lacks 1 port(s):
+                as the escaped scalar ``\scan_out[38]``                  {scan_out[38]}``
+floorplan       kv_core's placed database with one standard cell 0.5 um  ``FAIL: keep-outs round the macros: 1 cells
+                east of a key page, inside its halo                      inside``
+floorplan       top's placed database with the KV clock gate moved 20 um ``FAIL: KV clock gate u_kv_cg.u_icg within
+                east                                                     5 um of kv_core's clock pin (21.30 um)``
+hold classes    kv_core's final database with its hold buffers renamed   ``no hold buffers in kv_core``
+                ``repair_N``
+check-scan      top chain list with the last flop of chain 33 cut off    flop on no chain, 47 of 98 bits wrong at
+                                                                         ``scan_out[33]``, FAIL
+check-xprop     RTL with ``desc_valid_q`` taken out of paging's reset    ``desc_valid`` unknown, 813 failures, FAIL
+check-powerdown top netlist with the inverter after ``clamp_open``       block outputs unknown at the first clamp,
+                replaced by a tie-high (seed 5)                          FAIL after 16 s of simulation
+check-slvt      kv_core DEF with every RVT cell renamed to SLVT          SLVT 49.9% of instances, FAIL
+check-flat      top SPEF with the resistor into ``u_core``'s clock pin   kv_core's clock 100.7 ps after the top's in
+                raised to 10 kohm                                        kvoff at SS, 1,186 port registers beyond
+                                                                         45.4 ps of the mean, FAIL
+check-spares    kv_core's final database without its odd-numbered spare  2,034 registers further than 25 um from a
+                clusters (10 of 27 left)                                 cluster, FAIL
+=============== ======================================================== ============================================
+
+The Liberty check passed on every other port name we tried in the database (a slash, a dot, a space, a bus bit
+on its own, a gap in a bus), and failed only on the escaped one, whose model pin is written as
+``scan_out\[38\]`` and read back under another name.
+
+The power-down fault runs one seed, which took 68 s on the clean copy and 17 s with the fault. Flat timing runs
+kvoff at SS alone (38 s). In func, the layout's own extraction puts 25 of kv_core's ports beyond the budgets it
+is signed off against (``cfg_flush`` late 183.4 ps over the budget of 146, for one), so that mode fails on a
+clean copy and can't carry the fault. Sign-off's parasitics were not tried here.
+
+``make check-lef-1.1`` has no fault, because it fails on a clean copy: this layout's hand-off LEF is not release
+1.1's, and its pins lie on other layers and at other places. The manifest and the hand-off step of
+``make signoff`` keep the bad inputs recorded above and have no fault either.
