@@ -105,3 +105,11 @@ build = "make -f Makefile -f tests/faults/faults.mk edit-database EDIT=spare_clu
 command = "make check-spares"
 says = "registers further than 25.0 um from a cluster"
 needs = ["build/kv_core/8_eco.odb", "build/calypso_kvc/8_eco.odb", "build/kv_core/kv_core_ss.lib"]
+
+# the top's pins must stay release 1.1's: one pin moved two tracks
+[[fault]]
+name = "lef_1_1_pin_moved"
+build = "make -f Makefile -f tests/faults/faults.mk edit-database EDIT=pin_moved DATABASE=build/calypso_kvc/8_eco.odb"
+command = "make check-lef-1.1 HANDOFF=build/checks/lef_1_1"
+says = "is not release 1.1's"
+needs = ["build/calypso_kvc/8_eco.odb"]

@@ -155,26 +155,30 @@ set centre [expr {$left + $kv_width / 2}]
 fence pass_in [list [expr {$left + 6}] $bottom [expr {$left + 36}] $band_top] $stage1
 fence pass_out [list [expr {$right - 36}] $bottom [expr {$right - 6}] $band_top] $stage2
 
-# pins: pass-through west and east within the band, ingress north over kv_core's own, the rest south
-proc ports_like {patterns} {
-    set found {}
-    foreach port [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$port getName]]} {
-                lappend found [$port getName]
-                break
-            }
-        }
+# Pins stay where release 1.1 put them (pass-through west and east within the band, ingress north over
+# kv_core's own, the rest south), so that chip integration keeps its floorplan.
+set tech [[ord::get_db] getTech]
+set placed 0
+set file [open flow/calypso_kvc/pins.txt]
+while {[gets $file line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line name layer x0 y0 x1 y1
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        error "pins: no port $name"
     }
-    return $found
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus PLACED
+    incr placed
 }
-set third [expr {$kv_width / 3}]
-set_io_pin_constraint -pin_names [ports_like act_in*] -region left:[expr {$bottom + 0.5}]-[expr {$band_top - 0.5}]
-set_io_pin_constraint -pin_names [ports_like act_out*] -region right:[expr {$bottom + 0.5}]-[expr {$band_top - 0.5}]
-set_io_pin_constraint -pin_names [ports_like in_*] -region top:[expr {$left + $third}]-[expr {$left + 2 * $third}]
-set_io_pin_constraint -pin_names [ports_like {clk rst_n scan_*}] -region bottom:[expr {$left + 2}]-[expr {$centre - 34}]
-set_io_pin_constraint -pin_names [ports_like m_axi_*] -region bottom:[expr {$centre - 32}]-[expr {$centre + 32}]
-set_io_pin_constraint -pin_names [ports_like {desc_* apb_* pclk presetn}] -region bottom:[expr {$centre + 35}]-[expr {$right - 2}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1
+close $file
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {![llength [$port getBPins]]} {
+        error "pins: port [$port getName] has no place in release 1.1"
+    }
+}
+puts "pins: $placed placed as in release 1.1"
 
 save_stage 2_floorplan
