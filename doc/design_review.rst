@@ -193,7 +193,7 @@ The specification's section Spare cells and decoupling was reviewed later agains
      - Either link a used spare flop into its chain by metal (scan enable from ``scan_en``, scan input from its neighbour) and update the chain list, or list used spares by name in both checks and state the coverage exception.
      - ``make check-scan`` and the floorplan check on a trial change that uses a spare flop
    * - SP5
-     - A used spare flop or gate takes the clock leaf of its nearest registers. Near the APB bridge those can be on ``pclk`` while the mended logic runs on ``clk``, and in ``kv_core`` 91 clock gates split the leaves, so a new bit can land on the wrong clock or behind the wrong gate.
+     - A used spare flop or gate takes the clock leaf of its nearest registers. Near the APB bridge those can be on ``pclk`` while the mended logic runs on ``clk``, and in ``kv_core`` 64 clock gates split the leaves, so a new bit can land on the wrong clock or behind the wrong gate.
      - medium
      - Take the leaf that clocks the registers of the mended logic, with the same clock and clock gate, and rerun the crossing check and flat timing after the change.
      - sign-off crossings and ``make check-flat`` after a spare-based change
