@@ -2,6 +2,8 @@
 source flow/setup.tcl
 
 set limit_um 25.0
+# a cluster's cells within this span (x plus y between the outermost cell centres)
+set spread_limit_um 10.0
 set supply $::env(SPARE_SUPPLY)
 set output $::env(OUTPUT)
 set block [ord::get_db_block]
@@ -48,6 +50,7 @@ if {![llength $registers]} {
 # each cluster: its mix, ties of its own, outputs open, gates held, supply, place
 set places [dict create]
 set spare_count 0
+set cell_rows {}
 set rows {}
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set members [dict get $clusters $cluster]
@@ -59,6 +62,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
         lassign $member kind inst
         dict incr counts $kind
         lassign [centre $inst] x y
+        lappend cell_rows [format "%s,%s,%s,%s,%.2f,%.2f" [$inst getName] $cluster $kind [[$inst getMaster] getName] $x $y]
         lappend xs $x
         lappend ys $y
         set master_name [[$inst getMaster] getName]
@@ -101,6 +105,9 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
     set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
     set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread > $spread_limit_um} {
+        fail [format "%s: cells spread over %.1f um" $cluster $spread]
+    }
     dict set places $cluster [list $cx $cy]
     lappend rows [list $cluster $cx $cy $spread [llength $members] "${cluster}_lo ${cluster}_hi"]
 }
@@ -139,6 +146,10 @@ foreach row $rows {
     lassign $row cluster cx cy spread cells ties
     puts $file [format "%s,%.2f,%.2f,%.2f,%d,%s" $cluster $cx $cy $spread $cells $ties]
 }
+close $file
+set file [open [file rootname $output]_cells.csv w]
+puts $file "cell,cluster,kind,master,x_um,y_um"
+puts $file [join $cell_rows "\n"]
 close $file
 
 set share [expr {$instances ? 100.0 * $spare_count / $instances : 0}]

@@ -2,8 +2,7 @@
 #
 # The caller sets decap_units, name patterns of the busiest logic. Every free gap in a row that touches a clock
 # buffer, inverter or gate is filled with decap cells from the touching edge, and then every gap that touches a
-# cell of decap_units, up to decap_max_sites sites a gap. Gaps that touch a spare cell are left to the fillers,
-# so that a later metal-only change keeps room beside its spares. The rest of each row gets fillers as before.
+# cell of decap_units, up to decap_max_sites sites a gap. The rest of each row gets fillers as before.
 
 set decap_max_sites 22
 set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
@@ -115,19 +114,11 @@ proc decap_gap {y x side} {
     return [list $free_left $x]
 }
 
-set spare_edges [dict create]
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    dict set spare_edges "[$box yMin],[$box xMin]" 1
-    dict set spare_edges "[$box yMin],[$box xMax]" 1
-}
-
 set decap_count 0
 set decap_area 0.0
 set by_reason [dict create clock 0 busy 0]
 proc decap_fill {inst reason} {
-    global block db occupied row_extent site_width decap_masters decap_max_sites decap_count decap_area by_reason spare_edges
+    global block db occupied row_extent site_width decap_masters decap_max_sites decap_count decap_area by_reason
     set box [$inst getBBox]
     set y [$box yMin]
     if {![dict exists $row_extent $y]} return
@@ -138,8 +129,6 @@ proc decap_fill {inst reason} {
         if {![llength $gap]} continue
         lassign [decap_clip $y $x {*}$gap] x0 x1
         if {$x1 - $x0 < $site_width} continue
-        # a gap that also touches a spare stays free
-        if {[dict exists $spare_edges "$y,$x0"] || [dict exists $spare_edges "$y,$x1"]} continue
         set sites [expr {min(($x1 - $x0) / $site_width, $decap_max_sites)}]
         foreach master_name $decap_masters {
             set master [$db findMaster $master_name]
