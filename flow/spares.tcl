@@ -1,11 +1,12 @@
-# Spare-cell clusters among each unit's registers, after the first global placement
+# Spare-cell clusters among each unit's registers, after the timing-driven global placement
 #
 # The caller sets spare_units, a list of unit names and register name patterns, first match wins. Each cluster
-# centre starts on a diamond lattice whose points lie spare_pitch um apart in Manhattan distance, so that every
-# point of the core is within spare_pitch of one. A lattice point that no register is near is dropped, and a
-# kept one moves to the median of the registers nearest to it unless that leaves one of them further than
-# spare_pitch away. The cluster is then drawn beside the register nearest to its centre, which is always in a
-# placeable spot, and named after the unit that owns most of its registers.
+# centre starts on a diamond lattice whose points reach spare_pitch um in Manhattan distance (neighbours lie
+# twice that apart), so that every point of the core is within spare_pitch of one. A lattice point that no
+# register is near is dropped, and a kept one moves to the median of the registers nearest to it unless that
+# leaves one of them further than spare_pitch away. The cluster is then packed into the free box nearest to the
+# register nearest to its centre, clear of taps, macros, blockages and other clusters, and named after the unit
+# that owns most of its registers.
 
 set spare_pitch 20.0
 
@@ -184,14 +185,98 @@ proc spare_row_index {y} {
     return [expr {[llength $::rows] - 1}]
 }
 
+# what a cluster must not overlap: fixed cells (taps, macros, blocks), hard blockages and other clusters; and
+# the placement regions, which a cluster joins or stays out of
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set spare_obstacles {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# the rows' spans at each height, since rows stop at macros and blocks
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set spare_regions {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend spare_regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$region getName]]
+    }
+}
+
+proc spare_overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# The free box of width x row_count rows nearest to (ax, ay): its left edge and first row's index. Candidates
+# go out in Manhattan rings of one row up or down and four sites left or right.
+proc spare_box_clear {box region_name} {
+    global spare_obstacles spare_regions core row_spans
+    lassign $box x0 y0 x1 y1
+    if {$x0 < [$core xMin] || $x1 > [$core xMax] || $y0 < [$core yMin] || $y1 > [$core yMax]} { return 0 }
+    dict for {y spans} $row_spans {
+        if {$y < $y0 || $y >= $y1} continue
+        set inside 0
+        foreach span $spans {
+            if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} { set inside 1 }
+        }
+        if {!$inside} { return 0 }
+    }
+    foreach obstacle $spare_obstacles {
+        if {[spare_overlaps $box $obstacle]} { return 0 }
+    }
+    foreach region $spare_regions {
+        lassign $region rx0 ry0 rx1 ry1 name
+        if {$name eq $region_name} {
+            if {!($x0 >= $rx0 && $x1 <= $rx1 && $y0 >= $ry0 && $y1 <= $ry1)} { return 0 }
+        } elseif {[spare_overlaps $box [lrange $region 0 3]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc spare_free_box {ax ay width row_count group} {
+    global rows row_x0 site_width row_height
+    set region_name [expr {$group eq "NULL" ? "" : [[$group getRegion] getName]}]
+    set first [spare_row_index $ay]
+    set column [expr {($ax - $width / 2 - $row_x0) / $site_width}]
+    for {set ring 0} {$ring <= 400} {incr ring} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+            set row_index [expr {$first + $dy}]
+            if {$row_index < 0 || $row_index + $row_count > [llength $rows]} continue
+            set y0 [lindex $rows $row_index 0]
+            set y1 [expr {[lindex $rows [expr {$row_index + $row_count - 1}] 0] + $row_height}]
+            set steps [expr {$ring - abs($dy)}]
+            foreach step [lsort -unique [list $steps [expr {-$steps}]]] {
+                set left [expr {$row_x0 + ($column + $step * 4) * $site_width}]
+                if {[spare_box_clear [list $left $y0 [expr {$left + $width}] $y1] $region_name]} {
+                    return [list $left $row_index]
+                }
+            }
+        }
+    }
+    error "spares: no free box near ([expr {$ax / 1000.0}], [expr {$ay / 1000.0}]) um"
+}
+
 set serial [dict create]
 set spare_list {}
-set spare_places {}
 
 # One cluster of the mix, in four rows from the row at (ax, ay) in dbu. Beside a register in a placement
 # region, the cluster joins the region, since the legalizer keeps other cells out of it.
 proc spare_cluster {unit ax ay group} {
-    global block db rows site_width row_x0 spare_mix serial spare_list spare_places tie_lo tie_hi
+    global block db rows site_width row_x0 spare_mix serial spare_list tie_lo tie_hi
     dict incr serial $unit
     set cluster "spare_${unit}_[dict get $serial $unit]"
 
@@ -224,38 +309,42 @@ proc spare_cluster {unit ax ay group} {
     $lo_net setDoNotTouch 1
     $hi_net setDoNotTouch 1
 
-    # four rows of about equal width
+    # packed in rows of about a quarter of their width, in the nearest free box of the core
     set total 0
     foreach inst $cells {
         incr total [[$inst getMaster] getWidth]
     }
     set width [expr {($total / 4 / $site_width + 1) * $site_width}]
-    set row_index [spare_row_index $ay]
-    if {$row_index > [llength $rows] - 6} {
-        set row_index [expr {[llength $rows] - 6}]
-    }
-    set left [expr {$row_x0 + (($ax - $width / 2 - $row_x0) / $site_width) * $site_width}]
-    set x $left
+    set packing {}
+    set x 0
+    set row_offset 0
     foreach inst $cells {
         set cell_width [[$inst getMaster] getWidth]
-        if {$x + $cell_width > $left + $width && $x > $left} {
-            set x $left
-            incr row_index
+        if {$x + $cell_width > $width && $x > 0} {
+            set x 0
+            incr row_offset
         }
-        lassign [lindex $rows $row_index] row_y orient
+        lappend packing [list $inst $x $row_offset]
+        incr x $cell_width
+    }
+    set row_count [expr {$row_offset + 1}]
+    lassign [spare_free_box $ax $ay $width $row_count $group] left row_index
+    foreach item $packing {
+        lassign $item inst dx offset
+        lassign [lindex $rows [expr {$row_index + $offset}]] row_y orient
         $inst setOrient $orient
-        $inst setLocation $x $row_y
+        $inst setLocation [expr {$left + $dx}] $row_y
         $inst setPlacementStatus FIRM
         if {![string match SDF* [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 1
         }
-        incr x $cell_width
         if {$group ne "NULL"} {
             $group addInst $inst
         }
         lappend spare_list $inst
     }
-    lappend spare_places [list $cluster [expr {$left + $width / 2}] [lindex $rows [expr {$row_index - 1}] 0]]
+    lappend ::spare_obstacles [list $left [lindex $rows $row_index 0] [expr {$left + $width}] \
+        [expr {[lindex $rows [expr {$row_index + $row_count - 1}] 0] + $::row_height}]]
 }
 
 foreach centre $centres group $groups unit $cluster_units {
@@ -272,7 +361,7 @@ foreach centre $centres group $groups unit $cluster_units {
 global_connect
 puts "spares: [llength $centres] clusters, [llength $spare_list] cells"
 
-# Leave the clusters where they stand through global placement; detailed placement may then shift them.
+# The clusters hold their boxes through the first legalizing; later repairs may then shift them a little.
 proc spares_release {} {
     foreach inst $::spare_list {
         $inst setPlacementStatus PLACED

@@ -25,12 +25,11 @@ source flow/spares.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
-spares_release
 detailed_placement
 if {[spares_cover 22.0]} {
-    spares_release
     detailed_placement
 }
+spares_release
 optimize_mirroring
 check_placement -verbose
 
