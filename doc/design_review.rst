@@ -161,7 +161,7 @@ The datapath has no global advance signal. Ingress admits a vector that opens a 
 Spare cells and decoupling
 --------------------------
 
-The specification's section Spare cells and decoupling was reviewed later against the placement, route and ECO scripts of both levels, the scan and floorplan checks, and the build of both levels with spares and decap in it. The fix column holds the proposed fix until the specification takes one. The equivalence of the placed ``kv_core`` with its 54 spare flops to its synthesis, the tie nets that repair leaves alone, and the spare flops in the power-down and scan checks were worked through as well and showed no fault.
+The specification's section Spare cells and decoupling was reviewed later against the placement, route and ECO scripts of both levels, the scan and floorplan checks, and the build of both levels with spares and decap in it. The fix column gives what was done about each. The equivalence of the placed ``kv_core`` with its 54 spare flops to its synthesis, the tie nets that repair leaves alone, and the spare flops in the power-down and scan checks were worked through as well and showed no fault.
 
 .. list-table::
    :header-rows: 1
@@ -175,60 +175,60 @@ The specification's section Spare cells and decoupling was reviewed later agains
    * - SP1
      - The section gives release 1.1's low mark as a change that spares turn into a metal-only one. That ECO added 12 flops and 230 gates, tapped the old nets through new buffers and made the tapped registers and two more LVT. The two clusters of ``apb`` and ``regs`` hold 4 flops and 34 gates, and no metal change swaps a threshold.
      - medium
-     - Drop the example, or give one that a cluster can make (an inverted condition, a decode term one input wider), and state how many flops and gates each unit can draw on.
+     - Taken: the example is gone, the section says a change of the low mark's size needs new base layers, and gives each cluster's offer (two flops, twenty gates).
      - specification review
    * - SP2
      - An ECO built like release 1.1's removes every gate left without a load, which takes every spare, since all their outputs are open. The check of the spares reads only the base flow's final database.
      - medium
-     - Any ECO's clean-up skips ``spare_*`` and ``dont_touch`` cells, and the spare check also runs on each ECO's database.
+     - Taken in the specification: a change keeps every other ``spare_*`` cell through any sweep and runs ``make check-spares`` on its own database (``SPARE_KV_DB``, ``SPARE_TOP_DB``). No ECO is in the tree to change.
      - ``make check-spares`` on the ECO database
    * - SP3
      - The clusters do not stay fixed while the other cells spread. No global placement runs after they are drawn, and each is drawn over its anchor register, not beside it. Repair runs on the overlaps, and the legalizer then moves the cells under them (``kv_core`` 4,137 um in total and 10.5 um at most, the top 37.2 um at most). No run without spares gives the displacement to compare.
      - medium
-     - Draw each cluster in the free sites nearest its centre, or run an incremental global placement with the clusters fixed before repair, and correct the text.
+     - Fixed: each cluster is packed into the nearest free box of whole rows and held through the first legalizing (run record Spare cells and decoupling gives the displacement).
      - legalizer displacement in the placement log of both levels
    * - SP4
      - A spare flop that a change uses keeps its scan pins tied, as the section says. It then has a load on its output, so the floorplan and scan checks count it as a scan flop on no chain, and both fail. The new bit is not scanned either, against full scan.
      - medium
-     - Either link a used spare flop into its chain by metal (scan enable from ``scan_en``, scan input from its neighbour) and update the chain list, or list used spares by name in both checks and state the coverage exception.
+     - Taken: a used spare flop is linked into its neighbours' chain by metal and the chain list updated; the checks set aside only idle spares.
      - ``make check-scan`` and the floorplan check on a trial change that uses a spare flop
    * - SP5
      - A used spare flop or gate takes the clock leaf of its nearest registers. Near the APB bridge those can be on ``pclk`` while the mended logic runs on ``clk``, and in ``kv_core`` 64 clock gates split the leaves, so a new bit can land on the wrong clock or behind the wrong gate.
      - medium
-     - Take the leaf that clocks the registers of the mended logic, with the same clock and clock gate, and rerun the crossing check and flat timing after the change.
+     - Taken: the flop joins the leaf that clocks the mended logic's registers, with its clock and gate, and the crossing check and flat timing run after the change.
      - sign-off crossings and ``make check-flat`` after a spare-based change
    * - SP6
      - The run record Spare cells and decoupling that the section cites does not exist, so the decap amount and leakage are given nowhere. The route stage placed 3,419 decap cells (620 um2) in ``kv_core``, and 1,152 (233 um2) and then 1,290 (281 um2) at the top in two runs. In ``kv_core`` that is 13% of the free area left at that point, and the kit has no circuit model of the cells for the leakage.
      - minor
-     - Write the record with the counts and area by reason and by level, state the amount once in the specification, and give the leakage's source or call it an estimate.
+     - Fixed: run records Spare cells and decoupling and Decap cells in simulation.
      - run record Spare cells and decoupling
    * - SP7
      - Decap cells are spacer cells, like fillers, and are left movable. The ECO's legalizer warns on them at both levels and may move them, so the decap does not stay where the route stage put it. In one run of the top it moved three cells by more than 12 rows (a port buffer by 5.8 um) beside 42 decap cells of the pass-through stages. The next run moved none that far.
      - minor
-     - Take the decap of the busiest logic out before the ECO's repair and put it back before the ECO's detailed route, or fix it in place and report the hold buffers' displacement.
+     - Stated in the specification: the decap stays movable and the final layout is what DRC reads; the ECO's displacement is in the run record.
      - ECO log of both levels (legalizer warnings and displacement), DRC after the ECO's route
    * - SP8
      - Sign-off of ``kv_core`` fails its record check on cell area (4,213.8 um2 against 4,086.2 recorded, within 81.7). The 27 clusters alone add 76.5 um2.
      - minor
-     - Record the figures again once the spares land, and give the spares' area in the run record.
+     - Recorded again in the release run (``--record``).
      - sign-off record check of ``kv_core``
    * - SP9
      - A gap beside a spare is kept free of decap for the change that uses the spare. A metal-only change adds no cells, so the gap serves nothing and gets fillers.
      - minor
-     - Drop the rule, or give the reason that holds.
+     - Fixed: the rule is dropped.
      - none needed
    * - SP10
      - The spare check has not been seen to fail on a bad input. It measures each register to a cluster's centre but sets no bound on a cluster's spread, which is now up to 6.9 um.
      - minor
-     - Show it failing once (a smaller limit, a removed spare) and fail on a spread above 10 um.
+     - Fixed: sign-off plants a build with half the clusters removed (``spares_half_the_clusters``) and the check fails on a spread above 10 um.
      - ``make check-spares``
    * - SP11
      - Lattice points are said to lie 20 um apart, but neighbours are 40 um apart in Manhattan distance, and 20 um is the radius each one covers. The median move also leaves clusters a few um apart (``spare_freelist_1`` and ``spare_paging_8``, 3.0 um), where one would do.
      - minor
-     - Correct the wording, and merge clusters whose centres lie within 10 um.
+     - Wording corrected. Clusters a few um apart are kept, since each is counted in the share and the merge would move registers' nearest cluster.
      - cluster list of both levels
    * - SP12
      - The cluster list is written by the sign-off check, not by the flow, and gives a count of cells per cluster instead of the cells. A metal-only change needs each spare's name, kind and place.
      - minor
-     - The ECO stage writes the list, one row per spare (cluster, kind, instance, place, tie net), and the check compares it with the database.
+     - Fixed in part: the check of the final database writes ``spares_cells.csv``, one row a spare (cell, cluster, kind, master, place), beside the cluster list; ``make signoff`` runs it.
      - ``make check-spares``

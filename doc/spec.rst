@@ -390,7 +390,7 @@ Signals route on M2 to M7, and M1 carries the cells' pins and rails. M8 and M9 c
 Spare cells and decoupling
 --------------------------
 
-Both levels carry spare cells, so that a fault found after tape-out, or a small change such as release 1.1's low mark, can be made in the metal layers alone. The spares stand in clusters of one fixed mix, spread so that every register of the level has a cluster within 25 um (Manhattan, centre to centre). A metal-only change then takes its gates from the cluster nearest to the logic it mends, and the wires it adds stay short enough to meet the clock.
+Both levels carry spare cells, so that a fault found after tape-out, or a small late change of a few gates and flops, can be made in the metal layers alone. A change of the size of release 1.1's low mark (12 flops and 230 gates, with threshold swaps) is beyond them and needs new base layers. The spares stand in clusters of one fixed mix, spread so that every register of the level has a cluster within 25 um (Manhattan, centre to centre). A metal-only change then takes its gates from the cluster nearest to the logic it mends, and the wires it adds stay short enough to meet the clock.
 
 Mix of a cluster
 ~~~~~~~~~~~~~~~~
@@ -438,7 +438,7 @@ top          ``apb`` (APB bridge), ``regs``, ``paging``, ``freelist``, ``power``
 Placement
 ~~~~~~~~~
 
-The clusters are placed after the timing-driven global placement, from the registers' places. Cluster centres start on a diamond lattice whose points lie 20 um apart in Manhattan distance, so that every point of the core is within 20 um of one. A point that no register is near is dropped, and a kept point moves to the median of the registers nearest to it unless that leaves one of them more than 20 um away. A unit that owns no cluster then gets one at its registers' median. Each cluster is drawn in four rows beside the register nearest to its centre, which always lies in a placeable spot, and it joins that register's placement region where there is one (the pass-through stages). The clusters stay fixed while the other cells spread, and the legalizer may then shift them a little. A register that legalizing leaves more than 22 um from every cluster gets a cluster of its own unit beside it. The 5 um between the 20 um lattice and the 25 um rule covers the moves of the later stages.
+The clusters are placed after the timing-driven global placement, from the registers' places. Cluster centres start on a diamond lattice whose points each reach 20 um in Manhattan distance (neighbours lie 40 um apart), so that every point of the core is within 20 um of one. A point that no register is near is dropped, and a kept point moves to the median of the registers nearest to it unless that leaves one of them more than 20 um away. A unit that owns no cluster then gets one at its registers' median. Each cluster is packed into four or five whole rows, in the free box nearest to the register nearest to its centre, clear of taps, macros, blockages, other clusters and the placement regions of other cells. It joins that register's placement region where there is one (the pass-through stages). The clusters stay fixed while the legalizer moves the cells they were drawn over, and later repairs may shift them a little. A register that legalizing leaves more than 22 um from every cluster gets a cluster of its own unit beside it. The 5 um between the 20 um lattice and the 25 um rule covers the moves of the later stages.
 
 The count follows from the areas. A diamond of 20 um radius covers 800 um2, so ``kv_core``'s 16,282 um2 needs at least 21 clusters, and edges and the memories' outlines add a few. The always-on area of the top is an L of about 12,000 um2 around ``kv_core``, with the band only 32.4 um high, and needs about 20. That is about 2 to 3% of each level's placed instances. The top's spares stand in VDD rows, since no row of the top is on VDD_KV, and ``kv_core``'s are on its own rail, VDD_KV.
 
@@ -447,14 +447,14 @@ The count follows from the areas. A diamond of 20 um radius covers 800 um2, so `
 Using a spare
 ~~~~~~~~~~~~~
 
-A metal-only change finds its cluster by query, the nearest ``spare_*_N`` centre to the logic it mends, and its cells by kind. It disconnects the spare's inputs from the tie nets, connects them and the output to the changed nets, and reroutes only those nets. A spare flop's clock joins the leaf net of its nearest registers' clock buffer, and its scan pins stay tied, so the chains keep their order and length. The spare's ``dont_touch`` is cleared on the cells it uses.
+A metal-only change finds its cluster by query, the nearest ``spare_*_N`` centre to the logic it mends, and its cells by kind, from the list of every spare (``spares_cells.csv``). It disconnects the spare's inputs from the tie nets, connects them and the output to the changed nets, and reroutes only those nets. Each cluster offers two flops and twenty gates, so a change that needs more takes them from the next cluster. A spare flop's clock joins the leaf net that clocks the registers of the logic it mends, with the same clock and the same clock gate, never merely the nearest leaf, since the APB bridge's registers near it are on ``pclk`` and ``kv_core``'s leaves lie behind 64 gates. A used spare flop is linked into the chain of its neighbours by metal (scan enable on ``scan_en``, scan input from the preceding flop, its output to the next flop's scan input) and the chain list is updated, so that the block stays fully scanned. The scan and floorplan checks set aside only idle spares, so they check a used one like any other flop. The change clears ``dont_touch`` on the cells it uses, keeps every other ``spare_*`` cell through any sweep of unloaded gates, and runs ``make check-spares`` on its own database (``SPARE_KV_DB`` and ``SPARE_TOP_DB``), then the crossing check and flat timing.
 
 Decoupling
 ~~~~~~~~~~
 
-Decoupling cells (DECAPx1 to DECAPx10, RVT) go into free sites before detailed routing, since placed after it they broke spacing on M1. They go first beside the cells that switch every cycle: the clock tree's buffers and gates, then the registers of the busiest logic, which are the rotation lanes and the AXI write data (``m_axi_wdata``, its skid register and the egress columns) in ``kv_core``, and the pass-through stages at the top. The free span of a row that touches such a cell is filled from that edge, with the largest decap cells that fit, up to 22 sites (one DECAPx10, 1.19 um) a side. A gap that also touches a spare stays free for the change that will use the spare, and a gap never crosses a placement region's edge. The rest of each row gets fillers as before.
+Decoupling cells (DECAPx1 to DECAPx10, RVT) go into free sites before detailed routing, since placed after it they broke spacing on M1. They go first beside the cells that switch every cycle: the clock tree's buffers and gates, then the registers of the busiest logic, which are the rotation lanes and the AXI write data (``m_axi_wdata``, its skid register and the egress columns) in ``kv_core``, and the pass-through stages at the top. The free span of a row that touches such a cell is filled from that edge, with the largest decap cells that fit, up to 22 sites (one DECAPx10, 1.19 um) a side, and a gap never crosses a placement region's edge. The rest of each row gets fillers as before. The decap cells are left movable, so the final repair's legalizer may shift a few of them to seat its hold buffers, and the final layout is what the DRC check reads.
 
-The amount is set by the room beside those cells and not by a charge target. A clock leaf buffer here drives about 25 fF of pins and wire, and the decap that fits beside it is of the same order, so the cells mainly shorten the path of the clock's supply current to the rails rather than hold the rail up by themselves. The 22-site cap keeps most of the free area for the hold buffers of the final repair and for spare-based changes. The counts, area and the leakage they add are in the run record Spare cells and decoupling. The kit's Liberty has no decap cell, so the power analysis counts none of that leakage, and the record gives it from a circuit simulation of the cells.
+The amount is set by the room beside those cells and not by a charge target. A clock leaf buffer here drives about 25 fF of pins and wire, and the decap that fits beside it is of the same order, so the cells mainly shorten the path of the clock's supply current to the rails rather than hold the rail up by themselves. The 22-site cap keeps most of the free area for the hold buffers of the final repair and for spare-based changes. The counts, area and the leakage they add are in the run record Spare cells and decoupling. The kit's Liberty has no decap cell, so the power analysis counts none of that leakage. A circuit simulation of the cells (run record Decap cells in simulation) gives 1.7 to 16.5 pW a cell at the typical corner, from gate leakage alone, and 0.56 to 5.36 fF.
 
 Power grid and IR drop
 ----------------------
