@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Picture of a placed DEF with the cells whose names start with a prefix in colour.
+"""Picture of a placed DEF with chosen cells in colour.
 
 Usage: highlight_picture.py DEF PREFIX[,PREFIX...] OUT.png LEF [LEF ...]
-Cells whose names start with a prefix are red, those of the first prefix followed by "tap" blue, macros and blocks
-outlined, all other cells grey. Needs the klayout Python module.
+Cells whose names start with a prefix are red, decap cells blue, macros and blocks outlined, all other cells
+grey. Needs the klayout Python module.
 """
 import re
 import sys
@@ -37,7 +37,7 @@ def main():
     layout = kdb.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    layers = {name: layout.layer(number, 0) for number, name in enumerate(["cell", "macro", "eco", "tap", "die"])}
+    layers = {name: layout.layer(number, 0) for number, name in enumerate(["cell", "macro", "marked", "decap", "die"])}
 
     units = 1000
     with open(def_path) as design:
@@ -52,23 +52,23 @@ def main():
     top.shapes(layers["die"]).insert(kdb.Box(x0, y0, x1, y1))
 
     section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
-    counted = {"eco": 0, "tap": 0}
+    counted = {"marked": 0, "decap": 0}
     for line in section.split(";"):
         match = COMPONENT.search(line.replace("\n", " "))
         if not match:
             continue
         name, master, x, y, orient = match.groups()
-        if master not in size_of or master.startswith(("FILLER", "TAPCELL", "DECAP")):
+        if master not in size_of or master.startswith(("FILLER", "TAPCELL")):
             continue
         width, height = size_of[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         left, bottom = int(x) * 1000 // units, int(y) * 1000 // units
         box = kdb.Box(left, bottom, left + int(width * 1000), bottom + int(height * 1000))
-        if name.startswith(prefixes[0] + "tap"):
-            kind = "tap"
+        if master.startswith("DECAP"):
+            kind = "decap"
         elif name.startswith(prefixes):
-            kind = "eco"
+            kind = "marked"
         elif width > 20 or height > 20:
             kind = "macro"
         else:
@@ -76,7 +76,7 @@ def main():
         if kind in counted:
             counted[kind] += 1
         top.shapes(layers[kind]).insert(box)
-    if not counted["eco"]:
+    if not counted["marked"]:
         raise SystemExit(f"highlight_picture: no cell starts with {prefixes}")
 
     view = lay.LayoutView()
@@ -84,7 +84,7 @@ def main():
     view.set_config("grid-visible", "false")
     index = view.show_layout(layout, False)
     styles = {"die": (0x000000, False), "macro": (0x606060, False), "cell": (0xc8c8c8, True),
-              "eco": (0xd01010, True), "tap": (0x1040d0, True)}
+              "marked": (0xd01010, True), "decap": (0x1040d0, True)}
     for name, (colour, filled) in styles.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layers[name]}/0@{index + 1}"
@@ -97,7 +97,7 @@ def main():
     view.max_hier()
     view.zoom_fit()
     view.save_image(out, 1600, int(1600 * (y1 - y0) / (x1 - x0)))
-    print(f"highlight_picture: {counted['eco']} cells and {counted['tap']} taps in colour")
+    print(f"highlight_picture: {counted['marked']} cells in red and {counted['decap']} decap cells in blue")
 
 
 if __name__ == "__main__":
