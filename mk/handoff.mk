@@ -65,18 +65,22 @@ $(HANDOFF)/calypso_kvc.upf: constraints/calypso_kvc.upf $(TOP_FINAL).odb $(HANDO
 	@tail -1 $(HANDOFF)/log/$(notdir $@).check.log
 	@$(handoff_stamp)
 
-# The kit has one extraction rule file, with no corners in it, so the typical and fast parasitics are copies of
-# the one extraction. kv_core's parasitics, from its own database, go with its netlist for flat timing.
-$(HANDOFF)/calypso_kvc_ss.spef: $(TOP_FINAL).odb flow/handoff.tcl flow/setup.tcl
-	@$(call handoff_layout,$(HANDOFF_ENV) VIEW=spef)
-	@$(handoff_stamp)
+# The parasitics are those that sign-off extracted and timed, one file a corner, copied from its run of each
+# level; the kit has one set of extraction rules, so the three corners' files hold the same values. kv_core's
+# parasitics go with its netlist for flat timing. Without a sign-off run there is no hand-off SPEF.
+SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff
 
-$(HANDOFF)/calypso_kvc_tt.spef $(HANDOFF)/calypso_kvc_ff.spef: $(HANDOFF)/calypso_kvc_ss.spef
+$(HANDOFF)/calypso_kvc_ss.spef: $(SIGNOFF_RUNS)/calypso_kvc/parasitics/SS.spef
 	@$(handoff_copy)
 
-$(HANDOFF)/kv_core.spef: $(KV)/8_eco.odb flow/handoff.tcl flow/setup.tcl
-	@$(call handoff_layout,$(KV_ENV) SDC_FILE= STAGE_IN=$(KV)/8_eco.odb OUTPUT=$@ VIEW=spef)
-	@$(handoff_stamp)
+$(HANDOFF)/calypso_kvc_tt.spef: $(SIGNOFF_RUNS)/calypso_kvc/parasitics/TT.spef
+	@$(handoff_copy)
+
+$(HANDOFF)/calypso_kvc_ff.spef: $(SIGNOFF_RUNS)/calypso_kvc/parasitics/FF.spef
+	@$(handoff_copy)
+
+$(HANDOFF)/kv_core.spef: $(SIGNOFF_RUNS)/kv_core/parasitics/SS.spef
+	@$(handoff_copy)
 
 # timing models, one corner a session
 $(HANDOFF)/calypso_kvc_func_%.lib: $(TOP_FINAL).odb $(HANDOFF)/calypso_kvc_%.spef $(KV)/kv_core_%.lib \
