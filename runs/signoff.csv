@@ -1,18 +1,18 @@
 name,figure,value
 calypso_kvc,bench_vector_cycles,32
-calypso_kvc,cell_area_um2,2432.54
+calypso_kvc,cell_area_um2,2568.34
 calypso_kvc,core_area_um2,27556.2
 calypso_kvc,die_area_um2,28284
-calypso_kvc,excepted_endpoints,1120
+calypso_kvc,excepted_endpoints,1192
 calypso_kvc,exceptions,12
-calypso_kvc,hold_slack_ns,0.007533
+calypso_kvc,hold_slack_ns,0.005904
 calypso_kvc,max_delays_ns,0.909
 calypso_kvc,period_ns,0.909
-calypso_kvc,power_mw,87.9739
-calypso_kvc,setup_slack_ns,0.042726
-calypso_kvc,synth_cells,11601
-calypso_kvc,timed_endpoints,20624
-calypso_kvc,wire_length_um,197731
+calypso_kvc,power_mw,87.9772
+calypso_kvc,setup_slack_ns,0.037809
+calypso_kvc,synth_cells,11534
+calypso_kvc,timed_endpoints,20696
+calypso_kvc,wire_length_um,208341
 calypso_kvc_1_1,bench_vector_cycles,32
 calypso_kvc_1_1,cell_area_um2,2456.72
 calypso_kvc_1_1,core_area_um2,27556.2
@@ -28,15 +28,15 @@ calypso_kvc_1_1,synth_cells,11534
 calypso_kvc_1_1,timed_endpoints,20696
 calypso_kvc_1_1,wire_length_um,199616
 kv_core,bench_vector_cycles,32
-kv_core,cell_area_um2,4086.19
+kv_core,cell_area_um2,4139.03
 kv_core,core_area_um2,16003
 kv_core,die_area_um2,16281.8
 kv_core,excepted_endpoints,0
 kv_core,exceptions,2
-kv_core,hold_slack_ns,0.007626
+kv_core,hold_slack_ns,0.007395
 kv_core,period_ns,0.909
-kv_core,power_mw,46.6303
-kv_core,setup_slack_ns,0.01582
-kv_core,synth_cells,21739
+kv_core,power_mw,46.5655
+kv_core,setup_slack_ns,0.014179
+kv_core,synth_cells,21626
 kv_core,timed_endpoints,26628
-kv_core,wire_length_um,253619
+kv_core,wire_length_um,259748
