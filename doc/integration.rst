@@ -39,7 +39,7 @@ To time through the block's own logic, both netlists are read with their parasit
     read_spef -path u_core kv_core.spef
     read_sdc calypso_kvc_func.sdc
 
-The resolved SDC files are the mode files under ``constraints/`` as the timer reads them on the final netlist. Every port delay is a plain number against the register clock pin whose arrival lies nearest the mean of the block's registers (``-reference_pin``), so a chip flow needs none of the sign-off command's procedures. The files carry no comments, and the reasons for the timing exceptions stay in the mode files. The kit has one set of extraction rules, so the three SPEF files of the top are one extraction, and ``kv_core.spef`` serves every corner too. Sign-off extracts its own parasitics, so slacks timed with the set can differ slightly from those of sign-off.
+The resolved SDC files are the mode files under ``constraints/`` as the timer reads them on the final netlist. Every port delay is a plain number against the register clock pin whose arrival lies nearest the mean of the block's registers (``-reference_pin``), so a chip flow needs none of the sign-off command's procedures. The files carry no comments, and the reasons for the timing exceptions stay in the mode files. The SPEF files are the parasitics that sign-off extracted and timed at each corner, copied from its runs of both levels (from release 1.2; releases 1.0 and 1.1 carried the layout tool's extraction). The kit has one set of extraction rules, so the three files of the top hold the same values, and ``kv_core.spef`` serves every corner too.
 
 ``calypso_kvc.upf`` is ``constraints/calypso_kvc.upf`` with the names of the final netlist. The RTL's clamp enable ``kv_iso_n`` keeps no net of its own after synthesis, so the UPF names the net at QN of the sequencer's ``clamp_open`` register instead, active high. The first two lines of the file name that net and its register.
 
@@ -198,6 +198,27 @@ views                                               in release 1.1
 =================================================== ==================================================================
 
 Chain 35 holds the 12 new flops, between ``u_paging.u_free.count_q[7]`` and ``count_q[8]``, so it is 466 flops long. The order of every chain of the 1.1 top is in ``build/eco/calypso_kvc/scan_chains.txt``.
+
+Release 1.2
+-----------
+
+Release 1.2 lays out both levels again on the RTL of release 1.1, with spare cells and decap (specification, Spare cells and decoupling). The pins, the pin order and the outline are those of release 1.1, and ``make signoff`` fails unless the new LEF equals 1.1's byte for byte. ``make signoff`` writes the 1.2 set to ``build/handoff/``. Against the 1.1 set:
+
+=================================================== ==================================================================
+views                                               in release 1.2
+=================================================== ==================================================================
+``calypso_kvc.lef``                                 unchanged, byte for byte (make fails if it differs)
+``calypso_kvc.upf``                                 the same power intent, the clamp enable's net named as in the new
+                                                    netlist
+``calypso_kvc.gds``                                 changed: new layouts of both levels, with 27 spare clusters in
+                                                    ``kv_core`` and 23 at the top, and decap
+``calypso_kvc.v``, ``kv_core.v``                    changed: the new netlists, spares and decap included
+``calypso_kvc_{ss,tt,ff}.spef``, ``kv_core.spef``   changed: sign-off's own extraction of the new layouts
+``calypso_kvc_{func,kvoff}_{ss,tt,ff}.lib``         changed timing, same pins
+``calypso_kvc_{func,kvoff,shift}.sdc``              changed reference pins, which follow the registers' mean arrival
+=================================================== ==================================================================
+
+The spares are cells of the netlists named ``spare_UNIT_N_KIND_I`` with open outputs and inputs on their cluster's tie nets, and the decap cells (``decap_*``) have no signal pins, so neither has a timing arc or a port. The scan chains keep their ports and clocks; their lengths change with the new placement (longest 456 flops), and ``scan_chains.txt`` of each level gives the order.
 
 Sign-off
 --------
