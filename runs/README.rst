@@ -41,6 +41,10 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `eco_low_mark`_ (taps, LVT)           sign-off    0        0         +7.4       --         --    --
 `eco_low_mark`_ (two more LVT)        sign-off    0        0         +7.2       2          0     20,912
 `release_1_1`_ ECO top                sign-off    0        0         +7.2       2          0     20,912
+`closure_1_2`_ kv_core                sign-off    0        0         +7.4       267        0     11,134
+`closure_1_2`_ top                    sign-off    0        0         +5.9       6          0     21,024
+`release_1_2`_ kv_core                sign-off    0        0         +7.4       267        0     11,134
+`release_1_2`_ top                    sign-off    0        0         +5.9       6          0     21,024
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
@@ -66,3 +70,15 @@ typical-only views, so all of these are estimates.
 .. _release_1_0: release_1_0.rst
 .. _eco_low_mark: eco_low_mark.rst
 .. _release_1_1: release_1_1.rst
+.. _closure_1_2: closure_1_2.rst
+.. _release_1_2: release_1_2.rst
+
+The `spares_decap`_ record gives release 1.2's spare clusters and decap, `decap_cells`_ the decap cells'
+leakage and capacitance in circuit simulation, and `mutants`_ the top's surviving mutants and their tests. The
+release 1.2 rows' overflow counts edges over the adjusted capacity at the route stage's first global route, all
+with free tracks; ``kv_core``'s rose from 22 in release 1.0 to 267, and it still routed with no marker; the
+cause was not looked into.
+
+.. _spares_decap: spares_decap.rst
+.. _decap_cells: decap_cells.rst
+.. _mutants: mutants.rst
