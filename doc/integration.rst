@@ -223,19 +223,20 @@ The spares are cells of the netlists named ``spare_UNIT_N_KIND_I`` with open out
 Sign-off
 --------
 
-Release 1.0 is commit 4606fe7. A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 45 minutes with 8 layout threads and 12 sign-off cores and gave:
+Release 1.2 is commit b729980. A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 1,979 s with 8 layout threads and 10 sign-off cores and gave:
 
 ================================= ================================================================ ==============
 run                               covers                                                           result
 ================================= ================================================================ ==============
 sign-off of ``kv_core``           28 checks, with the release bars                                 SIGNOFF PASS
-sign-off of ``calypso_kvc``       31 checks, with ``kv_core`` as a hardened block and the release  SIGNOFF PASS
-                                  bars
+sign-off of ``calypso_kvc``       32 checks, with ``kv_core`` as a hardened block, the planted     SIGNOFF PASS
+                                  faults and the release bars
 checks of ours                    flat timing of both levels in every mode at SS and FF, with the  pass
                                   clock arrival and kv_core's port budgets; reset from unknown
-                                  state, scan shift, power-down with three seeds, Vt mix
+                                  state, scan shift, power-down with three seeds, Vt mix, spare
+                                  clusters, unit tests, the LEF against release 1.1's
 hand-off set                      the views above, each checked as it was written, and the         written
                                   manifest
 ================================= ================================================================ ==============
 
-The hand-off set in ``build/handoff/`` of that run is the one to integrate. The README gives the measured figures against every target, and the run record Release 1.0 the sign-off report's lines.
+The hand-off set in ``build/handoff/`` of that run is the one to integrate. The README gives the measured figures against every target, and the run record Release 1.2 the sign-off report's lines. Releases 1.0 (commit 4606fe7) and 1.1 (commit 5cbf419) are rebuilt by ``make signoff`` on their own commits.

@@ -30,9 +30,10 @@ behind four hold cells), and the route stage added 849 hold cells against 84 in 
 The tree builder gives the gate in front of ``kv_core`` only a tap near the root, so ``flow/cts.tcl`` now moves
 that gate's clock input to the tree net whose arrival puts ``kv_core``'s registers closest to 10 ps after the
 top's mean. It reads the insertion delay from ``kv_core``'s slow view. On the final layouts the gate sits on
-``clknet_2_0_0_clk`` and the flat check reads the two levels' means 0.1 ps apart at SS (``u_core - top -0.1
-ps``, the layout's extraction), with every port register within 11.3 ps of the flat mean against a limit of
-45.4 ps.
+``clknet_2_0_0_clk`` and the flat check reads the two levels' means 0.1 ps apart at SS on the layout's
+extraction (``u_core - top -0.1 ps``), and 2.7 ps apart on sign-off's in the release run, with every port
+register within 15.6 ps of the flat mean against a limit of 45.4 ps. The tap lands short of the 10 ps aim
+because the gate's own delay and wire change with the net it moves to.
 
 The top's tree depth moved between layouts by up to 55 ps (means of 245 to 299 ps at SS), so a fixed tap would
 not hold; the gate is chosen again on every layout.
@@ -86,7 +87,7 @@ top setup / hold (ps)          +42.5 / +7.2           +37.8 / +5.9
 flat setup / hold (ps)         +24.3 / +7.2           +15.0 / +3.5
 hold cells                     1,811                  2,591 (1,410 and 1,181)
 IR VDD / VDD_KV / VSS (top)    1.07 / 0.81 / 0.88%    1.29 / 0.81 / 0.88%
-IR kv_core                     0.44%                  0.44%
+IR kv_core VDD / VSS           0.42 / 0.44%           0.42 / 0.44%
 power, kv_core / top (mW)      46.6 / 88.0            46.6 / 88.0
 SLVT share                     8.4%                   6.2%
 longest scan chain             466                    456

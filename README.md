@@ -7,12 +7,57 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
 ![calypso_kvc after routing, with kv_core as a block at the north west and the memory column at the east](runs/calypso_kvc_route.png)
 
+Release 1.2
+-----------
+
+Release 1.2 is the block's next base-layer revision: the RTL of release 1.1, laid out again at both levels with spare cells and decap designed in, so that a later fix or small change can be made in the metal layers alone. The low mark of release 1.1 is now part of the sources (`rtl/kvc_regs.v`, with its bench runs, reference model and unit test), and the RTL freeze moved to commit 4b9bb5f, which brought it in, since the layout now starts from that RTL. No other RTL changed. The steps that rebuilt release 1.0 and applied the 1.1 ECO left `make signoff` and the tree with it, because the RTL they start from is gone; the history keeps them, and the sections below say how to rebuild each release.
+
+Each level holds clusters of 22 spare cells (two scan flops, a clock gate, two LVT buffers, fifteen small gates and their tie cells), placed after global placement among each unit's registers so that every register has a cluster within 25 um (`make check-spares` measures it on the final databases). Decap cells stand beside the clock tree and the busiest registers, placed before detailed routing. The specification's section Spare cells and decoupling gives the mix, the placement, the names and how a metal-only change uses them; `runs/spares_decap.rst` has the figures and a picture of each level, and `runs/closure_1_2.rst` the closure of the new layouts.
+
+![kv_core after routing, its spare cells in red and decap in blue](runs/kv_core_spares.png)
+
+Release 1.2 is commit b729980. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars at `kv_core` (28 checks) and `calypso_kvc` (32 checks, the planted faults and the record among them). Every check of ours passed on the final netlists in the same run, the top's hand-off LEF equalled release 1.1's byte for byte (`check-lef-1.1: PASS`), and it wrote the hand-off set (`runs/release_1_2.rst`). It took 1,979 s with 8 layout threads and 10 sign-off cores. The 1.2 figures below come from that run.
+
+What changed for integration: the GDS, both netlists, the SPEF (now sign-off's own extraction), the Liberty models and the resolved SDC files. What did not: the pins, the pin order and the outline (the LEF equals release 1.1's), the register map, the power intent (the UPF only names the clamp enable's net as in the new netlist) and the bump plan. `doc/integration.rst` lists the 1.2 set.
+
+| target | specification | release 1.2 | run |
+|---|---|---|---|
+| function | as release 1.1 | bench passes (sign-off, 16 items at the top) and ten unit tests pass; mutants caught at both levels, the five that survive at the top caught by unit tests and planted as sign-off faults | sign-off `bench`, `mutants`, `faults`; `make unit-tests` |
+| clock | 909 ps at SS, 5% OCV, 27/8 ps uncertainty | kv_core setup +14.2 ps, hold +7.4 ps; top setup +37.8 ps, hold +5.9 ps | sign-off of each level |
+| flat timing, both levels | no negative slack; kv_core's port budgets | worst setup +15.0 ps (func SS), worst hold +3.5 ps (FF); 0 pins beyond the budgets | `make check-flat` |
+| spare cells | clusters of about 20 to 25 cells, 2 to 3% of each level, every register within 25 um | kv_core 27 clusters, 594 cells, 2.33%, worst register 22.0 um; top 23 clusters, 506 cells, 2.47%, worst 20.5 um | `make check-spares` |
+| decap | beside the clock tree and the busiest logic | kv_core 3,363 cells (635 um2), top 1,351 (297 um2); about 45 nW of leakage, which the kit's Liberty does not count | route stage, `runs/spares_decap.rst` |
+| pins and outline | as release 1.1 | LEF equal to release 1.1's | `make check-lef-1.1` |
+| static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core VDD 0.42%, VSS 0.44%; top VDD 1.29%, VDD_KV 0.81%, VSS 0.88% | sign-off `ir` |
+| DRC, LVS | clean | 0 violations and LVS pass at both levels; 28 further draws (0 violations) and a stand-in on the windows they missed (0 violations) cover every window of both dies | sign-off, `--seed` runs, `scripts/drc_standin.py` |
+| scan | chains of about 500 at most | 39 chains, longest 456 flops, shift simulation passes; spare flops off the chains | `make check-scan` |
+| power-down, reset, Vt mix | as release 1.0 | pass on the final netlists, seeds 5, 11 and 17; SLVT 6.2% | `make check-powerdown check-xprop check-slvt` |
+| hold cells | 2,500 (200 um2) | 2,591 (177 um2): kv_core 1,410, top 1,181 | `make hold-classes` |
+| power at the workload | | kv_core 46.6 mW, top with kv_core 88.0 mW | sign-off `power` |
+
+Open in release 1.2:
+- the hold-cell count, 2,591 against the specification's budget of 2,500 (the area, 177 um2, is within its 200 um2); most of the rise over release 1.1 is in kv_core's memory inputs, and its cause is not yet found (`runs/closure_1_2.rst`)
+- nothing of the sign-off limits; `signoff/pending` is empty
+
+Known weaknesses, each with its reason:
+- one surviving mutant (the APB bridge's abort moved off a waiting access) cannot be told apart at the block's ports under the interface; the control unit test catches it at the bridge's pins (`runs/mutants.rst`)
+- the placement equivalence proof judges glitches only on a copy whose scan flops take their scan input from their own data input, since the checker reads the scan mux as a possible pulse even with scan_en held low (`runs/equivalence_pulse.rst`), and that copy leaves out the idle spares, whose tied clock gates the pulse rule rejects (the proof without the pulse rule keeps them and passes), and sign-off's RTL check rests 208 of 19,127 compare points (rotation products) on random cycles
+- the power-down simulation runs three seeds of one power test, whose requests all reach the block while ingress pauses between beats
+- the kit's SRAM views are typical only, and the kit has one set of extraction rules for every corner, so every slack through a memory is an estimate
+- in shift, flat timing takes the clock gates' SE pins as 0, since the timer passes no clock edge through a gate whose SE is held at 1
+- kv_core's layout is built on port budgets 20 ps past an earlier flat run's arrival and signed off on budgets 10 ps past the final one's; each new top layout moves its arrival at single pins and its tree depth, so a new top layout needs the budgets derived again
+- the AXI ready inputs into kv_core stay near critical, since the top's 450 ps input budget leaves kv_core's egress control about 400 ps; a registered ready with a skid buffer would end that (`runs/closure_1_2.rst`)
+- the pass-through keeps about 667 hold cells, one a bit, because the locked min budget of 0 ps at `act_in` leaves each first-stage flop its hold time and the hold uncertainty to cover
+- sign-off's DRC draws rarely pick windows with little signal routing: 28 draws reached 118 of kv_core's 176 windows and 154 of the top's 300, and our own stand-in with the platform's deck checked the other 58 and 146 (0 violations), which leaves 14 rules that the kit's cells break unjudged there, as sign-off does (`runs/release_1_2.rst`)
+- the decap's effect on dynamic drop is not measured, since sign-off's IR check is static, and the kit's Liberty has no decap cell, so its leakage comes from a circuit simulation (`runs/decap_cells.rst`)
+- the hand-off manifest names the commit that wrote each view, not the one that built the layouts under it
+
 Release 1.1
 -----------
 
-Release 1.1 adds a free-list low mark, so that software learns that frames are running short before paging has to wait for one: the register LOW_MARK (0x030) and the sticky bit STATUS.FREE_LOW (interface, Free-list low mark). It was made as a functional ECO on the routed top of release 1.0. The committed RTL and scripts stay those of 1.0, and `make signoff` rebuilds 1.0 first, checking each level's synthesized netlist, final DEF and GDS against the SHA-256 of the 1.0 run. The RTL, bench, model and unit-test change is `eco/low_mark.patch`, which make applies to a copy of the tree in `build/eco/tree`. The patched top is synthesized there as the ECO's equivalence reference, and `flow/calypso_kvc/eco_low_mark.tcl` brings the cones of the new and changed registers into the top's routed database (`runs/eco_low_mark.rst`). The ECO has its own sign-off configuration, `signoff/calypso_kvc_1_1.toml`, with the top's locked limits, `kv_core` as the same hardened block, a frozen table on the 1.0 database and its own goals.
+Release 1.1 adds a free-list low mark, so that software learns that frames are running short before paging has to wait for one: the register LOW_MARK (0x030) and the sticky bit STATUS.FREE_LOW (interface, Free-list low mark). It was made as a functional ECO on the routed top of release 1.0. The committed RTL and scripts stayed those of 1.0, and its `make signoff` rebuilt 1.0 first, checking each level's synthesized netlist, final DEF and GDS against the SHA-256 of the 1.0 run. The RTL, bench, model and unit-test change was `eco/low_mark.patch`, which make applied to a copy of the tree in `build/eco/tree`. The patched top is synthesized there as the ECO's equivalence reference, and `flow/calypso_kvc/eco_low_mark.tcl` brings the cones of the new and changed registers into the top's routed database (`runs/eco_low_mark.rst`). The ECO has its own sign-off configuration, `signoff/calypso_kvc_1_1.toml`, with the top's locked limits, `kv_core` as the same hardened block, a frozen table on the 1.0 database and its own goals.
 
-Release 1.1 is commit 5cbf419. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, rebuilt release 1.0 bit for bit (`check-rebuild-1.0: PASS`), applied the ECO and gave SIGNOFF PASS with the release bars at all three configurations: `kv_core` (28 checks), `calypso_kvc` (31) and `calypso_kvc_1_1` (32, the ECO). Every check of ours passed on the ECO's final netlist in the same run, and it wrote the 1.1 hand-off set (`runs/release_1_1.rst`). It took 2,373 s with 8 layout threads and 12 sign-off cores. The 1.1 figures below come from that run.
+Release 1.1 is commit 5cbf419, and `git checkout 5cbf419` followed by `make signoff SIGNOFF_FLAGS=--release` rebuilds it, release 1.0 first; the make targets named in this section are those of that commit. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, rebuilt release 1.0 bit for bit (`check-rebuild-1.0: PASS`), applied the ECO and gave SIGNOFF PASS with the release bars at all three configurations: `kv_core` (28 checks), `calypso_kvc` (31) and `calypso_kvc_1_1` (32, the ECO). Every check of ours passed on the ECO's final netlist in the same run, and it wrote the 1.1 hand-off set (`runs/release_1_1.rst`). It took 2,373 s with 8 layout threads and 12 sign-off cores. The 1.1 figures below come from that run.
 
 What changed for integration: the top's GDS, netlist, SPEF, Liberty models and resolved SDC files (the constraints' reference pins follow the registers' mean arrival). What did not: `kv_core` and its views, the pins, the outline, the LEF (make checks that it equals 1.0's byte for byte), the UPF and the bump plan. `doc/integration.rst` lists the 1.1 set.
 
@@ -32,19 +77,14 @@ Targets of release 1.1, where they differ from release 1.0's or are its own:
 | power-down, reset, Vt mix | as for 1.0 | pass on the ECO's netlist, seeds 5, 11 and 17; SLVT 8.4% | `make eco-checks` |
 | power at the workload | | top with kv_core 88.0 mW | sign-off `power` |
 
-Open in release 1.1: nothing of the specification; `signoff/pending` is empty. Known weaknesses of the ECO, besides those of 1.0 below:
-- the one-cycle rules of the low mark (a clear against a set, a THRESHOLD write or a frame taken in the cycle of the compare) cannot be seen at the block's ports, so the top-level bench also passes an RTL in which the clear wins; the unit test of the register block checks them, and fails on that RTL and on three others
-- that unit test runs in CI and `make signoff`, while the unit tests of 1.0 under `tests/unit/` have no make target and are run by hand
-- sign-off takes at most 12 bench runs, so the patch gives the two `low_mark` runs the places of the second seeds of `decode` and `numerics`; `tests/run_bench.sh` keeps all 14
-- the changed registers are named by hand in `mk/eco.mk`, and only the ECO's equivalence check shows the list complete; the cones are copied whole, so the ECO adds gates, such as the address decode, that a tool reusing equal logic would not
-- each DRC draw checks a fifth of a die's windows; the five draws of each level placed by their markers on 84 distinct windows of kv_core's 176 and 115 of the top's 300 (`scripts/drc_windows.py`), so part of each die was never checked by the deck
+At release 1.1 nothing of the specification was open. Its own weaknesses: the one-cycle rules of the low mark cannot be seen at the block's ports, so a unit test of the register block checks them (now `make check-unit-low-mark`); the changed registers were named by hand, and the cones were copied whole; and five DRC draws a level had placed windows only by their markers' median. The hand-off GDS and LEF of releases 1.0 and 1.1 have the SHA-256 in `runs/release_hand-off.sha256`.
 
 Release 1.0
 -----------
 
-Release 1.0 is commit 4606fe7. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars (nothing may be open) at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block). Every check of ours passed on the final netlists in the same run, and it wrote the hand-off set (`runs/release_1_0.rst`). It took 45 minutes with 8 layout threads and 12 sign-off cores. Every figure below comes from that run.
+Release 1.0 is commit 4606fe7, and `git checkout 4606fe7` followed by `make signoff SIGNOFF_FLAGS=--release` rebuilds it. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars (nothing may be open) at both levels, `kv_core` (28 checks) and `calypso_kvc` (31 checks, `kv_core` as a hardened block). Every check of ours passed on the final netlists in the same run, and it wrote the hand-off set (`runs/release_1_0.rst`). It took 45 minutes with 8 layout threads and 12 sign-off cores. Every figure below comes from that run.
 
-RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which has not changed since. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core), which the top's sign-off holds as a goal.
+RTL freeze was declared at commit fddc51b, on the RTL of commit 2416a5c, which did not change for releases 1.0 and 1.1. The outline is fixed at 191.16 x 147.96 um (28,284 um2 of die, 189.00 x 145.80 um of core), which the top's sign-off holds as a goal.
 
 Closed:
 - specification, interface, integration notes and design review (`doc/`), the paging protocol's model check (`make model`)
@@ -56,22 +96,10 @@ Closed:
 - flat timing across both levels in every mode at SS and FF with the clock arrival of both levels' registers; the four-state reset, scan shift, power-down (three seeds, power-down after beats 0, 1, 12 and 31) and Vt-mix checks on the final netlists
 - the hand-off set for chip integration (`make handoff`, the last step of `make signoff`), each view checked as it is written, with a manifest
 
-Open:
-- nothing of the specification; `signoff/pending` is empty
+At release 1.0 nothing of the specification was open. Those of its known weaknesses that still hold are in release 1.2's list above.
 
-Known weaknesses, each with its reason:
-- five mutants survive at the top: four change nothing at any port (a close flag read only on the last beat, the partition's clock running while it is held in reset, a queue flag masked by the stage-page credits, a rotation stage's test enable) and one only delays an APB access by a `clk` cycle, which the interface allows
-- the placement equivalence proof judges glitches only on a copy whose scan flops take their scan input from their own data input, since the checker reads the scan mux as a possible pulse even with scan_en held low (`runs/equivalence_pulse.rst`), and sign-off's RTL check rests 208 of 19,127 compare points (rotation products) on random cycles
-- the power-down simulation runs three seeds of one power test, whose requests all reach the block while ingress pauses between beats
-- the kit's SRAM views are typical only, and the kit has one set of extraction rules for every corner, so every slack through a memory is an estimate
-- in shift, flat timing takes the clock gates' SE pins as 0, since the timer passes no clock edge through a gate whose SE is held at 1
-- kv_core's layout is built on the port budgets from an earlier flat run and signed off on those from the final one, because the top's arrival at single pins moved by up to 96 ps between two layouts; a new top layout needs the budgets derived again
-- the pass-through keeps 665 hold cells, about one a bit, because the locked min budget of 0 ps at `act_in` leaves each first-stage flop its hold time and the hold uncertainty to cover
-- the hand-off set's parasitics come from the layout tool's extraction and not from sign-off's, and its manifest names the commit that wrote each view, not the one that built the layouts under it
-- the hand-off's LEF and Liberty checks have not been run on a bad input
-
-Targets and results
--------------------
+Targets and results of release 1.0
+----------------------------------
 
 Figures come from the release run above; `runs/release_1_0.rst` has its report lines, `runs/README.rst` the run table and `runs/checks.rst` the checks of ours.
 
@@ -111,6 +139,11 @@ Documents
 | `runs/release_1_0.rst` | release 1.0's run: sign-off report lines of both levels, the checks of ours and the hand-off set |
 | `runs/eco_low_mark.rst` | the ECO of release 1.1: cause and fix of its timing, cells added and removed, figures before and after |
 | `runs/release_1_1.rst` | release 1.1's run: sign-off report lines of all three configurations, the checks of ours on the ECO's netlist, the further DRC draws and the 1.1 hand-off set |
+| `runs/spares_decap.rst` | release 1.2's spare clusters and decap: counts, places, the worst register, pictures of both levels |
+| `runs/closure_1_2.rst` | closure of the 1.2 layouts: pins, clock balance, port budgets, the AXI ready paths, figures before and after |
+| `runs/decap_cells.rst` | leakage and capacitance of the decap cells in circuit simulation |
+| `runs/mutants.rst` | the mutants that survive at the top, the unit tests that catch them and their planted faults |
+| `runs/release_1_2.rst` | release 1.2's run: sign-off report lines of both levels, the checks of ours, the DRC draws and the 1.2 hand-off set |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 Building and testing
@@ -120,15 +153,18 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, release 1.1's bench and the low mark's unit test on the patched copy, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 997 s on a clean clone of commit 5cbf419 with an empty HOME, beside the release run and two DRC runs (543 s at release 1.0's commit on an idle machine) |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 454 s on a clean clone of commit c79004c with an empty HOME, beside DRC draws |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
-| `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, the reset, scan, power-down, Vt and hold class checks on the final netlists, flat timing, the hand-off views and the check that release 1.0 came out bit for bit; then release 1.1's ECO, its sign-off with the same checks of ours on its netlist (in the patched copy, with its bench and the low mark's unit test), its flat timing and hand-off set (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make eco-layout eco-gds eco-handoff` | release 1.1: the patched copy and its synthesis in `build/eco/`, the ECO on the top's routed database, its GDS and the 1.1 hand-off set in `build/eco/handoff/` |
-| `make check-rebuild-1.0 check-low-mark-unit eco-checks eco-check-flat` | the SHA-256 of release 1.0's netlists, DEFs and GDS; the low mark's unit test; the checks of ours and flat timing on the ECO's netlist |
+| `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, the reset, scan, power-down, Vt, hold class and spare checks and the unit tests on the final netlists, flat timing, the hand-off views and the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make unit-tests` | the ten unit tests under `tests/unit/`, each also as `make check-unit-NAME` |
+| `make check-spares spare-pictures` | the spare clusters on each level's final database, with their lists beside the layout, and a picture of each level with spares and decap in colour |
+| `make check-lef-1.1` | the top's hand-off LEF against release 1.1's SHA-256 |
+| `make check-flat-layout` | flat timing on the layout's own extraction, without a sign-off run |
 | `make handoff` | the block's views for chip integration in `build/handoff/` (GDS, LEF, UPF, Liberty for both power states at SS, TT and FF, netlists and SPEF of both levels, resolved SDC, and a manifest with each file's SHA-256 and commit) |
 | `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core`, the latter also with the pulse rule on a copy |
 | `make model` | the two Murphi models of the paging protocol (outside CI) |
-| `make check-xprop check-scan check-powerdown check-slvt check-flat` | the project's own checks (`mk/checks.mk`) |
+| `make check-xprop check-scan check-powerdown check-slvt check-flat` | the project's own checks (`mk/checks.mk`); sign-off's faults plant a bad input for each (`signoff/faults_checks.toml`) |
 | `make hold-classes` | hold cells of each level's final database by the class of path they mend |
-| `python3 scripts/derive_budgets.py build/checks/flat --source RUN` | kv_core's port budgets from the flat check's tables (`--layout` for the budgets its layout is built on) |
+| `python3 scripts/derive_budgets.py build/checks/flat --source RUN` | kv_core's port budgets from the flat check's tables (`--layout` for the budgets its layout is built on, 20 ps past the flat arrival where sign-off's are 10) |
+| `python3 scripts/drc_windows.py LABEL=FOLDER ...` | the windows that each sign-off DRC draw checked, from its clips, and the die's windows never drawn |
