@@ -168,3 +168,4 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `make hold-classes` | hold cells of each level's final database by the class of path they mend |
 | `python3 scripts/derive_budgets.py build/checks/flat --source RUN` | kv_core's port budgets from the flat check's tables (`--layout` for the budgets its layout is built on, 20 ps past the flat arrival where sign-off's are 10) |
 | `python3 scripts/drc_windows.py LABEL=FOLDER ...` | the windows that each sign-off DRC draw checked, from its clips, and the die's windows never drawn |
+| `python3 scripts/drc_standin.py` | the platform's DRC deck on clips of named windows, or of those a coverage file shows undrawn (see its usage line) |
