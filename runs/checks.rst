@@ -401,6 +401,10 @@ kvoff at SS alone (38 s). In func, the layout's own extraction puts 25 of kv_cor
 is signed off against (``cfg_flush`` late 183.4 ps over the budget of 146, for one), so that mode fails on a
 clean copy and can't carry the fault. Sign-off's parasitics were not tried here.
 
-``make check-lef-1.1`` has no fault, because it fails on a clean copy: this layout's hand-off LEF is not release
-1.1's, and its pins lie on other layers and at other places. The manifest and the hand-off step of
+``make check-lef-1.1`` had no fault at first, because it failed on a clean copy: that layout's hand-off LEF was
+not release 1.1's, its pins on other layers and at other places. Once the top's floorplan placed the pins as
+release 1.1 has them, the check passed, and a fifteenth fault (``lef_1_1_pin_moved``) moves ``act_in[0]`` by two
+tracks in the top's final database; in the release 1.2 run sign-off's faults check passed 20 of 20 items, this
+one among them. With sign-off's parasitics in the release run, flat timing in func also passed with 0 ports beyond
+the budgets. The manifest and the hand-off step of
 ``make signoff`` keep the bad inputs recorded above and have no fault either.
