@@ -130,7 +130,7 @@ offset  name          access reset      fields
 ======= ============= ====== ========== ======================================================================
 0x000   ID            RO     0x4B564301 block identifier
 0x004   CTRL          RW     0          [0] KV_ON: 1 requests VDD_KV up, 0 requests it down; [8] FLUSH: write 1 to close every open page, reads 0
-0x008   STATUS        RO/W1C 0          [1:0] POWER: 0 OFF, 1 UP, 2 ON, 3 DOWN; [4] INIT_DONE; [5] KV_IDLE; [8] FRAMING (W1C); [9] AXI_ERROR (W1C); [10] FREE_LOW (W1C, from release 1.1)
+0x008   STATUS        RO/W1C 0          [1:0] POWER: 0 OFF, 1 UP, 2 ON, 3 DOWN; [4] INIT_DONE; [5] KV_IDLE; [8] FRAMING (W1C); [9] AXI_ERROR (W1C); [10] FREE_LOW (W1C, from release 1.1); [11] REFUSED (W1C, from release 1.3)
 0x00C   POOL_BASE     RW     0          [31:11] base of the frame pool; [10:0] read as zero
 0x010   BIAS          RW     0          [4:0] KEY_BIAS, [12:8] VALUE_BIAS, exponent bias of the group scale
 0x014   IDLE          RW     256        [15:0] cycles without a vector of a kind after which that kind's open page closes; 0 never closes
@@ -155,6 +155,19 @@ FREE_LOW is set at the end of every ``clk`` cycle in which FREE_COUNT is less th
 For example, with THRESHOLD at 16, the lookup that takes the 1,009th frame brings FREE_COUNT from 16 to 15, and FREE_LOW reads 1 one cycle after FREE_COUNT reads 15. Releases that bring FREE_COUNT back to 16 or more do not clear it, but a clearing write after that does.
 
 A write of LOW_MARK lands in the ``clk`` cycle in which the register block takes the access, which is some cycle within its APB transfer, since the transfer crosses from ``pclk``. The compare in that cycle still uses the old THRESHOLD, and from the next cycle the new one. Both LOW_MARK and FREE_LOW are on VDD, so they keep their values through OFF, UP and DOWN and while VDD_KV is off. Both are reset by ``rst_n`` alone.
+
+Refusal record
+~~~~~~~~~~~~~~
+
+Release 1.3 adds STATUS.REFUSED, a sticky record of refused accesses, for software that issues posted APB writes behind an interconnect that does not carry ``apb_slverr`` back to the processor. Without it, such software learns of a refused write (a PT_ENTRY write with VALID high to an entry that a lookup has just mapped, say) only by reading the register back. In releases 1.0 to 1.2 STATUS[11] reads zero.
+
+REFUSED is set at the end of every ``clk`` cycle in which the register block answers an access with an error, and reads 1 from the next cycle. The register block refuses an access to an offset that is not listed (a read or a write), a PT_ENTRY write with VALID high to an entry that is already valid, and a RELEASE write into a full free list (1,024 frames), and no other access. A read of RELEASE returns 0 without an error. REFUSED stays set until software writes 1 to STATUS[11], and a write of 0 there has no effect. A write of STATUS clears only the fields whose bits it sets, so a clear of REFUSED leaves FRAMING, AXI_ERROR and FREE_LOW as they are, and the other way round.
+
+The APB bridge refuses some transfers on its own, and those never set REFUSED. A transfer that starts during ``presetn``, or before the ``clk`` side is out of ``rst_n`` and initialized (INIT_DONE), ends with ``apb_slverr`` in its first cycle and never reaches the register block. A transfer cut by ``rst_n`` ends with ``apb_slverr`` once the bridge sees the ``clk`` side go down, and whatever it did in the register block before the cut, ``rst_n`` clears REFUSED. Software that posts writes should therefore read INIT_DONE as 1 after ``rst_n`` before it posts, and post nothing during ``presetn``, since such a write is lost without a record.
+
+A transfer to PT_ENTRY, PT_FILLED or a RELEASE write that the bridge drops while the register block is still waiting for paging (``presetn`` during the wait) is abandoned. APB sees ``apb_slverr`` at once. Paging may still answer the access, in the cycle in which the request falls or in the one after it, and REFUSED is set if that answer is a refusal. It is unchanged if the access is not answered or is answered without an error. A refused access has no effect, so REFUSED is its only record, and an abandoned access that took effect shows in PT_ENTRY or RELEASE_COUNT.
+
+REFUSED lives on VDD, so it keeps its value through OFF, UP and DOWN and while VDD_KV is off. It is reset by ``rst_n`` alone, to 0; ``presetn`` leaves it as it is.
 
 Memory layout
 -------------
@@ -230,6 +243,10 @@ CTRL.KV_ON changed during UP or DOWN                        the transition compl
 clear of FREE_LOW while FREE_COUNT < THRESHOLD              the set wins: FREE_LOW stays 1 (from release 1.1)
 LOW_MARK write in a cycle in which FREE_COUNT changes       that cycle compares the old THRESHOLD with the old FREE_COUNT, the next cycle the new with the new (from release 1.1)
 a frame taken or released in the cycle of the compare       the compare uses FREE_COUNT from before the change, which counts from the next cycle (from release 1.1)
+refusal and a clear of REFUSED in one cycle                  the refusal wins and REFUSED stays 1. The register bus carries one access at a time, and a clearing write is answered without an error, so the two cannot meet at the ports and the rule holds for the register block alone (from release 1.3)
+refusal in the first ``clk`` cycle after ``rst_n`` ends      cannot happen at the ports, since no access reaches the register block until INIT_DONE. The register block takes ``rst_n`` through a register, so in any cycle in which its reset is still asserted the reset wins and REFUSED stays 0 (from release 1.3)
+refusal in the first ``clk`` cycle after ``presetn`` ends    cannot happen. The only refusal tied to ``presetn`` is that of an abandoned access, which paging answers while ``presetn`` is still low, and a new transfer reaches the ``clk`` side at least three ``pclk`` cycles after ``presetn`` ends (from release 1.3)
+access abandoned by the bridge (``presetn`` during a wait)   REFUSED is set if paging answers the access with a refusal as its request falls or in the cycle after, and is unchanged otherwise (from release 1.3)
 =========================================================== =====================================================================
 
 Power states
@@ -254,8 +271,8 @@ Resets
 ======================= ==================================================================================================
 reset                   effect
 ======================= ==================================================================================================
-``rst_n`` alone         the whole ``clk`` domain, and the AXI port with it, since ``rst_n`` is that interface's reset and the memory fabric must be reset with it: registers to their reset values (LOW_MARK and FREE_LOW to 0 as well, even where a set falls in the same cycle), power state OFF, page table invalid, pages in flight lost, free list reloaded with frames 0 to 1,023 (about 260 cycles, until INIT_DONE); frames software held before are void. An APB transfer under way or started before INIT_DONE ends with ``apb_slverr``, and a cut transfer's effect may or may not have happened
-``presetn`` alone       the APB bridge alone; a transfer under way is dropped, and the ``clk`` side abandons an access that was waiting for an entry, without acknowledging it. Registers and traffic are unaffected, LOW_MARK and FREE_LOW included
+``rst_n`` alone         the whole ``clk`` domain, and the AXI port with it, since ``rst_n`` is that interface's reset and the memory fabric must be reset with it: registers to their reset values (LOW_MARK, FREE_LOW and REFUSED to 0 as well, even where a set falls in the same cycle), power state OFF, page table invalid, pages in flight lost, free list reloaded with frames 0 to 1,023 (about 260 cycles, until INIT_DONE); frames software held before are void. An APB transfer under way or started before INIT_DONE ends with ``apb_slverr``, and a cut transfer's effect may or may not have happened
+``presetn`` alone       the APB bridge alone; a transfer under way is dropped, and the ``clk`` side abandons an access that was waiting for an entry, without acknowledging it. Registers and traffic are unaffected, LOW_MARK, FREE_LOW and REFUSED included
 partition reset         only through the sequencer, in UP and DOWN, when the partition is idle
 ======================= ==================================================================================================
 
