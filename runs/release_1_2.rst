@@ -127,7 +127,8 @@ on the south edge. The draws rarely pick windows with little signal routing: in 
 windows wholly over ``kv_core`` were drawn. The memories are empty cells in the GDS, so a check of those windows
 sees only the wires and straps over them.
 
-A stand-in of our own covers the windows that no draw reached: ``scripts/drc_standin.py`` runs the ASAP7
+A stand-in of our own covered the windows that no draw reached: ``scripts/drc_standin.py`` (commit 202e399, since
+taken out of the tree, because it repeats a check that sign-off makes) ran the ASAP7
 platform's DRC deck on flat clips of exactly those windows (every shape within 1 um of the window, and tap cells
 within 31 um for the latch-up rule) and judges the markers that touch the window. Like sign-off's draws, it
 counts and does not judge the 14 rules that the kit's own cells and vias break in every passing draw (GATE.S.1,

@@ -29,7 +29,7 @@ What changed for integration: the GDS, both netlists, the SPEF (now sign-off's o
 | decap | beside the clock tree and the busiest logic | kv_core 3,363 cells (635 um2), top 1,351 (297 um2); about 45 nW of leakage, which the kit's Liberty does not count | route stage, `runs/spares_decap.rst` |
 | pins and outline | as release 1.1 | LEF equal to release 1.1's | `make check-lef-1.1` |
 | static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core VDD 0.42%, VSS 0.44%; top VDD 1.29%, VDD_KV 0.81%, VSS 0.88% | sign-off `ir` |
-| DRC, LVS | clean | 0 violations and LVS pass at both levels; 28 further draws (0 violations) and a stand-in on the windows they missed (0 violations) cover every window of both dies | sign-off, `--seed` runs, `scripts/drc_standin.py` |
+| DRC, LVS | clean | 0 violations and LVS pass at both levels; 28 further draws, 0 violations, reached 118 of kv_core's 176 windows and 154 of the top's 300 | sign-off, `--seed` runs |
 | scan | chains of about 500 at most | 39 chains, longest 456 flops, shift simulation passes; spare flops off the chains | `make check-scan` |
 | power-down, reset, Vt mix | as release 1.0 | pass on the final netlists, seeds 5, 11 and 17; SLVT 6.2% | `make check-powerdown check-xprop check-slvt` |
 | hold cells | 2,500 (200 um2) | 2,591 (177 um2): kv_core 1,410, top 1,181 | `make hold-classes` |
@@ -48,7 +48,7 @@ Known weaknesses, each with its reason:
 - kv_core's layout is built on port budgets 20 ps past an earlier flat run's arrival and signed off on budgets 10 ps past the final one's; each new top layout moves its arrival at single pins and its tree depth, so a new top layout needs the budgets derived again
 - the AXI ready inputs into kv_core stay near critical, since the top's 450 ps input budget leaves kv_core's egress control about 400 ps; a registered ready with a skid buffer would end that (`runs/closure_1_2.rst`)
 - the pass-through keeps about 667 hold cells, one a bit, because the locked min budget of 0 ps at `act_in` leaves each first-stage flop its hold time and the hold uncertainty to cover
-- sign-off's DRC draws rarely pick windows with little signal routing: 28 draws reached 118 of kv_core's 176 windows and 154 of the top's 300, and our own stand-in with the platform's deck checked the other 58 and 146 (0 violations), which leaves 14 rules that the kit's cells break unjudged there, as sign-off does (`runs/release_1_2.rst`)
+- sign-off's DRC draws sample the die and favour windows that hold signal wires: 28 draws reached 118 of kv_core's 176 windows and 154 of the top's 300, and the other 58 and 146, mostly over the memories and over kv_core at the top, were never drawn (`runs/release_1_2.rst`)
 - the decap's effect on dynamic drop is not measured, since sign-off's IR check is static, and the kit's Liberty has no decap cell, so its leakage comes from a circuit simulation (`runs/decap_cells.rst`)
 - the hand-off manifest names the commit that wrote each view, not the one that built the layouts under it
 
@@ -168,4 +168,3 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `make hold-classes` | hold cells of each level's final database by the class of path they mend |
 | `python3 scripts/derive_budgets.py build/checks/flat --source RUN` | kv_core's port budgets from the flat check's tables (`--layout` for the budgets its layout is built on, 20 ps past the flat arrival where sign-off's are 10) |
 | `python3 scripts/drc_windows.py LABEL=FOLDER ...` | the windows that each sign-off DRC draw checked, from its clips, and the die's windows never drawn |
-| `python3 scripts/drc_standin.py` | the platform's DRC deck on clips of named windows, or of those a coverage file shows undrawn (see its usage line) |
