@@ -13,6 +13,21 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set mix {tielo 1 tiehi 1 inv1 2 inv2 1 nand2 2 nor2 2 nand3 1 and2 1 or2 1 aoi22 1 oai22 1 ao22 2 xor2 1 buf2 1
     buf4 1 sdff 2 icg 1}
 
+# Spares that a metal-only change has used, with their new function (cell,cluster,master,function); without
+# the list every spare must be idle.
+set listed [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set file [open $::env(USED_SPARES)]
+    gets $file
+    while {[gets $file line] >= 0} {
+        if {![regexp {^([^,]+),([^,]+),([^,]+),"?([^"]*)"?$} $line -> cell cluster master function]} {
+            error "spares: cannot read the line '$line' of $::env(USED_SPARES)"
+        }
+        dict set listed $cell $function
+    }
+    close $file
+}
+
 set failures {}
 proc fail {text} {
     lappend ::failures $text
@@ -47,6 +62,81 @@ if {![llength $registers]} {
     fail "no register in the database"
 }
 
+# a spare whose pins reach anything but its cluster's ties
+proc spare_used {inst cluster} {
+    foreach term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 1 }
+        } elseif {[$net getName] ni [list ${cluster}_lo ${cluster}_hi]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# a used spare is checked like any other cell: listed with its function, dont_touch cleared, every input driven,
+# its output loaded, on the supply, and a flop clocked by a clock net and scanned
+proc check_used {inst cluster kind} {
+    set name [$inst getName]
+    if {![dict exists $::listed $name]} {
+        fail "$cluster: $name is used but not listed with a function"
+        set function "?"
+    } else {
+        set function [dict get $::listed $name]
+    }
+    if {[$inst isDoNotTouch]} {
+        fail "$cluster: used $name is still dont_touch"
+    }
+    foreach term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        set net [$term getNet]
+        set pin [$mterm getName]
+        if {[$mterm getSigType] eq "POWER"} {
+            if {$net eq "NULL" || [$net getName] ne $::supply} {
+                fail "$cluster: used $name is not powered from $::supply"
+            }
+            continue
+        }
+        if {[$mterm getSigType] eq "GROUND"} continue
+        if {$net eq "NULL"} {
+            fail "$cluster: used $name/$pin is open"
+            continue
+        }
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                fail "$cluster: used $name/$pin drives nothing"
+            }
+            continue
+        }
+        set driven 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driven 1 }
+        }
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} { set driven 1 }
+        }
+        if {!$driven} {
+            fail "$cluster: used $name/$pin is on [$net getName], which nothing drives"
+        }
+        if {$kind eq "sdff" && $pin eq "CLK" && [$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+            fail "$cluster: used flop $name is clocked from [$net getName], not a clock net"
+        }
+        if {$kind eq "sdff" && $pin in {SE SI} && [$net getName] in [list ${cluster}_lo ${cluster}_hi]} {
+            fail "$cluster: used flop $name has $pin tied, outside the scan chains"
+        }
+    }
+    lappend ::used_rows [format "%s,%s,%s,%s,\"%s\"" $name $cluster $kind [[$inst getMaster] getName] $function]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend ::registers $inst
+    }
+}
+
+set used_rows {}
+
 # each cluster: its mix, ties of its own, outputs open, gates held, supply, place
 set places [dict create]
 set spare_count 0
@@ -58,6 +148,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set counts [dict create]
     set xs {}
     set ys {}
+    set cluster_used 0
     foreach member $members {
         lassign $member kind inst
         dict incr counts $kind
@@ -65,6 +156,14 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
         lappend cell_rows [format "%s,%s,%s,%s,%.2f,%.2f" [$inst getName] $cluster $kind [[$inst getMaster] getName] $x $y]
         lappend xs $x
         lappend ys $y
+        if {$kind ni {tielo tiehi} && [spare_used $inst $cluster]} {
+            set cluster_used 1
+            check_used $inst $cluster $kind
+            continue
+        }
+        if {[dict exists $listed [$inst getName]]} {
+            fail "$cluster: [$inst getName] is listed as used but is idle"
+        }
         set master_name [[$inst getMaster] getName]
         if {![string match SDF* $master_name] && ![$inst isDoNotTouch]} {
             fail "$cluster: [$inst getName] is not dont_touch"
@@ -108,11 +207,19 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     if {$spread > $spread_limit_um} {
         fail [format "%s: cells spread over %.1f um" $cluster $spread]
     }
-    dict set places $cluster [list $cx $cy]
+    if {!$cluster_used} {
+        dict set places $cluster [list $cx $cy]
+    }
     lappend rows [list $cluster $cx $cy $spread [llength $members] "${cluster}_lo ${cluster}_hi"]
 }
 
-# the cluster nearest to each register
+dict for {name function} $listed {
+    if {[lsearch -glob $used_rows "$name,*"] < 0} {
+        fail "$name is listed as used but was not found in use"
+    }
+}
+
+# the wholly idle cluster nearest to each register
 set worst_distance -1
 set worst_register ""
 set worst_cluster ""
@@ -152,9 +259,20 @@ puts $file "cell,cluster,kind,master,x_um,y_um"
 puts $file [join $cell_rows "\n"]
 close $file
 
+if {[llength $used_rows]} {
+    set file [open [file rootname $output]_used.csv w]
+    puts $file "cell,cluster,kind,master,function"
+    puts $file [join $used_rows "\n"]
+    close $file
+    foreach row $used_rows {
+        puts "spares: used $row"
+    }
+}
+
 set share [expr {$instances ? 100.0 * $spare_count / $instances : 0}]
-puts [format "spares %s: %d clusters, %d cells, %.2f%% of %d placed instances; worst register %s, %.1f um from %s" \
-    [$block getName] [dict size $clusters] $spare_count $share $instances $worst_register $worst_distance $worst_cluster]
+puts [format "spares %s: %d clusters (%d wholly idle), %d cells (%d used), %.2f%% of %d placed instances; worst register %s, %.1f um from %s" \
+    [$block getName] [dict size $clusters] [dict size $places] $spare_count [llength $used_rows] $share $instances \
+    $worst_register $worst_distance $worst_cluster]
 foreach text [lrange $failures 0 9] {
     puts "spares: $text"
 }

@@ -221,7 +221,11 @@ def main():
                         help="the --out folder of a drc draw, oldest first, all of one die")
     parser.add_argument("--def", dest="def_path", help="DEF giving DIEAREA (default: each draw's layout/final.def)")
     parser.add_argument("--csv", help="write one row a window, with a column a draw")
+    parser.add_argument("--nets", help="file of rerouted nets: the windows their wire crosses must all be drawn")
+    parser.add_argument("--layout", help="the DEF whose wiring of --nets is read")
     arguments = parser.parse_args()
+    if bool(arguments.nets) != bool(arguments.layout):
+        parser.error("--nets and --layout go together")
 
     draws = []
     try:
@@ -267,7 +271,58 @@ def main():
     if arguments.csv:
         write_csv(arguments.csv, grid, draws)
         print(f"\ncoverage written to {arguments.csv}")
+
+    if arguments.nets:
+        try:
+            needed = crossed_windows(arguments.layout, pathlib.Path(arguments.nets).read_text().split(), grid)
+        except (Unreadable, OSError) as error:
+            print(f"drc_windows: {error}", file=sys.stderr)
+            return 1
+        undrawn = sorted(needed - covered)
+        print(f"\nwindows crossed by the {len(pathlib.Path(arguments.nets).read_text().split())} rerouted nets: "
+              f"{len(needed)}, drawn {len(needed) - len(undrawn)}")
+        for column, row in sorted(needed, key=lambda window: (window[1], window[0])):
+            box = grid.box(column, row)
+            draws_in = [draw["label"] for draw in draws if (column, row) in draw["windows"]]
+            print(f"  window {column},{row} (x {box.left:.2f} to {box.right:.2f}, y {box.bottom:.2f} to "
+                  f"{box.top:.2f} um): {', '.join(draws_in) if draws_in else 'never drawn'}")
+        if undrawn:
+            print(f"drc_windows: FAIL: {len(undrawn)} windows crossed by rerouted nets never drawn")
+            return 1
+        print("drc_windows: PASS: every window crossed by a rerouted net was drawn")
     return 0
+
+
+def crossed_windows(def_path, names, grid):
+    """Windows that the wiring of the named nets reaches, from their segments, vias and patches in the DEF."""
+    text = pathlib.Path(def_path).read_text(errors="replace")
+    scale = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        raise Unreadable(f"{def_path}: no NETS section")
+    entries = {}
+    for entry in re.split(r"(?m)^(?=\s*- )", nets.group(1)):
+        if entry.strip():
+            entries[entry.split()[1]] = entry
+    windows = set()
+    for name in names:
+        if name not in entries or "+ ROUTED" not in entries[name]:
+            raise Unreadable(f"{def_path}: net {name} is missing or unrouted")
+        route = entries[name].split("+ ROUTED", 1)[1]
+        for part in re.split(r"\bNEW\b", route):
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", part):
+                last_x, last_y = points[-1] if points else (None, None)
+                points.append((last_x if x == "*" else int(x) / scale, last_y if y == "*" else int(y) / scale))
+            if not points:
+                raise Unreadable(f"{def_path}: unread wiring of {name}: {part.strip()[:60]}")
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            box = db.DBox(min(xs), min(ys), max(xs), max(ys))
+            for column, row in grid.windows():
+                if grid.box(column, row).touches(box):
+                    windows.add((column, row))
+    return windows
 
 
 if __name__ == "__main__":
