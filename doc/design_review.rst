@@ -232,3 +232,88 @@ The specification's section Spare cells and decoupling was reviewed later agains
      - minor
      - Fixed in part: the check of the final database writes ``spares_cells.csv``, one row a spare (cell, cluster, kind, master, place), beside the cluster list; ``make signoff`` runs it.
      - ``make check-spares``
+
+Refusal record
+--------------
+
+Release 1.3's STATUS.REFUSED (interface, Refusal record) was reviewed before the metal-only change was drawn on release 1.2's routed top, by an engineer who wrote neither the text nor the register change. The text and the change were read against the register block, the APB bridge, paging and the top's resets, and the change was mapped onto the spare clusters of the routed top. The nets that the mapping taps were found in the routed netlist, and their cones were evaluated against the RTL's expressions on 20,000 random register states with no mismatch. The review itself ran no simulation, timing or proof. The fix column gives what was done about each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF1
+     - The change sets STATUS[11], but the reference model fails any STATUS read with a bit set above bit 10. The bench refuses a RELEASE into the full list and then reads STATUS, so the regression fails at its first such read, and no test covers REFUSED.
+     - medium
+     - Fixed: the model keeps REFUSED (set by the register block's refusals, left alone by the bridge's own, possibly set after a transfer dropped by ``presetn``, cleared by a write of bit 11) and checks it on every STATUS read. A bench test and a unit test of the register block cover it, the latter with the refusal in the abort cycle, refusal and clear in one cycle, and a refusal in a reset cycle.
+     - bench ``refused`` (seeds 15, 16), ``make check-unit-refused``
+   * - RF2
+     - The routed netlist has no net named ``bus_ack`` or ``bus_err``. The bridge's capture enable (``c_state`` is WAIT and ``bus_ack``) looks like the answer but leaves out the abort cycle, so a change tapped there would miss the refusal of an abandoned access.
+     - medium
+     - Fixed: the change taps nets that match the RTL exactly, ``_04748_`` (not ``bus_ack``) and ``_11151_`` (``bus_err``) among them, and the script stops if a tap's driver is not the one of release 1.2. Copies of the reset, of ``bus_write`` and of ``bus_wdata[11]`` are found by query behind their buffers.
+     - equivalence of the ECO's netlist to the patched synthesis
+   * - RF3
+     - Whether one cluster can build the bit. The spare flop has QN only and no reset, so the reset and the hold both go into D.
+     - minor
+     - One cluster suffices, and the change keeps the flag at QN (D is the next flag inverted), which takes five cells of ``spare_regs_1``: an inverter, a NAND2, an AOI22, an OR2 and the flop. The read bit's AND2 and AO22 come from ``spare_apb_1`` beside the response register, as proposed, since a round trip through ``spare_regs_1`` left the ``pclk`` to ``clk`` bound of that path 0.3 ps of slack at layout.
+     - timing of the ECO's database
+   * - RF4
+     - The flow could not take a metal-only change: the spare check fails any used cluster, the top's ECO stage repairs and moves cells, and equivalence is proved for ``kv_core`` alone.
+     - medium
+     - Fixed: a stage of its own reconnects pins and routes only the touched nets, holding every other wire, and a route diff holds it to those nets and to M1 to M4. The spare check reads the list of used spares and checks them like other cells. Sign-off's equivalence of the ECO's configuration, and a proof of our own, compare the top with the patched synthesis.
+     - ``make check-spares`` on the ECO's database, sign-off ``equiv`` and ``frozen``
+   * - RF5
+     - Clock, scan and supply of the used flop, whose pins sit on the tie net.
+     - minor
+     - The flop takes ``clknet_leaf_38_clk``, the leaf of the register block's nearby registers, their scan enable, and follows ``idle_cycles_q[9]`` in chain 35, which grows from 456 to 457 flops. ``spare_regs_1`` is a top cluster on VDD.
+     - scan, floorplan and flat timing checks on the ECO's netlist
+   * - RF6
+     - Read data of STATUS during a write. The bridge captures and shows the response of a write, so a read term without ``bus_write`` would show REFUSED during a STATUS write.
+     - minor
+     - The read term keeps not ``bus_write``.
+     - equivalence of the ECO's netlist
+   * - RF7
+     - The text said that transfers cut by ``rst_n`` end with ``apb_slverr`` in their first cycle and never reach the register block. A cut transfer ends only when the bridge sees the ``clk`` side go down, and may have run in the register block before.
+     - minor
+     - Reworded.
+     - text review
+   * - RF8
+     - The abandoned access: "RELEASE" there means a RELEASE write, the answer can also come in the wait cycle in which the request has fallen, and APB sees ``apb_slverr`` at once.
+     - minor
+     - Reworded in the text and in the register block's comment. The behaviour stays: a refused abandoned access had no effect, and REFUSED is its only record.
+     - unit test (abandoned access)
+   * - RF9
+     - The row "refusal in the first ``clk`` cycle after ``rst_n`` ends" said that the refusal sets REFUSED. The register block takes ``rst_n`` through a register, and no access reaches it then.
+     - minor
+     - Reworded: the case does not arise at the ports, and the reset wins in every cycle in which the block's reset is asserted.
+     - unit test (reset in a refusal's cycle)
+   * - RF10
+     - The row "refusal in the first ``clk`` cycle after ``presetn`` ends" gave a wrong reason. ``presetn`` reaches the ``clk`` side by dropping the request, and no refusal falls in that cycle.
+     - minor
+     - Reworded.
+     - text review
+   * - RF11
+     - Software that cannot see ``apb_slverr`` cannot see the bridge's own refusals either, so a posted write before INIT_DONE or during ``presetn`` is lost without a record.
+     - minor
+     - The text now tells such software to read INIT_DONE first and to post nothing during ``presetn``.
+     - text review
+   * - RF12
+     - Whether "answered with an error" catches exactly the refusals. The error line is high whenever the held address is unlisted, even with no request.
+     - none
+     - None needed: the change gates the error with ``bus_ack``, which carries ``bus_req``. The text now says that a read of RELEASE is not refused.
+     - unit test (error without an answer)
+   * - RF13
+     - Refusal and a clear of REFUSED in one cycle.
+     - none
+     - None needed. The two cannot meet at the ports, so the bench cannot tell a mutant that lets the clear win. The unit test shows the rule by forcing the block's error output during a clearing write, and catches that mutant.
+     - unit test
+   * - RF14
+     - X and reset: the spare flop and the held APB address have no reset.
+     - none
+     - None needed: D is the reset value whenever the registered ``rst_n`` is low, and ``bus_ack`` is 0 until the first transfer.
+     - reset check on the ECO's netlist
