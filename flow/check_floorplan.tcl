@@ -32,7 +32,8 @@ if {$level eq "kv_core"} {
     check [expr {abs($ratio - $aspect) < 0.02}] "core aspect [format %.3f $ratio], planned $aspect"
 }
 
-# utilization: synthesized area over the core, and placed area over the free rows
+# Utilization: synthesized area over the core, and placed area over the free rows. Filler is left out, so that
+# a routed database reads as its placement did.
 set placed_cells 0.0
 set placed_macros 0.0
 set cells {}
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set placed_macros [expr {$placed_macros + $size}]
         lappend blocks $inst
-    } elseif {![$master isPad]} {
+    } elseif {![$master isPad] && ![string match FILLER* [$master getName]]} {
         set placed_cells [expr {$placed_cells + $size}]
         lappend cells $inst
     }

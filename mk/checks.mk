@@ -91,16 +91,19 @@ check-flat:
 	exit $$status
 
 # Flat timing where no sign-off run has been made: each level's final netlist and the layout's own extraction,
-# laid out as the sign-off folders hold them. The one extraction stands for every corner.
+# laid out as the sign-off folders hold them. The one extraction stands for every corner. A release's ECO names
+# its own final stage of the top.
 FLAT_LAYOUT_DIR := $(BUILD_DIR)/checks/flat_layout
+FLAT_LAYOUT_STAGES ?= kv_core:$(KV)/8_eco calypso_kvc:$(TOP)/8_eco
 
 .PHONY: check-flat-layout
 check-flat-layout:
-	@for level in kv_core calypso_kvc; do \
+	@for pair in $(FLAT_LAYOUT_STAGES); do \
+	  level=$${pair%%:*}; stage=$${pair#*:}; \
 	  mkdir -p $(FLAT_LAYOUT_DIR)/$$level/layout $(FLAT_LAYOUT_DIR)/$$level/parasitics && \
-	  ln -sfr $(BUILD_DIR)/$$level/8_eco.v $(FLAT_LAYOUT_DIR)/$$level/layout/final.v && \
+	  ln -sfr $$stage.v $(FLAT_LAYOUT_DIR)/$$level/layout/final.v && \
 	  for corner in $(FLAT_CORNERS); do \
-	    ln -sfr $(BUILD_DIR)/$$level/8_eco.spef $(FLAT_LAYOUT_DIR)/$$level/parasitics/$$corner.spef; \
+	    ln -sfr $$stage.spef $(FLAT_LAYOUT_DIR)/$$level/parasitics/$$corner.spef; \
 	  done; \
 	done
 	@$(MAKE) --no-print-directory check-flat FLAT_TOP_DIR=$(FLAT_LAYOUT_DIR)/calypso_kvc FLAT_KV_DIR=$(FLAT_LAYOUT_DIR)/kv_core
@@ -122,7 +125,13 @@ check-spares-kv_core:
 		SPARE_SUPPLY=VDD OUTPUT=$(KV)/spares.csv)
 	@grep -h "^spares\|^check-spares" $(KV)/check_spares.log
 
+# The top's lists are written aside and copied over only when their content changes, since the ECO of release
+# 1.3 reads the list of cells and would otherwise be made again after each check.
 check-spares-calypso_kvc:
+	@mkdir -p $(TOP)/check_spares
 	@$(call layout,$(TOP)/check_spares.log,flow/check_spares.tcl,$(TOP_ENV) SDC_FILE= STAGE_IN=$(SPARE_TOP_DB) \
-		SPARE_SUPPLY=VDD OUTPUT=$(TOP)/spares.csv)
+		SPARE_SUPPLY=VDD OUTPUT=$(TOP)/check_spares/spares.csv)
+	@for list in spares.csv spares_cells.csv; do \
+	  cmp -s $(TOP)/check_spares/$$list $(TOP)/$$list || cp $(TOP)/check_spares/$$list $(TOP)/$$list; \
+	done
 	@grep -h "^spares\|^check-spares" $(TOP)/check_spares.log

@@ -67,16 +67,18 @@ $(HANDOFF)/calypso_kvc.upf: constraints/calypso_kvc.upf $(TOP_FINAL).odb $(HANDO
 
 # The parasitics are those that sign-off extracted and timed, one file a corner, copied from its run of each
 # level; the kit has one set of extraction rules, so the three corners' files hold the same values. kv_core's
-# parasitics go with its netlist for flat timing. Without a sign-off run there is no hand-off SPEF.
+# parasitics go with its netlist for flat timing. Without a sign-off run there is no hand-off SPEF. A release's
+# ECO names its own run of the top.
 SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff
+SIGNOFF_TOP_RUN ?= $(SIGNOFF_RUNS)/calypso_kvc
 
-$(HANDOFF)/calypso_kvc_ss.spef: $(SIGNOFF_RUNS)/calypso_kvc/parasitics/SS.spef
+$(HANDOFF)/calypso_kvc_ss.spef: $(SIGNOFF_TOP_RUN)/parasitics/SS.spef
 	@$(handoff_copy)
 
-$(HANDOFF)/calypso_kvc_tt.spef: $(SIGNOFF_RUNS)/calypso_kvc/parasitics/TT.spef
+$(HANDOFF)/calypso_kvc_tt.spef: $(SIGNOFF_TOP_RUN)/parasitics/TT.spef
 	@$(handoff_copy)
 
-$(HANDOFF)/calypso_kvc_ff.spef: $(SIGNOFF_RUNS)/calypso_kvc/parasitics/FF.spef
+$(HANDOFF)/calypso_kvc_ff.spef: $(SIGNOFF_TOP_RUN)/parasitics/FF.spef
 	@$(handoff_copy)
 
 $(HANDOFF)/kv_core.spef: $(SIGNOFF_RUNS)/kv_core/parasitics/SS.spef
