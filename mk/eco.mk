@@ -192,3 +192,10 @@ eco-check-flat: $(ECO_DIR)/design.json
 check-rebuild-1.2: $(KV)/synth.v $(KV)/8_eco.def $(KV)/8_eco.gds $(TOP)/synth.v $(TOP)/8_eco.def $(TOP)/8_eco.gds
 	@grep -v '^#' runs/release_1_2.sha256 | (cd $(BUILD_DIR) && sha256sum --check --strict) \
 		&& echo "check-rebuild-1.2: PASS" || { echo "check-rebuild-1.2: FAIL"; exit 1; }
+
+# the change's region with the used spares in red and the rerouted wires by layer
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/calypso_kvc_refused.png
+
+$(ECO_TOP)/calypso_kvc_refused.png: $(ECO_STAGE).def $(ECO_STAGE)_spares.csv $(ECO_STAGE)_nets.txt scripts/eco_picture.py
+	@$(HANDOFF_PYTHON) scripts/eco_picture.py $< $(ECO_STAGE)_spares.csv $(ECO_STAGE)_nets.txt $@ $(CELL_LEFS) $(MACRO_LEFS)
