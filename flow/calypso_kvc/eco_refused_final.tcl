@@ -31,6 +31,9 @@ while {[gets $input line] >= 0} {
     }
 }
 close $input
+
+# the floorplan's routing layers, which DEF does not carry either
+set_routing_layers -signal M2-M7 -clock M4-M7
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 source flow/save.tcl
