@@ -47,8 +47,9 @@ $(TOP)/spares_cells.csv: $(TOP)/8_eco.odb
 	@touch $@
 
 # The ECO on the top's routed database, in the metal layers alone, in three sessions: the edit, the route of the
-# touched nets in a scratch design that holds every other wire, and the database read back from the spliced DEF.
-# The route diff between them holds the change to its own nets and to M1 to M4 with their vias.
+# touched nets in a scratch design that holds every other wire, and the touched nets' routes encoded into the
+# edited database. The route diff holds the spliced DEF to the change's own nets and to M1 to M4 with their vias,
+# and the database must write that DEF again.
 ECO_LAYERS := M1,V1,M2,V2,M3,V3,M4
 ECO_ENV = $(TOP_ENV) $(TOP_FAST) LEVEL_DIR=$(ECO_TOP) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
@@ -62,11 +63,12 @@ $(ECO_STAGE).odb: $(TOP)/8_eco.odb $(TOP)/8_eco.def $(TOP)/scan_chains.txt $(TOP
 		NETS_FILE=$(ECO_STAGE)_nets.txt ROUTE_LAYERS=M2-M4 DRC_REPORT=$(ECO_STAGE)_drc.rpt \
 		DEF_OUT=$(ECO_STAGE)_scratch.def)
 	@python3 scripts/splice_routes.py $(ECO_STAGE)_edit.def $(ECO_STAGE)_scratch.def $(ECO_STAGE)_nets.txt \
-		$(ECO_STAGE)_spliced.def
+		$(ECO_STAGE)_spliced.def --routes $(ECO_STAGE)_routes.txt
 	@python3 scripts/route_diff.py $(TOP)/8_eco.def $(ECO_STAGE)_spliced.def --nets $(ECO_STAGE)_nets.txt \
 		--layers $(ECO_LAYERS) --report $(ECO_STAGE)_routes.csv
 	@$(call layout,$(ECO_STAGE).log,flow/calypso_kvc/eco_refused_final.tcl,$(ECO_ENV) \
-		DEF_IN=$(ECO_STAGE)_spliced.def ATTRIBUTES=$(ECO_STAGE)_attributes.txt)
+		STAGE_IN=$(ECO_STAGE)_edit.odb ROUTES=$(ECO_STAGE)_routes.txt DEF_UNITS=1000)
+	@cmp -s $(ECO_STAGE).def $(ECO_STAGE)_spliced.def || { echo "eco: the database's DEF differs from the spliced DEF"; exit 1; }
 
 $(ECO_STAGE).def $(ECO_STAGE).spef $(ECO_STAGE)_spares.csv $(ECO_STAGE)_nets.txt $(ECO_STAGE)_routes.csv \
 		$(ECO_TOP)/scan_chains.txt: $(ECO_STAGE).odb ;

@@ -317,16 +317,6 @@ foreach name $rerouted {
 write_db $build/9_refused_edit.odb
 write_def $build/9_refused_edit.def
 
-# what DEF does not carry, for the database that is read back from it
-set output [open $build/9_refused_attributes.txt w]
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} { puts $output [list inst [$inst getName] dont_touch] }
-    if {[$inst getPlacementStatus] eq "LOCKED"} { puts $output [list inst [$inst getName] locked] }
-}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} { puts $output [list net [$net getName] dont_touch] }
-}
-close $output
 set output [open $build/9_refused_nets.txt w]
 puts $output [join [lsort [dict keys $changed]] "\n"]
 close $output

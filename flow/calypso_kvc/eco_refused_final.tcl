@@ -1,51 +1,63 @@
-# Release 1.3: the spliced DEF of the ECO as a database, with its netlist, wires and timing at both corners
+# Release 1.3: the routes of the touched nets into the edited database, with its netlist, wires and timing at both
+# corners
 set ::clock_tree_built 1
-set level $::env(LEVEL)
-set platform $::env(PLATFORM_DIR)
-set build $::env(LEVEL_DIR)
-
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
-}
-read_def $::env(DEF_IN)
+source flow/setup.tcl
+source flow/save.tcl
+source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-# dont_touch and locked places, which DEF does not carry, as the edited database had them
-set input [open $::env(ATTRIBUTES)]
+# The scratch design's routes, as steps for the wire encoder. Every touched net is encoded anew, with the wire
+# that it kept and its new branches, so that the database keeps its order, attributes and other wires as edited.
+set scale [expr {[$block getDbUnitsPerMicron] / $::env(DEF_UNITS)}]
+set encoder [odb::dbWireEncoder]
+set net ""
+set input [open $::env(ROUTES)]
 while {[gets $input line] >= 0} {
-    lassign $line kind name attribute
-    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
-    if {$object eq "NULL"} { error "eco final: no $kind $name" }
-    if {$attribute eq "dont_touch"} {
-        $object setDoNotTouch 1
-    } else {
-        $object setPlacementStatus LOCKED
+    lassign $line step first second third fourth
+    switch $step {
+        net {
+            if {$net ne ""} { $encoder end }
+            set net [$block findNet $first]
+            if {$net eq "NULL"} { error "eco final: no net $first" }
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            $encoder begin [odb::dbWire_create $net]
+        }
+        path {
+            $encoder newPath [$tech findLayer $first] ROUTED
+        }
+        point {
+            $encoder addPoint [expr {$first * $scale}] [expr {$second * $scale}]
+        }
+        rect {
+            $encoder addRect [expr {$first * $scale}] [expr {$second * $scale}] [expr {$third * $scale}] \
+                [expr {$fourth * $scale}]
+        }
+        via {
+            set via [$tech findVia $first]
+            if {$via ne "NULL"} {
+                $encoder addTechVia $via
+            } else {
+                set via [$block findVia $first]
+                if {$via eq "NULL"} { error "eco final: no via $first" }
+                $encoder addVia $via
+            }
+        }
+        default {
+            error "eco final: unknown step '$line'"
+        }
     }
 }
+if {$net ne ""} { $encoder end }
 close $input
 
-# the floorplan's routing layers, which DEF does not carry either
-set_routing_layers -signal M2-M7 -clock M4-M7
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-source flow/save.tcl
-set_propagated_clock [all_clocks]
-
 # the routing must be whole, with no marker
-source $::env(LAYOUT_HOOKS)
 set faults [routing_faults $build/9_refused_check.rpt]
 if {$faults} {
     error "eco final: $faults opens or markers in the routing"
 }
 
+set_propagated_clock [all_clocks]
 save_stage 9_refused
 extract_wires 9_refused
 report_stage 9_refused
