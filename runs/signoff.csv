@@ -27,6 +27,20 @@ calypso_kvc_1_1,setup_slack_ns,0.04251
 calypso_kvc_1_1,synth_cells,11534
 calypso_kvc_1_1,timed_endpoints,20696
 calypso_kvc_1_1,wire_length_um,199616
+calypso_kvc_1_3,bench_vector_cycles,32
+calypso_kvc_1_3,cell_area_um2,2568.34
+calypso_kvc_1_3,core_area_um2,27556.2
+calypso_kvc_1_3,die_area_um2,28284
+calypso_kvc_1_3,excepted_endpoints,1198
+calypso_kvc_1_3,exceptions,12
+calypso_kvc_1_3,hold_slack_ns,0.005921
+calypso_kvc_1_3,max_delays_ns,0.909
+calypso_kvc_1_3,period_ns,0.909
+calypso_kvc_1_3,power_mw,87.9799
+calypso_kvc_1_3,setup_slack_ns,0.037743
+calypso_kvc_1_3,synth_cells,10775
+calypso_kvc_1_3,timed_endpoints,20702
+calypso_kvc_1_3,wire_length_um,208469
 kv_core,bench_vector_cycles,32
 kv_core,cell_area_um2,4139.03
 kv_core,core_area_um2,16003
