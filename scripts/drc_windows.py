@@ -223,6 +223,7 @@ def main():
     parser.add_argument("--csv", help="write one row a window, with a column a draw")
     parser.add_argument("--nets", help="file of rerouted nets: the windows their wire crosses must all be drawn")
     parser.add_argument("--layout", help="the DEF whose wiring of --nets is read")
+    parser.add_argument("--start", help="a DEF before the change: only the wiring of --nets that differs from it counts")
     arguments = parser.parse_args()
     if bool(arguments.nets) != bool(arguments.layout):
         parser.error("--nets and --layout go together")
@@ -274,12 +275,14 @@ def main():
 
     if arguments.nets:
         try:
-            needed = crossed_windows(arguments.layout, pathlib.Path(arguments.nets).read_text().split(), grid)
+            names = pathlib.Path(arguments.nets).read_text().split()
+            needed = crossed_windows(arguments.layout, names, grid, arguments.start)
         except (Unreadable, OSError) as error:
             print(f"drc_windows: {error}", file=sys.stderr)
             return 1
         undrawn = sorted(needed - covered)
-        print(f"\nwindows crossed by the {len(pathlib.Path(arguments.nets).read_text().split())} rerouted nets: "
+        kind = "changed wiring of the" if arguments.start else "wiring of the"
+        print(f"\nwindows crossed by the {kind} {len(names)} rerouted nets: "
               f"{len(needed)}, drawn {len(needed) - len(undrawn)}")
         for column, row in sorted(needed, key=lambda window: (window[1], window[0])):
             box = grid.box(column, row)
@@ -293,8 +296,8 @@ def main():
     return 0
 
 
-def crossed_windows(def_path, names, grid):
-    """Windows that the wiring of the named nets reaches, from their segments, vias and patches in the DEF."""
+def net_parts(def_path, names, missing_ok=False):
+    """Each named net's wiring statements in a DEF, as normalised text."""
     text = pathlib.Path(def_path).read_text(errors="replace")
     scale = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
@@ -304,24 +307,46 @@ def crossed_windows(def_path, names, grid):
     for entry in re.split(r"(?m)^(?=\s*- )", nets.group(1)):
         if entry.strip():
             entries[entry.split()[1]] = entry
-    windows = set()
+    parts = {}
     for name in names:
-        if name not in entries or "+ ROUTED" not in entries[name]:
-            raise Unreadable(f"{def_path}: net {name} is missing or unrouted")
-        route = entries[name].split("+ ROUTED", 1)[1]
-        for part in re.split(r"\bNEW\b", route):
-            points = []
-            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", part):
-                last_x, last_y = points[-1] if points else (None, None)
-                points.append((last_x if x == "*" else int(x) / scale, last_y if y == "*" else int(y) / scale))
-            if not points:
-                raise Unreadable(f"{def_path}: unread wiring of {name}: {part.strip()[:60]}")
-            xs = [x for x, _ in points]
-            ys = [y for _, y in points]
-            box = db.DBox(min(xs), min(ys), max(xs), max(ys))
-            for column, row in grid.windows():
-                if grid.box(column, row).touches(box):
-                    windows.add((column, row))
+        if name not in entries:
+            if missing_ok:
+                parts[name] = []
+                continue
+            raise Unreadable(f"{def_path}: net {name} is missing")
+        route = entries[name].split("+ ROUTED", 1)[1] if "+ ROUTED" in entries[name] else ""
+        parts[name] = [" ".join(re.sub(r"RECT\s*\([^)]*\)", "", part).replace(";", " ").split())
+                       for part in re.split(r"\bNEW\b", route)]
+    return scale, parts
+
+
+def crossed_windows(def_path, names, grid, start_path=None):
+    """Windows that the wiring of the named nets reaches, from their segments and vias in the DEF; with a start DEF,
+    only the statements that one of the two has and the other has not."""
+    scale, parts = net_parts(def_path, names)
+    if not all(any(parts[name]) for name in names):
+        raise Unreadable(f"{def_path}: a net of the list is unrouted")
+    statements = [part for name in names for part in parts[name] if part]
+    if start_path:
+        _, before = net_parts(start_path, names, missing_ok=True)
+        statements = []
+        for name in names:
+            old, new = set(before[name]), set(parts[name])
+            statements += [part for part in (new - old) | (old - new) if part]
+    windows = set()
+    for part in statements:
+        points = []
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", part):
+            last_x, last_y = points[-1] if points else (None, None)
+            points.append((last_x if x == "*" else int(x) / scale, last_y if y == "*" else int(y) / scale))
+        if not points:
+            raise Unreadable(f"{def_path}: unread wiring: {part.strip()[:60]}")
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        box = db.DBox(min(xs), min(ys), max(xs), max(ys))
+        for column, row in grid.windows():
+            if grid.box(column, row).touches(box):
+                windows.add((column, row))
     return windows
 
 
