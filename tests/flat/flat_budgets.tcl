@@ -40,6 +40,22 @@ proc finite {value} {
 
 # The partition's ports are hierarchical pins here, which carry no timing: each is read at kv_core's cells on
 # it, its loads for an input and its driver for an output.
+# Arrival at a pin and slack of the worst path of a delay kind (max, min) through it with an edge, both of that
+# one path, or INF INF with no such path. The pin's own slack property can disagree with that path (77.3 against
+# 60.4 ps of hold at one output), and the latest arrival at the pin need not be the worst path's.
+proc path_times {kind edge pin} {
+  set ends [find_timing_paths -path_delay $kind -${edge}_through $pin -group_path_count 1]
+  if {![llength $ends]} { return {INF INF} }
+  set end [lindex $ends 0]
+  foreach point [get_property $end points] {
+    if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+      return [list [get_property $point arrival] [get_property $end slack]]
+    }
+  }
+  budget_fail "the worst $kind path through [get_full_name $pin] does not pass it"
+  return {INF INF}
+}
+
 proc partition_cells {pin direction} {
   set cells {}
   foreach leaf [get_pins -quiet -of_objects [get_nets -quiet u_core/[get_property $pin lib_pin_name]]] {
@@ -92,14 +108,12 @@ foreach pin [get_pins u_core/*] {
         set arrival [get_property $leaf arrival_min_$edge]
         if {[finite $arrival]} { lappend early_list [expr {$arrival - $rise - $mean}] }
       } else {
-        # the latest and earliest times the top can take the data
-        set arrival [get_property $leaf arrival_max_$edge]
-        set slack [get_property $leaf slack_max_$edge]
+        # the latest and earliest times the top can take the data, from the worst path through the pin
+        lassign [path_times max $edge $leaf] arrival slack
         if {[finite $arrival] && [finite $slack]} {
           lappend late_list [expr {$period + $mean - $setup_uncertainty - ($arrival + $slack - $rise)}]
         }
-        set arrival [get_property $leaf arrival_min_$edge]
-        set slack [get_property $leaf slack_min_$edge]
+        lassign [path_times min $edge $leaf] arrival slack
         if {[finite $arrival] && [finite $slack]} {
           lappend early_list [expr {$mean + $hold_uncertainty - ($arrival - $slack - $rise)}]
         }
