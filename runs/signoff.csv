@@ -47,10 +47,10 @@ kv_core,core_area_um2,16003
 kv_core,die_area_um2,16281.8
 kv_core,excepted_endpoints,0
 kv_core,exceptions,2
-kv_core,hold_slack_ns,0.007395
+kv_core,hold_slack_ns,0.008308
 kv_core,period_ns,0.909
 kv_core,power_mw,46.5655
-kv_core,setup_slack_ns,0.014179
+kv_core,setup_slack_ns,0.015014
 kv_core,synth_cells,21626
 kv_core,timed_endpoints,26628
 kv_core,wire_length_um,259748
