@@ -45,6 +45,8 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `closure_1_2`_ top                    sign-off    0        0         +5.9       6          0     21,024
 `release_1_2`_ kv_core                sign-off    0        0         +7.4       267        0     11,134
 `release_1_2`_ top                    sign-off    0        0         +5.9       6          0     21,024
+`release_1_3`_ kv_core                sign-off    0        0         +8.3       267        0     11,134
+`eco_refused`_ top                    ECO         0        0         +5.9       --         0     21,024
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
@@ -72,6 +74,8 @@ typical-only views, so all of these are estimates.
 .. _release_1_1: release_1_1.rst
 .. _closure_1_2: closure_1_2.rst
 .. _release_1_2: release_1_2.rst
+.. _release_1_3: release_1_3.rst
+.. _eco_refused: eco_refused.rst
 
 The `spares_decap`_ record gives release 1.2's spare clusters and decap, `decap_cells`_ the decap cells'
 leakage and capacitance in circuit simulation, and `mutants`_ the top's surviving mutants and their tests. The
