@@ -220,23 +220,49 @@ views                                               in release 1.2
 
 The spares are cells of the netlists named ``spare_UNIT_N_KIND_I`` with open outputs and inputs on their cluster's tie nets, and the decap cells (``decap_*``) have no signal pins, so neither has a timing arc or a port. The scan chains keep their ports and clocks; their lengths change with the new placement (longest 456 flops), and ``scan_chains.txt`` of each level gives the order.
 
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS.REFUSED (interface, Refusal record) as a metal-only change of release 1.2's routed top, made on its spare cells. The masks that changed are M1, V1, M2, V2, M3, V3 and M4 of the top; every base layer, V0, V4 to V9 and M5 to M9 are those of release 1.2, and ``kv_core`` is release 1.2's block unchanged. ``make signoff`` writes the 1.3 set to ``build/eco/handoff/`` with the same rules and checks as the 1.2 set, from the ECO's database and its sign-off run. Against the 1.2 set:
+
+=================================================== ==================================================================
+views                                               in release 1.3
+=================================================== ==================================================================
+``calypso_kvc.gds``                                 changed on M1 to M4 and V1 to V3 only: 22 nets rerouted
+``calypso_kvc.v``                                   changed: seven spare cells connected (``spare_regs_1_*`` and
+                                                    ``spare_apb_1_*``), seven new nets, no cell added or removed
+``calypso_kvc_{ss,tt,ff}.spef``                     changed: sign-off's extraction of the ECO's layout
+``calypso_kvc_{func,kvoff}_{ss,tt,ff}.lib``         changed timing, same pins
+``calypso_kvc_{func,kvoff,shift}.sdc``              changed reference pin, which follows the registers' mean arrival
+``calypso_kvc.lef``                                 unchanged, byte for byte (make fails if it differs)
+``calypso_kvc.upf``                                 the same power intent and names
+``kv_core.v``, ``kv_core.spef``                     unchanged
+=================================================== ==================================================================
+
+The spare flop ``spare_regs_1_sdff_1`` holds REFUSED at its QN and is linked into chain 35 after ``u_regs.idle_cycles_q[9]``, so that chain has 457 flops, and ``build/eco/calypso_kvc/scan_chains.txt`` gives the order of every chain of the 1.3 top. The register map gains STATUS[11] only.
+
 Sign-off
 --------
 
-Release 1.2 is commit b729980. A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 1,979 s with 8 layout threads and 10 sign-off cores and gave:
+Release 1.3 is commit 81bb974. A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 3,503 s with 8 layout threads and 12 sign-off cores and gave:
 
 ================================= ================================================================ ==============
 run                               covers                                                           result
 ================================= ================================================================ ==============
-sign-off of ``kv_core``           28 checks, with the release bars                                 SIGNOFF PASS
-sign-off of ``calypso_kvc``       32 checks, with ``kv_core`` as a hardened block, the planted     SIGNOFF PASS
+rebuild of release 1.2            each level's synthesized netlist, final DEF and GDS against the  pass
+                                  1.2 release run's SHA-256
+sign-off of ``kv_core``           27 checks, with the release bars                                 SIGNOFF PASS
+sign-off of ``calypso_kvc``       31 checks, release 1.2's top, with ``kv_core`` as a hardened     SIGNOFF PASS
+                                  block, the planted faults and the release bars
+sign-off of ``calypso_kvc_1_3``   32 checks, the ECO's top, with its frozen layers, goals, planted  SIGNOFF PASS
                                   faults and the release bars
-checks of ours                    flat timing of both levels in every mode at SS and FF, with the  pass
-                                  clock arrival and kv_core's port budgets; reset from unknown
-                                  state, scan shift, power-down with three seeds, Vt mix, spare
-                                  clusters, unit tests, the LEF against release 1.1's
-hand-off set                      the views above, each checked as it was written, and the         written
-                                  manifest
+checks of ours                    on both tops: flat timing of both levels in every mode at SS and pass
+                                  FF, with the clock arrival and kv_core's port budgets; reset
+                                  from unknown state, scan shift, power-down with three seeds, Vt
+                                  mix, spare clusters, unit tests, the LEF against release 1.1's;
+                                  on the ECO also the floorplan check and its equivalence
+hand-off sets                     1.2 in ``build/handoff/``, 1.3 in ``build/eco/handoff/``, each   written
+                                  view checked as it was written, and the manifests
 ================================= ================================================================ ==============
 
-The hand-off set in ``build/handoff/`` of that run is the one to integrate. The README gives the measured figures against every target, and the run record Release 1.2 the sign-off report's lines. Releases 1.0 (commit 4606fe7) and 1.1 (commit 5cbf419) are rebuilt by ``make signoff`` on their own commits.
+The lock check had nothing to judge in a clone outside the project's folder, and passes in the working tree. The hand-off set in ``build/eco/handoff/`` of that run is the one to integrate. The README gives the measured figures against every target, and the run record Release 1.3 the sign-off report's lines. Release 1.2 is commit b729980, and releases 1.0 (commit 4606fe7) and 1.1 (commit 5cbf419) are rebuilt by ``make signoff`` on their own commits.

@@ -7,6 +7,44 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
 ![calypso_kvc after routing, with kv_core as a block at the north west and the memory column at the east](runs/calypso_kvc_route.png)
 
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS.REFUSED, a sticky record of refused APB accesses for software whose posted writes never see `apb_slverr` (interface, Refusal record). It is the first metal-only revision: the change is made on the spare cells of release 1.2's routed top, with the same cells in the same places, the same fill, pins and outline, and only M1 to M4 with their vias redrawn. The committed RTL and layout scripts stay those of release 1.2, and `make signoff` first rebuilds release 1.2 and checks its synthesized netlists, final DEF and GDS against the SHA-256 of the 1.2 release run (`check-rebuild-1.2`). The RTL, bench, model and unit-test change is `eco/refused.patch`, which make applies to a copy of the tree in `build/eco/tree`; the patched top, synthesized there, is the ECO's equivalence reference.
+
+The ECO (`make eco-layout`, `flow/calypso_kvc/eco_refused.tcl`, `flow/eco_route.tcl`, `flow/calypso_kvc/eco_refused_final.tcl`) finds its clusters by query, takes seven spare cells by kind, moves their inputs off the tie nets onto the change's nets and routes only the 22 nets it touched, holding every other wire. The flag uses five cells of `spare_regs_1` and is clocked from the register block's leaf and linked into its chain 35; the read bit uses two cells of `spare_apb_1`, beside the response register. `runs/eco_refused.rst` has the cells and their functions, the ties, the nets, the masks, timing before and after and a picture of the change. The change was reviewed before the ECO was written (design review, Refusal record), and its bench and unit-test cases were written from the interface.
+
+![the change's region: the used spares in red and the rerouted wire by layer](runs/calypso_kvc_refused.png)
+
+Release 1.3 is commit 81bb974. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, rebuilt release 1.2 bit for bit (`check-rebuild-1.2: PASS`), applied the ECO and gave SIGNOFF PASS with the release bars at `kv_core` (27 checks), `calypso_kvc` (31 checks) and `calypso_kvc_1_3` (32 checks, the ECO's frozen layers, goals, planted faults and record among them). The lock check had nothing to judge in a clone outside the project's folder; it passes in the working tree. Every check of ours passed on the ECO's final netlist and database in the same run, the 1.3 hand-off LEF equalled release 1.1's (`check-lef-1.1: PASS`), and it wrote the 1.3 hand-off set in `build/eco/handoff/` (`runs/release_1_3.rst`). It took 3,503 s with 8 layout threads and 12 sign-off cores. The 1.3 figures below come from that run.
+
+What changed for integration: the masks M1, V1, M2, V2, M3, V3 and M4 of the top, and with them the top's GDS, its netlist (seven spares connected), its SPEF, its Liberty models and its resolved SDC files. What did not: the base layers, V0, V4 to V9 and M5 to M9, the LEF (equal to release 1.1's), the UPF, the bump plan, and `kv_core` with all its views. `doc/integration.rst` lists the 1.3 set.
+
+| target | specification | release 1.3 | run |
+|---|---|---|---|
+| function | STATUS.REFUSED as the interface specifies | bench passes (12 runs, two of them `refused`), eleven unit tests pass, `refused` among them; 13 mutants of the flag, tried while the tests were written, each fail the unit test or the bench; mutants of the patched RTL caught but for release 1.2's four, which unit tests catch | sign-off `bench`, `mutants`, `faults`; `make unit-tests` in the patched copy |
+| equivalence | the ECO's netlist equals the patched synthesis | 6 of 6 items; our proof EQUIVALENT | sign-off `equiv`; `make eco-equivalence` |
+| metal only | the same cells, places, fill, pins and outline | 0 cells added, removed, resized or moved; 0 changes on V0, V4 to V9, M5 to M9; pins, pin order and outline kept | sign-off `frozen`, `goals` |
+| ECO size | the nets rerouted within the patch's bound (22, derived in the sign-off configuration) | 22 nets rerouted, all within M1 to M4 and V1 to V3 | sign-off `goals`; the route diff in `make eco-layout` |
+| clock | as release 1.2 | top setup +37.7 ps, hold +5.9 ps (1.2: +37.8, +5.9) | sign-off of `calypso_kvc_1_3` |
+| flat timing, both levels | no negative slack; kv_core's port budgets | worst setup +15.0 ps (func SS), worst hold +3.5 ps (FF); 0 pins beyond the budgets | `make eco-check-flat` |
+| spare cells | the used ones checked like other cells; a wholly idle cluster within 25 um of every register | 7 used, listed with their functions; 21 of 23 top clusters wholly idle, worst register 21.8 um | `make eco-check-spares` |
+| static IR drop, power | as release 1.2 | VDD 1.29%, VDD_KV 0.81%, VSS 0.88%; 88.0 mW | sign-off `ir`, `power` |
+| DRC, LVS | clean | 0 violations and LVS pass; 9 draws on the ECO's GDS, 0 violations, reached all 12 windows that the rerouted nets cross | sign-off, `--seed` runs, `scripts/drc_windows.py --nets` |
+| scan, reset, power-down, Vt, hold cells | as release 1.2 | chain 35 takes the flag's flop, 39 chains, longest 457; pass on the ECO's netlist, seeds 5, 11 and 17; SLVT 6.2%; 2,591 hold cells as in 1.2 | `make eco-checks` |
+
+Open in release 1.3: release 1.2's items below still stand (the hold-cell count among them), and nothing of the sign-off limits; `signoff/pending` is empty.
+
+Known weaknesses of release 1.3, besides release 1.2's:
+- sign-off's `[frozen]` table names the layers that must stay unchanged, so it lists the kept masks (V0, V4 to V9, M5 to M9) and not the changed ones; the changed set comes from our route diff
+- flat timing had read kv_core's output budgets from a pin slack property that can disagree with the port's worst path; read from the paths, both release 1.2 and release 1.3 put 11 outputs up to 18 ps beyond the budgets kv_core had been signed off against, though every flat path met timing. The check now reads the paths, and kv_core's sign-off budgets were derived again from release 1.3's layouts, so kv_core's sign-off constraints differ from release 1.2's while its layout and views do not (`runs/eco_refused.rst`)
+- the bench's `rst_n` raced its monitors at the edge where it falls, in the bench of release 1.2 too (the `low_mark` test failed 6 of 25 seeds in the simulator); release 1.3's patch mends the bench, and release 1.2's sources keep the race
+- the two REFUSED bench runs take the places of the second seeds of `axi_random` and `low_mark`, since sign-off takes twelve runs
+- a refusal and a clearing write cannot meet at the ports, so only the register block's unit test shows that the refusal wins
+- the ECO taps nets that the routed netlist names by number; the script stops if a tap's driver is not release 1.2's, so it serves that netlist alone
+
+Release 1.3 is rebuilt from its commit by `make signoff SIGNOFF_FLAGS=--release`, which rebuilds release 1.2 first. Release 1.2 is rebuilt the same way from commit b729980, release 1.1 from 5cbf419 (with release 1.0 first) and release 1.0 from 4606fe7.
+
 Release 1.2
 -----------
 
@@ -144,6 +182,8 @@ Documents
 | `runs/decap_cells.rst` | leakage and capacitance of the decap cells in circuit simulation |
 | `runs/mutants.rst` | the mutants that survive at the top, the unit tests that catch them and their planted faults |
 | `runs/release_1_2.rst` | release 1.2's run: sign-off report lines of both levels, the checks of ours, the DRC draws and the 1.2 hand-off set |
+| `runs/eco_refused.rst` | release 1.3's ECO: the spares used and their functions, the nets and masks changed, timing before and after, the DRC windows over the change, a picture |
+| `runs/release_1_3.rst` | release 1.3's run: the rebuild of release 1.2, sign-off report lines of all three configurations, the checks of ours on the ECO and the 1.3 hand-off set |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 Building and testing
@@ -156,8 +196,11 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 454 s on a clean clone of commit c79004c with an empty HOME, beside DRC draws |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
-| `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, the reset, scan, power-down, Vt, hold class and spare checks and the unit tests on the final netlists, flat timing, the hand-off views and the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make unit-tests` | the ten unit tests under `tests/unit/`, each also as `make check-unit-NAME` |
+| `make signoff` | release 1.2 rebuilt and checked bit for bit, the sign-off command at kv_core and then at the top, our checks on the final netlists, flat timing and the 1.2 hand-off views; then release 1.3: the ECO, its sign-off (`signoff/calypso_kvc_1_3.toml`) beside our checks on its netlist and database, its flat timing and the 1.3 hand-off views, each with the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make eco-tree eco-synth eco-layout eco-gds` | release 1.3's patched copy of the tree, its synthesis and the ECO on the top's routed 1.2 database |
+| `make eco-checks eco-check-flat eco-handoff eco-equivalence eco-picture` | our checks on the ECO's netlist and database, flat timing, the 1.3 hand-off set, the ECO's equivalence to the patched synthesis, and a picture of the change |
+| `make eco-bench eco-unit check-rebuild-1.2` | the patched bench's REFUSED runs and unit test in the simulator (in CI), and the check that release 1.2 rebuilds bit for bit |
+| `make unit-tests` | the ten unit tests under `tests/unit/` (eleven in the patched copy, with `refused`), each also as `make check-unit-NAME` |
 | `make check-spares spare-pictures` | the spare clusters on each level's final database, with their lists beside the layout, and a picture of each level with spares and decap in colour |
 | `make check-lef-1.1` | the top's hand-off LEF against release 1.1's SHA-256 |
 | `make check-flat-layout` | flat timing on the layout's own extraction, without a sign-off run |
@@ -167,4 +210,4 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `make check-xprop check-scan check-powerdown check-slvt check-flat` | the project's own checks (`mk/checks.mk`); sign-off's faults plant a bad input for each (`signoff/faults_checks.toml`) |
 | `make hold-classes` | hold cells of each level's final database by the class of path they mend |
 | `python3 scripts/derive_budgets.py build/checks/flat --source RUN` | kv_core's port budgets from the flat check's tables (`--layout` for the budgets its layout is built on, 20 ps past the flat arrival where sign-off's are 10) |
-| `python3 scripts/drc_windows.py LABEL=FOLDER ...` | the windows that each sign-off DRC draw checked, from its clips, and the die's windows never drawn |
+| `python3 scripts/drc_windows.py LABEL=FOLDER ...` | the windows that each sign-off DRC draw checked, from its clips, and the die's windows never drawn; with `--nets` and `--layout` (and `--start`), the windows that an ECO's rerouted nets (or their changed wire) cross, failing while one is undrawn |
