@@ -447,7 +447,7 @@ The count follows from the areas. A diamond of 20 um radius covers 800 um2, so `
 Using a spare
 ~~~~~~~~~~~~~
 
-A metal-only change finds its cluster by query, the nearest ``spare_*_N`` centre to the logic it mends, and its cells by kind, from the list of every spare (``spares_cells.csv``). It disconnects the spare's inputs from the tie nets, connects them and the output to the changed nets, and reroutes only those nets. Each cluster offers two flops and twenty gates, so a change that needs more takes them from the next cluster. A spare flop's clock joins the leaf net that clocks the registers of the logic it mends, with the same clock and the same clock gate, never merely the nearest leaf, since the APB bridge's registers near it are on ``pclk`` and ``kv_core``'s leaves lie behind 64 gates. A used spare flop is linked into the chain of its neighbours by metal (scan enable on ``scan_en``, scan input from the preceding flop, its output to the next flop's scan input) and the chain list is updated, so that the block stays fully scanned. The scan and floorplan checks set aside only idle spares, so they check a used one like any other flop. The change clears ``dont_touch`` on the cells it uses, keeps every other ``spare_*`` cell through any sweep of unloaded gates, and runs ``make check-spares`` on its own database (``SPARE_KV_DB`` and ``SPARE_TOP_DB``), then the crossing check and flat timing.
+A metal-only change finds its cluster by query, the nearest ``spare_*_N`` centre to the logic it mends, and its cells by kind, from the list of every spare (``spares_cells.csv``). It disconnects the spare's inputs from the tie nets, connects them and the output to the changed nets, and reroutes only those nets. Each cluster offers two flops and twenty gates, so a change that needs more takes them from the next cluster. A spare flop's clock joins the leaf net that clocks the registers of the logic it mends, with the same clock and the same clock gate, never merely the nearest leaf, since the APB bridge's registers near it are on ``pclk`` and ``kv_core``'s leaves lie behind 64 gates. A used spare flop is linked into the chain of its neighbours by metal (scan enable on ``scan_en``, scan input from the preceding flop, its output to the next flop's scan input) and the chain list is updated, so that the block stays fully scanned. The scan and floorplan checks set aside only idle spares, so they check a used one like any other flop. The change clears ``dont_touch`` on the cells it uses, keeps every other ``spare_*`` cell through any sweep of unloaded gates, and runs the spare check on its own database with the list of the spares it used (``make eco-check-spares`` in release 1.3), then the crossing check and flat timing. Its nets are routed with every other wire held, so that only the layers it needs change (run record ECO: the refusal record).
 
 Decoupling
 ~~~~~~~~~~
