@@ -408,3 +408,25 @@ tracks in the top's final database; in the release 1.2 run sign-off's faults che
 one among them. With sign-off's parasitics in the release run, flat timing in func also passed with 0 ports beyond
 the budgets. The manifest and the hand-off step of
 ``make signoff`` keep the bad inputs recorded above and have no fault either.
+
+Release 1.3's faults
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO's configuration plants the same kinds of fault on the ECO's database, netlist and DEF
+(``signoff/faults_checks_1_3.toml``), with ``make -o`` on the ECO's database, and a few of its own
+(``signoff/faults_refused.toml``). In the release run of commit 81bb974 all 21 failed their check as they should:
+
+=================== ========================================================== =====================================
+check               bad input                                                  outcome
+=================== ========================================================== =====================================
+unit test of the    the flag cleared by a STATUS write with bit 11 low and     ``cleared by writing the other bits``
+flag                kept by one with it high
+route diff          the spliced DEF with one wire of an untouched net moved    ``changed but is not the change's``
+                    by one track
+spare check         the ECO's list of used spares without the flag's flop      ``is used but not listed with a
+                                                                               function``
+=================== ========================================================== =====================================
+
+The route diff also failed with M4 left out of the layers allowed, and the DRC window coverage with one draw, in
+which one window over the change was never drawn. The flat check's port budgets, read from the paths since
+release 1.3, failed on release 1.2's budgets at 11 output ports (run record ECO: the refusal record).
