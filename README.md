@@ -193,7 +193,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 454 s on a clean clone of commit c79004c with an empty HOME, beside DRC draws |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 409 s on a clean clone of commit 0485e89 with an empty HOME, with release 1.3's REFUSED bench runs and unit test on the patched copy |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
 | `make signoff` | release 1.2 rebuilt and checked bit for bit, the sign-off command at kv_core and then at the top, our checks on the final netlists, flat timing and the 1.2 hand-off views; then release 1.3: the ECO, its sign-off (`signoff/calypso_kvc_1_3.toml`) beside our checks on its netlist and database, its flat timing and the 1.3 hand-off views, each with the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
