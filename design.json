@@ -79,10 +79,10 @@
       "+test=resets +seed=6",
       "+test=paging_errors +seed=7",
       "+test=numerics +seed=8",
-      "+test=axi_random +seed=10",
       "+test=power +seed=11",
       "+test=low_mark +seed=13",
-      "+test=low_mark +seed=14"
+      "+test=refused +seed=15",
+      "+test=refused +seed=16"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,7 +5,7 @@
 
 UNIT_DIR := $(BUILD_DIR)/unit
 
-UNIT_TESTS := compress control egress ingress ingress-packer kv-clock kv-core-smoke low-mark paging rotate
+UNIT_TESTS := compress control egress ingress ingress-packer kv-clock kv-core-smoke low-mark paging refused rotate
 
 # bench tops and PASS lines
 UNIT_TOP_compress := kvc_compress_tb
@@ -26,6 +26,8 @@ UNIT_TOP_low-mark := tb_low_mark
 UNIT_PASS_low-mark := low_mark unit: PASS
 UNIT_TOP_paging := kvc_paging_tb
 UNIT_PASS_paging := PASS kvc_paging_tb
+UNIT_TOP_refused := tb_refused
+UNIT_PASS_refused := refused unit: PASS
 UNIT_TOP_rotate := kvc_rotate_tb
 UNIT_PASS_rotate := PASS
 

@@ -558,6 +558,9 @@ module tb_control;
         apb(1'b1, 12'h810, 32'h0);
         if (!slverr) fail("write to 0x810 without slverr");
         expect_read(BIAS, 32'h0000_1F1F, "unmapped write reached BIAS");
+        expect_read(STATUS, 32'h0000_0830, "REFUSED after unmapped accesses");
+        expect_write(STATUS, 32'h0000_0800, 1'b0, "clear REFUSED");
+        expect_read(STATUS, 32'h0000_0030, "REFUSED cleared");
 
         // byte address bits [1:0] are ignored
         expect_read(12'h013, 32'h0000_1F1F, "BIAS at 0x013");
@@ -588,11 +591,11 @@ module tb_control;
         @(posedge clk);
         #1;
         st_axi_error = 1'b0;
-        expect_read(STATUS, 32'h0000_0330, "FRAMING and AXI_ERROR set");
+        expect_read(STATUS, 32'h0000_0B30, "FRAMING, AXI_ERROR and REFUSED set");
         expect_write(STATUS, 32'h0000_0100, 1'b0, "clear FRAMING");
-        expect_read(STATUS, 32'h0000_0230, "FRAMING cleared alone");
-        expect_write(STATUS, 32'hFFFF_FFFF, 1'b0, "clear AXI_ERROR");
-        expect_read(STATUS, 32'h0000_0030, "both flags cleared");
+        expect_read(STATUS, 32'h0000_0A30, "FRAMING cleared alone");
+        expect_write(STATUS, 32'hFFFF_FFFF, 1'b0, "clear AXI_ERROR and REFUSED");
+        expect_read(STATUS, 32'h0000_0030, "every flag cleared");
 
         // FLUSH with KV off has no effect
         flushes_before = flush_pulses;

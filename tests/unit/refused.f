@@ -1,0 +1,2 @@
+rtl/kvc_regs.v
+tests/unit/tb_refused.sv
