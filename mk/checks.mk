@@ -125,8 +125,8 @@ check-spares-kv_core:
 		SPARE_SUPPLY=VDD OUTPUT=$(KV)/spares.csv)
 	@grep -h "^spares\|^check-spares" $(KV)/check_spares.log
 
-# The top's lists are written aside and copied over only when their content changes, since the ECO of release
-# 1.3 reads the list of cells and would otherwise be made again after each check.
+# The top's lists are written aside and copied over only when their content changes, so that a metal-only ECO
+# that reads the list of cells is not made again after each check.
 check-spares-calypso_kvc:
 	@mkdir -p $(TOP)/check_spares
 	@$(call layout,$(TOP)/check_spares.log,flow/check_spares.tcl,$(TOP_ENV) SDC_FILE= STAGE_IN=$(SPARE_TOP_DB) \

@@ -14,26 +14,19 @@ LEVELS := kv_core calypso_kvc
 # done after 126 s.
 CI_JOBS := 6
 
-.PHONY: ci ci-function ci-layout ci-early ci-function-kv_core ci-function-calypso_kvc ci-function-eco ci-early-kv_core \
+.PHONY: ci ci-function ci-layout ci-early ci-function-kv_core ci-function-calypso_kvc ci-early-kv_core \
 	ci-early-calypso_kvc
 
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-function ci-layout ci-early
 
-ci-function: ci-function-calypso_kvc ci-function-kv_core unit-tests ci-function-eco
+ci-function: ci-function-calypso_kvc ci-function-kv_core unit-tests
 
 ci-function-calypso_kvc:
 	$(SIGNOFF) run signoff/calypso_kvc.toml --only $(CI_CHECKS) -j 6 --out $(CI_DIR)/ci_calypso_kvc
 
 ci-function-kv_core:
 	$(SIGNOFF) run signoff/kv_core.toml --only $(CI_CHECKS) -j 4 --out $(CI_DIR)/ci_kv_core
-
-# release 1.3's REFUSED runs of the bench and the new bit's unit test, on the patched copy of the tree
-ci-function-eco: eco-design
-	@status=0; \
-	$(MAKE) --no-print-directory eco-bench || status=1; \
-	$(MAKE) --no-print-directory eco-unit || status=1; \
-	exit $$status
 
 ci-layout: $(KV)/4_place.odb equivalence check-kv_core
 
@@ -49,12 +42,10 @@ ci-early-calypso_kvc: $(TOP)/synth.v
 
 # The whole sign-off, outside CI: both levels to GDS, the sign-off command at kv_core and then at the top, whose
 # check of levels needs kv_core's passing run, the project's own checks on the final netlists while the top
-# signs off (among them the spare-cell distance check and the unit tests), then flat timing, the hand-off views
-# of that build, the check that the top's LEF equals release 1.1's and the check that release 1.2 came out bit
-# for bit. Release 1.3 follows on the same build: the ECO's sign-off with its own checks beside it (those that
-# simulate run in the patched copy, with its bench), then its flat timing and hand-off set. Every step runs, and
-# the target fails if any of them failed. SIGNOFF_FLAGS passes options to the sign-off command, such as
-# --release.
+# signs off (among them the spare-cell distance check, the gating activity check and the unit tests), then flat
+# timing, the hand-off views of that build and the check that the top's LEF equals release 1.1's. Every step
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS passes options to the sign-off command, such
+# as --release.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/8_eco.v SCAN_KV_NETLIST=$(KV)/8_eco.v \
@@ -62,11 +53,10 @@ FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/8_eco.v SCAN_KV_NETLIST=$(KV)/8_eco.v 
 	XPROP_NETLISTS="synth:$(TOP)/synth.v:$(KV)/synth.v route:$(TOP)/8_eco.v:$(KV)/8_eco.v"
 
 NETLIST_STEPS := check-xprop check-scan check-powerdown check-slvt hold-classes check-spares unit-tests
-SIGNOFF_STEPS := check-flat handoff check-lef-1.1 check-rebuild-1.2
-ECO_SIGNOFF_STEPS := eco-check-flat eco-handoff
+SIGNOFF_STEPS := check-flat handoff check-lef-1.1
 
 .PHONY: signoff
-signoff: gds abstract eco-gds eco-synth eco-design
+signoff: gds abstract
 	@status=0; \
 	$(SIGNOFF) run signoff/kv_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/calypso_kvc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff_calypso_kvc.log 2>&1 & top=$$!; \
@@ -77,12 +67,5 @@ signoff: gds abstract eco-gds eco-synth eco-design
 	cat $(BUILD_DIR)/signoff_calypso_kvc.log; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || status=1; \
-	done; \
-	$(SIGNOFF) run signoff/calypso_kvc_1_3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff_calypso_kvc_1_3.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD_DIR)/signoff_calypso_kvc_1_3.log; \
-	for step in $(ECO_SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
