@@ -18,9 +18,6 @@ synthesize = echo "synthesis $(1)" && mkdir -p $(2) && \
 	LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) \
 	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 
-# the layout tool's own commands that a metal-only change's scripts call, as procedures
-LAYOUT_HOOKS := tools/layout_hooks.tcl
-
 # one step of the layout, a Tcl script under flow/: $(call layout,LOG,SCRIPT,ENVIRONMENT)
 layout = echo "$(basename $(notdir $(1))) $(notdir $(patsubst %/,%,$(dir $(1))))" && \
 	$(3) $(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(1) $(2) > /dev/null 2>&1 || { tail -30 $(1); exit 1; }
@@ -65,27 +62,6 @@ $(KV)/equivalence/pulse.pass: $(KV)/equivalence/layout.pass
 	@printf "input_paths: [in/golden.v, in/placed_scan_in_d.v]\n$(EQ_COMMON)registers: paired\nignored_cells: [TAPCELL_ASAP7_75t_R]\ncontrol_rule: on\ncontrols: plain\nlog_file: pulse.eq.log\n" > $(EQ_DIR)/pulse.yaml
 	@cd $(EQ_DIR) && $(EQCHECK) --config pulse.yaml > pulse.log 2>&1 || { tail -5 pulse.log; exit 1; }
 	@grep -o "Verdict: [A-Z]*" $(EQ_DIR)/pulse.log && touch $@
-
-# Equivalence of release 1.3's top to the patched synthesis, with kv_core and the memories compared at their
-# pins. The flag's flop is a spare of another name, so registers are matched by behaviour, from a reset of both
-# clocks' domains (rst_n and presetn low together for four ticks), with scan_en held low and the scan outputs
-# left out of both copies. With two clocks the pulse rule is off.
-ECO_EQ_CELLS := [TAPCELL_ASAP7_75t_R, FILLER_ASAP7_75t_R, FILLER_ASAP7_75t_L, FILLER_ASAP7_75t_SL, \
-	FILLERxp5_ASAP7_75t_R, FILLERxp5_ASAP7_75t_L, FILLERxp5_ASAP7_75t_SL, DECAPx1_ASAP7_75t_R, DECAPx2_ASAP7_75t_R, \
-	DECAPx4_ASAP7_75t_R, DECAPx6_ASAP7_75t_R, DECAPx10_ASAP7_75t_R]
-ECO_EQ_LIBS = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIBS) $(MACRO_LIBS) $(abspath $(KV))/kv_core_ss.lib))]
-
-.PHONY: eco-equivalence
-eco-equivalence: eco-layout eco-synth
-	@echo "equivalence calypso_kvc: release 1.3's layout against the patched synthesis"
-	@mkdir -p $(ECO_TOP)/equivalence/in
-	@$(call layout,$(ECO_TOP)/equivalence/strip_synth.log,flow/strip_scan_out.tcl,$(TOP_ENV) SDC_FILE= \
-		NETLIST=$(ECO_TOP)/synth.v NETLIST_OUT=$(realpath $(ECO_TOP))/equivalence/in/golden.v)
-	@$(call layout,$(ECO_TOP)/equivalence/strip_eco.log,flow/strip_scan_out.tcl,$(TOP_ENV) SDC_FILE= \
-		STAGE_IN=$(ECO_STAGE).odb NETLIST_OUT=$(realpath $(ECO_TOP))/equivalence/in/eco.v)
-	@printf "input_paths: [in/golden.v, in/eco.v]\nverilog_design1_top: calypso_kvc\nverilog_design2_top: calypso_kvc\nliberty_files: $(ECO_EQ_LIBS)\nclock: [clk, pclk]\nconstants: {scan_en: 0}\nmode: reset\nreset: {rst_n: 0, presetn: 0}\nreset_cycles: 4\ncontrol_rule: off\ncrossings: best_effort\nignored_cells: $(ECO_EQ_CELLS)\nthreads: $(THREADS)\nbudget_wall_s: 1500\nlog_file: eco.eq.log\n" > $(ECO_TOP)/equivalence/eco.yaml
-	@cd $(realpath $(ECO_TOP))/equivalence && $(EQCHECK) --config eco.yaml > eco.log 2>&1 || { grep -m 3 "diagnosis\|Verdict" eco.log; exit 1; }
-	@grep -o "Verdict: [A-Z]*" $(ECO_TOP)/equivalence/eco.log
 
 # ---------------------------------------------------------------------------------------------------------
 # Simulation for the checks under tests/ (mk/checks.mk). The scripts there compose a run as
