@@ -35,3 +35,11 @@ name = "mutant_apb_abort"
 patch = "tests/faults/mutant_apb_abort.patch"
 command = "make check-unit-control"
 says = "tbl_req dropped without tbl_abort"
+
+# STATUS.REFUSED cleared by a write of the other bits; a refusal and a clearing write never meet on the register
+# bus, so only the register block's unit test tells them apart
+[[fault]]
+name = "mutant_refused_clear"
+patch = "tests/faults/mutant_refused_clear.patch"
+command = "make check-unit-refused"
+says = "cleared by writing the other bits"
