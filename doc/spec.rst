@@ -244,7 +244,7 @@ Figures are in ps, each range spanning the buses of the group. The top's logic i
 Memories
 --------
 
-Every SRAM sits behind a wrapper of its own, which keeps the kit macro's pins (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``). Read data is valid in the cycle after ``ce_in`` with ``we_in`` low, and the kit model gives unknown data after a cycle without ``ce_in``, so it is sampled only then.
+Every SRAM sits behind a wrapper of its own, which keeps the kit macro's pins (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``) and adds ``scan_en``. The wrapper clocks the memory through a clock gate enabled by ``ce_in`` and opened by ``scan_en``, so that the memory sees a clock edge only in a cycle that accesses it (Power at the workload). Read data is valid in the cycle after ``ce_in`` with ``we_in`` low, and the kit model gives unknown data after a cycle without ``ce_in``, so it is sampled only then.
 
 =============== ==================== ===================== ====== =========== ==========================================================
 use             macro                wrapper               count  level       organisation
@@ -268,7 +268,7 @@ An outlier list holds the entries of both stage pages of its kind, at address {p
 Page table
 ~~~~~~~~~~
 
-An entry is 33 bits (VALID, PAGE, TAG and FILLED), one more than the table memories hold. The memories keep {FILLED[15:0], TAG[5:0], PAGE[9:0]}, and the 1,024 valid bits are always-on flops beside them, which ``rst_n`` clears in one cycle. A valid bit is read in two registered steps of 32 ways, so that it arrives with the memory's row. Dropping a tag bit instead would alias windows 32,768 positions apart.
+An entry is 33 bits (VALID, PAGE, TAG and FILLED), one more than the table memories hold. The memories keep {FILLED[15:0], TAG[5:0], PAGE[9:0]}, and the 1,024 valid bits are always-on flops beside them, which ``rst_n`` clears in one cycle. They lie in 32 groups of 32, each behind a clock gate that opens for a write into its group and while ``rst_n`` is low. A valid bit is read in two registered steps of 32 ways, so that it arrives with the memory's row. Dropping a tag bit instead would alias windows 32,768 positions apart.
 
 After ``rst_n``, paging writes all 256 words of the six table memories at once for 256 cycles. Every page-table row becomes zero, and free-list slot *s* holds frame *s*. STATUS.INIT_DONE then rises.
 
@@ -515,6 +515,71 @@ top          1.07%      0.81%      0.88%
 ============ ========== ========== ==========
 
 Inside ``kv_core`` its own supply is named VDD; the top connects it to VDD_KV.
+
+Power at the workload
+---------------------
+
+The block is judged on its power at the peak workload once timing is met. The figure is sign-off's power of each level's final netlist with extracted wires at the typical corner, with the activity of the bench's ``workload`` run at 909 ps. At the top, ``kv_core`` counts with the power of its own sign-off run. The targets are 70.0 mW for the top with ``kv_core`` and 40.0 mW for ``kv_core``, and 10.0 mW and 9.3 mW of logic (the power less that of the memories and of ``kv_core``).
+
+How the memories count
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's memory models put all of a memory's dynamic energy on its clock pin, 1.345 pJ on each edge whatever the size, and nothing on a read or a write. A memory clocked in every cycle therefore draws 2.96 mW at 1.1 GHz whether it is accessed or not (2.61 mW in ``kv_core``, whose clock runs for 88% of the workload). Sign-off then adds the every-cycle figures of the IR budget (32 mW for the twelve memories) on top, which no design change moves. A gated memory clock removes the edges of cycles without an access, so it saves most of the Liberty part. In a compiled memory a cycle with ``ce_in`` low already draws little, so the saving is larger in the model than it would be in silicon.
+
+The bench's workload run on release 1.3's netlists accesses the memories at these rates, counted at each memory's pins as it samples them:
+
+================ ======= =================== ====================== ==========================================
+memory           count   accesses a cycle    every-cycle figure     at the access rate
+================ ======= =================== ====================== ==========================================
+stage page       4       0.025               4 mW                   0.10 mW each
+outlier list     2       0.099               2 mW                   0.20 mW each
+page table       4       0.013 to 0.015      2 mW                   0.03 mW each, nearly all in the start-up clear
+free list        2       0.013 to 0.015      2 mW                   0.03 mW each, nearly all in the start-up clear
+================ ======= =================== ====================== ==========================================
+
+Scaled by their access rates, the every-cycle figures come to 1.0 mW for the twelve memories instead of 32 mW.
+
+Measures
+~~~~~~~~
+
+Release 1.3 drew 46.57 mW in ``kv_core`` (10.11 mW of logic) and 87.98 mW at the top (10.88 mW of the top's own logic). The power record in ``runs/`` has the breakdown by unit and by kind. The table gives each measure that release 1.4 takes, the cause that it removes, the saving estimated from that breakdown, and its cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 15 25
+
+   * - measure
+     - cause removed
+     - estimated saving
+     - cost
+   * - a clock gate beside each memory, enabled by ``ce_in`` and open in scan shift
+     - clock edges at memories in cycles without an access (2.6 to 3.0 mW of Liberty power each)
+     - 14.8 mW kv_core, 17.5 mW top
+     - 12 gates of 1.1 um2; the enable meets setup at the gate like ``ce_in`` at the memory; the gate's delay sits in front of the clock pin
+   * - the page table's 1,024 valid bits in 32 groups, each behind a gate that opens for a write into it and in reset
+     - 1,024 flops clocked in every cycle that change once a page (1.36 mW, all of it their clock pins)
+     - 1.3 mW top
+     - 32 gates and their 5-bit decodes; ``valid_write`` reaches 32 gate enables
+   * - the phase lookup and the products of both rotation lanes held at zero on other beats than keys
+     - logic switching on value beats whose products nobody reads
+     - 0.5 mW kv_core
+     - 85 AND gates, one gate delay ahead of the first phase and product registers
+   * - the data banks of the last four rotation slots loaded only on value and marker beats
+     - 256 flops that load a key's data after the products, where nobody reads it
+     - 0.2 mW kv_core
+     - 4 gates
+   * - the in-flight slots and the descriptor queue of paging, the free list's word and the table's row behind gates that open on a load
+     - 292 flops clocked in every cycle that load a few times a page, and 64 that load on a read
+     - 0.4 mW top
+     - 7 gates; the queue's gate opens while a descriptor waits, so ``desc_ready`` stays off it
+   * - the pass-through's first stage clocked 30 ps before the registers' mean, on tree nets chosen by arrival
+     - hold cells on every ``act_in`` bit under its min budget of 0 ps (677 cells that switch with the bus)
+     - 0.1 mW top and about 600 hold cells
+     - 30 ps of setup at ``act_in`` (over 300 ps spare)
+
+The memory gates sit in the memory wrappers and are placed beside the memories' clock pins. Each hangs on the tree net that clocks its memory 25 ps before the registers' mean where its inputs keep 15 ps of setup, since a memory needs 50 ps of hold against about 30 ps of clock-to-output from the registers that feed it. The gates of a level are balanced with its registers in this way, not by the tree builder. In scan shift every gate is open, so the memories and the gated banks shift as before.
+
+Two causes were weighed and left. The pass-through's bus crosses the die from stage 1 at the west edge to stage 2 at the east, 141 um from flop to flop, and its 3,275 repeaters and inverters take 3.0 mW, most of it the switching of the wires, which stays whatever the buffering. Routed on M6 and M7 the bus would need fewer repeaters, which would save at most their own 0.9 mW of internal power, but the flow has no per-net layer range. A registered AXI ready with a skid buffer would take about 300 flops, 0.4 mW at the workload, and is weighed only where the ready paths still bind.
 
 Test
 ----
