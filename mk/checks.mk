@@ -1,4 +1,5 @@
-# Checks of our own beside sign-off: reset X-propagation, scan shift, power-down and the threshold mix.
+# Checks of our own beside sign-off: reset X-propagation, scan shift, power-down, the threshold mix and clock
+# gating.
 # Each prints a PASS or FAIL line and exits non-zero on a failure. Netlists are taken as they stand,
 # never rebuilt from here, so a missing one fails the check.
 
@@ -21,12 +22,16 @@ POWERDOWN_KV_NETLIST ?= $(KV)/4_place.v
 # one run of the bench's power test for each seed
 POWERDOWN_SEEDS ?= 5 11 17
 
+# final netlists, run through the bench's workload test that sign-off takes its power from
+GATING_TOP_NETLIST ?= $(TOP)/8_eco.v
+GATING_KV_NETLIST ?= $(KV)/8_eco.v
+
 SLVT_DEFS ?= $(KV)/4_place.def $(TOP)/4_place.def
 SLVT_MAX_SHARE ?= 0.25
 
-.PHONY: checks check-xprop check-scan check-powerdown check-slvt cell-models
+.PHONY: checks check-xprop check-scan check-powerdown check-gating check-slvt cell-models
 
-checks: check-xprop check-scan check-powerdown check-slvt
+checks: check-xprop check-scan check-powerdown check-gating check-slvt
 
 cell-models: $(CELL_MODELS)
 
@@ -55,6 +60,11 @@ check-powerdown: $(CELL_MODELS)
 check-powerdown-%: $(CELL_MODELS)
 	@$(SIM_ENV) python3 tests/powerdown/powerdown.py $(CHECKS_DIR)/powerdown/seed$* $(CELL_MODELS) \
 		$(POWERDOWN_TOP_NETLIST) $(POWERDOWN_KV_NETLIST) +test=power +seed=$*
+
+# Every memory's clock must be gated and toggle only on an access; the gates' enabled shares go to a table.
+check-gating: $(CELL_MODELS)
+	@$(SIM_ENV) python3 tests/gating/gating.py $(CHECKS_DIR)/gating $(CELL_MODELS) \
+		$(GATING_TOP_NETLIST) $(GATING_KV_NETLIST) +test=workload +seed=1
 
 check-slvt:
 	@python3 tests/slvt/vt_mix.py --max-share $(SLVT_MAX_SHARE) \

@@ -52,7 +52,7 @@ FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/8_eco.v SCAN_KV_NETLIST=$(KV)/8_eco.v 
 	POWERDOWN_TOP_NETLIST=$(TOP)/8_eco.v POWERDOWN_KV_NETLIST=$(KV)/8_eco.v SLVT_DEFS="$(KV)/8_eco.def $(TOP)/8_eco.def" \
 	XPROP_NETLISTS="synth:$(TOP)/synth.v:$(KV)/synth.v route:$(TOP)/8_eco.v:$(KV)/8_eco.v"
 
-NETLIST_STEPS := check-xprop check-scan check-powerdown check-slvt hold-classes check-spares unit-tests
+NETLIST_STEPS := check-xprop check-scan check-powerdown check-gating check-slvt hold-classes check-spares unit-tests
 SIGNOFF_STEPS := check-flat handoff check-lef-1.1
 
 .PHONY: signoff

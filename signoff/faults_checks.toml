@@ -62,6 +62,13 @@ says = "POWERDOWN FAIL"
 needs = ["build/calypso_kvc/8_eco.v", "build/kv_core/8_eco.v"]
 
 [[fault]]
+name = "gating_memory_gate_stuck_on"
+build = "python3 tests/faults/memory_gate_stuck_on.py build/calypso_kvc/8_eco.v u_paging.u_free.u_ram0.u_ram"
+command = "make check-gating"
+says = "u_paging.u_free.u_ram0.u_ram has clock edges without an access"
+needs = ["build/calypso_kvc/8_eco.v", "build/kv_core/8_eco.v"]
+
+[[fault]]
 name = "slvt_all_rvt_swapped"
 build = "python3 tests/faults/rvt_to_slvt.py build/kv_core/8_eco.def"
 command = "make check-slvt SLVT_DEFS='build/kv_core/8_eco.def build/calypso_kvc/8_eco.def'"
