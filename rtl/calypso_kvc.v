@@ -288,6 +288,7 @@ module calypso_kvc (
     kvc_paging u_paging (
         .clk          (clk),
         .rst_n        (rst_n_q),
+        .scan_en      (scan_en),
         .pg_req_valid (iso_pg_req_valid),
         .pg_req_ready (pg_req_ready),
         .pg_req_index (iso_pg_req_index),

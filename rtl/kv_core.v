@@ -208,6 +208,7 @@ module kv_core (
 
             kvc_sram_64x256 u_page (
                 .clk(clk),
+                .scan_en(scan_en),
                 .ce_in(page_ce[m]),
                 .we_in(page_write[m]),
                 .addr_in(page_addr[m]),
@@ -230,6 +231,7 @@ module kv_core (
         for (kind = 0; kind < 2; kind = kind + 1) begin : g_outlier
             kvc_outlier_list u_list (
                 .clk(clk),
+                .scan_en(scan_en),
                 .rst_n(rst_n),
                 .wr_en(ol_wr_en[kind]),
                 .wr_addr(ol_wr_addr),

@@ -86,17 +86,43 @@ module kvc_egress (
     wire queue_full = close_ptr == {~data_ptr[2], data_ptr[1:0]};
     wire queue_empty = close_ptr == data_ptr;
 
-    always @(posedge clk) begin
-        if (close_valid) begin
-            queue_kind[close_ptr[1:0]] <= close_kind;
-            queue_sel[close_ptr[1:0]] <= close_sel;
-            queue_head[close_ptr[1:0]] <= close_head;
-            queue_pos[close_ptr[1:0]] <= close_pos;
-            queue_count[close_ptr[1:0]] <= close_count;
+    // Each queue entry is clocked only when a page closes into it or its frame arrives.
+    wire [3:0] close_clk;
+    wire [3:0] frame_clk;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
+            kvc_clock_gate u_close_gate (
+                .clk     (clk),
+                .en      ((close_valid & (close_ptr[1:0] == entry)) | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (close_clk[entry])
+            );
+
+            kvc_clock_gate u_frame_gate (
+                .clk     (clk),
+                .en      ((pg_rsp_valid & (frame_ptr[1:0] == entry)) | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (frame_clk[entry])
+            );
+
+            always @(posedge close_clk[entry]) begin
+                if (close_valid) begin
+                    queue_kind[entry] <= close_kind;
+                    queue_sel[entry] <= close_sel;
+                    queue_head[entry] <= close_head;
+                    queue_pos[entry] <= close_pos;
+                    queue_count[entry] <= close_count;
+                end
+            end
+
+            always @(posedge frame_clk[entry]) begin
+                if (pg_rsp_valid)
+                    queue_base[entry] <= cfg_pool_base + {11'd0, pg_rsp_page};
+            end
         end
-        if (pg_rsp_valid)
-            queue_base[frame_ptr[1:0]] <= cfg_pool_base + {11'd0, pg_rsp_page};
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n)

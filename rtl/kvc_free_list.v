@@ -6,6 +6,7 @@
 module kvc_free_list (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // reload after reset
     input  wire        init_write,
@@ -40,9 +41,21 @@ module kvc_free_list (
 
     wire [9:0] read_slot = read_tail ? tail : head;
 
+    wire word_clk;
+
+    kvc_clock_gate u_word_gate (
+        .clk     (clk),
+        .en      (capture),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+    );
+
     always @(posedge clk) begin
         capture <= read_en;
         capture_bank <= read_slot[9];
+    end
+
+    always @(posedge word_clk) begin
         if (capture) begin
             word <= capture_bank ? rd_out1 : rd_out0;
         end
@@ -66,6 +79,7 @@ module kvc_free_list (
 
     kvc_sram_256x32 u_ram0 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (ce0),
         .we_in   (init_write | write0),
         .addr_in (addr),
@@ -75,6 +89,7 @@ module kvc_free_list (
 
     kvc_sram_256x32 u_ram1 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (ce1),
         .we_in   (init_write | write1),
         .addr_in (addr),

@@ -2,6 +2,7 @@
 module kvc_outlier_list (
     input clk,
     input rst_n,
+    input scan_en,
     input wr_en,
     input [6:0] wr_addr,
     input [63:0] wr_data,
@@ -21,6 +22,7 @@ module kvc_outlier_list (
 
     kvc_sram_128x64 u_sram (
         .clk(clk),
+        .scan_en(scan_en),
         .ce_in(ram_ce),
         .we_in(wr_en),
         .addr_in(ram_addr),

@@ -7,6 +7,7 @@
 module kvc_paging (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // lookup and completion from egress
     input  wire        pg_req_valid,
@@ -317,6 +318,7 @@ module kvc_paging (
     kvc_page_table u_table (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .init_write  (init_write),
         .init_addr   (init_addr),
         .index       (index_q),
@@ -332,6 +334,7 @@ module kvc_paging (
     kvc_free_list u_free (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .init_write (init_write),
         .init_addr  (init_addr),
         .read_en    (reading & (op_lookup | (op_table & table_release))),
@@ -366,16 +369,31 @@ module kvc_paging (
         end
     end
 
-    always @(posedge clk) begin
-        if (lookup_accept) begin
-            flight_index[flight_tail] <= index_q;
-            flight_tag[flight_tail] <= tag_q;
-            flight_first[flight_tail] <= first_q;
-            flight_count[flight_tail] <= count_q;
-            flight_page[flight_tail] <= lookup_page;
-            flight_evict[flight_tail] <= evict;
+    // Each in-flight slot is clocked only when a lookup fills it.
+    wire [3:0] flight_clk;
+
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin : g_flight
+            kvc_clock_gate u_gate (
+                .clk     (clk),
+                .en      ((lookup_accept & (flight_tail == slot_index)) | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (flight_clk[slot_index])
+            );
+
+            always @(posedge flight_clk[slot_index]) begin
+                if (lookup_accept) begin
+                    flight_index[slot_index] <= index_q;
+                    flight_tag[slot_index] <= tag_q;
+                    flight_first[slot_index] <= first_q;
+                    flight_count[slot_index] <= count_q;
+                    flight_page[slot_index] <= lookup_page;
+                    flight_evict[slot_index] <= evict;
+                end
+            end
         end
-    end
+    endgenerate
 
     // frame back to egress
     always @(posedge clk) begin
@@ -412,6 +430,16 @@ module kvc_paging (
     // desc_ready, which only picks one, because it arrives late from the port.
     wire       desc_pop = desc_valid_q & desc_ready;
     wire [2:0] desc_count_next = desc_count + {2'd0, completion_take} - {2'd0, desc_pop};
+    wire       desc_clk;
+
+    // The queue is clocked only while it holds a descriptor or takes one, which keeps desc_ready off the
+    // gate's enable.
+    kvc_clock_gate u_desc_gate (
+        .clk     (clk),
+        .en      (desc_valid_q | completion_take | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (desc_clk)
+    );
 
     genvar position;
     generate
@@ -422,7 +450,7 @@ module kvc_paging (
             wire [36:0] kept = push_here ? done_descriptor : desc_entry[position];
             wire [36:0] shifted = push_below ? done_descriptor : above;
 
-            always @(posedge clk) begin
+            always @(posedge desc_clk) begin
                 desc_entry[position] <= desc_pop ? shifted : kept;
             end
         end

@@ -1,6 +1,7 @@
-// Table memory, 256 words of 32 bits
+// Table memory, 256 words of 32 bits, clocked only in cycles that access it
 module kvc_sram_256x32 (
     input clk,
+    input scan_en,
     input ce_in,
     input we_in,
     input [7:0] addr_in,
@@ -8,12 +9,22 @@ module kvc_sram_256x32 (
     output [31:0] rd_out
 );
 
+    wire ram_clk;
+
+    // The memory ignores a cycle with ce_in low, so its clock is stopped there, and runs in scan shift.
+    kvc_clock_gate u_gate (
+        .clk(clk),
+        .en(ce_in),
+        .scan_en(scan_en),
+        .gclk(ram_clk)
+    );
+
     fakeram7_256x32 u_ram (
         .rd_out(rd_out),
         .addr_in(addr_in),
         .we_in(we_in),
         .wd_in(wd_in),
-        .clk(clk),
+        .clk(ram_clk),
         .ce_in(ce_in)
     );
 

@@ -38,6 +38,7 @@ module kvc_paging_tb;
     kvc_paging dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .pg_req_valid  (pg_req_valid),
         .pg_req_ready  (pg_req_ready),
         .pg_req_index  (pg_req_index),

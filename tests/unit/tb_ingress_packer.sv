@@ -143,6 +143,7 @@ module tb_ingress_packer;
 
             kvc_sram_64x256 u_page (
                 .clk(clk),
+                .scan_en(1'b0),
                 .ce_in(write | sp_ce[m]),
                 .we_in(write),
                 .addr_in(write ? row_wr_addr : sp_addr),
@@ -160,6 +161,7 @@ module tb_ingress_packer;
             kvc_outlier_list u_list (
                 .clk(clk),
                 .rst_n(rst_n),
+                .scan_en(1'b0),
                 .wr_en(ol_wr_en[m]),
                 .wr_addr(ol_wr_addr),
                 .wr_data(ol_wr_data),
