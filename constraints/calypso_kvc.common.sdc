@@ -42,8 +42,14 @@ set_load 8 [get_ports act_out[*]]
 # The neighbours take the outputs with a usual slew.
 set_max_transition 150 [all_outputs]
 
-set on_clk [at_mean_arrival clk]
-set on_pclk [at_mean_arrival pclk]
+# The layout's sessions name their own reference pins (constraints/layout_reference.tcl).
+if {[info commands layout_reference] ne ""} {
+    set on_clk [layout_reference clk]
+    set on_pclk [layout_reference pclk]
+} else {
+    set on_clk [at_mean_arrival clk]
+    set on_pclk [at_mean_arrival pclk]
+}
 
 # ingress (north)
 set ingress_in [get_ports {in_valid in_data[*] in_pos[*] in_head[*] in_kv in_last}]

@@ -1,4 +1,5 @@
 # calypso_kvc, layout constraints: scan_en is left free so that shift paths get hold repair
+source constraints/layout_reference.tcl
 source constraints/calypso_kvc.common.sdc
 
 # scan_en opens the clamps as well, so it reaches the clamped outputs through one gate. It changes only at the
