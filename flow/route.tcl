@@ -17,10 +17,13 @@ estimate_parasitics -global_routing
 report_stage 6_global_route
 
 # repair on the global routes
+# With a margin of exactly 0 the repair also pads every endpoint that meets hold narrowly (827 endpoints in
+# kv_core and 338 at the top in release 1.3); just under 0 it pads none, and the ECO repairs hold on
+# extracted wires.
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 5
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin -0.001
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -26,8 +26,9 @@ global_route -start_incremental
 buffer_ports_left [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 repair_timing -setup -skip_pin_swap -setup_margin 5
-# 3 ps over the hold uncertainty covers flat timing across the levels, where the top's clock edge reaches kv_core
-repair_timing -hold -hold_margin 3 -setup_margin 5
+# 6 ps over the hold uncertainty keeps 5 ps at sign-off and in flat timing across the levels, whose
+# extraction and clock arrival at kv_core differ from this session's by about 1 ps
+repair_timing -hold -hold_margin 6 -setup_margin 5
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
