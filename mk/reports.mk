@@ -1,7 +1,16 @@
 # Reports on the final databases that the specification's budgets are derived from
 
+# The two levels' hold cells together must stay within the specification's budget.
+HOLD_BUDGET ?= 2500
+
 .PHONY: hold-classes
 hold-classes: $(KV)/hold_classes.csv $(TOP)/hold_classes.csv
+	@awk -F, -v budget=$(HOLD_BUDGET) 'FNR == 1 { files++; next } $$1 == "class" { next } \
+		NF < 3 || $$3 !~ /^[0-9]+$$/ { bad = 1; next } { cells += $$3; lines++ } \
+		END { if (bad || files != 2 || lines != 12) { print "hold-classes: FAIL (the class tables cannot be read)"; exit 1 } \
+		verdict = cells <= budget ? "PASS" : "FAIL"; \
+		printf "hold-classes: %s (%d hold cells in both levels, budget %d)\n", verdict, cells, budget; exit cells > budget }' \
+		$(KV)/hold_classes.csv $(TOP)/hold_classes.csv
 
 $(KV)/hold_classes.csv: $(KV)/8_eco.odb flow/hold_classes.tcl
 	@$(call layout,$(KV)/hold_classes.log,flow/hold_classes.tcl,$(KV_ENV) STAGE_IN=$< \
