@@ -92,3 +92,20 @@ reason = "kv_core ties these AXI fields (INCR bursts of full beats), and its tim
 [[rebuilt]]
 committed = "signoff/calypso_kvc.power.toml"
 built = "build/calypso_kvc/power_sources.toml"
+
+# Power at the workload and the timing margins of release 1.4 (specification, Power at the workload)
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "power_mw - macro_power_mw"
+max = 10.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
