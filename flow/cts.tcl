@@ -425,6 +425,29 @@ if {[llength $pass_flops]} {
     }
 }
 
+# The tree builder balances a gated bank only roughly: the page table's valid-bit groups came out up to 46 ps
+# after the top's mean, past the 45 ps that port registers allow. A gate whose latest register lies more than
+# bank_late ps after the mean moves up the tree so that it lies bank_late ps after.
+set bank_late 20.0
+set mean [register_mean]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} continue
+    set latest ""
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] || [[$term getMTerm] getName] ne "CLK"} continue
+            if {![string match SDF* [[[$term getInst] getMaster] getName]]} continue
+            set pin [sta_pin $term]
+            if {$latest eq "" || [arrival $pin] > [arrival $latest]} { set latest $pin }
+        }
+    }
+    if {$latest eq "" || [arrival $latest] - $mean <= $bank_late} continue
+    set before [expr {[arrival $latest] - $mean}]
+    set pads [aim_clock [$gate findITerm CLK] $latest [expr {$mean + $bank_late}] 60.0 {}]
+    puts [format "clock gate [$gate getName]: latest register %.1f ps after the mean before, %.1f after (%d pads)" \
+        $before [expr {[arrival $latest] - $mean}] $pads]
+}
+
 # A hardened block's registers sit behind its clock pin by the insertion delay of its view, and the tree
 # builder gives the pin's clock gate no more than a tap near the root. The gate therefore moves to the tree net
 # that brings the block's registers closest to 10 ps after the mean of this level's registers, as in the flat
