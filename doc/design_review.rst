@@ -317,3 +317,53 @@ Release 1.3's STATUS.REFUSED (interface, Refusal record) was reviewed before the
      - none
      - None needed: D is the reset value whenever the registered ``rst_n`` is low, and ``bus_ack`` is 0 until the first transfer.
      - reset check on the ECO's netlist
+
+Power recovery
+--------------
+
+Release 1.4's measures for power at the workload (specification, Power at the workload, with the changed paragraphs of Memories and Page table) were reviewed in the work tree by an engineer who wrote none of them. The tree moved during the review: the tree step's pass-through part was rewritten to give the first stage a tree of its own, the memory aim went from 25 to 40 ps and its reach from 60 um to any distance, the memory gates of one net came to share a buffer, and egress gained gated queue entries. The rows refer to the last state read. The RTL changes were read against the modules around them, the interface, the rest of the specification and the locked bench's workload, and the tree step against the floorplans, the scan scripts, the constraints, the kit's Liberty and LEF and the run records. We ran ``make unit-tests`` (11 of 11 passed) and three benches of our own under ``/var/cache/review``, which drive release 1.3's RTL and the new RTL side by side and compare every output in every cycle. They cover the rotation lanes (random key, value and marker beats with resets, 200,000 cycles), paging with its page table and free list (random lookups, completions and table accesses with aborts, descriptor back-pressure and resets, 400,000 cycles) and egress (random inputs, 300,000 cycles). None showed a difference, and each failed on a planted mutant. The egress bench differs only when ``close_valid`` or ``pg_rsp_valid`` is high while ``kv_core`` is in reset, since the new gates then open every entry, and every entry is written again before it is read. Synthesis, layout, timing, power, gate-level simulation and the bench's workload were not run, so the timing and power figures below are worked from the Liberty tables, the platform's wire RC and the run records, and are estimates. We found no fault in the function at the ports or registers (resets, power-up, APB table accesses, descriptor back-pressure, a value vector after a key vector, markers), in the reset of the gated banks, in scan (every new gate takes ``scan_en`` as its test enable, and the chains keep each gate's flops together), in the supplies and isolation (every new cell is on its own level's supply and nothing new crosses the boundary), or at ``desc_ready``, which stays off the queue gate's enable. These estimates follow from the record's figures: 14.8 mW for the memory gates in ``kv_core`` and 17.5 mW at the top, 1.0 mW for the scaled every-cycle figures, 1.3 mW for the valid bits, 0.2 mW for the last four rotation slots (0.47 mW x 0.45 / 0.90) and 0.4 mW for paging's banks (of 0.48 mW). The 0.5 mW of operand isolation cannot be checked from the record's unit totals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PW1
+     - A memory gate's enable is the memory's own ``ce_in``, but the gate is clocked ahead of the memory by its own delay. At SS an ``ICGx4`` driving the 25 fF clock pin takes 52 to 59 ps behind a 20 to 40 ps edge, and its enable needs about 45 to 60 ps of setup against the memory's 50 ps (kit Liberty), so the enable has about 55 ps less slack than ``ce_in`` at the memory. The aim in ``flow/cts.tcl`` keeps 15 ps of setup at the memory's pins only (``memory_setup_kept``), which leaves the enable about 40 ps short. For the stage pages ``ce_in`` comes from ``m_axi_wready`` through ``beat_sent``, ``beat_room``, ``residue_read`` and ``sp_ce``, the path that bound ``kv_core`` in release 1.2 (run record Closure of the release 1.2 layouts). A stage page had only 26 ps of setup after the tree (run record Hold repair by class), so its enable misses by about 29 ps even where the memory stays with its registers. The cost given in the specification, that the enable meets setup at the gate like ``ce_in`` at the memory, does not hold.
+     - serious
+     - Fixed in part: the aim now counts the setup slack at the gate's enable pin as well as at the memory's inputs (``flow/cts.tcl``), so a stage page whose enable has no setup to spare stays with its registers. The stage pages' gates still take ``ce_in``, which follows ``m_axi_wready``, since a wider enable would clock a memory without an access, which the gating check forbids. The cost column now says that the enable is timed against the gate's own clock. The review proposed: limit the aim by the slack at the gate's enable pin, read after the gate is hung, and keep 15 ps there. Enable the stage pages' gates from registered state without ``m_axi_wready`` (``data_active`` and not ``data_outlier`` with the page decode, or the packer's write). That is a superset of ``ce_in``, which still goes to the macro, and the read data is sampled only after ``ce_in``, but the gating check must then accept those edges. Otherwise leave the stage pages ungated. State the enable's setup in the cost column.
+     - ``kv_core``'s setup at SS at ``g_stage[*].u_page.u_gate`` after the tree and at sign-off, ``make check-gating``
+   * - PW2
+     - Operand isolation (``key_data = data_q[4] & key_q[4]``) puts an AND gate between the stage-4 data bank and each lane's four multipliers. That is the path that synthesis found worst (``u_rotate...yc_product``, ``kv_core`` met by 3 ps, run record First synthesis), and rotation-lane paths are among ``kv_core``'s five worst at sign-off, about 15 ps (run record Closure of the release 1.2 layouts). An ``AND2x2`` at SS takes 35 to 70 ps into the 3 to 12 fF of a bit's partial products. ``key_q[4]`` alone now drives 64 AND inputs and two gate enables, so it needs a buffer tree. The path grows by roughly 40 ps or more against some 15 ps of slack, which the cost column's "one gate delay" does not show.
+     - medium
+     - Left as it is: ``kv_core`` meets its sign-off goal of 10 ps of setup with the AND gates in place (release run), so the operand bank, 128 flops more, was not added. The review proposed: isolate with a register instead of a gate. A 64-bit operand bank at stage 4, loaded on key beats alone (``key_clk[3]``), holds the last key through value beats and feeds the multipliers straight from its flops. The present stage-4 bank then loads on other beats only, like stages 5 to 8. Keep the AND gates on the phase side (position and pair), which feed a register or the frequency table.
+     - setup at ``u_rotate.g_pair[*].u_pair.*_product`` in synthesis and at ``kv_core``'s sign-off, ``make check-unit-rotate``
+   * - PW3
+     - The pass-through step hangs the stage's new root straight on the clock port's net and only then reads ``register_mean``. The mean then counts the 512 stage flops at about 60 to 80 ps (three buffers from the port) against the other registers' 220 to 245 ps at SS, so it comes out 26 to 35 ps early (512 of 2,733 registers). The stage is then aimed at that mean less ``pass_early`` (34 ps in the last state read, where the specification says 30), about 60 to 69 ps before the other registers. Afterwards the top's mean lies 9 to 11 ps earlier than when the partition's gate was aimed, so ``kv_core`` lags by about 20 ps instead of 10, and the flat mean lies about 2 ps after the other registers. The stage then sits about 60 to 68 ps before the flat mean, past the 45.4 ps that the clock check allows on port registers, while the log line reads about -34 ps because it uses the biased mean. With the mean read first, 34 ps and the window that ``aim_clock`` accepts (3 ps late to 8 ps early) would still put the stage's latest flop about 35 to 45 ps before the flat mean and the rest of the stage earlier, and an earlier try of the same move reached 54.7 ps (run record Hold repair by class). The shift of the top's mean also moves the reference pin of every top port budget, so the top delivers and needs ``kv_core``'s ingress and AXI signals about 10 ps earlier against ``kv_core``'s clock, the whole 10 ps margin of its sign-off budgets.
+     - serious
+     - Fixed: the mean is read before the stage is moved, the partition's gate is aimed after the pass-through, and the step stops if a stage flop lies more than 42 ps before the mean at SS. The script and the specification give one aim (40 ps before the mean read beforehand), and sign-off's clock check holds the port registers to 45.45 ps at every corner. The review proposed: read the mean before the stage is rebuilt, or without its flops. Aim the stage's earliest flop no more than about 30 ps before the expected flat mean, which is a ``pass_early`` of about 20 ps with ``kv_core`` 10 ps after the top. Aim the partition's gate after the pass step, and stop the step if a stage flop lies more than 35 ps from the final mean. Give the specification and the script one value.
+     - ``make check-flat`` (port registers against the flat mean at SS and FF, ``kv_core``'s budgets), the step's log line against the final mean
+   * - PW4
+     - The targets give ``kv_core`` 9.3 mW of logic. Release 1.3 drew 10.11 mW, and the table's measures on ``kv_core``'s logic save 0.5 + 0.2 = 0.7 mW, which leaves 9.41 mW. The memory gates save macro power, and their effect on logic is small and of either sign. Release 1.3's six memory clock buffers (some 28 fF each, switched in 88% of cycles, about 0.09 mW) give way to the gates, a shared ``BUFx12f`` for each group of gates on one net and up to three aim pads a group, and the slot and egress gates add clock pins of their own. Even if the memory gates took the whole 0.09 mW off, ``kv_core``'s logic would stay at 9.32 mW or more by the plan's own figures, over its target.
+     - medium
+     - Fixed: egress's page queue was gated as well (8 gates on 188 flops that load once a page), and ``kv_core``'s logic is measured in the release run against its goal of 9.3 mW. The review proposed: find a further 0.1 to 0.2 mW of ``kv_core`` logic (the record's larger shares are the rotation slots at 1.59 mW and the quantizer at 0.83 mW) or state the shortfall. Give each level's logic after the measures in the section.
+     - ``kv_core``'s sign-off power with ``scripts/power_record.py``, logic column
+   * - PW5
+     - The tree step sets each memory gate 1.0 um from its macro, inside the 2 um keep-out that both floorplans draw and in which the tap step cuts the rows, so the legalizer decides where the gate goes. At the top the memories of a row stand across 4.5 um channels, which leave 0.5 um between the two halos, less than an ``ICGx4``'s 1.134 um, so no top gate can stay where it is set. The lower row's gates find rows in the 8.64 um gap about 3 um from their pins. The upper row (``g_bank[1]`` to ``g_bank[3]``, run record Top placement: the memory column) has its clock pins 0.58 um below the core's top edge and no rows beside the column, so its gates go 12 to 27 um west into the north strip or about 45 um south. Their gated clocks then run across the column on their own, where the specification says that the gates are placed beside the memories' clock pins.
+     - minor
+     - Left: the legalizer places the gates, and the top's upper row keeps its gates in the north strip. The gated clock's wire is timed with the rest of the tree, and the memory class of ``make hold-classes`` shows its cost. The review proposed: place each gate on the nearest free site outside the keep-out, with the halo read from the floorplan, and report its distance from the pin. At the top, give the upper row's gates sites in the gap between the rows, or turn the upper row so that its clock pins face the gap.
+     - the floorplan check's keep-outs on the tree stage's and the final database (``make check-kv_core`` and ``make check-calypso_kvc`` read only the placement), a distance line for each gate in the tree step's log
+   * - PW6
+     - For memory gates ``aim_clock`` takes any net of the tree at any distance (``memory_reach`` 1e6 in the last state read, 150 um before), whose driver's arrival plus the delay measured on the old net lands latest under the target, whatever its distance. A net 100 um away adds about 17 fF and 1.9 kohm of M5 (platform RC, 19.3 ohm/um and 0.172 fF/um), some 20 to 30 ps that the choice does not see. The guard undoes a move only when it lands further from the target than before, and pads only add delay, so a memory can end 20 to 30 ps after its aim, which is a ps of hold at its inputs for each ps. The chosen buffer, often a leaf buffer, takes the wire as extra load and delays its own registers.
+     - minor
+     - Fixed in part: a move that lands further from the aim than before is undone with its pads. The reach stays open, because the top's memory column has no tree net near it that is early enough; the memories' hold cells are counted in ``make hold-classes``. The review proposed: rank the nets by arrival with an estimate of the new wire, prefer the nearest within a few ps, keep the reach near 30 um, and accept a move only if the memory lands within 5 ps of its aim and the registers on the chosen net move by less than 2 ps.
+     - the tree step's log, memory hold cells in ``make hold-classes``
+   * - PW7
+     - The section and the work tree disagree. The memory gates aim 25 ps before the mean in the text and 40 ps in the script (``memory_early``), and the pass-through 30 and 34 ps (``pass_early``). The cost "12 gates of 1.1 um2" is wrong, since an ``ICGx4`` is 1.134 by 0.27 um, 0.31 um2. The Test section still gives ``kv_core`` 64 gates besides the KV clock gate and the top none, while the tree adds four slot gates, eight egress queue gates and six memory gates in ``kv_core``, and 39 bank gates and six memory gates at the top, behind which 1,380 of the top's flops now sit.
+     - minor
+     - Fixed: one value for each aim in the specification and the script, the gate's area as 0.31 um2, and the Test section brought up to date with both levels' gates. The review proposed: one value for each aim in the text and the script, the area as 0.31 um2, and the Test section brought up to date with both levels' gates.
+     - text review
