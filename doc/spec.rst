@@ -555,7 +555,7 @@ Release 1.3 drew 46.57 mW in ``kv_core`` (10.11 mW of logic) and 87.98 mW at the
    * - a clock gate beside each memory, enabled by ``ce_in`` and open in scan shift
      - clock edges at memories in cycles without an access (2.6 to 3.0 mW of Liberty power each)
      - 14.8 mW kv_core, 17.5 mW top
-     - 12 gates of 1.1 um2; the enable meets setup at the gate like ``ce_in`` at the memory; the gate's delay sits in front of the clock pin
+     - 12 gates (ICGx4, 0.31 um2 each); the enable is timed against the gate's own clock, a gate's delay ahead of the memory's, and the gate's delay sits in front of the clock pin
    * - the page table's 1,024 valid bits in 32 groups, each behind a gate that opens for a write into it and in reset
      - 1,024 flops clocked in every cycle that change once a page (1.36 mW, all of it their clock pins)
      - 1.3 mW top
@@ -568,16 +568,18 @@ Release 1.3 drew 46.57 mW in ``kv_core`` (10.11 mW of logic) and 87.98 mW at the
      - 256 flops that load a key's data after the products, where nobody reads it
      - 0.2 mW kv_core
      - 4 gates
-   * - the in-flight slots and the descriptor queue of paging, the free list's word and the table's row behind gates that open on a load
-     - 292 flops clocked in every cycle that load a few times a page, and 64 that load on a read
-     - 0.4 mW top
-     - 7 gates; the queue's gate opens while a descriptor waits, so ``desc_ready`` stays off it
-   * - the pass-through's first stage clocked 30 ps before the registers' mean, on tree nets chosen by arrival
+   * - the in-flight slots and the descriptor queue of paging, the free list's word and the table's row behind gates that open on a load, and likewise egress's page queue in ``kv_core``
+     - 292 flops at the top clocked in every cycle that load a few times a page, 64 that load on a read, and 188 in egress's queue
+     - 0.4 mW top, 0.17 mW kv_core
+     - 7 gates at the top and 8 in egress; the descriptor queue's gate opens while a descriptor waits, so ``desc_ready`` stays off it
+   * - the pass-through's first stage on a tree of its own, clocked about 40 ps before the registers' mean at the slow corner
      - hold cells on every ``act_in`` bit under its min budget of 0 ps (677 cells that switch with the bus)
      - 0.1 mW top and about 600 hold cells
-     - 30 ps of setup at ``act_in`` (over 300 ps spare)
+     - 40 ps of setup at ``act_in`` (over 300 ps spare); 19 clock buffers
 
-The memory gates sit in the memory wrappers and are placed beside the memories' clock pins. Each hangs on the tree net that clocks its memory 25 ps before the registers' mean where its inputs keep 15 ps of setup, since a memory needs 50 ps of hold against about 30 ps of clock-to-output from the registers that feed it. The gates of a level are balanced with its registers in this way, not by the tree builder. In scan shift every gate is open, so the memories and the gated banks shift as before.
+The memory gates sit in the memory wrappers and are placed beside the memories' clock pins. A memory needs 50 ps of hold against about 30 ps of clock-to-output from the registers that feed it, so each gate hangs on the tree net that clocks its memory up to 40 ps before the registers' mean, as far as the memory's inputs and the gate's enable keep 15 ps of setup at the slow corner. Gates that would hang on one net share a clock buffer beside them. The gates are balanced with the registers in this way, not by the tree builder. In scan shift every gate is open, so the memories and the gated banks shift as before.
+
+The pass-through's first stage takes ``act_in`` under a min budget of 0 ps, so every ps that its flops are clocked after the registers' mean costs delay cells on all 512 bits. The stage gets a tree of its own (16 leaves of 32 flops, two buffers for the halves of its column and a root), which hangs on the main tree where the stage is clocked about 40 ps before the mean at the slow corner, within the 45 ps that port registers allow. At the fast corner, where hold is timed, the stage comes out only a few ps before the mean, because the main tree's long wires scale less between the corners than the stage's short tree.
 
 Two causes were weighed and left. The pass-through's bus crosses the die from stage 1 at the west edge to stage 2 at the east, 141 um from flop to flop, and its 3,275 repeaters and inverters take 3.0 mW, most of it the switching of the wires, which stays whatever the buffering. Routed on M6 and M7 the bus would need fewer repeaters, which would save at most their own 0.9 mW of internal power, but the flow has no per-net layer range. A registered AXI ready with a skid buffer would take about 300 flops, 0.4 mW at the workload, and is weighed only where the ready paths still bind.
 
@@ -594,7 +596,7 @@ scan ports      level      clock   chains   flops a chain
 38              top        pclk    1        86
 =============== ========== ======= ======== ==============
 
-The counts are from release 1.2's layouts: 5,850 flops in ``kv_core`` and 2,818 in the top, the low mark's twelve included, besides the idle spare flops, which stay off the chains. Release 1.3 links the spare flop that holds STATUS.REFUSED into chain 35 after ``u_regs.idle_cycles_q[9]``, so the top has 2,819 chained flops and chain 35 has 457. The RTL ties ``scan_out`` low, and the layout drives it. Every clock gate has its test enable on ``scan_en``, so that every bank is clocked in shift. Besides the KV clock gate, ``kv_core`` has 64 gates on its stage register banks (rotation stages, group statistics, the group buffer's entries, quantizer stages, the packer's row slices and egress's per-kind and W registers), which clock 82% of its flops. Each gate's enable is the bank's load condition or the module's reset, so that no bank keeps an unknown after reset. ``scan_en`` also opens the clamps. In shift both rails must be up.
+The counts are from release 1.2's layouts: 5,850 flops in ``kv_core`` and 2,818 in the top, the low mark's twelve included, besides the idle spare flops, which stay off the chains. Release 1.3 links the spare flop that holds STATUS.REFUSED into chain 35 after ``u_regs.idle_cycles_q[9]``, so the top has 2,819 chained flops and chain 35 has 457. The RTL ties ``scan_out`` low, and the layout drives it. Every clock gate has its test enable on ``scan_en``, so that every bank is clocked in shift. Besides the KV clock gate, ``kv_core`` has 82 gates: 64 on its stage register banks (rotation stages, group statistics, the group buffer's entries, quantizer stages, the packer's row slices and egress's per-kind and W registers), 4 on the data of the last four rotation slots, 8 on egress's page queue and 6 in front of its memories. The top has 45: 32 on the page table's valid bits, 7 on paging's, the free list's and the table's banks and 6 in front of its memories (Power at the workload). Each gate's enable is the bank's load condition or the module's reset, so that no bank keeps an unknown after reset. ``scan_en`` also opens the clamps. In shift both rails must be up.
 
 The floorplan check walks every chain through the placed netlist from its ``scan_in`` bit to its ``scan_out`` bit and passes at both levels (run record Floorplan check on a bad input).
 
