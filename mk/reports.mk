@@ -30,3 +30,16 @@ $(KV)/kv_core_spares.png: $(KV)/8_eco.def scripts/highlight_picture.py
 
 $(TOP)/calypso_kvc_spares.png: $(TOP)/8_eco.def $(KV)/kv_core.lef scripts/highlight_picture.py
 	@$(HANDOFF_PYTHON) scripts/highlight_picture.py $< spare_ $@ $(CELL_LEFS) $(MACRO_LEFS) $(KV)/kv_core.lef
+
+# each level's power density at the workload, from its sign-off run's per-instance table
+POWER_RUNS ?= $(BUILD_DIR)/signoff
+.PHONY: power-pictures
+power-pictures: $(KV)/power_kv_core.png $(TOP)/power_calypso_kvc.png
+
+$(KV)/power_kv_core.png: $(POWER_RUNS)/kv_core/power/instances.tsv $(KV)/8_eco.def scripts/power_picture.py
+	@python3 scripts/power_picture.py $< $(KV)/8_eco.def $@ --max 4000 --title "kv_core at the workload"
+
+$(TOP)/power_calypso_kvc.png: $(POWER_RUNS)/calypso_kvc/power/instances.tsv $(TOP)/8_eco.def $(KV)/kv_core.lef \
+		$(POWER_RUNS)/kv_core/power/instances.tsv scripts/power_picture.py
+	@python3 scripts/power_picture.py $< $(TOP)/8_eco.def $@ --max 6000 --lef $(KV)/kv_core.lef \
+		--block u_core=$(POWER_RUNS)/kv_core/power/instances.tsv --title "calypso_kvc at the workload"

@@ -161,3 +161,23 @@ Activity that does no useful work
 
 The specification's section Power at the workload turns these into the measures of release 1.4 with their estimates.
 
+Release 1.4 layouts
+-------------------
+
+The layouts of commit bcd0c5d, with kv_core's sign-off budgets of commit cc73ea2, were signed off by ``make signoff SIGNOFF_FLAGS=--record`` in the work tree. kv_core's sign-off gave 30.701 mW with 21.672 mW of macros. The top's table, with the every-cycle figures of its six memories and kv_core's 30.70 mW added as sign-off adds them, comes to 52.11 mW with 43.73 mW of macros; the top's report was not yet written when this record was made, so its total here is the sum of its table.
+
+================================ ============== ============== ============== =============
+level                            power (mW)     logic (mW)     leakage (mW)   1.3 (mW)
+================================ ============== ============== ============== =============
+kv_core                          30.70          9.03           0.834          46.57, 10.11
+calypso_kvc with kv_core         52.11          8.38           0.792          87.98, 10.88
+================================ ============== ============== ============== =============
+
+kv_core's kinds: clock 1.84 mW (2.00), sequential 4.60 (5.05), combinational 2.59 (3.05), macros 21.67 (36.46). The memories' Liberty power fell from 16.46 mW to 1.67 mW in kv_core and from 18.53 mW to 1.03 mW at the top, against estimates of 14.8 and 17.5 mW of saving. The gating check counted 12 gated memories clocked only on an access and 128 gates in the table (``make check-gating``). kv_core's logic fell by 1.08 mW against the 0.7 mW estimated for the rotation lanes and 0.17 mW for egress's queue, and the top's own logic by 2.50 mW against 1.7 mW estimated for the valid bits and paging's banks; the savings of the single measures were not separated by runs of their own.
+
+The pictures show each level's power density at the workload before and after, made by ``scripts/power_picture.py`` from the sign-off tables named above (``make power-pictures``), on the same scale at each level (4,000 mW/mm2 for kv_core, 6,000 for the top). A macro is drawn as its outline with the power of its table line.
+
+.. image:: power_kv_core_1_3.png
+.. image:: power_kv_core_1_4.png
+.. image:: power_calypso_kvc_1_3.png
+.. image:: power_calypso_kvc_1_4.png

@@ -42,15 +42,15 @@ calypso_kvc_1_3,synth_cells,10775
 calypso_kvc_1_3,timed_endpoints,20702
 calypso_kvc_1_3,wire_length_um,208469
 kv_core,bench_vector_cycles,32
-kv_core,cell_area_um2,4139.03
+kv_core,cell_area_um2,4275.73
 kv_core,core_area_um2,16003
 kv_core,die_area_um2,16281.8
 kv_core,excepted_endpoints,0
 kv_core,exceptions,2
-kv_core,hold_slack_ns,0.008308
+kv_core,hold_slack_ns,0.008869
 kv_core,period_ns,0.909
-kv_core,power_mw,46.5655
-kv_core,setup_slack_ns,0.015014
-kv_core,synth_cells,21626
-kv_core,timed_endpoints,26628
-kv_core,wire_length_um,259748
+kv_core,power_mw,30.7008
+kv_core,setup_slack_ns,0.005202
+kv_core,synth_cells,21621
+kv_core,timed_endpoints,26664
+kv_core,wire_length_um,256510

@@ -99,7 +99,8 @@ figure = "power_mw"
 max = 70.0
 
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
 max = 10.0
 
 [[goal]]
