@@ -340,7 +340,7 @@ Release 1.4's measures for power at the workload (specification, Power at the wo
    * - PW2
      - Operand isolation (``key_data = data_q[4] & key_q[4]``) puts an AND gate between the stage-4 data bank and each lane's four multipliers. That is the path that synthesis found worst (``u_rotate...yc_product``, ``kv_core`` met by 3 ps, run record First synthesis), and rotation-lane paths are among ``kv_core``'s five worst at sign-off, about 15 ps (run record Closure of the release 1.2 layouts). An ``AND2x2`` at SS takes 35 to 70 ps into the 3 to 12 fF of a bit's partial products. ``key_q[4]`` alone now drives 64 AND inputs and two gate enables, so it needs a buffer tree. The path grows by roughly 40 ps or more against some 15 ps of slack, which the cost column's "one gate delay" does not show.
      - medium
-     - Left as it is: ``kv_core`` meets its sign-off goal of 10 ps of setup with the AND gates in place (release run), so the operand bank, 128 flops more, was not added. The review proposed: isolate with a register instead of a gate. A 64-bit operand bank at stage 4, loaded on key beats alone (``key_clk[3]``), holds the last key through value beats and feeds the multipliers straight from its flops. The present stage-4 bank then loads on other beats only, like stages 5 to 8. Keep the AND gates on the phase side (position and pair), which feed a register or the frequency table.
+     - Left as it is: in the work tree's sign-off of the release 1.4 layouts ``kv_core``'s worst setup path (5.2 ps, short of the goal of 10 ps) runs from ``m_axi_wready`` into egress and not through the products, whose own slack was not read, so the operand bank, 128 flops more, was not added. The review proposed: isolate with a register instead of a gate. A 64-bit operand bank at stage 4, loaded on key beats alone (``key_clk[3]``), holds the last key through value beats and feeds the multipliers straight from its flops. The present stage-4 bank then loads on other beats only, like stages 5 to 8. Keep the AND gates on the phase side (position and pair), which feed a register or the frequency table.
      - setup at ``u_rotate.g_pair[*].u_pair.*_product`` in synthesis and at ``kv_core``'s sign-off, ``make check-unit-rotate``
    * - PW3
      - The pass-through step hangs the stage's new root straight on the clock port's net and only then reads ``register_mean``. The mean then counts the 512 stage flops at about 60 to 80 ps (three buffers from the port) against the other registers' 220 to 245 ps at SS, so it comes out 26 to 35 ps early (512 of 2,733 registers). The stage is then aimed at that mean less ``pass_early`` (34 ps in the last state read, where the specification says 30), about 60 to 69 ps before the other registers. Afterwards the top's mean lies 9 to 11 ps earlier than when the partition's gate was aimed, so ``kv_core`` lags by about 20 ps instead of 10, and the flat mean lies about 2 ps after the other registers. The stage then sits about 60 to 68 ps before the flat mean, past the 45.4 ps that the clock check allows on port registers, while the log line reads about -34 ps because it uses the biased mean. With the mean read first, 34 ps and the window that ``aim_clock`` accepts (3 ps late to 8 ps early) would still put the stage's latest flop about 35 to 45 ps before the flat mean and the rest of the stage earlier, and an earlier try of the same move reached 54.7 ps (run record Hold repair by class). The shift of the top's mean also moves the reference pin of every top port budget, so the top delivers and needs ``kv_core``'s ingress and AXI signals about 10 ps earlier against ``kv_core``'s clock, the whole 10 ps margin of its sign-off budgets.
@@ -350,7 +350,7 @@ Release 1.4's measures for power at the workload (specification, Power at the wo
    * - PW4
      - The targets give ``kv_core`` 9.3 mW of logic. Release 1.3 drew 10.11 mW, and the table's measures on ``kv_core``'s logic save 0.5 + 0.2 = 0.7 mW, which leaves 9.41 mW. The memory gates save macro power, and their effect on logic is small and of either sign. Release 1.3's six memory clock buffers (some 28 fF each, switched in 88% of cycles, about 0.09 mW) give way to the gates, a shared ``BUFx12f`` for each group of gates on one net and up to three aim pads a group, and the slot and egress gates add clock pins of their own. Even if the memory gates took the whole 0.09 mW off, ``kv_core``'s logic would stay at 9.32 mW or more by the plan's own figures, over its target.
      - medium
-     - Fixed: egress's page queue was gated as well (8 gates on 188 flops that load once a page), and ``kv_core``'s logic is measured in the release run against its goal of 9.3 mW. The review proposed: find a further 0.1 to 0.2 mW of ``kv_core`` logic (the record's larger shares are the rotation slots at 1.59 mW and the quantizer at 0.83 mW) or state the shortfall. Give each level's logic after the measures in the section.
+     - Fixed: egress's page queue was gated as well (8 gates on 188 flops that load once a page), and ``kv_core``'s logic measured 9.03 mW against its goal of 9.3 mW in the work tree's sign-off of the release 1.4 layouts. The review proposed: find a further 0.1 to 0.2 mW of ``kv_core`` logic (the record's larger shares are the rotation slots at 1.59 mW and the quantizer at 0.83 mW) or state the shortfall. Give each level's logic after the measures in the section.
      - ``kv_core``'s sign-off power with ``scripts/power_record.py``, logic column
    * - PW5
      - The tree step sets each memory gate 1.0 um from its macro, inside the 2 um keep-out that both floorplans draw and in which the tap step cuts the rows, so the legalizer decides where the gate goes. At the top the memories of a row stand across 4.5 um channels, which leave 0.5 um between the two halos, less than an ``ICGx4``'s 1.134 um, so no top gate can stay where it is set. The lower row's gates find rows in the 8.64 um gap about 3 um from their pins. The upper row (``g_bank[1]`` to ``g_bank[3]``, run record Top placement: the memory column) has its clock pins 0.58 um below the core's top edge and no rows beside the column, so its gates go 12 to 27 um west into the north strip or about 45 um south. Their gated clocks then run across the column on their own, where the specification says that the gates are placed beside the memories' clock pins.
