@@ -5,7 +5,8 @@
 
 UNIT_DIR := $(BUILD_DIR)/unit
 
-UNIT_TESTS := compress control egress ingress ingress-packer kv-clock kv-core-smoke low-mark paging refused rotate
+UNIT_TESTS := compress control egress gating-egress gating-free-list gating-memory gating-page-table gating-paging \
+	gating-rotate gating-scan ingress ingress-packer kv-clock kv-core-smoke low-mark paging refused rotate
 
 # bench tops and PASS lines
 UNIT_TOP_compress := kvc_compress_tb
@@ -14,6 +15,20 @@ UNIT_TOP_control := tb_control
 UNIT_PASS_control := PASS tb_control
 UNIT_TOP_egress := kvc_egress_tb
 UNIT_PASS_egress := PASS kvc_egress_tb
+UNIT_TOP_gating-egress := tb_gating_egress
+UNIT_PASS_gating-egress := PASS tb_gating_egress
+UNIT_TOP_gating-free-list := tb_gating_free_list
+UNIT_PASS_gating-free-list := PASS tb_gating_free_list
+UNIT_TOP_gating-memory := tb_gating_memory
+UNIT_PASS_gating-memory := PASS tb_gating_memory
+UNIT_TOP_gating-page-table := tb_gating_page_table
+UNIT_PASS_gating-page-table := PASS tb_gating_page_table
+UNIT_TOP_gating-paging := tb_gating_paging
+UNIT_PASS_gating-paging := PASS tb_gating_paging
+UNIT_TOP_gating-rotate := tb_gating_rotate
+UNIT_PASS_gating-rotate := PASS tb_gating_rotate
+UNIT_TOP_gating-scan := tb_gating_scan
+UNIT_PASS_gating-scan := PASS tb_gating_scan
 UNIT_TOP_ingress := tb_ingress
 UNIT_PASS_ingress := ingress unit: PASS
 UNIT_TOP_ingress-packer := tb_ingress_packer

@@ -1,0 +1,6 @@
+tests/models/ICGx1_ASAP7_75t_L.v
+rtl/kvc_clock_gate.v
+rtl/models/fakeram7_256x32.v
+rtl/kvc_sram_256x32.v
+rtl/kvc_page_table.v
+tests/unit/tb_gating_page_table.sv
