@@ -31,11 +31,11 @@ command = "make -o build/calypso_kvc/4_place.odb check-calypso_kvc"
 says = "FAIL: KV clock gate u_kv_cg.u_icg within 5 um of kv_core's clock pin"
 needs = ["build/calypso_kvc/4_place.odb", "build/kv_core/kv_core_ss.lib"]
 
-# hold buffers by class
+# hold buffers by class; the budget is judged in make signoff's own run, and this fault only the class walk
 [[fault]]
 name = "hold_classes_renamed_buffers"
 build = "make -f Makefile -f tests/faults/faults.mk edit-database EDIT=hold_buffers_renamed DATABASE=build/kv_core/8_eco.odb"
-command = "make -B -o build/kv_core/8_eco.odb -o build/calypso_kvc/8_eco.odb -o build/kv_core/kv_core_ff.lib hold-classes"
+command = "make -B -o build/kv_core/8_eco.odb -o build/calypso_kvc/8_eco.odb -o build/kv_core/kv_core_ff.lib hold-classes HOLD_BUDGET=100000"
 says = "no hold buffers in kv_core"
 needs = ["build/kv_core/8_eco.odb", "build/kv_core/8_eco.spef", "build/calypso_kvc/8_eco.odb",
     "build/calypso_kvc/8_eco.spef", "build/kv_core/kv_core_ss.lib", "build/kv_core/kv_core_ff.lib"]

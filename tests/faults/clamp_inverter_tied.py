@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""deliberate test bug: the top netlist with the inverter after clamp_open replaced by a tie-high, so that the
-clamps never close."""
+"""deliberate test bug: the top netlist with the clamp_open register's output held at open by a tie cell, so
+that the clamps never close."""
 # usage: clamp_inverter_tied.py TOP.v
 import os
 import re
@@ -14,16 +14,16 @@ pins = re.compile(r"\.(\w+)\(([^)]*)\)")
 register = next((m for m in instance.finditer(text) if m.group(2).startswith("\\u_seq.clamp_open")), None)
 if register is None:
     sys.exit(f"{path}: no clamp_open register")
-enable = dict(pins.findall(register.group(3)))["QN"]
-inverter = next((m for m in instance.finditer(text)
-                 if m.group(1).startswith("INV") and dict(pins.findall(m.group(3))).get("A") == enable), None)
-if inverter is None:
-    sys.exit(f"{path}: no inverter on {enable}")
-output = dict(pins.findall(inverter.group(3)))["Y"]
-tie = f" TIEHIx1_ASAP7_75t_R {inverter.group(2)} (.H({output}));\n"
+connections = dict(pins.findall(register.group(3)))
+if "QN" not in connections:
+    sys.exit(f"{path}: the clamp_open register has no QN")
+output = connections["QN"]
 
-# a new file moved into place, so that a hard link to the original keeps it
+# The register's QN is cut off and tied low, so clamp_open reads 1 (open) in every cycle. A new file is moved
+# into place, so that a hard link to the original keeps it.
+body = register.group(0).replace(f".QN({output})", ".QN(fault_clamp_open_cut)")
+tie = f" wire fault_clamp_open_cut;\n TIELOx1_ASAP7_75t_R fault_clamp_open_tie (.L({output}));\n"
 with open(path + ".edited", "w") as netlist:
-    netlist.write(text[:inverter.start()] + tie + text[inverter.end():])
+    netlist.write(text[:register.start()] + tie + body + text[register.end():])
 os.replace(path + ".edited", path)
-print(f"{path}: {inverter.group(2).strip()} ({inverter.group(1)}) on {enable} now ties {output} high")
+print(f"{path}: {register.group(2).strip()} cut from {output}, which a tie holds low")
