@@ -259,6 +259,14 @@ module kvc_egress (
     wire outlier_end = data_active && data_outlier && data_left == 7'd0 && entry_free;
 
     wire beat_start = residue_read || (entry_load && entry_first);
+
+    // m_axi_wready arrives late from the port, so the staged-beat count is formed for a beat sent and for none,
+    // and beat_sent picks between them last.
+    wire room_held = beats_held != 2'd3;
+    wire start_if_sent = (data_active && !data_outlier) ||
+        (data_active && data_outlier && data_left != 7'd0 && entry_free && entry_first);
+    wire start_if_held = (data_active && !data_outlier && room_held) ||
+        (data_active && data_outlier && data_left != 7'd0 && entry_free && entry_first && room_held);
     wire beat_last = data_outlier ? data_left == 7'd4 : data_left == 7'd1;
     wire beat_page_end = data_outlier && data_left == 7'd4;
 
@@ -386,7 +394,8 @@ module kvc_egress (
             beat_full <= beat_complete | (beat_full & ~{2{beat_move}});
             entry_lane0 <= entry_lane0 + {1'b0, ol_rd_valid[0]};
             entry_lane1 <= entry_lane1 + {1'b0, ol_rd_valid[1]};
-            beats_staged <= beats_staged + {1'b0, beat_start} - {1'b0, beat_move};
+            beats_staged <= beat_sent ? beats_staged + {1'b0, start_if_sent} - {1'b0, beat_move}
+                                      : beats_staged + {1'b0, start_if_held} - {1'b0, beat_move};
         end
     end
 
