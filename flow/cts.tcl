@@ -428,7 +428,7 @@ if {[llength $pass_flops]} {
 # The tree builder balances a gated bank only roughly: the page table's valid-bit groups came out up to 46 ps
 # after the top's mean, past the 45 ps that port registers allow. A gate whose latest register lies more than
 # bank_late ps after the mean moves up the tree so that it lies bank_late ps after.
-set bank_late 20.0
+set bank_late 10.0
 set mean [register_mean]
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} continue
