@@ -70,12 +70,12 @@ module kvc_egress (
     assign m_axi_wstrb = {32{1'b1}};
 
     // page queue
-    reg        queue_kind [0:3];
-    reg        queue_sel [0:3];
-    reg [2:0]  queue_head [0:3];
-    reg [15:0] queue_pos [0:3];
-    reg [4:0]  queue_count [0:3];
-    reg [31:11] queue_base [0:3];
+    wire        queue_kind [0:3];
+    wire        queue_sel [0:3];
+    wire [2:0]  queue_head [0:3];
+    wire [15:0] queue_pos [0:3];
+    wire [4:0]  queue_count [0:3];
+    wire [31:11] queue_base [0:3];
 
     reg [2:0] close_ptr;
     reg [2:0] lookup_ptr;
@@ -86,7 +86,8 @@ module kvc_egress (
     wire queue_full = close_ptr == {~data_ptr[2], data_ptr[1:0]};
     wire queue_empty = close_ptr == data_ptr;
 
-    // Each queue entry is clocked only when a page closes into it or its frame arrives.
+    // Each queue entry is clocked only when a page closes into it or its frame arrives. The entries are
+    // registers of their own, since one array written on four gated clocks would be read as a memory.
     wire [3:0] close_clk;
     wire [3:0] frame_clk;
 
@@ -107,20 +108,34 @@ module kvc_egress (
                 .gclk    (frame_clk[entry])
             );
 
+            reg        kind;
+            reg        sel;
+            reg [2:0]  head;
+            reg [15:0] pos;
+            reg [4:0]  count;
+            reg [31:11] base;
+
             always @(posedge close_clk[entry]) begin
                 if (close_valid) begin
-                    queue_kind[entry] <= close_kind;
-                    queue_sel[entry] <= close_sel;
-                    queue_head[entry] <= close_head;
-                    queue_pos[entry] <= close_pos;
-                    queue_count[entry] <= close_count;
+                    kind <= close_kind;
+                    sel <= close_sel;
+                    head <= close_head;
+                    pos <= close_pos;
+                    count <= close_count;
                 end
             end
 
             always @(posedge frame_clk[entry]) begin
                 if (pg_rsp_valid)
-                    queue_base[entry] <= cfg_pool_base + {11'd0, pg_rsp_page};
+                    base <= cfg_pool_base + {11'd0, pg_rsp_page};
             end
+
+            assign queue_kind[entry] = kind;
+            assign queue_sel[entry] = sel;
+            assign queue_head[entry] = head;
+            assign queue_pos[entry] = pos;
+            assign queue_count[entry] = count;
+            assign queue_base[entry] = base;
         end
     endgenerate
 
