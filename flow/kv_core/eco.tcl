@@ -29,6 +29,10 @@ repair_timing -setup -skip_pin_swap -setup_margin 5
 # 6 ps over the hold uncertainty keeps 5 ps at sign-off and in flat timing across the levels, whose
 # extraction and clock arrival at kv_core differ from this session's by about 1 ps
 repair_timing -hold -hold_margin 6 -setup_margin 5
+# A delay cell on a long net (the stage pages' shared write data) can break the slew limit, so slew is
+# repaired after hold, and hold once more after that.
+repair_design
+repair_timing -hold -hold_margin 6 -setup_margin 5
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
