@@ -443,7 +443,7 @@ foreach gate [$block getInsts] {
     }
     if {$latest eq "" || [arrival $latest] - $mean <= $bank_late} continue
     set before [expr {[arrival $latest] - $mean}]
-    set pads [aim_clock [$gate findITerm CLK] $latest [expr {$mean + $bank_late}] 60.0 {}]
+    set pads [aim_clock [$gate findITerm CLK] $latest [expr {$mean + $bank_late}] 1e6 {}]
     puts [format "clock gate [$gate getName]: latest register %.1f ps after the mean before, %.1f after (%d pads)" \
         $before [expr {[arrival $latest] - $mean}] $pads]
 }

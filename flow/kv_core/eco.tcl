@@ -25,14 +25,15 @@ global_route -start_incremental
 # Sign-off wants a buffer at every port that switches; placement left 72 ports on logic directly.
 buffer_ports_left [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
-repair_timing -setup -skip_pin_swap -setup_margin 5
+# Setup is repaired to 12 ps here, so that kv_core keeps the 10 ps that its sign-off goal asks for.
+repair_timing -setup -skip_pin_swap -setup_margin 12
 # 6 ps over the hold uncertainty keeps 5 ps at sign-off and in flat timing across the levels, whose
 # extraction and clock arrival at kv_core differ from this session's by about 1 ps
-repair_timing -hold -hold_margin 6 -setup_margin 5
+repair_timing -hold -hold_margin 6 -setup_margin 12
 # A delay cell on a long net (the stage pages' shared write data) can break the slew limit, so slew is
 # repaired after hold, and hold once more after that.
 repair_design
-repair_timing -hold -hold_margin 6 -setup_margin 5
+repair_timing -hold -hold_margin 6 -setup_margin 12
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
