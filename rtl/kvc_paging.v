@@ -430,16 +430,6 @@ module kvc_paging (
     // desc_ready, which only picks one, because it arrives late from the port.
     wire       desc_pop = desc_valid_q & desc_ready;
     wire [2:0] desc_count_next = desc_count + {2'd0, completion_take} - {2'd0, desc_pop};
-    wire       desc_clk;
-
-    // The queue is clocked only while it holds a descriptor or takes one, which keeps desc_ready off the
-    // gate's enable.
-    kvc_clock_gate u_desc_gate (
-        .clk     (clk),
-        .en      (desc_valid_q | completion_take | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (desc_clk)
-    );
 
     genvar position;
     generate
@@ -450,7 +440,7 @@ module kvc_paging (
             wire [36:0] kept = push_here ? done_descriptor : desc_entry[position];
             wire [36:0] shifted = push_below ? done_descriptor : above;
 
-            always @(posedge desc_clk) begin
+            always @(posedge clk) begin
                 desc_entry[position] <= desc_pop ? shifted : kept;
             end
         end

@@ -1,4 +1,4 @@
-// Unit test of paging's clock gates: the in-flight slots and the descriptor queue, with descriptors checked
+// Unit test of paging's clock gates: the in-flight slots, with descriptors checked
 `timescale 1ns / 1ps
 
 module tb_gating_paging;
@@ -74,13 +74,10 @@ module tb_gating_paging;
 
     // gated clock edges
     int slot_edges [4] = '{0, 0, 0, 0};
-    int queue_edges = 0;
 
     for (genvar s = 0; s < 4; s++) begin : g_count
         always @(posedge dut.flight_clk[s]) slot_edges[s]++;
     end
-
-    always @(posedge dut.desc_clk) queue_edges++;
 
     // Gates as the ports tell them: a lookup is taken with pg_req_ready and fills the slot after the last
     // one filled, and a completion is taken with pg_cpl_ready.
@@ -178,15 +175,11 @@ module tb_gating_paging;
                 if (slot_edges[s] != int'(slot_open[s]))
                     fail($sformatf("slot %0d clock: %0d edges, expected %0d (tail %0d, rst_n %b, scan_en %b)",
                                    s, slot_edges[s], slot_open[s], tail_seen, !reset_seen, scan_en));
-            if (queue_edges != int'(queue_open))
-                fail($sformatf("queue clock: %0d edges, expected %0d (desc_valid %b, rst_n %b, scan_en %b)",
-                               queue_edges, queue_open, valid_seen, !reset_seen, scan_en));
             if (!queue_open)
                 queue_shut++;
         end
         for (int s = 0; s < 4; s++)
             slot_edges[s] = 0;
-        queue_edges = 0;
     endtask
 
     // egress: lookups of a few windows, completions in order, and a descriptor port that stalls in stretches.

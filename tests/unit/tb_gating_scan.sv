@@ -5,7 +5,7 @@ module tb_gating_scan;
 
     localparam [11:0] CTRL = 12'h004;
     localparam [11:0] STATUS = 12'h008;
-    localparam int GATES = 63;
+    localparam int GATES = 62;
 
     logic clk = 1'b0;
     logic pclk = 1'b0;
@@ -119,13 +119,12 @@ module tb_gating_scan;
         assign gated[24 + i] = dut.u_paging.u_table.g_valid[i].u_gate.gclk;
     end
 
-    assign gated[56] = dut.u_paging.u_desc_gate.gclk;
-    assign gated[57] = dut.u_paging.u_table.u_row_gate.gclk;
-    assign gated[58] = dut.u_paging.u_free.u_word_gate.gclk;
-    assign gated[59] = dut.u_paging.u_free.u_ram0.u_gate.gclk;
-    assign gated[60] = dut.u_paging.u_free.u_ram1.u_gate.gclk;
-    assign gated[61] = dut.u_core.g_outlier[0].u_list.u_sram.u_gate.gclk;
-    assign gated[62] = dut.u_core.g_outlier[1].u_list.u_sram.u_gate.gclk;
+    assign gated[56] = dut.u_paging.u_table.u_row_gate.gclk;
+    assign gated[57] = dut.u_paging.u_free.u_word_gate.gclk;
+    assign gated[58] = dut.u_paging.u_free.u_ram0.u_gate.gclk;
+    assign gated[59] = dut.u_paging.u_free.u_ram1.u_gate.gclk;
+    assign gated[60] = dut.u_core.g_outlier[0].u_list.u_sram.u_gate.gclk;
+    assign gated[61] = dut.u_core.g_outlier[1].u_list.u_sram.u_gate.gclk;
 
     initial begin
         for (int i = 0; i < 4; i++) begin
@@ -138,13 +137,12 @@ module tb_gating_scan;
         end
         for (int i = 0; i < 32; i++)
             names[24 + i] = $sformatf("valid group %0d", i);
-        names[56] = "descriptor queue";
-        names[57] = "page table row";
-        names[58] = "free list word";
-        names[59] = "free list memory 0";
-        names[60] = "free list memory 1";
-        names[61] = "key outlier list";
-        names[62] = "value outlier list";
+        names[56] = "page table row";
+        names[57] = "free list word";
+        names[58] = "free list memory 0";
+        names[59] = "free list memory 1";
+        names[60] = "key outlier list";
+        names[61] = "value outlier list";
     end
 
     int edges [GATES];
