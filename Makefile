@@ -43,7 +43,8 @@ $(KV)/synth.v: $(RTL_FILES) constraints/kv_core.common.sdc constraints/kv_core.f
 		constraints/kv_core.layout_budgets.sdc tools/synth.tcl
 	@$(call synthesize,kv_core,$(KV),constraints/kv_core.flow.sdc,$(RTL_FILES),)
 
-$(TOP)/synth.v: $(RTL_FILES) constraints/calypso_kvc.common.sdc constraints/calypso_kvc.flow.sdc tools/synth.tcl
+$(TOP)/synth.v: $(RTL_FILES) constraints/calypso_kvc.common.sdc constraints/calypso_kvc.flow.sdc \
+		constraints/layout_reference.tcl tools/synth.tcl
 	@$(call synthesize,calypso_kvc,$(TOP),constraints/calypso_kvc.flow.sdc,$(RTL_FILES),kv_core)
 
 # layout stages, each from the database of the one before
