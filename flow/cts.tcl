@@ -427,8 +427,9 @@ if {[llength $pass_flops]} {
 
 # The tree builder balances a gated bank only roughly: the page table's valid-bit groups came out up to 46 ps
 # after the top's mean, past the 45 ps that port registers allow. A gate whose latest register lies more than
-# bank_late ps after the mean moves up the tree so that it lies bank_late ps after.
+# bank_late ps after the mean moves up the tree, to a net within 150 um, so that it lies bank_late ps after.
 set bank_late 10.0
+set bank_aim 10.0
 set mean [register_mean]
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} continue
@@ -443,7 +444,7 @@ foreach gate [$block getInsts] {
     }
     if {$latest eq "" || [arrival $latest] - $mean <= $bank_late} continue
     set before [expr {[arrival $latest] - $mean}]
-    set pads [aim_clock [$gate findITerm CLK] $latest [expr {$mean + $bank_late}] 1e6 {}]
+    set pads [aim_clock [$gate findITerm CLK] $latest [expr {$mean + $bank_aim}] 150.0 {}]
     puts [format "clock gate [$gate getName]: latest register %.1f ps after the mean before, %.1f after (%d pads)" \
         $before [expr {[arrival $latest] - $mean}] $pads]
 }

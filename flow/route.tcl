@@ -22,7 +22,9 @@ report_stage 6_global_route
 # extracted wires.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin 5
+# kv_core's sign-off goal is 10 ps of setup, which its rotation sums keep only with a margin at this stage.
+set setup_margin [dict get {kv_core 12 calypso_kvc 5} $level]
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin -0.001
 detailed_placement
 global_route -end_incremental
