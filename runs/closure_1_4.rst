@@ -45,3 +45,8 @@ What is still open
 - ``kv_core``'s setup: 5.2 ps at ``m_axi_wready`` into egress's beat counters, against the goal of 10 ps. A registered ready with a skid buffer would end it at about 300 flops (0.4 mW at the workload and about 25 um2), and was not built in this release.
 - The top's hold: ``scan_in[34]`` into ``u_paging.u_table.g_valid[12].bits[16]``, the first flop of chain 34, misses by 1.2 ps at FF at sign-off and by 3.3 ps in flat timing. Its group's gate is still clocked late, and the input's budget counts from the mean.
 - The SLVT share rose from 6.2% to 10.9% of the instances, and ``kv_core``'s leakage from 0.82 to 0.83 mW.
+
+Last round
+----------
+
+After the figures above, further rounds moved the misses from port to port. Egress's staged-beat count now takes ``m_axi_wready`` last, which ended kv_core's AXI ready miss; the page queue's entries became registers of their own, after which sign-off's mutant check at ``kv_core`` passed; the descriptor queue went back on the free clock, since its gated clock made ``desc_ready`` take delay cells that cost up to 93 ps of setup. ``make signoff SIGNOFF_FLAGS=--record`` on the layouts of commit 21a6da8 then gave kv_core 30.71 mW (logic 9.06), setup +8.5 ps in the rotation sums and hold +6.5 ps, and the top 52.45 mW (logic 8.71) with setup -8.4 ps on a clamp path into ``m_axi_wdata``, hold +1.2 ps on ``act_in`` into the pass-through's first stage, which lay 51.4 ps before the mean at SS, and 3,840 hold cells. The disk filled during that run, so most of its planted faults did not run. The reference register that the layout's two-corner sessions take for the port budgets is still the open cause: neither the shared one nor one chosen at the fast corner matched sign-off's at both corners in every round.

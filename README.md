@@ -10,28 +10,28 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 Release 1.4 (in progress)
 -------------------------
 
-Release 1.4 is the base-layer revision that recovers power at the peak workload: release 1.3's RTL (its REFUSED change is now in the sources) with clock gates in front of all twelve memories, gated register banks at both levels, data gating in the rotation lanes, and a clock plan for the pass-through's first stage, laid out again at both levels with the same pins, outline and function. The specification's section Power at the workload gives each measure with its cause and estimate, `runs/power_record.rst` the breakdown by unit and kind before and after, and `runs/closure_1_4.rst` what the layouts needed. The design review's section Power recovery has the review of the measures. The RTL freeze moves to commit a60b42b, which brought in the last RTL change.
+Release 1.4 is the base-layer revision that recovers power at the peak workload: release 1.3's RTL (its REFUSED change is now in the sources) with clock gates in front of all twelve memories, gated register banks at both levels, data gating in the rotation lanes, a late-select of `m_axi_wready` in egress's beat count, and a clock plan for the pass-through's first stage, laid out again at both levels with the same pins, outline and function. The specification's section Power at the workload gives each measure with its cause and estimate, `runs/power_record.rst` the breakdown by unit and kind before and after, and `runs/closure_1_4.rst` what the layouts needed. The design review's section Power recovery has the review of the measures. The RTL freeze moves to commit da3f12a, which brought in the last RTL change.
 
-It is not released yet. The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the work tree on the layouts of commit bcd0c5d with kv_core's sign-off budgets of commit cc73ea2 (8 layout threads, 12 sign-off cores), not from a clean checkout. Both levels fail sign-off on the items listed as open.
+It is not released. The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the work tree on the layouts of commit 21a6da8 (8 layout threads, 12 sign-off cores), not from a clean checkout. Both levels fail sign-off on the items listed as open, and the run's planted faults could not all run, because the disk filled during it.
 
 | target | specification | release 1.4 so far (1.3) | run |
 |---|---|---|---|
-| power, kv_core | at most 40.0 mW, logic at most 9.3 mW | 30.70 mW, logic 9.03 mW (46.57, 10.11) | sign-off `power`, `goals` |
-| power, top with kv_core | at most 70.0 mW, logic at most 10.0 mW | 52.11 mW, logic 8.38 mW (87.98, 10.88), summed from sign-off's per-instance table with its every-cycle memory figures and kv_core's 30.70 mW | sign-off `power` |
-| memory clocks | each memory clocked only on an access | 12 gated memories clocked only on an access, 128 gates in the table | `make check-gating` |
-| setup and hold margins | setup 10 ps at SS, hold 5 ps at FF, each level and flat | kv_core setup +5.2 ps (m_axi_wready into egress), hold +8.9 ps; top hold -1.2 ps at one scan input, flat FF hold -3.3 ps there | sign-off `slack`, `goals`; `make check-flat` |
-| hold cells | 2,500 | 2,782: kv_core 1,875, top 907 (2,591) | `make hold-classes` |
-| Vt mix, leakage | no higher than 1.3 (SLVT 6.2%) | SLVT 10.9%; kv_core leakage 0.834 mW (0.82) | `make check-slvt`, sign-off `power` |
-| scan, reset, power-down, spares | as release 1.2 | 39 chains, longest 456; xprop, power-down seeds 5, 11, 17 and spares pass; unit tests 0 of 11 failed | `make signoff` steps |
-| mutants | the bench catches 26 of 30 | kv_core 25 of 30 | sign-off `mutants` |
+| power, kv_core | at most 40.0 mW, logic at most 9.3 mW | 30.71 mW, logic 9.06 mW (46.57, 10.11) | sign-off `power`, `goals` |
+| power, top with kv_core | at most 70.0 mW, logic at most 10.0 mW | 52.45 mW, logic 8.71 mW (87.98, 10.88) | sign-off `power`, `goals` |
+| memory clocks | each memory clocked only on an access | 12 gated memories clocked only on an access, 127 gates in the table | `make check-gating` |
+| setup and hold margins | setup 10 ps at SS, hold 5 ps at FF, each level and flat | kv_core setup +8.5 ps (rotation sums), hold +6.5 ps; top setup -8.4 ps (clamp into `m_axi_wdata`), hold +1.2 ps (`act_in` into stage 1); flat fails | sign-off `slack`, `goals`; `make check-flat` |
+| port registers | within 45.45 ps of the mean | the pass-through's first stage 51.4 ps before the mean at SS | sign-off `clocks` |
+| hold cells | 2,500 | 3,840 (2,591) | `make hold-classes` |
+| Vt mix, leakage | no higher than 1.3 (SLVT 6.2%, leakage 0.82 and 0.79 mW) | SLVT 8.0%; top leakage 0.792 mW | `make check-slvt`, sign-off `power` |
+| scan, reset, power-down, spares, unit tests | as release 1.2 | 39 chains, longest 456; xprop, power-down seeds 5, 11, 17 and spares pass; 0 of 18 unit tests failed | `make signoff` steps |
+| mutants | 26 of 30 caught | kv_core and top pass; 56 hand mutants of the gating logic all caught by the bench and unit tests | sign-off `mutants`, `runs/mutants.rst` |
 
-Open in release 1.4, each listed in `signoff/pending` where sign-off judges it:
-- kv_core's setup margin: the AXI ready path from `m_axi_wready` into egress's beat counters keeps 5.2 ps against the goal of 10 ps; the registered ready with a skid buffer that would end it (about 300 flops, 0.4 mW at the workload) is not built
-- hold at the top: one scan input (`scan_in[34]` into the page table's valid-bit group 12, whose gate is clocked late) misses by 1.2 ps at FF, and flat timing misses there by 3.3 ps
-- hold cells: 2,782 against 2,500, most in kv_core's memory class (888, the stage pages whose gates cannot be clocked early because their enables follow `m_axi_wready`) and the 6 ps hold margin that the 5 ps goal needs
-- the SLVT share (10.9%) and kv_core's leakage (0.834 mW) above release 1.3's
-- kv_core's mutants: 25 of 30 caught; the survivors are two numerics bits, a clock gate's scan enable and two reset terms of the rotation lanes' key gates, which no port shows in the locked bench
-- no clean-checkout release run, no DRC draws beyond sign-off's own and no hand-off set of release 1.4 yet
+Open in release 1.4:
+- kv_core's setup margin: 8.5 ps in the rotation lanes' sums (a ripple carry across two gated banks clocked 37 ps apart) against the goal of 10 ps
+- the top's clock plan: the pass-through's own tree lands 51 ps before the mean at SS (limit 45.45) while its hold at FF keeps only 1.2 ps, and one clamp path into `m_axi_wdata` misses setup by 8.4 ps. The layout's two-corner sessions and sign-off's one-corner timing take port budgets from different reference registers, and each layout round moved the misses to another port (`runs/closure_1_4.rst`)
+- hold cells: 3,840 against 2,500
+- the SLVT share (8.0%) above release 1.3's
+- no clean-checkout release run, no DRC draws beyond sign-off's own, and no 1.4 hand-off notes
 
 Release 1.3
 -----------
