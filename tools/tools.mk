@@ -20,7 +20,7 @@ synthesize = echo "synthesis $(1)" && mkdir -p $(2) && \
 
 # one step of the layout, a Tcl script under flow/: $(call layout,LOG,SCRIPT,ENVIRONMENT)
 layout = echo "$(basename $(notdir $(1))) $(notdir $(patsubst %/,%,$(dir $(1))))" && \
-	$(3) $(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(1) $(2) > /dev/null 2>&1 || { tail -30 $(1); exit 1; }
+	$(3) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(1) $(2) > /dev/null 2>&1 || { tail -30 $(1); exit 1; }
 
 # Equivalence of kv_core in three proofs: the RTL against the synthesized netlist, guided by synthesis's
 # stages, then that netlist against the placed one, register by register, with the pulse rule off and again
