@@ -3,3 +3,12 @@ source constraints/kv_core.common.sdc
 
 # The layout is built on the budgets of an earlier flat run, so that it does not move with the final ones.
 source constraints/kv_core.layout_budgets.sdc
+# Hold at the ports is held to the min budgets that sign-off times, which lie up to 2 ps below the earlier run's;
+# with the earlier ones in_data into ingress kept 2.1 ps at sign-off against the 5 ps of the goal.
+source constraints/kv_core.min_budgets.sdc
+
+# scan_en changes only at the shift rate (10 ns, eleven clk periods), as at the top, so its paths to the clock
+# gates' test enables and the scan muxes get eleven periods here; hold stays at the launch edge. Without this the
+# layout's setup repair read these paths as its worst (up to 11 ps short) and held back on the rest.
+set_multicycle_path -setup 11 -from [get_ports scan_en]
+set_multicycle_path -hold 10 -from [get_ports scan_en]
