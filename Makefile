@@ -40,7 +40,7 @@ export PLATFORM_DIR TECH_LEF BUILD_DIR
 synth: $(KV)/synth.v $(TOP)/synth.v
 
 $(KV)/synth.v: $(RTL_FILES) constraints/kv_core.common.sdc constraints/kv_core.flow.sdc \
-		constraints/kv_core.layout_budgets.sdc tools/synth.tcl
+		constraints/kv_core.layout_budgets.sdc constraints/kv_core.min_budgets.sdc tools/synth.tcl
 	@$(call synthesize,kv_core,$(KV),constraints/kv_core.flow.sdc,$(RTL_FILES),)
 
 $(TOP)/synth.v: $(RTL_FILES) constraints/calypso_kvc.common.sdc constraints/calypso_kvc.flow.sdc \
@@ -89,8 +89,8 @@ $(KV)/7_final.odb: $(KV)/6_route.odb flow/final.tcl $(FLOW_COMMON)
 $(KV)/7_final.def: $(KV)/7_final.odb ;
 
 # ECO on the routed database
-$(KV)/8_eco.odb: $(KV)/7_final.odb flow/kv_core/eco.tcl flow/port_buffers.tcl $(FLOW_COMMON)
-	@$(call layout,$(KV)/8_eco.log,flow/kv_core/eco.tcl,$(KV_ENV) $(KV_FAST) STAGE_IN=$<)
+$(KV)/8_eco.odb: $(KV)/7_final.odb flow/eco.tcl flow/port_buffers.tcl flow/vt_recover.tcl tools/layout_hooks.tcl $(FLOW_COMMON)
+	@$(call layout,$(KV)/8_eco.log,flow/eco.tcl,$(KV_ENV) $(KV_FAST) STAGE_IN=$<)
 
 $(KV)/8_eco.def: $(KV)/8_eco.odb ;
 
@@ -132,8 +132,8 @@ $(TOP)/7_final.odb: $(TOP)/6_route.odb flow/final.tcl $(FLOW_COMMON)
 
 $(TOP)/7_final.def: $(TOP)/7_final.odb ;
 
-$(TOP)/8_eco.odb: $(TOP)/7_final.odb flow/calypso_kvc/eco.tcl flow/port_buffers.tcl $(FLOW_COMMON)
-	@$(call layout,$(TOP)/8_eco.log,flow/calypso_kvc/eco.tcl,$(TOP_ENV) $(TOP_FAST) STAGE_IN=$<)
+$(TOP)/8_eco.odb: $(TOP)/7_final.odb flow/eco.tcl flow/port_buffers.tcl flow/vt_recover.tcl tools/layout_hooks.tcl $(FLOW_COMMON)
+	@$(call layout,$(TOP)/8_eco.log,flow/eco.tcl,$(TOP_ENV) $(TOP_FAST) STAGE_IN=$<)
 
 $(TOP)/8_eco.def: $(TOP)/8_eco.odb ;
 

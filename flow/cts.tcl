@@ -156,11 +156,15 @@ dict for {net items} $by_net {
 global_connect
 detailed_placement
 
-# port budgets follow the tree, so the constraints are read again with it built
+# Port budgets follow the tree, so the constraints are read again once it is built, with the clocks propagated on
+# the placement's wires: the budgets count from the register nearest the mean arrival, and read with ideal
+# clocks every register stood at the same arrival, so that the top's counted from whichever came first. The aims
+# below move the mean by a few ps; they time the memory gates' enables against these budgets.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # The late clock arrival at a pin, at the slow corner or, with aim_corner set to fast, at the fast one.
 set aim_corner ""
@@ -346,7 +350,9 @@ estimate_parasitics -placement
 # top's 2,900 registers earlier moves it about 8 ps the same way. At the fast corner, where hold is timed, the
 # stage comes out only a few ps before the mean (the main tree's long wires scale less between the corners
 # than the stage's own short tree), so the plan saves less there than the slow corner's figure suggests.
-set pass_early 40.0
+# Aimed 40 ps early, the stage lay 51.4 ps before the mean at sign-off of the layouts of commit 21a6da8, since
+# repair, routing and extraction move it by about 10 ps more; 30 ps keeps it within the 45.45 ps.
+set pass_early 30.0
 set pass_group 32
 
 set pass_flops {}
@@ -484,6 +490,7 @@ foreach inst [$block getInsts] {
         $mean $insertion $before [get_property $clock_pin arrival_max_rise] $pads [[$gate_pin getNet] getName]]
 }
 
+estimate_parasitics -placement
 report_stage 5_cts_before_repair
 
 # setup at the slow corner, then hold at both with no margin, since the later stages repair hold again on
