@@ -40,7 +40,7 @@ export PLATFORM_DIR TECH_LEF BUILD_DIR
 synth: $(KV)/synth.v $(TOP)/synth.v
 
 $(KV)/synth.v: $(RTL_FILES) constraints/kv_core.common.sdc constraints/kv_core.flow.sdc \
-		constraints/kv_core.layout_budgets.sdc constraints/kv_core.min_budgets.sdc tools/synth.tcl
+		constraints/kv_core.layout_budgets.sdc constraints/kv_core.layout_min_budgets.sdc tools/synth.tcl
 	@$(call synthesize,kv_core,$(KV),constraints/kv_core.flow.sdc,$(RTL_FILES),)
 
 $(TOP)/synth.v: $(RTL_FILES) constraints/calypso_kvc.common.sdc constraints/calypso_kvc.flow.sdc \

@@ -3,9 +3,10 @@ source constraints/kv_core.common.sdc
 
 # The layout is built on the budgets of an earlier flat run, so that it does not move with the final ones.
 source constraints/kv_core.layout_budgets.sdc
-# Hold at the ports is held to the min budgets that sign-off times, which lie up to 2 ps below the earlier run's;
-# with the earlier ones in_data into ingress kept 2.1 ps at sign-off against the 5 ps of the goal.
-source constraints/kv_core.min_budgets.sdc
+# Hold at the ports is held to min budgets that sign-off timed, which lay up to 2 ps below the earlier run's; with
+# the earlier ones in_data into ingress kept 2.1 ps at sign-off against the 5 ps of the goal. They are a copy, so
+# that the layout does not move when sign-off's budgets are derived again from its flat run.
+source constraints/kv_core.layout_min_budgets.sdc
 
 # scan_en changes only at the shift rate (10 ns, eleven clk periods), as at the top, so its paths to the clock
 # gates' test enables and the scan muxes get eleven periods here; hold stays at the launch edge. Without this the

@@ -14,9 +14,11 @@ set_propagated_clock [all_clocks]
 # kv_core's sign-off goal is 10 ps of setup; the top's clamp paths to the outputs read a few ps worse at sign-off
 # than here. Both goals ask for 5 ps of hold. Repaired to 6 ps, the layouts kept 3.6 ps at sign-off in kv_core
 # (a stage page's write data, whose wire sign-off's extraction reads shorter) and 4.8 ps at the top, so hold is
-# repaired to 8 ps.
+# repaired to 8 ps. In flat timing the top's ports count from the mean of both levels' registers, which lies
+# 3.5 ps before the top's own at FF (kv_core's registers are clocked earlier), and act_in into the pass-through
+# kept 4.4 ps there; the top is repaired to 10 ps.
 set setup_margin [dict get {kv_core 12 calypso_kvc 8} $level]
-set hold_margin 8
+set hold_margin [dict get {kv_core 8 calypso_kvc 10} $level]
 
 # The route stage repaired hold on global-route estimates; extracted, the memories' write data missed by up to
 # 15 ps at the fast corner, so hold is repaired here on the extracted wires.
