@@ -18,7 +18,9 @@ set_propagated_clock [all_clocks]
 # 3.5 ps before the top's own at FF (kv_core's registers are clocked earlier), and act_in into the pass-through
 # kept 4.4 ps there; the top is repaired to 10 ps.
 set setup_margin [dict get {kv_core 12 calypso_kvc 8} $level]
-set hold_margin [dict get {kv_core 8 calypso_kvc 10} $level]
+# kv_core's stage pages' write data kept 3.4 ps at sign-off after a repair to 8 ps here (commit 8389059), since
+# sign-off's extraction reads those long wires up to 5 ps shorter; kv_core is repaired to 11 ps.
+set hold_margin [dict get {kv_core 11 calypso_kvc 10} $level]
 
 # The route stage repaired hold on global-route estimates; extracted, the memories' write data missed by up to
 # 15 ps at the fast corner, so hold is repaired here on the extracted wires.
