@@ -19,6 +19,11 @@ LATE_MARGIN = 10
 # kv_core's pins by some picoseconds.
 LAYOUT_LATE_MARGIN = 20
 EARLY_MARGIN = 10
+# A bus whose bits' latest figures lie more than this far apart gets a budget for each bit: the top's layout
+# leaves some bits of a static configuration bus far later than the rest (cfg_pool_base[31] at 315.5 ps against
+# 195.1 ps for bit 11 in the flat run of commit 8389059), and a budget for the whole bus then held every bit
+# to the latest one.
+BIT_SPREAD = 30
 # the top's 4 ns in shift plus its port buffer or clamp
 SHIFT_MAX = 4100
 FAMILIES = [("ingress", r"in_"), ("axi", r"m_axi_"), ("scan", r"scan_"), ("top", r"")]
@@ -71,10 +76,18 @@ def main():
     if set(slow) != set(fast):
         sys.exit("derive_budgets: the two corners list different ports")
 
+    spread = {}
+    for port, (_, direction, late, _) in slow.items():
+        if figure(late) is not None:
+            spread.setdefault((re.sub(r"\[\d+\]$", "", port), direction), []).append(figure(late))
+    split = {key for key, lates in spread.items() if max(lates) - min(lates) > BIT_SPREAD}
+
     buses = {}
     for port, (_, direction, late, _) in slow.items():
         early = fast[port][3]
         bus = re.sub(r"\[\d+\]$", "", port)
+        if (bus, direction) in split:
+            bus = port
         entry = buses.setdefault((bus, direction), {"late": [], "early": [], "bits": 0})
         entry["bits"] += 1
         if figure(late) is not None:
@@ -108,10 +121,25 @@ def main():
     toml = [BEGIN, f"# {note}"]
     for (bus, direction), (late, early, basis) in ordered:
         command = "set_input_delay" if direction == "input" else "set_output_delay"
-        ports = f"[get_ports {{{bus}[*]}}]" if buses[(bus, direction)]["bits"] > 1 else f"[get_ports {bus}]"
+        if bus.endswith("]"):
+            ports = f"[get_ports {{{bus}}}]"
+        elif buses[(bus, direction)]["bits"] > 1:
+            ports = f"[get_ports {{{bus}[*]}}]"
+        else:
+            ports = f"[get_ports {bus}]"
         sdc.append(f"{command} {{*}}$outside -max {late} {ports}")
         min_sdc.append(f"{command} {{*}}$outside -min {early} {ports}")
         table.append(f"{bus},{direction},{late},{early},{basis}")
+    # Sign-off's bars go by bus: a bus whose bits have budgets of their own is held to the tightest of them, the
+    # latest min and the earliest max, which each bit's budget then meets.
+    bars = {}
+    for (bus, direction), (late, early, basis) in ordered:
+        key = (re.sub(r"\[\d+\]$", "", bus), direction)
+        if key in bars:
+            bars[key] = (min(bars[key][0], late), max(bars[key][1], early))
+        else:
+            bars[key] = (late, early)
+    for (bus, direction), (late, early) in bars.items():
         key = "input_ns" if direction == "input" else "output_ns"
         toml += ["", "[[timing.port]]", f'name = ["{bus}*"]', 'modes = ["func"]',
                  f"{key} = [{early / 1000:.3f}, {late / 1000:.3f}]"]

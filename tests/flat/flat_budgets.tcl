@@ -131,7 +131,11 @@ foreach pin [get_pins u_core/*] {
   puts $file "$name,$direction,$late,$early"
 
   # The top must keep within the budget: arrive or require no later than its max, no earlier than its min.
+  # a bit with a budget of its own (a bus whose bits lie far apart) takes that one, the others their bus's
   set bus [regsub {\[\d+\]$} $name ""]
+  if {[dict exists $table $name,$direction]} {
+    set bus $name
+  }
   if {![dict exists $table $bus,$direction]} {
     budget_fail "no budget for $bus ($direction) in $budget_table"
   }
