@@ -164,16 +164,18 @@ The specification's section Power at the workload turns these into the measures 
 Release 1.4 layouts
 -------------------
 
-The layouts of commit bcd0c5d, with kv_core's sign-off budgets of commit cc73ea2, were signed off by ``make signoff SIGNOFF_FLAGS=--record`` in the work tree. kv_core's sign-off gave 30.701 mW with 21.672 mW of macros. The top's table, with the every-cycle figures of its six memories and kv_core's 30.70 mW added as sign-off adds them, comes to 52.11 mW with 43.73 mW of macros; the top's report was not yet written when this record was made, so its total here is the sum of its table.
+The final layouts of release 1.4 (commit 2eafac7, with kv_core's sign-off budgets of commit 61ce2b9) were signed off by ``make signoff SIGNOFF_FLAGS=--record`` in the work tree (record commit d6d637f). kv_core's sign-off gave 30.570 mW with 21.673 mW of macros (its 4.00 and 16.00 mW of every-cycle figures among them). The top's sign-off, with the every-cycle figures of its six memories and kv_core's 30.57 mW added as sign-off adds them, gave 52.487 mW with 43.596 mW of macros. ``scripts/power_record.py`` accounts for both totals to the last digit.
 
 ================================ ============== ============== ============== =============
 level                            power (mW)     logic (mW)     leakage (mW)   1.3 (mW)
 ================================ ============== ============== ============== =============
-kv_core                          30.70          9.03           0.834          46.57, 10.11
-calypso_kvc with kv_core         52.11          8.38           0.792          87.98, 10.88
+kv_core                          30.57          8.90           0.794          46.57, 10.11
+calypso_kvc with kv_core         52.49          8.89           0.779          87.98, 10.88
 ================================ ============== ============== ============== =============
 
-kv_core's kinds: clock 1.84 mW (2.00), sequential 4.60 (5.05), combinational 2.59 (3.05), macros 21.67 (36.46). The memories' Liberty power fell from 16.46 mW to 1.67 mW in kv_core and from 18.53 mW to 1.03 mW at the top, against estimates of 14.8 and 17.5 mW of saving. The gating check counted 12 gated memories clocked only on an access and 128 gates in the table (``make check-gating``). kv_core's logic fell by 1.08 mW against the 0.7 mW estimated for the rotation lanes and 0.17 mW for egress's queue, and the top's own logic by 2.50 mW against 1.7 mW estimated for the valid bits and paging's banks; the savings of the single measures were not separated by runs of their own.
+kv_core's kinds: clock 1.68 mW (1.3: 2.00), sequential 4.57 (5.05), combinational 2.64 (3.05), macros 21.67 (36.46), leakage 0.79 (0.82). The top's: clock 1.11 (1.60), sequential 2.83 (4.56), combinational 4.95 (4.72), macros 43.60 (77.10), leakage 0.78 (0.79). The memories' Liberty power fell from 16.46 mW to 1.67 mW in kv_core and from 18.53 mW to 1.03 mW at the top, against estimates of 14.8 and 17.5 mW of saving. The gating check counted 12 gated memories clocked only on an access and 127 gates in the table (``make check-gating``). kv_core's logic fell by 1.21 mW against the 0.7 mW estimated for the rotation lanes and 0.17 mW for egress's queue, and the top's own logic by 1.99 mW against 1.7 mW estimated for the valid bits and paging's banks; the savings of the single measures were not separated by runs of their own. The layouts' delay cells fell from 2,591 in release 1.3 to 1,281 (633 in kv_core, 648 at the top), and with the ECO's threshold recovery the SLVT share from 6.2% to 2.0% of the instances. The top's combinational power rose by 0.23 mW over release 1.3's; the record does not separate its cause.
+
+An earlier round of these layouts (commit bcd0c5d) gave 30.70 mW with logic 9.03 mW in kv_core and 52.11 mW with logic 8.38 mW at the top, the top's total then the sum of its table.
 
 The pictures show each level's power density at the workload before and after, made by ``scripts/power_picture.py`` from the sign-off tables named above (``make power-pictures``), on the same scale at each level (4,000 mW/mm2 for kv_core, 6,000 for the top). A macro is drawn as its outline with the power of its table line.
 
