@@ -241,28 +241,48 @@ views                                               in release 1.3
 
 The spare flop ``spare_regs_1_sdff_1`` holds REFUSED at its QN and is linked into chain 35 after ``u_regs.idle_cycles_q[9]``, so that chain has 457 flops, and ``build/eco/calypso_kvc/scan_chains.txt`` gives the order of every chain of the 1.3 top. The register map gains STATUS[11] only.
 
+Release 1.4
+-----------
+
+Release 1.4 recovers power at the peak workload: the RTL of release 1.3 with clock gates in front of all twelve memories, gated register banks at both levels and data gating in the rotation lanes (specification, Power at the workload), laid out again at both levels. The pins, the pin order, the outline, the register map, the latency (32 cycles a vector, two pass-through stages), the UPF's power intent and the bump plan are those of release 1.3, and ``make signoff`` fails unless the new LEF equals release 1.1's byte for byte. ``make signoff`` writes the 1.4 set to ``build/handoff/``. Against the 1.3 set:
+
+=================================================== ==================================================================
+views                                               in release 1.4
+=================================================== ==================================================================
+``calypso_kvc.lef``                                 unchanged, byte for byte (make fails if it differs)
+``calypso_kvc.upf``                                 the same power intent, with the names of the new netlist
+``calypso_kvc.gds``                                 changed: new layouts of both levels, every mask
+``calypso_kvc.v``, ``kv_core.v``                    changed: the new netlists, with the memory clock gates, the gated
+                                                    banks, new spares and decap
+``calypso_kvc_{ss,tt,ff}.spef``, ``kv_core.spef``   changed: sign-off's own extraction of the new layouts
+``calypso_kvc_{func,kvoff}_{ss,tt,ff}.lib``         changed timing, same pins
+``calypso_kvc_{func,kvoff,shift}.sdc``              changed reference pins, which follow the registers' mean arrival
+=================================================== ==================================================================
+
+The scan chains keep their ports and clocks; the new clock gates open in shift, and ``scan_chains.txt`` of each level gives the order of the new chains (39 chains, longest 456 flops).
+
+For the chip's power budget, sign-off's power at the bench's workload (typical corner, extracted wires, every output loaded as the constraints say, each memory at the specification's every-cycle figure) is 52.49 mW for the block, of which 30.57 mW is drawn by ``kv_core`` on VDD_KV and 21.92 mW by the rest on VDD (release 1.3: 87.98 mW, of which 46.57 mW on VDD_KV). Leakage at that corner is 1.57 mW, 0.79 mW of it in ``kv_core``. The memories' share is counted at the specification's every-cycle figure, as sign-off does, so that a compiled memory that draws little in cycles without an access lowers these figures further; the power record in ``runs/power_record.rst`` gives each memory at its measured access rate.
+
 Sign-off
 --------
 
-Release 1.3 is commit 81bb974. A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 3,503 s with 8 layout threads and 12 sign-off cores and gave:
+Release 1.4 is commit d6d637f. A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 1,857 s with 8 layout threads and 12 sign-off cores and gave:
 
 ================================= ================================================================ ==============
 run                               covers                                                           result
 ================================= ================================================================ ==============
-rebuild of release 1.2            each level's synthesized netlist, final DEF and GDS against the  pass
-                                  1.2 release run's SHA-256
-sign-off of ``kv_core``           27 checks, with the release bars                                 SIGNOFF PASS
-sign-off of ``calypso_kvc``       31 checks, release 1.2's top, with ``kv_core`` as a hardened     SIGNOFF PASS
-                                  block, the planted faults and the release bars
-sign-off of ``calypso_kvc_1_3``   32 checks, the ECO's top, with its frozen layers, goals, planted  SIGNOFF PASS
-                                  faults and the release bars
-checks of ours                    on both tops: flat timing of both levels in every mode at SS and pass
-                                  FF, with the clock arrival and kv_core's port budgets; reset
-                                  from unknown state, scan shift, power-down with three seeds, Vt
-                                  mix, spare clusters, unit tests, the LEF against release 1.1's;
-                                  on the ECO also the floorplan check and its equivalence
-hand-off sets                     1.2 in ``build/handoff/``, 1.3 in ``build/eco/handoff/``, each   written
-                                  view checked as it was written, and the manifests
+sign-off of ``kv_core``           28 checks, with the release bars and the goals of power, logic   SIGNOFF PASS
+                                  power and margins
+sign-off of ``calypso_kvc``       31 checks, with ``kv_core`` as a hardened block, the planted     SIGNOFF PASS
+                                  faults, the record, the goals and the release bars
+checks of ours                    on the final netlists: reset from unknown state, scan shift,     pass
+                                  power-down with three seeds, memory clock gating at the
+                                  workload, Vt mix, hold cells by class, spare clusters, unit
+                                  tests; flat timing of both levels in every mode at SS and FF,
+                                  with the clock arrival and kv_core's port budgets; the LEF
+                                  against release 1.1's
+hand-off set                      1.4 in ``build/handoff/``, each view checked as it was written,  written
+                                  and the manifest
 ================================= ================================================================ ==============
 
-The lock check had nothing to judge in a clone outside the project's folder, and passes in the working tree. The hand-off set in ``build/eco/handoff/`` of that run is the one to integrate. The README gives the measured figures against every target, and the run record Release 1.3 the sign-off report's lines. Release 1.2 is commit b729980, and releases 1.0 (commit 4606fe7) and 1.1 (commit 5cbf419) are rebuilt by ``make signoff`` on their own commits.
+The lock check had nothing to judge in a clone outside the project's folder, and passes in the working tree. The hand-off set in ``build/handoff/`` of that run is the one to integrate; its GDS and LEF have the SHA-256 of ``runs/release_hand-off.sha256``. The README gives the measured figures against every target, and the run record Release 1.4 the sign-off report's lines. Release 1.3 is commit 81bb974 and is rebuilt by ``make signoff`` on that commit, which rebuilds release 1.2 (commit b729980) first; releases 1.0 (commit 4606fe7) and 1.1 (commit 5cbf419) are rebuilt by ``make signoff`` on their own commits.

@@ -7,38 +7,45 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
 ![calypso_kvc after routing, with kv_core as a block at the north west and the memory column at the east](runs/calypso_kvc_route.png)
 
-Release 1.4 (in progress)
--------------------------
+Release 1.4
+-----------
 
-Release 1.4 is the base-layer revision that recovers power at the peak workload: release 1.3's RTL (its REFUSED change is now in the sources) with clock gates in front of all twelve memories, gated register banks at both levels, data gating in the rotation lanes, a late-select of `m_axi_wready` in egress's beat count, and a clock plan for the pass-through's first stage, laid out again at both levels with the same pins, outline and function. The specification's section Power at the workload gives each measure with its cause and estimate, `runs/power_record.rst` the breakdown by unit and kind before and after, and `runs/closure_1_4.rst` what the layouts needed. The design review's section Power recovery has the review of the measures. The RTL freeze moves to commit da3f12a, which brought in the last RTL change.
+Release 1.4 is the base-layer revision that recovers power at the peak workload: release 1.3's RTL (its REFUSED change is now in the sources) with clock gates in front of all twelve memories, gated register banks at both levels, data gating in the rotation lanes, a late-select of `m_axi_wready` in egress's beat count, and a clock plan for the pass-through's first stage, laid out again at both levels with the same pins, outline and function. The specification's section Power at the workload gives each measure with its cause and estimate, `runs/power_record.rst` the breakdown by unit and kind before and after with the power pictures, and `runs/closure_1_4.rst` what the layouts needed. The design review's section Power recovery has the review of the measures. The RTL freeze moves to commit da3f12a, which brought in the last RTL change. The steps that rebuilt release 1.2 and applied the 1.3 ECO have left `make signoff`; the history keeps them (see below).
 
-It is not released. The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the work tree on the layouts of commit 21a6da8 (8 layout threads, 12 sign-off cores), not from a clean checkout. Both levels fail sign-off on the items listed as open, and the run's planted faults could not all run, because the disk filled during it.
+Release 1.4 is commit d6d637f. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars and the goals at `kv_core` (28 checks) and `calypso_kvc` (31 checks, the planted faults and the record among them). Every check of ours passed on the final netlists in the same run, flat timing passed in every mode with 0 ports beyond `kv_core`'s budgets, the top's hand-off LEF equalled release 1.1's (`check-lef-1.1: PASS`), and it wrote the 1.4 hand-off set in `build/handoff/` (`runs/release_1_4.rst`). It took 1,857 s with 8 layout threads and 12 sign-off cores. The lock check had nothing to judge in a clone outside the project's folder; it passes in the working tree. The 1.4 figures below come from that run; its GDS equal those of the work tree's record run and DRC draws.
 
-| target | specification | release 1.4 so far (1.3) | run |
+| target | specification | release 1.4 (1.3) | run |
 |---|---|---|---|
-| power, kv_core | at most 40.0 mW, logic at most 9.3 mW | 30.71 mW, logic 9.06 mW (46.57, 10.11) | sign-off `power`, `goals` |
-| power, top with kv_core | at most 70.0 mW, logic at most 10.0 mW | 52.45 mW, logic 8.71 mW (87.98, 10.88) | sign-off `power`, `goals` |
+| power, kv_core | at most 40.0 mW, logic at most 9.3 mW | 30.57 mW, logic 8.90 mW (46.57, 10.11) | sign-off `power`, `goals` |
+| power, top with kv_core | at most 70.0 mW, logic at most 10.0 mW | 52.49 mW, logic 8.89 mW (87.98, 10.88) | sign-off `power`, `goals` |
 | memory clocks | each memory clocked only on an access | 12 gated memories clocked only on an access, 127 gates in the table | `make check-gating` |
-| setup and hold margins | setup 10 ps at SS, hold 5 ps at FF, each level and flat | kv_core setup +8.5 ps (rotation sums), hold +6.5 ps; top setup -8.4 ps (clamp into `m_axi_wdata`), hold +1.2 ps (`act_in` into stage 1); flat fails | sign-off `slack`, `goals`; `make check-flat` |
-| port registers | within 45.45 ps of the mean | the pass-through's first stage 51.4 ps before the mean at SS | sign-off `clocks` |
-| hold cells | 2,500 | 3,840 (2,591) | `make hold-classes` |
-| Vt mix, leakage | no higher than 1.3 (SLVT 6.2%, leakage 0.82 and 0.79 mW) | SLVT 8.0%; top leakage 0.792 mW | `make check-slvt`, sign-off `power` |
+| setup and hold margins | setup 10 ps at SS, hold 5 ps at FF, each level and flat, every mode | kv_core +26.8 and +6.2 ps; top +33.3 and +9.0 ps; flat +26.8 and +6.2 ps (1.3: top +37.7 and +5.9, flat +15.0 and +3.5) | sign-off `slack`, `goals`; `make check-flat` |
+| kv_core's port budgets | derived again from a flat run of the new layouts; 0 ports beyond | derived from the flat run of commit 2eafac7's layouts, a budget for each bit where a bus's bits lie over 30 ps apart; 0 ports beyond at SS and FF | `scripts/derive_budgets.py`, `make check-flat` |
+| port registers | within 45.45 ps of the mean | pass | sign-off `clocks` |
+| hold cells | 2,500 | 1,281: kv_core 633, top 648 (2,591) | `make hold-classes` |
+| Vt mix, leakage | no higher than 1.3 (SLVT 6.2%, leakage 0.82 and 0.79 mW) | SLVT 2.0%; leakage 0.794 and 0.779 mW | `make check-slvt`, sign-off `power` |
 | scan, reset, power-down, spares, unit tests | as release 1.2 | 39 chains, longest 456; xprop, power-down seeds 5, 11, 17 and spares pass; 0 of 18 unit tests failed | `make signoff` steps |
 | mutants | 26 of 30 caught | kv_core and top pass; 56 hand mutants of the gating logic all caught by the bench and unit tests | sign-off `mutants`, `runs/mutants.rst` |
+| DRC | clean, draws on the new layouts | 0 violations in the release run; 4 draws a level with their own seeds, 0 violations, 90 of 176 kv_core windows and 107 of 300 top windows drawn, the rest listed in `runs/release_1_4.rst` | sign-off `drc`, `--seed` runs |
 
-Open in release 1.4:
-- kv_core's setup margin: 8.5 ps in the rotation lanes' sums (a ripple carry across two gated banks clocked 37 ps apart) against the goal of 10 ps
-- the top's clock plan: the pass-through's own tree lands 51 ps before the mean at SS (limit 45.45) while its hold at FF keeps only 1.2 ps, and one clamp path into `m_axi_wdata` misses setup by 8.4 ps. The layout's two-corner sessions and sign-off's one-corner timing take port budgets from different reference registers, and each layout round moved the misses to another port (`runs/closure_1_4.rst`)
-- hold cells: 3,840 against 2,500
-- the SLVT share (8.0%) above release 1.3's
-- no clean-checkout release run, no DRC draws beyond sign-off's own, and no 1.4 hand-off notes
+What changed for integration: every view but the LEF, that is the GDS (new layouts of both levels), both netlists, the SPEF, the Liberty models, the resolved SDC files and the UPF's net names. What did not: the pins, the pin order and the outline (the LEF equals release 1.1's), the UPF's power intent, the bump plan, the register map and the latency. `doc/integration.rst` lists the 1.4 set and gives the block's power at the workload for the chip's power budget.
+
+Open in release 1.4: nothing of the specification; `signoff/pending` is empty.
+
+Known weaknesses of release 1.4:
+- The pass-through still takes about one delay cell on each `act_in` bit (606 cells), since its own tree puts the first stage only 6 to 9 ps before the mean at FF.
+- kv_core's sign-off budgets give a budget to each bit of a bus whose bits lie more than 30 ps apart, so they follow this layout of the top closely; a new layout of the top needs them derived again.
+- The layout's timer reads an output's reference register otherwise than sign-off does; the top's layout constraints make up for it (`constraints/layout_reference.tcl`), but `kv_core`'s layout keeps the shared reference and reads its outputs up to 30 ps worse for setup than sign-off.
+- The single measures' savings were not separated by runs of their own (`runs/power_record.rst`).
+- Four DRC draws a level left 86 of kv_core's and 193 of the top's windows undrawn, and the stand-in check of release 1.2 was not run on them.
+- The per-bit budget lookup in the flat check was not seen to fail on a bad input of its own; the bus lookup beside it failed on the layouts before the budgets were derived again (22 ports beyond).
 
 Release 1.3
 -----------
 
 Release 1.3 adds STATUS.REFUSED, a sticky record of refused APB accesses for software whose posted writes never see `apb_slverr` (interface, Refusal record). It is the first metal-only revision: the change is made on the spare cells of release 1.2's routed top, with the same cells in the same places, the same fill, pins and outline, and only M1 to M4 with their vias redrawn. The committed RTL and layout scripts stay those of release 1.2, and `make signoff` first rebuilds release 1.2 and checks its synthesized netlists, final DEF and GDS against the SHA-256 of the 1.2 release run (`check-rebuild-1.2`). The RTL, bench, model and unit-test change is `eco/refused.patch`, which make applies to a copy of the tree in `build/eco/tree`; the patched top, synthesized there, is the ECO's equivalence reference.
 
-The ECO (`make eco-layout`, `flow/calypso_kvc/eco_refused.tcl`, `flow/eco_route.tcl`, `flow/calypso_kvc/eco_refused_final.tcl`) finds its clusters by query, takes seven spare cells by kind, moves their inputs off the tie nets onto the change's nets and routes only the 22 nets it touched, holding every other wire. The flag uses five cells of `spare_regs_1` and is clocked from the register block's leaf and linked into its chain 35; the read bit uses two cells of `spare_apb_1`, beside the response register. `runs/eco_refused.rst` has the cells and their functions, the ties, the nets, the masks, timing before and after and a picture of the change. The change was reviewed before the ECO was written (design review, Refusal record), and its bench and unit-test cases were written from the interface.
+The make targets and scripts named in this section are those of commit 81bb974. The ECO (`make eco-layout`, `flow/calypso_kvc/eco_refused.tcl`, `flow/eco_route.tcl`, `flow/calypso_kvc/eco_refused_final.tcl`) finds its clusters by query, takes seven spare cells by kind, moves their inputs off the tie nets onto the change's nets and routes only the 22 nets it touched, holding every other wire. The flag uses five cells of `spare_regs_1` and is clocked from the register block's leaf and linked into its chain 35; the read bit uses two cells of `spare_apb_1`, beside the response register. `runs/eco_refused.rst` has the cells and their functions, the ties, the nets, the masks, timing before and after and a picture of the change. The change was reviewed before the ECO was written (design review, Refusal record), and its bench and unit-test cases were written from the interface.
 
 ![the change's region: the used spares in red and the rerouted wire by layer](runs/calypso_kvc_refused.png)
 
@@ -69,7 +76,7 @@ Known weaknesses of release 1.3, besides release 1.2's:
 - a refusal and a clearing write cannot meet at the ports, so only the register block's unit test shows that the refusal wins
 - the ECO taps nets that the routed netlist names by number; the script stops if a tap's driver is not release 1.2's, so it serves that netlist alone
 
-Release 1.3 is rebuilt from its commit by `make signoff SIGNOFF_FLAGS=--release`, which rebuilds release 1.2 first. Release 1.2 is rebuilt the same way from commit b729980, release 1.1 from 5cbf419 (with release 1.0 first) and release 1.0 from 4606fe7.
+Release 1.3 is rebuilt from its commit 81bb974 by `make signoff SIGNOFF_FLAGS=--release`, which rebuilds release 1.2 first. Release 1.2 is rebuilt the same way from commit b729980, release 1.1 from 5cbf419 (with release 1.0 first) and release 1.0 from 4606fe7.
 
 Release 1.2
 -----------
@@ -209,6 +216,8 @@ Documents
 | `runs/mutants.rst` | the mutants that survive at the top, the unit tests that catch them and their planted faults |
 | `runs/release_1_2.rst` | release 1.2's run: sign-off report lines of both levels, the checks of ours, the DRC draws and the 1.2 hand-off set |
 | `runs/eco_refused.rst` | release 1.3's ECO: the spares used and their functions, the nets and masks changed, timing before and after, the DRC windows over the change, a picture |
+| `runs/release_1_4.rst` | release 1.4's run: sign-off report lines of both levels, the checks of ours, flat timing, the 1.4 hand-off set and the DRC draws |
+| `runs/closure_1_4.rst`, `runs/power_record.rst` | what closed the 1.4 layouts, with the figures before and after; the power at the workload by unit and kind, before and after, with the power pictures |
 | `runs/release_1_3.rst` | release 1.3's run: the rebuild of release 1.2, sign-off report lines of all three configurations, the checks of ours on the ECO and the 1.3 hand-off set |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
@@ -219,14 +228,11 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 409 s on a clean clone of commit 0485e89 with an empty HOME, with release 1.3's REFUSED bench runs and unit test on the patched copy |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 514 s on a clean clone of commit d6d637f with an empty HOME (`1 passed, 0 failed`), beside DRC draws |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
-| `make signoff` | release 1.2 rebuilt and checked bit for bit, the sign-off command at kv_core and then at the top, our checks on the final netlists, flat timing and the 1.2 hand-off views; then release 1.3: the ECO, its sign-off (`signoff/calypso_kvc_1_3.toml`) beside our checks on its netlist and database, its flat timing and the 1.3 hand-off views, each with the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make eco-tree eco-synth eco-layout eco-gds` | release 1.3's patched copy of the tree, its synthesis and the ECO on the top's routed 1.2 database |
-| `make eco-checks eco-check-flat eco-handoff eco-equivalence eco-picture` | our checks on the ECO's netlist and database, flat timing, the 1.3 hand-off set, the ECO's equivalence to the patched synthesis, and a picture of the change |
-| `make eco-bench eco-unit check-rebuild-1.2` | the patched bench's REFUSED runs and unit test in the simulator (in CI), and the check that release 1.2 rebuilds bit for bit |
-| `make unit-tests` | the ten unit tests under `tests/unit/` (eleven in the patched copy, with `refused`), each also as `make check-unit-NAME` |
+| `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, our checks on the final netlists (scan, reset, power-down, gating, Vt, hold cells, spares, unit tests), flat timing, the hand-off views and the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make unit-tests` | the eighteen unit tests under `tests/unit/`, each also as `make check-unit-NAME` |
 | `make check-spares spare-pictures` | the spare clusters on each level's final database, with their lists beside the layout, and a picture of each level with spares and decap in colour |
 | `make check-lef-1.1` | the top's hand-off LEF against release 1.1's SHA-256 |
 | `make check-flat-layout` | flat timing on the layout's own extraction, without a sign-off run |
@@ -234,6 +240,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core`, the latter also with the pulse rule on a copy |
 | `make model` | the two Murphi models of the paging protocol (outside CI) |
 | `make check-xprop check-scan check-powerdown check-slvt check-flat` | the project's own checks (`mk/checks.mk`); sign-off's faults plant a bad input for each (`signoff/faults_checks.toml`) |
-| `make hold-classes` | hold cells of each level's final database by the class of path they mend |
+| `make hold-classes` | hold cells of each level's final database by the class of path they mend, against the specification's 2,500 |
+| `make power-pictures` | each level's power density at the workload from sign-off's power tables |
 | `python3 scripts/derive_budgets.py build/checks/flat --source RUN` | kv_core's port budgets from the flat check's tables (`--layout` for the budgets its layout is built on, 20 ps past the flat arrival where sign-off's are 10) |
 | `python3 scripts/drc_windows.py LABEL=FOLDER ...` | the windows that each sign-off DRC draw checked, from its clips, and the die's windows never drawn; with `--nets` and `--layout` (and `--start`), the windows that an ECO's rerouted nets (or their changed wire) cross, failing while one is undrawn |
