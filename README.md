@@ -35,7 +35,7 @@ Open in release 1.4: nothing of the specification; `signoff/pending` is empty.
 Known weaknesses of release 1.4:
 - The pass-through still takes about one delay cell on each `act_in` bit (606 cells), since its own tree puts the first stage only 6 to 9 ps before the mean at FF.
 - kv_core's sign-off budgets give a budget to each bit of a bus whose bits lie more than 30 ps apart, so they follow this layout of the top closely; a new layout of the top needs them derived again.
-- The layout's timer reads an output's reference register otherwise than sign-off does; the top's layout constraints make up for it (`constraints/layout_reference.tcl`), but `kv_core`'s layout keeps the shared reference and reads its outputs up to 30 ps worse for setup than sign-off.
+- The layout's timer reads an output's reference register otherwise than sign-off does (on the top's clamp outputs, where it was measured, 30 ps worse for setup); the top's layout constraints make up for it (`constraints/layout_reference.tcl`), but `kv_core`'s layout keeps the shared reference and so repairs its outputs against more pessimistic times than sign-off uses.
 - The single measures' savings were not separated by runs of their own (`runs/power_record.rst`).
 - Four DRC draws a level left 86 of kv_core's and 193 of the top's windows undrawn, and the stand-in check of release 1.2 was not run on them.
 - The per-bit budget lookup in the flat check was not seen to fail on a bad input of its own; the bus lookup beside it failed on the layouts before the budgets were derived again (22 ports beyond).
