@@ -1,8 +1,9 @@
 # calypso_kvc, clocks and port budgets of the functional modes and the layout (ps, fF)
 source /opt/signoff/sdc.tcl
+source constraints/grade.tcl
 
 # clk
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -15,8 +16,8 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # The bridge crosses by a four-phase handshake through two-flop synchronizers, and the address and data it
 # carries are stable while the request is high. Each path between the clocks is therefore bounded to one clk
 # period, without clock latency, so that the data lands before the synchronized request can sample it.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 909
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
 # Hold has no meaning between asynchronous clocks, and the max delay above keeps the bound.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -65,33 +66,33 @@ if {[info commands layout_reference] ne ""} {
 
 # ingress (north)
 set ingress_in [get_ports {in_valid in_data[*] in_pos[*] in_head[*] in_kv in_last}]
-set_input_delay {*}$on_clk -max 410 $ingress_in
+set_input_delay {*}$on_clk -max [dict get $grade_budget ingress] $ingress_in
 set_input_delay {*}$early_clk -min 0 $ingress_in
-set_output_delay {*}$out_clk -max [expr {410 + $out_clk_late}] [get_ports in_ready]
+set_output_delay {*}$out_clk -max [expr {[dict get $grade_budget ingress] + $out_clk_late}] [get_ports in_ready]
 set_output_delay {*}$out_clk -min [expr {0 + $out_clk_early}] [get_ports in_ready]
 
 # pass-through (west in, east out)
-set_input_delay {*}$on_clk -max 500 [get_ports act_in[*]]
+set_input_delay {*}$on_clk -max [dict get $grade_budget pass_in] [get_ports act_in[*]]
 set_input_delay {*}$early_clk -min 0 [get_ports act_in[*]]
-set_output_delay {*}$out_clk -max [expr {450 + $out_clk_late}] [get_ports act_out[*]]
+set_output_delay {*}$out_clk -max [expr {[dict get $grade_budget pass_out] + $out_clk_late}] [get_ports act_out[*]]
 set_output_delay {*}$out_clk -min [expr {0 + $out_clk_early}] [get_ports act_out[*]]
 
 # AXI write master (south)
 set axi_in [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp[*]}]
 set axi_out [get_ports -filter "direction == output" m_axi_*]
-set_input_delay {*}$on_clk -max 450 $axi_in
+set_input_delay {*}$on_clk -max [dict get $grade_budget axi_in] $axi_in
 set_input_delay {*}$early_clk -min 0 $axi_in
-set_output_delay {*}$out_clk -max [expr {500 + $out_clk_late}] $axi_out
+set_output_delay {*}$out_clk -max [expr {[dict get $grade_budget axi_out] + $out_clk_late}] $axi_out
 set_output_delay {*}$out_clk -min [expr {0 + $out_clk_early}] $axi_out
 
 # descriptor (south)
-set_input_delay {*}$on_clk -max 410 [get_ports desc_ready]
+set_input_delay {*}$on_clk -max [dict get $grade_budget desc] [get_ports desc_ready]
 set_input_delay {*}$early_clk -min 0 [get_ports desc_ready]
-set_output_delay {*}$out_clk -max [expr {410 + $out_clk_late}] [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$out_clk -max [expr {[dict get $grade_budget desc] + $out_clk_late}] [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$out_clk -min [expr {0 + $out_clk_early}] [get_ports {desc_valid desc_data[*]}]
 
 # reset of clk
-set_input_delay {*}$on_clk -max 410 [get_ports rst_n]
+set_input_delay {*}$on_clk -max [dict get $grade_budget reset] [get_ports rst_n]
 set_input_delay {*}$early_clk -min 0 [get_ports rst_n]
 
 # APB and its reset, on pclk (south)
@@ -106,11 +107,11 @@ set_output_delay {*}$out_pclk -min [expr {0 + $out_pclk_early}] $apb_out
 set scan_clk_in [get_ports {scan_en scan_in[*]}]
 set scan_clk_in [delete_from_list $scan_clk_in [get_ports scan_in[38]]]
 set scan_clk_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[38]]]
-set_input_delay {*}$on_clk -max 410 $scan_clk_in
+set_input_delay {*}$on_clk -max [dict get $grade_budget scan] $scan_clk_in
 set_input_delay {*}$early_clk -min 0 $scan_clk_in
-set_output_delay {*}$out_clk -max [expr {410 + $out_clk_late}] $scan_clk_out
+set_output_delay {*}$out_clk -max [expr {[dict get $grade_budget scan] + $out_clk_late}] $scan_clk_out
 set_output_delay {*}$out_clk -min [expr {0 + $out_clk_early}] $scan_clk_out
-set_input_delay {*}$on_pclk -max 410 [get_ports scan_in[38]]
+set_input_delay {*}$on_pclk -max [dict get $grade_budget scan] [get_ports scan_in[38]]
 set_input_delay {*}$early_pclk -min 0 [get_ports scan_in[38]]
-set_output_delay {*}$out_pclk -max [expr {410 + $out_pclk_late}] [get_ports scan_out[38]]
+set_output_delay {*}$out_pclk -max [expr {[dict get $grade_budget scan] + $out_pclk_late}] [get_ports scan_out[38]]
 set_output_delay {*}$out_pclk -min [expr {0 + $out_pclk_early}] [get_ports scan_out[38]]

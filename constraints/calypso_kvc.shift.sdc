@@ -1,5 +1,6 @@
 # calypso_kvc, scan shift (ps, fF)
 source /opt/signoff/sdc.tcl
+source constraints/grade.tcl
 
 # Shift holds scan_en high.
 set_case_analysis 1 [get_ports scan_en]
@@ -17,8 +18,8 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # APB crossing
 # No chain mixes the clocks, and the functional crossing keeps the bound it has in func: the handshake carries
 # stable data, so one clk period without clock latency.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 909
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
 # Hold has no meaning between asynchronous clocks, and the max delay above keeps the bound.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,8 +1,9 @@
 # kv_core, clocks and port budgets of the functional modes and the layout (ps, fF)
 source /opt/signoff/sdc.tcl
+source constraints/grade.tcl
 
 # clk (the gated KV clock from the top)
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,5 +1,6 @@
 # kv_core, scan shift (ps, fF)
 source /opt/signoff/sdc.tcl
+source constraints/grade.tcl
 
 # Shift holds scan_en high.
 set_case_analysis 1 [get_ports scan_en]
@@ -26,4 +27,4 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4100 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4100 [all_outputs]
-source constraints/kv_core.min_budgets.sdc
+source constraints/$grade_prefix.min_budgets.sdc

@@ -73,14 +73,17 @@ check-slvt:
 # Flat timing across both levels, from the sign-off runs' final netlists and parasitics
 FLAT_TOP_DIR ?= $(BUILD_DIR)/signoff/calypso_kvc
 FLAT_KV_DIR ?= $(BUILD_DIR)/signoff/kv_core
-FLAT_DIR := $(BUILD_DIR)/checks/flat
+# The speed grade that the flat run times (constraints/grade.tcl): 1g1 or 1g2, each in a folder of its own and
+# against kv_core's budgets of that grade. Both grades read the same netlists and parasitics.
+FLAT_GRADE ?= 1g1
+FLAT_DIR := $(BUILD_DIR)/checks/$(if $(filter 1g1,$(FLAT_GRADE)),flat,flat_$(FLAT_GRADE))
 FLAT_MODES := func kvoff shift
 FLAT_CORNERS := SS FF
 # Port registers must lie within this (ps) or 5% of the period, whichever is larger, of their clock's flat
 # mean, as in the sign-off clock check on ASAP7.
 FLAT_CLOCK_LIMIT ?= 30
 # the port budgets that kv_core is signed off against
-FLAT_BUDGETS ?= constraints/kv_core.budgets.csv
+FLAT_BUDGETS ?= constraints/$(if $(filter 1g1,$(FLAT_GRADE)),kv_core,kv_core_$(FLAT_GRADE)).budgets.csv
 
 .PHONY: check-flat
 check-flat:
@@ -90,7 +93,7 @@ check-flat:
 	  for corner in $(FLAT_CORNERS); do \
 	    libs="$(SLOW_LIBS) $(MACRO_LIBS)"; \
 	    [ $$corner = FF ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
-	    MODE=$$mode CORNER=$$corner TOP_DIR=$(FLAT_TOP_DIR) KV_DIR=$(FLAT_KV_DIR) LIBS="$$libs" \
+	    GRADE=$(FLAT_GRADE) MODE=$$mode CORNER=$$corner TOP_DIR=$(FLAT_TOP_DIR) KV_DIR=$(FLAT_KV_DIR) LIBS="$$libs" \
 	      REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt CLOCK_LIMIT=$(FLAT_CLOCK_LIMIT) \
 	      BUDGETS=$(FLAT_DIR)/budgets.$$corner.csv BUDGET_TABLE=$(FLAT_BUDGETS) \
 	      sta -no_splash -exit tests/flat/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1; \

@@ -43,3 +43,25 @@ $(TOP)/power_calypso_kvc.png: $(POWER_RUNS)/calypso_kvc/power/instances.tsv $(TO
 		$(POWER_RUNS)/kv_core/power/instances.tsv scripts/power_picture.py
 	@python3 scripts/power_picture.py $< $(TOP)/8_eco.def $@ --max 6000 --lef $(KV)/kv_core.lef \
 		--block u_core=$(POWER_RUNS)/kv_core/power/instances.tsv --title "calypso_kvc at the workload"
+
+# Endpoints by setup slack and the worst path of each unit at SS in func, from the sign-off runs' final netlists
+# and parasitics: both levels flat and kv_core alone, at each speed grade (scripts/timing_record.tcl), with
+# the tables of scripts/slack_bins.py.
+RECORD_DIR := $(BUILD_DIR)/checks/record
+RECORD_GRADES := 1g1 1g2
+
+.PHONY: timing-record
+timing-record:
+	@mkdir -p $(RECORD_DIR)
+	@status=0; \
+	for grade in $(RECORD_GRADES); do \
+	  for level in flat kv_core; do \
+	    LEVEL=$$level GRADE=$$grade MODE=func CORNER=SS TOP_DIR=$(FLAT_TOP_DIR) KV_DIR=$(FLAT_KV_DIR) \
+	      LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" OUT=$(RECORD_DIR)/$$level.$$grade \
+	      sta -no_splash -exit scripts/timing_record.tcl > $(RECORD_DIR)/$$level.$$grade.log 2>&1; \
+	    grep -h "^RECORD" $(RECORD_DIR)/$$level.$$grade.log || echo "RECORD FAIL: $$level $$grade did not finish"; \
+	    grep -q "RECORD PASS" $(RECORD_DIR)/$$level.$$grade.log || status=1; \
+	  done; \
+	done; \
+	[ $$status -eq 0 ] && python3 scripts/slack_bins.py $(RECORD_DIR)/*.endpoints.csv > $(RECORD_DIR)/bins.rst; \
+	exit $$status

@@ -4,7 +4,8 @@
 Reads the flat check's budgets.SS.csv and budgets.FF.csv (make check-flat) and writes
 constraints/kv_core.budgets.sdc, kv_core.min_budgets.sdc, kv_core.budgets.csv and the generated block of
 signoff/kv_core.toml, the budgets that sign-off holds kv_core to. With --layout it writes
-constraints/kv_core.layout_budgets.sdc instead, the budgets that kv_core's layout is built on. Each bus takes its latest figure at SS plus LATE_MARGIN (LAYOUT_LATE_MARGIN for the layout) and its earliest at FF
+constraints/kv_core.layout_budgets.sdc instead, the budgets that kv_core's layout is built on. With --grade 1g2
+every file is the 1.2 GHz grade's, named kv_core_1g2 in place of kv_core, from a flat run at that grade. Each bus takes its latest figure at SS plus LATE_MARGIN (LAYOUT_LATE_MARGIN for the layout) and its earliest at FF
 less EARLY_MARGIN, in whole picoseconds. A bus with no timed path takes its family's widest budget.
 """
 import argparse
@@ -66,10 +67,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("flat_dir")
     parser.add_argument("--source", required=True, help="the run that the figures come from, for the headers")
+    parser.add_argument("--grade", choices=["1g1", "1g2"], default="1g1",
+                        help="the speed grade of the flat run, whose files are written")
     parser.add_argument("--layout", action="store_true",
                         help="write only constraints/kv_core.layout_budgets.sdc, the budgets that the layout is built on")
     args = parser.parse_args()
     late_margin = LAYOUT_LATE_MARGIN if args.layout else LATE_MARGIN
+    prefix = "kv_core" if args.grade == "1g1" else f"kv_core_{args.grade}"
     flat = pathlib.Path(args.flat_dir)
     slow_header, slow = read(flat / "budgets.SS.csv")
     fast_header, fast = read(flat / "budgets.FF.csv")
@@ -115,7 +119,7 @@ def main():
             f"latest at SS plus {late_margin} ps and earliest at FF less {EARLY_MARGIN} ps")
 
     # The min budgets hold in shift too, where the same registers of the top launch on the same tree.
-    sdc = [f"# kv_core's port budgets toward the top, {note}", "source constraints/kv_core.min_budgets.sdc"]
+    sdc = [f"# kv_core's port budgets toward the top, {note}", f"source constraints/{prefix}.min_budgets.sdc"]
     min_sdc = [f"# kv_core's min port budgets toward the top in every mode, {note}"]
     table = [f"# {note}", "bus,direction,max_ps,min_ps,basis"]
     toml = [BEGIN, f"# {note}"]
@@ -149,16 +153,16 @@ def main():
 
     if args.layout:
         layout = [f"# kv_core's port budgets for its layout, {note}"] + sdc[2:] + min_sdc[1:]
-        pathlib.Path("constraints/kv_core.layout_budgets.sdc").write_text("\n".join(layout) + "\n")
+        pathlib.Path(f"constraints/{prefix}.layout_budgets.sdc").write_text("\n".join(layout) + "\n")
         print(f"derive_budgets: {len(budgets)} buses for the layout ({slow_header}; {fast_header})")
         return
-    pathlib.Path("constraints/kv_core.budgets.sdc").write_text("\n".join(sdc) + "\n")
-    pathlib.Path("constraints/kv_core.min_budgets.sdc").write_text("\n".join(min_sdc) + "\n")
-    pathlib.Path("constraints/kv_core.budgets.csv").write_text("\n".join(table) + "\n")
-    config = pathlib.Path("signoff/kv_core.toml")
+    pathlib.Path(f"constraints/{prefix}.budgets.sdc").write_text("\n".join(sdc) + "\n")
+    pathlib.Path(f"constraints/{prefix}.min_budgets.sdc").write_text("\n".join(min_sdc) + "\n")
+    pathlib.Path(f"constraints/{prefix}.budgets.csv").write_text("\n".join(table) + "\n")
+    config = pathlib.Path(f"signoff/{prefix}.toml")
     text = config.read_text()
     if BEGIN not in text or END not in text:
-        sys.exit("derive_budgets: signoff/kv_core.toml has no generated block")
+        sys.exit(f"derive_budgets: {config} has no generated block")
     head, rest = text.split(BEGIN, 1)
     _, tail = rest.split(END, 1)
     config.write_text(head + "\n".join(toml) + tail)
