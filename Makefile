@@ -39,11 +39,11 @@ export PLATFORM_DIR TECH_LEF BUILD_DIR
 # synthesis
 synth: $(KV)/synth.v $(TOP)/synth.v
 
-$(KV)/synth.v: $(RTL_FILES) constraints/kv_core.common.sdc constraints/kv_core.flow.sdc \
-		constraints/kv_core.layout_budgets.sdc constraints/kv_core.layout_min_budgets.sdc tools/synth.tcl
+$(KV)/synth.v: $(RTL_FILES) constraints/kv_core.common.sdc constraints/kv_core.flow.sdc constraints/grade.tcl \
+		constraints/kv_core_1g2.layout_budgets.sdc constraints/kv_core.layout_min_budgets.sdc tools/synth.tcl
 	@$(call synthesize,kv_core,$(KV),constraints/kv_core.flow.sdc,$(RTL_FILES),)
 
-$(TOP)/synth.v: $(RTL_FILES) constraints/calypso_kvc.common.sdc constraints/calypso_kvc.flow.sdc \
+$(TOP)/synth.v: $(RTL_FILES) constraints/calypso_kvc.common.sdc constraints/calypso_kvc.flow.sdc constraints/grade.tcl \
 		constraints/layout_reference.tcl tools/synth.tcl
 	@$(call synthesize,calypso_kvc,$(TOP),constraints/calypso_kvc.flow.sdc,$(RTL_FILES),kv_core)
 

@@ -1,4 +1,6 @@
 # calypso_kvc, layout constraints: scan_en is left free so that shift paths get hold repair
+# The one layout is signed off at both speed grades, so it is built at the faster one.
+set GRADE 1g2
 source constraints/layout_reference.tcl
 source constraints/calypso_kvc.common.sdc
 

@@ -1,8 +1,10 @@
 # kv_core, layout constraints: scan_en is left free so that shift paths get hold repair
+# The one layout is signed off at both speed grades, so it is built at the faster one.
+set GRADE 1g2
 source constraints/kv_core.common.sdc
 
 # The layout is built on the budgets of an earlier flat run, so that it does not move with the final ones.
-source constraints/kv_core.layout_budgets.sdc
+source constraints/kv_core_1g2.layout_budgets.sdc
 # Hold at the ports is held to min budgets that sign-off timed, which lay up to 2 ps below the earlier run's; with
 # the earlier ones in_data into ingress kept 2.1 ps at sign-off against the 5 ps of the goal. They are a copy, so
 # that the layout does not move when sign-off's budgets are derived again from its flat run.

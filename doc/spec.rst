@@ -241,6 +241,51 @@ every port in shift              4,100        as above     4,100        as above
 
 Figures are in ps, each range spanning the buses of the group. The top's logic is paging, the sequencer and the registers. Its inputs to the partition are ``pg_*``, ``seq_stop``, ``cfg_*`` and ``rst_n``, and the partition's outputs to it are ``pg_*``, ``kv_idle`` and ``st_*``. A positive output min budget means that the top takes the output later than the edge, so it relaxes kv_core's hold at that port. Each bus's budget stands in ``constraints/kv_core.budgets.csv``, in the partition's constraints and in its sign-off configuration, all three written by ``scripts/derive_budgets.py`` from the flat check's tables. The timing rests on the memories' typical-only views, so its figures are estimates.
 
+Speed grades
+------------
+
+The same silicon is screened at two grades: 1.1 GHz (909 ps), as released, and 1.2 GHz (833 ps), for the NPU's next product. Both are at SS, 0.63 V, 100 C, with the same uncertainty and OCV. One layout, one GDS and one netlist a level are signed off at both. ``pclk`` and scan shift stay at 100 MHz.
+
+At 1.2 GHz the neighbours run at 1.2 GHz too, so each port budget on ``clk`` keeps its share of the period (833/909 of the 1.1 GHz figure, rounded up to the ps):
+
+======================== ============ ============ ============ ============
+group                    1.1 GHz in   1.1 GHz out  1.2 GHz in   1.2 GHz out
+======================== ============ ============ ============ ============
+ingress, descriptor      410          410          376          376
+pass-through             500          450          459          413
+AXI write master         450          500          413          459
+``rst_n``, scan outside  410          410          376          376
+shift
+======================== ============ ============ ============ ============
+
+The memories' every-cycle figures for IR and power scale with the clock: 4.4 mW per 64x256, 2.2 mW per 128x64 and per 256x32 at 1.2 GHz. The constraints take the grade from the variable ``GRADE`` (``1g1`` or ``1g2``) in ``constraints/grade.tcl``; the layout is built at ``1g2``. kv_core's port budgets are derived for each grade from a flat run at that grade, and the flat check holds the top to each.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 has 26.8 ps of setup at 909 ps, and 833 ps takes 76. Its layouts timed at 833 ps (run record Timing of release 1.4 at 1.2 GHz) miss by 49.2 ps flat, at 132 endpoints of the rotation lanes and 39 of paging, and kv_core alone misses also at its reset and at ``m_axi_wready``:
+
+- Rotation lanes (-49.2). Every stage holds 700 to 750 ps of cells, which was the 909 ps clock's share. The worst path starts at the key-beat flag of the operand isolation: ``data_q[4] & key_q[4]`` puts a flag with 17 loads in front of the exponent compare and of the four products.
+- Paging at the top (-34.7). Five levels of write-row mux and a three-level decode of the free-list count stand in front of the long wires to the page table's four memories and 1,024 valid bits.
+- kv_core's reset (-31.5 alone). The partition's reset is the top's registered ``rst_n``, which fans out over the whole top first, AND the sequencer's reset; it reaches kv_core 424.5 ps after the mean clock, and kv_core's gates' enables and counters then have 380 ps.
+- ``m_axi_wready`` (-11.1 alone, +9.6 flat). Nine levels of cells from the port into the stage pages' memory enables and their clock gates.
+
+Fixes
+~~~~~
+
+Fixes are taken in this order: the RTL and the floorplan first, then the clock plan, placement and sizing, and the threshold mix last. Each mends the paths named and is judged by the flat run of the new layouts.
+
+1. Rotation lanes, RTL. The operands of the products and of the exponent compare come from a bank loaded on key beats only, behind its own clock gate, so that no AND stands on their path; value beats keep the stage's own bank. Stages that still bind are split, and ``ROT_LAT`` grows by the added stages. Cost: one 64-bit operand bank and the split stages' registers; every added stage adds a cycle of latency inside kv_core, which the datapath's fixed order and ``rotate_slots`` (the count of slots in flight for ``kv_idle``) carry. No port sees it.
+2. Paging, RTL. The page table's write (row, enables, index and valid-bit write) is registered a cycle ahead of the memories and the valid-bit groups, so that a register drives the long wires. A read of the written entry in the next cycle is checked against the registered write. Cost: about 50 flops and one cycle of latency on the table's write, inside paging's operation; the handshakes with kv_core and the descriptor carry it.
+3. ``m_axi_wready``, RTL. The stage pages' enables and their gates' enables are formed from registered state, so that ready only selects among registers. The memory gates still clock a memory only on an access. Cost: up to 300 flops for a registered ready with a skid buffer, fewer for enables formed a cycle ahead.
+4. kv_core's reset, RTL. The top registers ``rst_n`` once more for the partition alone, beside the register that serves the top, so that the partition's reset no longer waits for the top's tree. The sequence does not change: both registers take ``rst_n`` on the same edge. Cost: one flop.
+5. Floorplan: none. The outline, pins and LEF stay release 1.1's.
+6. Clock plan: none. The tree keeps its settings.
+7. Placement and sizing: both levels are synthesized and laid out against the 1.2 GHz constraints, kv_core on its 1.2 GHz budgets from the flat run of release 1.4 plus 20 ps.
+8. Threshold mix, last: the ECO's recovery to LVT stays, so that SLVT remains only where a path needs it.
+
+Every fix that adds a stage is listed in Throughput and latency. The costs in power at 1.1 GHz are those of the added flops behind their gates, which load only with the data they hold; they are measured at sign-off.
+
 Memories
 --------
 
