@@ -106,6 +106,8 @@ $(KV)/kv_core.lef: $(KV)/8_eco.odb flow/abstract.tcl $(FLOW_COMMON)
 $(KV)/kv_core_ss.lib: $(KV)/8_eco.odb flow/abstract.tcl $(FLOW_COMMON)
 	@$(call layout,$(KV)/abstract_ss.log,flow/abstract.tcl,$(KV_ENV) STAGE_IN=$< VIEW=ss)
 
+$(KV)/kv_core_clock.tcl: $(KV)/kv_core_ss.lib ;
+
 $(KV)/kv_core_tt.lib: $(KV)/8_eco.odb flow/abstract.tcl $(FLOW_COMMON)
 	@$(call layout,$(KV)/abstract_tt.log,flow/abstract.tcl,$(KV_ENV) STAGE_IN=$< VIEW=tt LIB_FILES="$(TYPICAL_LIBS) $(MACRO_LIBS)")
 
@@ -121,7 +123,7 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/calypso_kvc/pdn.tcl $(FLOW_COMMON)
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/calypso_kvc/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	@$(call layout,$(TOP)/4_place.log,flow/calypso_kvc/place.tcl,$(TOP_ENV) STAGE_IN=$<)
 
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(KV)/kv_core_ff.lib flow/cts.tcl $(FLOW_COMMON)
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(KV)/kv_core_ff.lib $(KV)/kv_core_clock.tcl flow/cts.tcl $(FLOW_COMMON)
 	@$(call layout,$(TOP)/5_cts.log,flow/cts.tcl,$(TOP_ENV) $(TOP_FAST) STAGE_IN=$< CTS_ARGS="$(CTS_ARGS)")
 
 $(TOP)/6_route.odb: $(TOP)/5_cts.odb flow/route.tcl $(FLOW_COMMON)

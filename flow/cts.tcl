@@ -469,16 +469,21 @@ foreach inst [$block getInsts] {
     }
     if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
 
-    # the block's insertion delay at the slow corner, from its view
+    # the mean arrival at the block's registers at the slow corner, written beside its slow view; the view's own
+    # insertion delay is its latest clock pin's, which a late memory can set
     set insertion ""
     foreach lib $::env(LIB_FILES) {
-        if {[file tail $lib] ne "[[$inst getMaster] getName]_ss.lib"} continue
-        set text [read [set file [open $lib]]]
-        close $file
-        regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion
+        set master [[$inst getMaster] getName]
+        if {[file tail $lib] ne "${master}_ss.lib"} continue
+        set clock_file [file join [file dirname $lib] ${master}_clock.tcl]
+        if {![file exists $clock_file]} {
+            error "cts: $clock_file is missing"
+        }
+        source $clock_file
+        set insertion $block_register_mean($master)
     }
     if {$insertion eq ""} {
-        error "cts: no insertion delay for [$inst getName] in its slow view"
+        error "cts: no register mean for [$inst getName] beside its slow view"
     }
 
     set mean [register_mean]
@@ -486,7 +491,7 @@ foreach inst [$block getInsts] {
     set clock_pin [get_pins "[get_full_name [get_cells [$inst getName]]]/clk"]
     set before [get_property $clock_pin arrival_max_rise]
     set pads [aim_clock $gate_pin $clock_pin [expr {$mean + $block_lag - $insertion}] 1e6 {}]
-    puts [format "block clock [$inst getName]: registers' mean %.1f ps, insertion %.1f ps, pin %.1f ps before and %.1f ps after (%d pads), gate on %s" \
+    puts [format "block clock [$inst getName]: registers' mean %.1f ps, block registers %.1f ps behind the pin, pin %.1f ps before and %.1f ps after (%d pads), gate on %s" \
         $mean $insertion $before [get_property $clock_pin arrival_max_rise] $pads [[$gate_pin getNet] getName]]
 }
 

@@ -14,13 +14,20 @@ LEVELS := kv_core calypso_kvc
 # done after 126 s.
 CI_JOBS := 6
 
-.PHONY: ci ci-function ci-layout ci-early ci-function-kv_core ci-function-calypso_kvc ci-early-kv_core \
+.PHONY: ci ci-function ci-layout ci-early ci-function-kv_core ci-function-calypso_kvc ci-function-1g2 ci-early-kv_core \
 	ci-early-calypso_kvc
 
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-function ci-layout ci-early
 
-ci-function: ci-function-calypso_kvc ci-function-kv_core unit-tests
+ci-function: ci-function-calypso_kvc ci-function-kv_core ci-function-1g2 unit-tests
+
+# The 1.2 GHz configurations read the same sources; CI runs their bench at 833 ps, and leaves coverage and
+# mutants, which do not depend on the period, to the 1.1 GHz runs and to the whole sign-off.
+CI_CHECKS_1G2 := design,bench
+ci-function-1g2:
+	$(SIGNOFF) run signoff/kv_core_1g2.toml --only $(CI_CHECKS_1G2) -j 2 --out $(CI_DIR)/ci_kv_core_1g2
+	$(SIGNOFF) run signoff/calypso_kvc_1g2.toml --only $(CI_CHECKS_1G2) -j 2 --out $(CI_DIR)/ci_calypso_kvc_1g2
 
 ci-function-calypso_kvc:
 	$(SIGNOFF) run signoff/calypso_kvc.toml --only $(CI_CHECKS) -j 6 --out $(CI_DIR)/ci_calypso_kvc
@@ -53,19 +60,32 @@ FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/8_eco.v SCAN_KV_NETLIST=$(KV)/8_eco.v 
 	XPROP_NETLISTS="synth:$(TOP)/synth.v:$(KV)/synth.v route:$(TOP)/8_eco.v:$(KV)/8_eco.v"
 
 NETLIST_STEPS := check-xprop check-scan check-powerdown check-gating check-slvt hold-classes check-spares unit-tests
-SIGNOFF_STEPS := check-flat handoff check-lef-1.1
+SIGNOFF_STEPS := check-flat check-flat-1g2 handoff check-lef-1.1
 
-.PHONY: signoff
+# Both speed grades are signed off on the same build: kv_core's two configurations side by side, then the top's
+# two, each with half the cores, while the netlist checks run.
+SIGNOFF_HALF := $(shell echo $$(( $(SIGNOFF_CORES) / 2 )))
+
+.PHONY: signoff check-flat-1g2
 signoff: gds abstract
 	@status=0; \
-	$(SIGNOFF) run signoff/kv_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/calypso_kvc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff_calypso_kvc.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/kv_core_1g2.toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff_kv_core_1g2.log 2>&1 & fast=$$!; \
+	$(SIGNOFF) run signoff/kv_core.toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$fast || status=1; \
+	cat $(BUILD_DIR)/signoff_kv_core_1g2.log; \
+	$(SIGNOFF) run signoff/calypso_kvc.toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff_calypso_kvc.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/calypso_kvc_1g2.toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff_calypso_kvc_1g2.log 2>&1 & top_fast=$$!; \
 	for step in $(NETLIST_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || status=1; \
 	done; \
 	wait $$top || status=1; \
-	cat $(BUILD_DIR)/signoff_calypso_kvc.log; \
+	wait $$top_fast || status=1; \
+	cat $(BUILD_DIR)/signoff_calypso_kvc.log $(BUILD_DIR)/signoff_calypso_kvc_1g2.log; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || status=1; \
 	done; \
 	exit $$status
+
+# flat timing at 1.2 GHz against kv_core's budgets of that grade, on the same sign-off outputs
+check-flat-1g2:
+	@$(MAKE) --no-print-directory check-flat FLAT_GRADE=1g2

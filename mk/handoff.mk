@@ -9,7 +9,7 @@ HANDOFF_SDC_MODES := func kvoff shift
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,calypso_kvc.gds calypso_kvc.lef calypso_kvc.v kv_core.v calypso_kvc.upf) \
 	$(foreach mode,$(HANDOFF_LIB_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/calypso_kvc_$(mode)_%.lib)) \
 	$(HANDOFF_CORNERS:%=$(HANDOFF)/calypso_kvc_%.spef) $(HANDOFF)/kv_core.spef \
-	$(HANDOFF_SDC_MODES:%=$(HANDOFF)/calypso_kvc_%.sdc)
+	$(HANDOFF_SDC_MODES:%=$(HANDOFF)/calypso_kvc_%.sdc) $(HANDOFF_SDC_MODES:%=$(HANDOFF)/calypso_kvc_1g2_%.sdc)
 # Python with the klayout module
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -104,6 +104,16 @@ $(HANDOFF)/calypso_kvc_%.sdc: $(TOP_FINAL).odb $(TOP_FINAL).v $(HANDOFF)/calypso
 	@$(handoff_stamp)
 
 $(HANDOFF)/calypso_kvc_func.sdc $(HANDOFF)/calypso_kvc_kvoff.sdc: constraints/calypso_kvc.common.sdc
+
+# The same at the 1.2 GHz speed grade (constraints/grade.tcl); the Liberty views serve both grades.
+$(HANDOFF)/calypso_kvc_1g2_%.sdc: $(TOP_FINAL).odb $(TOP_FINAL).v $(HANDOFF)/calypso_kvc_ss.spef $(KV)/kv_core_ss.lib \
+		constraints/calypso_kvc.%.sdc constraints/grade.tcl flow/handoff.tcl flow/setup.tcl
+	@$(call handoff_layout,$(HANDOFF_ENV) GRADE=1g2 VIEW=sdc MODE=$* PARASITICS=$(HANDOFF)/calypso_kvc_ss.spef)
+	@$(call layout,$(HANDOFF)/log/$(notdir $@).check.log,flow/handoff.tcl,$(HANDOFF_ENV) GRADE=1g2 STAGE_IN= \
+		NETLIST=$(TOP_FINAL).v SDC_FILE=$@ VIEW=sdc_check)
+	@$(handoff_stamp)
+
+$(HANDOFF)/calypso_kvc_1g2_func.sdc $(HANDOFF)/calypso_kvc_1g2_kvoff.sdc: constraints/calypso_kvc.common.sdc
 
 # The top's pins, pin order and outline stay those of releases 1.0 and 1.1: its hand-off LEF must equal release
 # 1.1's byte for byte.

@@ -2,8 +2,9 @@
 # build outputs as signoff/calypso_kvc.toml, timed with clk at 833 ps, the bench run at that period, and kv_core
 # counted with its run at this grade
 # The bumps' feed points follow the die, so the grid step writes them beside the layout.
-include = ["signoff/calypso_kvc_1g2.limits.toml", "signoff/calypso_kvc.power.toml", "signoff/faults_mutants.toml",
-    "signoff/faults_checks.toml"]
+# The planted faults of our own checks run once, with the 1.1 GHz configuration: the checks are the same scripts
+# at both grades. The RTL mutants run at both.
+include = ["signoff/calypso_kvc_1g2.limits.toml", "signoff/calypso_kvc.power.toml", "signoff/faults_mutants.toml"]
 design = "designs/calypso_kvc_1g2.json"
 
 [files]

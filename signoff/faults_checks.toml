@@ -82,6 +82,15 @@ command = "make check-flat-layout FLAT_MODES=kvoff FLAT_CORNERS=SS"
 says = "FLAT FAIL: kvoff SS"
 needs = ["build/calypso_kvc/8_eco.v", "build/kv_core/8_eco.v", "build/calypso_kvc/8_eco.spef", "build/kv_core/8_eco.spef"]
 
+# kv_core's budget lookup by bit: one bit of a bus with budgets for each bit is cut to 1 ps, so exactly that port
+# must come out beyond its budget
+[[fault]]
+name = "flat_bit_budget_cut"
+build = "python3 tests/faults/tight_bit_budget.py constraints/kv_core.budgets.csv build/checks/fault_budgets.csv cfg_pool_base[31]"
+command = "make check-flat-layout FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUDGETS=build/checks/fault_budgets.csv"
+says = "FLAT FAIL: func SS: 1 ports of kv_core beyond the budgets it was signed off against"
+needs = ["build/calypso_kvc/8_eco.v", "build/kv_core/8_eco.v", "build/calypso_kvc/8_eco.spef", "build/kv_core/8_eco.spef"]
+
 # further hand-off views
 [[fault]]
 name = "handoff_gds_kv_core_empty"
