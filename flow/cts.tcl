@@ -351,8 +351,11 @@ estimate_parasitics -placement
 # stage comes out only a few ps before the mean (the main tree's long wires scale less between the corners
 # than the stage's own short tree), so the plan saves less there than the slow corner's figure suggests.
 # Aimed 40 ps early, the stage lay 51.4 ps before the mean at sign-off of the layouts of commit 21a6da8, since
-# repair, routing and extraction move it by about 10 ps more; 30 ps keeps it within the 45.45 ps.
-set pass_early 30.0
+# repair, routing and extraction move it by about 10 ps more; 30 ps kept it within the 45.45 ps. At 1.2 GHz the
+# window is 41.65 ps, and flat timing counts from the mean of both levels, which kv_core's lag moves later: the
+# 1.2 GHz layouts of commit 5c21e3f put the stage 38.4 ps before the top's mean and 49.8 ps before the flat mean at
+# SS, with kv_core 16.7 ps after the top. 20 ps, with kv_core aimed 5 ps after the top, leaves about 5 ps.
+set pass_early 20.0
 set pass_group 32
 
 set pass_flops {}
@@ -457,9 +460,11 @@ foreach gate [$block getInsts] {
 
 # A hardened block's registers sit behind its clock pin by the insertion delay of its view, and the tree
 # builder gives the pin's clock gate no more than a tap near the root. The gate therefore moves to the tree net
-# that brings the block's registers closest to 10 ps after the mean of this level's registers, as in the flat
+# that brings the block's registers closest to block_lag ps after the mean of this level's registers, as in the flat
 # runs that the block's budgets come from.
-set block_lag 10.0
+# 5 ps since the 1.2 GHz layouts, whose kv_core came out 16.7 ps after the top's mean when aimed at 10 and so
+# moved the flat mean away from the pass-through's early stage.
+set block_lag 5.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [string match fakeram7_* [[$inst getMaster] getName]]} continue
     set pin [$inst findITerm clk]
