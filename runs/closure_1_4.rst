@@ -71,8 +71,10 @@ The pass-through's first stage has a tree of its own (16 leaves of 32 flops, two
 Hold cells by class
 -------------------
 
+The table below is of an earlier round, the layouts of commit bcd0c5d (the round that commit 69cf251 recorded), and not of the final layouts, whose 1,281 cells by class are in the section Final round.
+
 ============== ============ ============ ============
-level          class        release 1.3  release 1.4
+level          class        release 1.3  bcd0c5d
 ============== ============ ============ ============
 kv_core        memory       605          888
 kv_core        scan         443          549

@@ -23,6 +23,7 @@ Release 1.4 is commit d6d637f. A whole `make signoff SIGNOFF_FLAGS=--release` fr
 | kv_core's port budgets | derived again from a flat run of the new layouts; 0 ports beyond | derived from the flat run of commit 2eafac7's layouts, a budget for each bit where a bus's bits lie over 30 ps apart; 0 ports beyond at SS and FF | `scripts/derive_budgets.py`, `make check-flat` |
 | port registers | within 45.45 ps of the mean | pass | sign-off `clocks` |
 | hold cells | 2,500 | 1,281: kv_core 633, top 648 (2,591) | `make hold-classes` |
+| static IR drop | kv_core 0.5%, top 1.9% per rail | kv_core VDD 0.21%, VSS 0.23%; top VDD 0.94%, VDD_KV 0.53%, VSS 0.79% | sign-off `ir` of the work tree's record run of d6d637f, whose GDS the release run reproduced (the release run's own reports were not kept) |
 | Vt mix, leakage | no higher than 1.3 (SLVT 6.2%, leakage 0.82 and 0.79 mW) | SLVT 2.0%; leakage 0.794 and 0.779 mW | `make check-slvt`, sign-off `power` |
 | scan, reset, power-down, spares, unit tests | as release 1.2 | 39 chains, longest 456; xprop, power-down seeds 5, 11, 17 and spares pass; 0 of 18 unit tests failed | `make signoff` steps |
 | mutants | 26 of 30 caught | kv_core and top pass; 56 hand mutants of the gating logic all caught by the bench and unit tests | sign-off `mutants`, `runs/mutants.rst` |
