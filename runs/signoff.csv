@@ -1,19 +1,19 @@
 name,figure,value
 calypso_kvc,bench_vector_cycles,32
-calypso_kvc,cell_area_um2,2292.72
+calypso_kvc,cell_area_um2,2321.54
 calypso_kvc,core_area_um2,27556.2
 calypso_kvc,die_area_um2,28284
 calypso_kvc,excepted_endpoints,1198
 calypso_kvc,exceptions,12
-calypso_kvc,hold_slack_ns,0.009009
-calypso_kvc,logic_power_mw,8.89131
+calypso_kvc,hold_slack_ns,0.006185
+calypso_kvc,logic_power_mw,8.9781
 calypso_kvc,max_delays_ns,0.909
 calypso_kvc,period_ns,0.909
-calypso_kvc,power_mw,52.4873
-calypso_kvc,setup_slack_ns,0.033336
-calypso_kvc,synth_cells,8590
+calypso_kvc,power_mw,52.735
+calypso_kvc,setup_slack_ns,0.066764
+calypso_kvc,synth_cells,8518
 calypso_kvc,timed_endpoints,20834
-calypso_kvc,wire_length_um,197126
+calypso_kvc,wire_length_um,200338
 calypso_kvc_1_1,bench_vector_cycles,32
 calypso_kvc_1_1,cell_area_um2,2456.72
 calypso_kvc_1_1,core_area_um2,27556.2
@@ -42,17 +42,46 @@ calypso_kvc_1_3,setup_slack_ns,0.037743
 calypso_kvc_1_3,synth_cells,10775
 calypso_kvc_1_3,timed_endpoints,20702
 calypso_kvc_1_3,wire_length_um,208469
+calypso_kvc_1g2,bench_vector_cycles,32
+calypso_kvc_1g2,cell_area_um2,2321.54
+calypso_kvc_1g2,core_area_um2,27556.2
+calypso_kvc_1g2,die_area_um2,28284
+calypso_kvc_1g2,excepted_endpoints,1198
+calypso_kvc_1g2,exceptions,12
+calypso_kvc_1g2,hold_slack_ns,0.006185
+calypso_kvc_1g2,logic_power_mw,9.79688
+calypso_kvc_1g2,max_delays_ns,0.833
+calypso_kvc_1g2,period_ns,0.833
+calypso_kvc_1g2,power_mw,57.4658
+calypso_kvc_1g2,setup_slack_ns,0.024764
+calypso_kvc_1g2,synth_cells,8518
+calypso_kvc_1g2,timed_endpoints,20834
+calypso_kvc_1g2,wire_length_um,200338
 kv_core,bench_vector_cycles,32
-kv_core,cell_area_um2,4141.06
+kv_core,cell_area_um2,4198.02
 kv_core,core_area_um2,16003
 kv_core,die_area_um2,16281.8
 kv_core,excepted_endpoints,0
 kv_core,exceptions,2
-kv_core,hold_slack_ns,0.006227
-kv_core,logic_power_mw,8.89657
+kv_core,hold_slack_ns,0.005176
+kv_core,logic_power_mw,9.05813
 kv_core,period_ns,0.909
-kv_core,power_mw,30.5696
-kv_core,setup_slack_ns,0.026761
-kv_core,synth_cells,22246
+kv_core,power_mw,30.7304
+kv_core,setup_slack_ns,0.061119
+kv_core,synth_cells,22415
 kv_core,timed_endpoints,26664
-kv_core,wire_length_um,257231
+kv_core,wire_length_um,258775
+kv_core_1g2,bench_vector_cycles,32
+kv_core_1g2,cell_area_um2,4198.02
+kv_core_1g2,core_area_um2,16003
+kv_core_1g2,die_area_um2,16281.8
+kv_core_1g2,excepted_endpoints,0
+kv_core_1g2,exceptions,2
+kv_core_1g2,hold_slack_ns,0.005176
+kv_core_1g2,logic_power_mw,9.68412
+kv_core_1g2,period_ns,0.833
+kv_core_1g2,power_mw,33.4238
+kv_core_1g2,setup_slack_ns,0.022119
+kv_core_1g2,synth_cells,22415
+kv_core_1g2,timed_endpoints,26664
+kv_core_1g2,wire_length_um,258775

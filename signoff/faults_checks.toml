@@ -86,8 +86,8 @@ needs = ["build/calypso_kvc/8_eco.v", "build/kv_core/8_eco.v", "build/calypso_kv
 # must come out beyond its budget
 [[fault]]
 name = "flat_bit_budget_cut"
-build = "python3 tests/faults/tight_bit_budget.py constraints/kv_core.budgets.csv build/checks/fault_budgets.csv cfg_pool_base[31]"
-command = "make check-flat-layout FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUDGETS=build/checks/fault_budgets.csv"
+build = "python3 tests/faults/tight_bit_budget.py constraints/kv_core.budgets.csv constraints/kv_core.budgets.csv cfg_pool_base[31]"
+command = "make check-flat-layout FLAT_MODES=func FLAT_CORNERS=SS"
 says = "FLAT FAIL: func SS: 1 ports of kv_core beyond the budgets it was signed off against"
 needs = ["build/calypso_kvc/8_eco.v", "build/kv_core/8_eco.v", "build/calypso_kvc/8_eco.spef", "build/kv_core/8_eco.spef"]
 

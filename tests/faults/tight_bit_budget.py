@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """deliberate test bug: kv_core's budget table with one bit's own max budget cut to 1 ps.
 
-usage: tight_bit_budget.py TABLE OUT BIT
+usage: tight_bit_budget.py TABLE OUT BIT (OUT may be TABLE itself)
 The bit must have a row of its own (a bus whose bits lie far apart), so that only a lookup that takes the bit's
 own row before its bus's finds the cut budget.
 """
