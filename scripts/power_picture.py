@@ -384,7 +384,9 @@ def draw(arguments):
     zoom = max(1, (LONG_SIDE - 2 * MARGIN) // max(rows, columns))
     title_height = TEXT_PX + 10
     bar_height = 12
-    legend_height = TEXT_PX + bar_height + 3 * (TEXT_PX + 6) + 8
+    # a block drawn from its own run's table lacks the every-cycle memory figures that sign-off adds outside it
+    from_table = [name for name, (_, source) in blocks.items() if source != "given"]
+    legend_height = TEXT_PX + bar_height + (3 + bool(from_table)) * (TEXT_PX + 6) + 8
     map_left = MARGIN
     map_top = MARGIN + title_height
     width = columns * zoom + 2 * MARGIN
@@ -452,6 +454,9 @@ def draw(arguments):
     paint_text(image, f"peak bin {peak_density:.0f} mW/mm2, hottest 10% of the die: "
                f"{100 * hottest_mw / cell_mw if cell_mw else 0:.0f}% of cell power", MARGIN,
                bar_top + bar_height + 2 * TEXT_PX + 16)
+    if from_table:
+        paint_text(image, "own run: its table, without its every-cycle memory figures", MARGIN,
+                   bar_top + bar_height + 3 * TEXT_PX + 22)
 
     arguments.picture.parent.mkdir(parents=True, exist_ok=True)
     write_png(arguments.picture, image)
