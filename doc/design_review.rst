@@ -367,3 +367,67 @@ Release 1.4's measures for power at the workload (specification, Power at the wo
      - minor
      - Fixed: one value for each aim in the specification and the script, the gate's area as 0.31 um2, and the Test section brought up to date with both levels' gates. The review proposed: one value for each aim in the text and the script, the area as 0.31 um2, and the Test section brought up to date with both levels' gates.
      - text review
+
+Speed grades
+------------
+
+Release 1.5's plan for the 1.2 GHz grade (specification, Speed grades, in its first form, with the fixes still planned) was reviewed before any RTL change by an engineer who wrote none of it. The review's own words follow; the fix column gives what was done about each finding.
+
+We reviewed the plan against the timing record (Timing of release 1.4 at 1.2 GHz), the RTL of both levels, the locked bench and the unit benches, the interface document, the specification's sections on Sequence, Resets, Throughput and latency, Power at the workload and Test, the constraints of both grades with ``constraints/grade.tcl``, the sign-off configurations and limits of both grades, and the layout scripts (clock tree, abstract and hand-off steps). We ran the unit tests ``rotate``, ``egress``, ``paging`` and ``kv-clock`` on the RTL, and all four passed. We also ran the egress unit bench on two changed copies of ``kvc_egress.v`` in a scratch folder, to see the two forms of fix 3 (SG3). We did not run synthesis, the layouts, sign-off, the flat check or the full bench, so every timing and power figure below is an estimate from the record and the power record.
+
+Grade 1g1 gives release 1.4's constraints exactly. The period is 909 ps, the port budgets are 410, 500, 450 and 500 ps, the APB crossing bound is 909 ps in func, kvoff and shift, and kv_core reads its 1.4 budget files. Grade 1g2 matches the 1.2 GHz limits (833 ps, 376, 459, 413 and 459 ps, with APB and shift at 4 ns and the memories at 4.4 and 2.2 mW). We found no fault in fix 5 or fix 8. We also found none in these claims: ``rotate_slots`` carries a longer ``ROT_LAT`` (its five bits count to 31), egress's ``pages_out`` keeps ``kv_idle`` low while any W beat is held, and fix 4 leaves the power sequence unchanged. The partition's reset is still the AND with the sequencer's ``reset_n``, the clock gate is still forced on by the registered ``rst_n``, and the unit test's 16 and 4 edges in reset still hold. The clock tree step aims each memory gate from its enable's slack, so it follows the new period by itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG1
+     - Fix 4 moves kv_core's ``rst_n`` pin, but kv_core's budgets stay where release 1.4 put it. In the flat run ``rst_n_q`` launches at 320.7 ps and the pin sees the reset 424.5 ps after kv_core's mean (about 664 ps absolute), so about 340 ps go through the top's reset tree and the AND. A flop beside the pin brings the pin to roughly 100 to 150 ps at SS, and to roughly 25 to 40 ps at FF instead of about 114. Fix 7 still lays kv_core out with ``rst_n`` at 445 ps max (release 1.4's flat run plus 20 ps, now in ``kv_core.flow.sdc``) and 102 ps min. So its repair works on the reset paths that fix 4 removes (-41.5 ps at the start) and adds no hold margin for the earlier reset. The flat check then fails at ``rst_n`` min at both grades, because the top delivers before kv_core's min budget of 100 ps (1g1) and 104 ps (1g2).
+     - serious
+     - Left, since fix 4 was not taken: with kv_core's clock aimed by its registers' mean, its reset budget is 303 ps late and 90 ps early at 1.2 GHz (435 and 104 on release 1.4's layouts). kv_core's layout keeps the reset budgets of release 1.4's flat run at 833 ps plus 20 ps, which are later than the new ones, and both grades' sign-off budgets were derived again from the new layouts' flat runs. The review proposed: plan kv_core's ``rst_n`` budgets from fix 4's register, which is placed beside the partition's pin (clock-to-output, the AND and a short wire, plus 20 ps late and less 10 ps early). Write them into ``kv_core_1g2.layout_budgets.sdc`` and ``kv_core.layout_min_budgets.sdc`` before kv_core's layout. After the new layouts, derive the sign-off budgets of both grades again (``kv_core.budgets.*`` as well as ``kv_core_1g2.*``) and sign kv_core off at both. The Resets section must say that ``rst_n`` now has two registers on the same edge.
+     - flat check at 1g1 and 1g2, SS and FF (budget comparison at ``rst_n``); kv_core sign-off at both grades (setup at the reset endpoints, hold at FF); ``check-unit-kv-clock``; power-down run on the netlists
+   * - SG2
+     - Fix 1 splits "stages that still bind" and gives no count or cost, and the 1.1 GHz logic power of the one layout has little room. With the AND gone, the record still shows five stage paths 24.6 to 41.1 ps short (products, phase multiply, sums, normalization and rounding), and 34.6 to 51.1 ps with the 10 ps goal. Split one by one, that is five or more added stages (``ROT_LAT`` 14 or more). Each added stage needs 98 slot flops (64 data, 32 tag, valid and key), which load on nine beats in ten at the workload. That is about 0.18 mW a stage at the power record's 1.8 uW a slot flop, before the key path's own registers (the product stage alone holds 228 bits for both pairs). kv_core's logic was 8.90 mW against the 9.3 mW goal at 909 ps, so about two stages use the whole margin, and the layout at 833 ps adds sizing on top. The section's line that the power cost is "the added flops behind their gates, which load only with the data they hold" does not hold for slot registers.
+     - serious
+     - Left: fix 1 was built (``ROT_LAT`` 11, 1,180 flops) and measured at synthesis level, and not taken, since the layouts synthesized at 833 ps met the grade with release 1.4's RTL (rotation lanes +29.5 ps flat) and no added flop. The review proposed: spread the lane's logic over ``ROT_LAT`` = 10, since the excess summed over the nine stages (at most about 0.5 ns) is less than one stage of 700 ps. Place the cuts by delay instead of splitting every failing stage. Make stage 4's own data bank load on value and marker beats only, as slots 5 to 8 do, so that the new key operand bank costs about nothing. State in the section the added flops and the estimated power at 1.1 GHz of each fix against the 0.40 mW of kv_core and the 1.11 mW of the top.
+     - ``check-unit-rotate`` and ``check-unit-gating-rotate`` at the new ``ROT_LAT``; kv_core sign-off power at 1g1 (logic at most 9.3 mW) and the power record of the new layouts; bench ``workload`` (32 cycles a vector)
+   * - SG3
+     - Fix 3 names three designs that behave differently at the port. Egress holds three beats from read to W (read register, W register, skid), and it keeps a beat a cycle only because ``beat_room`` counts the beat that leaves in the same cycle. If the read enable comes from registered state alone, a read at cycle *c* needs at most two reads in *c*-3 to *c*-1, so W drops to three beats in four. On a copy with this change the egress unit bench found 912 gaps inside residue bursts and took 20,324 cycles for 300 pages instead of 18,317. A copy that changed ``beat_room`` but not ``start_if_sent`` stalled after 5 pages. The "registered ready with a skid buffer" form needs a fourth 256-bit beat slot (about 300 flops, 0.4 mW by the section Power at the workload), which is kv_core's whole logic margin at 1.1 GHz. A registered ``m_axi_wready`` used as the handshake would break the AXI rule.
+     - medium
+     - Left: fix 3 was built as a second skid register (279 flops, the B channel registered) and not taken, since the stage pages have +20.1 ps at kv_core alone and +35.3 ps flat on the new layouts. The late select that the review proposed was not built. The review proposed: form ``sp_ce`` (and so ``page_ce``, the memory's ``ce_in`` and its gate's enable) twice from registers, once for a beat sent and once for none, and let ``m_axi_wready`` pick between them last, as ``beats_staged`` already does. This adds no flop and keeps every port cycle. On a copy the egress unit bench gave the same run as the release RTL (18,317 cycles, same counts). Each memory is still clocked only on an access.
+     - ``check-unit-egress`` (no gaps in residue bursts); equivalence of egress against release 1.4 (no register changes); ``check-gating``; kv_core_1g2 sign-off at ``m_axi_wready`` and the stage pages' enables
+   * - SG4
+     - The record's ``in_ready`` path has no fix in the list. The path runs from ``clamp_open`` through the OR with ``scan_en`` and the buffer tree of 401 clamps to the port, with 350.7 ps of cells in 12 levels. It has +3.8 ps flat and -4.5 ps at the top alone, so it fails the 10 ps goal. The obvious RTL remedy, a copy of ``clamp_open`` for ``in_ready``, breaks the other level's views. The kvoff case on ``u_seq.clamp_open*`` would catch the copy, but its value of 1 is right only for a QN output. The UPF names one isolation net (QN of ``clamp_open`` in the hand-off set), which would no longer control the ``in_ready`` clamp. The power-down check also expects exactly one ``clamp_open`` flop.
+     - medium
+     - Fixed by the layout at 833 ps: ``in_ready`` has +68.4 ps flat at 833 ps on the first 1.2 GHz layouts, and the top's worst port path +47.3 ps on the final ones, with the register and its net as they were. The review proposed: list ``in_ready`` under Where the time goes with its remedy in the layout. The ``in_ready`` clamp gets its own branch from the one ``clamp_open`` register, with a buffer at the root of the clamp enable's tree and the AND placed by the port. The register and its net stay as they are.
+     - calypso_kvc_1g2 sign-off (``in_ready`` at least +10 ps); sign-off in kvoff; ``check-handoff-upf``; power-down run on the netlists
+   * - SG5
+     - Three more paths of the record are left without a fix. First, ingress ``in_pos[11]`` to ``main_match`` has +2.8 ps at kv_core alone, which fails the 10 ps goal. Second, the compress merge (``top1_value`` to ``top3_value``) has +16.4 ps flat, and kv_core alone may read up to 10 ps lower. That path is a one-cycle loop by design, so no stage can be added to it. Third, the top's sign-off reads kv_core's timing view with a minimum period of 886 ps (-53), and this clears only when every internal path of kv_core, the merge loop included, fits in 833 ps and the view is written again from the new layout.
+     - medium
+     - Fixed by the layout at 833 ps: at kv_core alone ingress has +44.7 ps and the compress merge +56.7 ps on the final layouts, and the top's sign-off reads kv_core's minimum period from the new view within 833 ps (sign-off ``slack`` passes). The review proposed: name all three in the section with their remedies. ``in_pos`` takes sizing at the 1g2 budgets, or else the match is formed apart for the port beat and the skid beat and selected by ``skid_valid`` last. The merge loop is allowed sizing and SLVT under fix 8 by name. kv_core's views (``make abstract``) are written from its new layout before the top's layout and sign-off.
+     - kv_core_1g2 sign-off (ingress and compress at least +10 ps); calypso_kvc_1g2 sign-off (kv_core's minimum period at most 833 ps); flat check at 1g2
+   * - SG6
+     - Fix 2 says the table's write gains a cycle that "the handshakes with kv_core and the descriptor carry", and that a read in the next cycle is checked against the registered write. Paging settles for a cycle (``S_SETTLE``), and ``index_q`` holds from one pick to the next. A write registered in ``S_WRITE`` therefore lands in ``S_SETTLE``, two cycles before the next operation reads in ``S_READ``, and the valid bits are sampled at the end of ``S_READ`` as well. No read ever meets the pending write, and no ``pg_*`` or ``tbl_*`` answer needs to move. If an answer moves anyway, it shifts kv_core's ``pg_*`` budgets too. The bypass is dead logic and puts a 32-bit mux on the row path (``row_tag``, ``evict``, ``new_row``) that the fix shortens.
+     - minor
+     - Left, since fix 2 was not taken (built with 109 flops and no moved handshake, as the review proposed; paging has +14.6 ps flat on the new layouts). The review proposed: register ``new_row``, the write enable, ``valid_write`` and ``valid_value`` in ``S_WRITE`` and write in ``S_SETTLE`` from ``index_q``, with no bypass and no copy of the index (about 35 flops). Keep the free list's pop and push and ``pg_req_ready``, ``pg_rsp_valid``, ``pg_cpl_ready`` and ``tbl_ack`` in their cycles, since FREE_COUNT's cycle is part of the interface (FREE_LOW). The registered write enables must be low after reset.
+     - ``check-unit-paging`` (its cycle model, initialization in 256 to 270 cycles); ``check-unit-gating-page-table``; ``check-xprop``; bench ``wrap``, ``paging_errors`` and ``low_mark`` at both periods
+   * - SG7
+     - Files outside the locked bench fix the old structure. ``kvc_rotate_tb.sv`` and ``tb_gating_rotate.sv`` hold ``ROT_LAT`` = 9 and expect that latency exactly, and the gating bench models data gates on slots 5 to 8 only. The Test section counts 82 gates in kv_core (4 of them on the last four slots), and its table lists the flops of each chain. Fixes 1, 2 and 4 change all of these.
+     - minor
+     - Not applicable: no RTL changed, so ``ROT_LAT``, the unit benches and the Test section's counts stand. The review proposed: change the unit benches with the RTL of fix 1, with the latency taken from the design and the operand bank's gate in the model, and see each fail once on the old latency. Update the Test section's gate and chain counts and the latency table.
+     - ``check-unit-rotate``; ``check-unit-gating-rotate``; ``check-scan`` (new flops on chains, none on a synchronizer's first stage)
+   * - SG8
+     - The section says one layout, GDS and netlist are signed off at both grades. The hand-off writes its constraint set (func, kvoff and shift) at 1g1 only, since those sessions set no grade, so the 1.2 GHz product gets no constraints that match its sign-off.
+     - minor
+     - Fixed: the hand-off set gains the 1.2 GHz constraints of each mode, each read back on the final netlist. The review proposed: write and check the hand-off constraint set at both grades.
+     - ``check-handoff-sdc`` at both grades
+   * - SG9
+     - Fix 6 keeps the clock plan unchanged, including the pass-through stage's 30 ps aim. That aim was chosen to stay within 45.45 ps (5% of 909), and at 833 ps the window is 41.65 ps. The record puts the stage 34.7 ps early, while the clock tree step notes that repair and routing moved it by about 10 ps in an earlier build.
+     - minor
+     - Fixed in the clock plan: the new layouts first put the stage 49.8 ps before the flat mean at SS, since kv_core's lag moves the flat mean later; the stage is now aimed 20 ps before the top's mean and kv_core 5 ps after it, which left it 27.3 ps before the flat mean. The section Power at the workload keeps its 45 ps, the 1.1 GHz window. The review proposed: check the stage's offset against 41.65 ps after the new layout, and lower the aim only if it does not hold, since each ps later costs delay cells on 512 bits. Correct the 45 ps in the section Power at the workload to the window of each grade.
+     - flat check at 1g2 (clock window); calypso_kvc_1g2 sign-off clocks check

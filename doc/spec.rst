@@ -3,7 +3,7 @@ Calypso-KVC specification
 
 Calypso-KVC is the key/value cache compression and paging unit of an on-device NPU. It takes key and value head vectors from the vector unit, four BF16 elements a cycle, rotates the keys by their position, splits every 32-element group into two BF16 outliers and 30 signed 4-bit residues against an FP8 scale, and writes the result in 2 KB frames through a 256-bit AXI4 write master. A descriptor tells software what landed where. The block also carries the 512-bit activation bus from the matrix engine to the vector unit, two register stages deep.
 
-The block is built in ASAP7 for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C. The datapath is on VDD_KV, a supply that the PMIC switches off in standby and whenever the model runs uncompressed. The ports, registers and memory layout are in the Calypso-KVC interface document.
+The block is built in ASAP7 for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, and from release 1.5 the same layout is signed off at 1.2 GHz (833 ps) as well (Speed grades). The datapath is on VDD_KV, a supply that the PMIC switches off in standby and whenever the model runs uncompressed. The ports, registers and memory layout are in the Calypso-KVC interface document.
 
 Numerics
 --------
@@ -169,7 +169,7 @@ clock            period       modes           source
 ``pclk``         10 ns        all             ``pclk`` port, asynchronous to ``clk``, APB bridge only
 ================ ============ =============== ===============================================================
 
-Setup uncertainty is 27 ps and hold uncertainty 8 ps, on both clocks in every mode. Timing applies 5% OCV to cell and net delays, early and late. The memories take 10% instead, because the kit has typical Liberty views of them only. A register-to-register path in ``clk`` therefore has 909 - 27 = 882 ps, or about 840 ps of late delay after the derate.
+The periods are those of the 1.1 GHz grade; the 1.2 GHz grade has ``clk`` at 833 ps in func and kvoff (Speed grades). Setup uncertainty is 27 ps and hold uncertainty 8 ps, on both clocks in every mode. Timing applies 5% OCV to cell and net delays, early and late. The memories take 10% instead, because the kit has typical Liberty views of them only. A register-to-register path in ``clk`` therefore has 909 - 27 = 882 ps, or about 840 ps of late delay after the derate.
 
 Modes
 ~~~~~
@@ -273,18 +273,35 @@ Release 1.4 has 26.8 ps of setup at 909 ps, and 833 ps takes 76. Its layouts tim
 Fixes
 ~~~~~
 
-Fixes are taken in this order: the RTL and the floorplan first, then the clock plan, placement and sizing, and the threshold mix last. Each mends the paths named and is judged by the flat run of the new layouts.
+The plan took the fixes in this order: the RTL and the floorplan first, then the clock plan, placement and sizing, and the threshold mix last. Each fix was to mend the paths named above and be judged by the flat run of layouts built with it (run record Closure of the 1.2 GHz layouts). Before any RTL was changed, both levels were synthesized and laid out against the 1.2 GHz constraints with release 1.4's RTL, so that the RTL fixes' gains could be read against a layout at 833 ps. That layout (commit 91e2a10) met the grade by itself: the rotation lanes at +29.5 ps and paging at +30.1 ps flat at 833 ps. Synthesis maps each stage to just meet the clock it is given, so release 1.4's stages sat near the 909 ps clock, which was the record's cause. Synthesized for 833 ps, release 1.4's RTL gave the rotation lanes +68.4 ps at synthesis level (no wires), against +0.1 ps when synthesized for 909 ps, for 0.3% more cell area in kv_core.
 
-1. Rotation lanes, RTL. The operands of the products and of the exponent compare come from a bank loaded on key beats only, behind its own clock gate, so that no AND stands on their path; value beats keep the stage's own bank. Stages that still bind are split, and ``ROT_LAT`` grows by the added stages. Cost: one 64-bit operand bank and the split stages' registers; every added stage adds a cycle of latency inside kv_core, which the datapath's fixed order and ``rotate_slots`` (the count of slots in flight for ``kv_idle``) carry. No port sees it.
-2. Paging, RTL. The page table's write (row, enables, index and valid-bit write) is registered a cycle ahead of the memories and the valid-bit groups, so that a register drives the long wires. A read of the written entry in the next cycle is checked against the registered write. Cost: about 50 flops and one cycle of latency on the table's write, inside paging's operation; the handshakes with kv_core and the descriptor carry it.
-3. ``m_axi_wready``, RTL. The stage pages' enables and their gates' enables are formed from registered state, so that ready only selects among registers. The memory gates still clock a memory only on an access. Cost: up to 300 flops for a registered ready with a skid buffer, fewer for enables formed a cycle ahead.
-4. kv_core's reset, RTL. The top registers ``rst_n`` once more for the partition alone, beside the register that serves the top, so that the partition's reset no longer waits for the top's tree. The sequence does not change: both registers take ``rst_n`` on the same edge. Cost: one flop.
+The RTL fixes were each built on a copy of the tree, tested and measured at synthesis level, and none was taken, since none is needed at either grade and each costs flops, power at 1.1 GHz or a cycle somewhere:
+
+========================== ================================== ================================== ==============================================
+fix                        paths it mends (record)            cost                               measured at synthesis level, and why left
+========================== ================================== ================================== ==============================================
+1. rotation lanes          every stage, -24.6 to -49.2 ps     1,180 flops, 7 clock gates,        synthesized for 909 ps the lanes still read
+                                                              ``ROT_LAT`` 9 to 11                -11.4 ps at 833 ps; the layout at 833 ps
+                                                                                                 gives +29.5 ps flat with release 1.4's RTL
+2. page table write        paging, -34.7 ps                   109 flops, 1 clock gate, no cycle  write pins from a register or one gate,
+   registered                                                 at any handshake                   paging +46.3 to +83.5 ps; left since paging
+                                                                                                 has +14.6 ps flat after layout at 833 ps
+3. ``m_axi_wready``:       stage pages, -11.1 ps alone        279 flops (a second 256-bit skid   ``wready`` 3 gates deep, +200.9 ps; left since
+   enables from registers                                     register); the B channel one cycle the stage pages have +20.1 ps alone and +35.3
+                                                              later at ``pg_cpl_*``              flat after layout at 833 ps
+4. partition reset         kv_core's reset, -31.5 ps alone    1 flop                             not built: with kv_core's clock aimed by its
+   register                                                                                      registers' mean (fix 6), its reset budget is
+                                                                                                 303 ps at 1.2 GHz, not 435
+========================== ================================== ================================== ==============================================
+
+The fixes taken:
+
 5. Floorplan: none. The outline, pins and LEF stay release 1.1's.
-6. Clock plan: none. The tree keeps its settings.
-7. Placement and sizing: both levels are synthesized and laid out against the 1.2 GHz constraints, kv_core on its 1.2 GHz budgets from the flat run of release 1.4 plus 20 ps.
-8. Threshold mix, last: the ECO's recovery to LVT stays, so that SLVT remains only where a path needs it.
+6. Clock plan, two changes. The top aims kv_core's clock gate by the mean arrival at kv_core's registers, which kv_core's abstract step writes beside its slow view. The view's own insertion delay is that of its latest clock pin, and in the 1.2 GHz layout that was a stage page's memory, which the tree aims late; it read 222 ps against a mean of 183 ps and so clocked kv_core 19 ps before the top. kv_core is now aimed 5 ps after the top's mean (10 before), and the pass-through's first stage 20 ps before it (30 before), so that its flops stay within the clock check's window of 41.65 ps at 833 ps (the flat mean counts both levels, and kv_core's lag moves it later). No cell is added.
+7. Placement and sizing: both levels are synthesized and laid out against the 1.2 GHz constraints, kv_core on its 1.2 GHz layout budgets (release 1.4's flat run at 833 ps plus 20 ps). kv_core's placed cell area rose from 11,137 to 11,193 um2 and the top's from 20,748 to 20,760 um2; no flop or latency changed.
+8. Threshold mix: unchanged. The ECO's recovery to LVT stays, so that SLVT remains only where a path needs it.
 
-Every fix that adds a stage is listed in Throughput and latency. The costs in power at 1.1 GHz are those of the added flops behind their gates, which load only with the data they hold; they are measured at sign-off.
+kv_core's port budgets are derived for each grade from the flat run of the final layouts at that grade (``scripts/derive_budgets.py --grade``). The costs in power at 1.1 GHz and the margins at both grades are in the run record Closure of the 1.2 GHz layouts.
 
 Memories
 --------
