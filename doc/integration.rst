@@ -1,7 +1,7 @@
 Calypso-KVC integration notes
 =============================
 
-Calypso-KVC is delivered as one hard block, ``calypso_kvc``, of 191.16 x 147.96 um in ASAP7, on two supplies. VDD is always on and feeds the APB bridge, the registers, the power sequencer, paging with its page table and free list, the pass-through bus and the isolation clamps. VDD_KV feeds the hardened partition ``kv_core``, which holds the compression datapath and its stage memories. The PMIC switches VDD_KV off in standby and whenever the model runs uncompressed. The block runs at 1.1 GHz at SS, 0.63 V, 100 C, and it is signed off (see Sign-off below).
+Calypso-KVC is delivered as one hard block, ``calypso_kvc``, of 191.16 x 147.96 um in ASAP7, on two supplies. VDD is always on and feeds the APB bridge, the registers, the power sequencer, paging with its page table and free list, the pass-through bus and the isolation clamps. VDD_KV feeds the hardened partition ``kv_core``, which holds the compression datapath and its stage memories. The PMIC switches VDD_KV off in standby and whenever the model runs uncompressed. The block runs at 1.1 GHz at SS, 0.63 V, 100 C, and from release 1.5 at 1.2 GHz as well, on the same layout; it is signed off at both (see Sign-off below).
 
 The ports, registers and their rules are in the Calypso-KVC interface document, and the floorplan, clocking and power intent in the Calypso-KVC specification. These notes say what the chip has to provide and what it gets.
 
@@ -240,6 +240,39 @@ views                                               in release 1.3
 =================================================== ==================================================================
 
 The spare flop ``spare_regs_1_sdff_1`` holds REFUSED at its QN and is linked into chain 35 after ``u_regs.idle_cycles_q[9]``, so that chain has 457 flops, and ``build/eco/calypso_kvc/scan_chains.txt`` gives the order of every chain of the 1.3 top. The register map gains STATUS[11] only.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a 1.2 GHz speed grade: one layout, GDS and netlist a level, signed off at 1.1 GHz (909 ps) and at 1.2 GHz (833 ps), both at SS, 0.63 V, 100 C (specification, Speed grades). No RTL changed; both levels were synthesized and laid out again against the 1.2 GHz constraints. The pins, the pin order, the outline, the register map, the function at the ports, the latency (32 cycles a vector, two pass-through stages), the UPF's power intent and the bump plan are those of release 1.4, and ``make signoff`` fails unless the new LEF equals release 1.1's byte for byte. ``make signoff`` writes the 1.5 set to ``build/handoff/``. Against the 1.4 set:
+
+=================================================== ==================================================================
+views                                               in release 1.5
+=================================================== ==================================================================
+``calypso_kvc.lef``                                 unchanged, byte for byte (make fails if it differs)
+``calypso_kvc.upf``                                 the same power intent, with the names of the new netlist
+``calypso_kvc.gds``                                 changed: new layouts of both levels, every mask
+``calypso_kvc.v``, ``kv_core.v``                    changed: the new netlists, mapped for 833 ps
+``calypso_kvc_{ss,tt,ff}.spef``, ``kv_core.spef``   changed: sign-off's own extraction of the new layouts
+``calypso_kvc_{func,kvoff}_{ss,tt,ff}.lib``         changed timing, same pins; the models serve both grades
+``calypso_kvc_{func,kvoff,shift}.sdc``              the 1.1 GHz constraints, with the new reference pins
+``calypso_kvc_1g2_{func,kvoff,shift}.sdc``          new: the 1.2 GHz constraints (``clk`` at 833 ps in func and kvoff,
+                                                    the port budgets at 833/909 of the 1.1 GHz ones)
+=================================================== ==================================================================
+
+At 1.2 GHz the block expects its neighbours at 1.2 GHz too, with each port budget at its share of the period: ingress, descriptor, ``rst_n`` and scan outside shift 376 ps in and out, the pass-through 459 ps in and 413 ps out, AXI 413 ps in and 459 ps out; APB and shift are as at 1.1 GHz. The Liberty models carry no period, so the same ones time the block at either grade.
+
+For the chip's power budget, sign-off's power at the bench's workload (typical corner, extracted wires, each memory at the specification's every-cycle figure for the grade) is:
+
+=========== ============== ====================== ===================== ===============
+grade       block          ``kv_core`` on VDD_KV  the rest on VDD       leakage
+=========== ============== ====================== ===================== ===============
+1.1 GHz     52.74 mW       30.73 mW               22.00 mW              1.58 mW
+1.2 GHz     57.47 mW       33.42 mW               24.04 mW              1.58 mW
+1.4 (1.1)   52.49 mW       30.57 mW               21.92 mW              1.57 mW
+=========== ============== ====================== ===================== ===============
+
+The memories are counted at the specification's every-cycle figures (4 and 2 mW at 1.1 GHz, 4.4 and 2.2 mW at 1.2 GHz), as sign-off does; the power record in ``runs/power_record.rst`` gives each memory at its measured access rate.
 
 Release 1.4
 -----------

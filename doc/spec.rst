@@ -298,7 +298,7 @@ The fixes taken:
 
 5. Floorplan: none. The outline, pins and LEF stay release 1.1's.
 6. Clock plan, two changes. The top aims kv_core's clock gate by the mean arrival at kv_core's registers, which kv_core's abstract step writes beside its slow view. The view's own insertion delay is that of its latest clock pin, and in the 1.2 GHz layout that was a stage page's memory, which the tree aims late; it read 222 ps against a mean of 183 ps and so clocked kv_core 19 ps before the top. kv_core is now aimed 5 ps after the top's mean (10 before), and the pass-through's first stage 20 ps before it (30 before), so that its flops stay within the clock check's window of 41.65 ps at 833 ps (the flat mean counts both levels, and kv_core's lag moves it later). No cell is added.
-7. Placement and sizing: both levels are synthesized and laid out against the 1.2 GHz constraints, kv_core on its 1.2 GHz layout budgets (release 1.4's flat run at 833 ps plus 20 ps). kv_core's placed cell area rose from 11,137 to 11,193 um2 and the top's from 20,748 to 20,760 um2; no flop or latency changed.
+7. Placement and sizing: both levels are synthesized and laid out against the 1.2 GHz constraints, kv_core on its 1.2 GHz layout budgets (release 1.4's flat run at 833 ps plus 20 ps). kv_core's placed area rose from 11,137 to 11,193 um2 and the top's from 20,748 to 20,777 um2; no flop or latency changed.
 8. Threshold mix: unchanged. The ECO's recovery to LVT stays, so that SLVT remains only where a path needs it.
 
 kv_core's port budgets are derived for each grade from the flat run of the final layouts at that grade (``scripts/derive_budgets.py --grade``). The costs in power at 1.1 GHz and the margins at both grades are in the run record Closure of the 1.2 GHz layouts.

@@ -47,6 +47,12 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `release_1_2`_ top                    sign-off    0        0         +5.9       6          0     21,024
 `release_1_3`_ kv_core                sign-off    0        0         +8.3       267        0     11,134
 `eco_refused`_ top                    ECO         0        0         +5.9       --         0     21,024
+`timing_1g2_before`_ kv_core 833 ps   sign-off    -49.2    -3,045    met        --         --    11,137
+`timing_1g2_before`_ top 833 ps       sign-off    -34.7    -705.3    met        --         --    20,748
+`closure_1_5`_ round 1, flat          flat        0        0         +0.3       --         --    --
+`closure_1_5`_ round 2, flat          flat        0        0         +11.0      --         --    --
+`closure_1_5`_ kv_core 1.2 GHz        sign-off    0        0         +5.2       --         0     11,193
+`closure_1_5`_ top 1.2 GHz            sign-off    0        0         +6.2       --         0     20,777
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
@@ -76,6 +82,8 @@ typical-only views, so all of these are estimates.
 .. _release_1_2: release_1_2.rst
 .. _release_1_3: release_1_3.rst
 .. _eco_refused: eco_refused.rst
+.. _timing_1g2_before: timing_1g2_before.rst
+.. _closure_1_5: closure_1_5.rst
 
 The `spares_decap`_ record gives release 1.2's spare clusters and decap, `decap_cells`_ the decap cells'
 leakage and capacitance in circuit simulation, and `mutants`_ the top's surviving mutants and their tests. The

@@ -74,3 +74,41 @@ both grades without them and each costs flops and power at 1.1 GHz:
   303 ps.
 
 The design review's section Speed grades has the review of the plan, with what was done about each finding.
+
+Final layouts
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the work tree on the layouts of commit 3dfa4e4 with the budgets of
+commit 6900450 (59 minutes, 8 layout threads, sign-off at 6 cores a configuration) gave SIGNOFF PASS at
+``kv_core``, ``kv_core_1g2`` and ``calypso_kvc_1g2``. ``calypso_kvc`` failed only its planted fault
+``flat_bit_budget_cut``, whose run without the fault had read a stale copy of the budget table left in the build;
+the fault now cuts the committed table in the fault's own copy, and ``signoff run signoff/calypso_kvc.toml --only
+faults`` then passed 23 of 23.
+
+========================== =============== =============== =============== ===============
+figure                     kv_core         kv_core_1g2     calypso_kvc     calypso_kvc_1g2
+========================== =============== =============== =============== ===============
+setup (ps, SS)             +61.1           +22.1           +66.8           +24.8
+hold (ps, FF)              +5.2            +5.2            +6.2            +6.2
+power (mW)                 30.73           33.42           52.74           57.47
+logic (mW)                 9.06            9.68            8.98            9.80
+clock (mW)                 1.77            1.91            1.18            1.29
+sequential (mW)            4.54            4.88            2.81            3.06
+combinational (mW)         2.74            2.90            4.99            5.44
+memories and blocks (mW)   21.67           23.74           43.76           47.67
+leakage (mW)               0.80            0.80            0.78            0.78
+static IR, worst rail      0.23%           0.25%           0.79%           0.86%
+========================== =============== =============== =============== ===============
+
+Release 1.4 at 1.1 GHz had kv_core 30.57 mW (clock 1.68, sequential 4.57, combinational 2.64, memories 21.67,
+leakage 0.79; logic 8.90) and the top 52.49 mW (1.11, 2.83, 4.95, 43.60, 0.78; logic 8.89). At 1.1 GHz the new
+layouts draw 0.16 mW more logic in kv_core (clock 0.09 and combinational 0.10 more, sequential 0.03 less) and 0.09
+mW more at the top; the SLVT share rose from 2.0% to 4.0% of the instances (kv_core 6.5%, the top 0.1%), and
+leakage by 0.008 and 0.001 mW. At 1.2 GHz the dynamic parts scale with the clock, and the memories' every-cycle
+figures with it (4.4 and 2.2 mW).
+
+Flat timing of both levels on sign-off's extraction (``make check-flat``, ``make check-flat-1g2``): at 833 ps setup
++22.1 ps (func and kvoff, SS), hold +7.8 ps (FF, every mode); at 909 ps +64.1 and +7.8 ps; 0 of kv_core's ports
+beyond its budgets of either grade at SS and FF; port registers within 24.6 ps of the flat mean at SS and 10.2 ps
+at FF. Delay cells 1,299 (kv_core 658: memory 341, scan 153, ports 29, rest 135; the top 641: pass-through 575,
+memory 20, scan 12, top ports 1, rest 33), against 1,281 in release 1.4.
