@@ -112,3 +112,9 @@ Flat timing of both levels on sign-off's extraction (``make check-flat``, ``make
 beyond its budgets of either grade at SS and FF; port registers within 24.6 ps of the flat mean at SS and 10.2 ps
 at FF. Delay cells 1,299 (kv_core 658: memory 341, scan 153, ports 29, rest 135; the top 641: pass-through 575,
 memory 20, scan 12, top ports 1, rest 33), against 1,281 in release 1.4.
+
+Each level's power density at the workload at 1.1 GHz, drawn by ``scripts/power_picture.py`` from the sign-off
+tables of this run on the scales of release 1.4's pictures (run record Power at the workload):
+
+.. image:: power_kv_core_1_5.png
+.. image:: power_calypso_kvc_1_5.png
