@@ -26,6 +26,8 @@ name = "kv_core"
 lef = "build/kv_core/kv_core.lef"
 gds = "build/kv_core/8_eco.gds"
 lib = { slow = "build/kv_core/kv_core_ss.lib", typical = "build/kv_core/kv_core_tt.lib", fast = "build/kv_core/kv_core_ff.lib" }
+# kv_core counts with its own run at this grade; the 1.2 GHz run beside it is another report of the same block
+report = "build/signoff/kv_core/report.json"
 
 [[macro]]
 name = "fakeram7_256x32"
