@@ -299,6 +299,8 @@ For the chip's power budget, sign-off's power at the bench's workload (typical c
 Sign-off
 --------
 
+Release 1.5 is commit eef8523 with the configuration fix of commit f3c2fcf. A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of eef8523, with ``build/`` empty, took 3,834 s with 8 layout threads and 12 sign-off cores. It gave SIGNOFF PASS at ``kv_core``, ``kv_core_1g2`` and ``calypso_kvc_1g2`` with the release bars and goals, passed every check of ours on the final netlists, flat timing at both grades with 0 ports beyond ``kv_core``'s budgets of either grade and the LEF check, and wrote the 1.5 hand-off set. ``calypso_kvc`` failed only its record, since its configuration did not name which of kv_core's two runs it counts and took the 1.2 GHz run's power; commit f3c2fcf names the 1.1 GHz run, and the run record Release 1.5 gives the top's sign-off again on that commit. The hand-off set in ``build/handoff/`` of that run is the one to integrate; its GDS and LEF have the SHA-256 of ``runs/release_hand-off.sha256``.
+
 Release 1.4 is commit d6d637f. A whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, with ``build/`` empty, took 1,857 s with 8 layout threads and 12 sign-off cores and gave:
 
 ================================= ================================================================ ==============

@@ -3,9 +3,46 @@ Calypso-KVC
 
 Calypso-KVC is the key/value cache compression and paging unit of an on-device NPU. It takes key and value head vectors from the vector unit, four BF16 elements a cycle, rotates the keys by their position, keeps the two largest elements of every 32-element group as BF16 outliers and packs the rest as signed 4-bit residues against an FP8 scale. Pages of 16 tokens go to memory over a 256-bit AXI4 write master, and a descriptor tells software what landed where. The block also carries the 512-bit activation bus from the matrix engine to the vector unit, two register stages deep. The datapath is a hardened partition, `kv_core`, on the switched supply VDD_KV; the top level, `calypso_kvc`, is always on.
 
-The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
+The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, and from release 1.5 the same layout is signed off at 1.2 GHz (833 ps) as well.
 
 ![calypso_kvc after routing, with kv_core as a block at the north west and the memory column at the east](runs/calypso_kvc_route.png)
+
+Release 1.5
+-----------
+
+Release 1.5 adds a 1.2 GHz speed grade: the same silicon, screened faster, with one layout, one GDS and one netlist a level signed off at 1.1 GHz (909 ps) as released and at 1.2 GHz (833 ps), both at SS, 0.63 V, 100 C. The specification's section Speed grades gives the grade's limits, where the time went and the fixes in their order; `runs/timing_1g2_before.rst` is the timing of release 1.4's layouts at 833 ps (flat -49.2 ps, at the rotation lanes and paging), and `runs/closure_1_5.rst` the closure of the new layouts. The constraints take the grade from `GRADE` (`constraints/grade.tcl`), and the sign-off configurations `kv_core_1g2` and `calypso_kvc_1g2` judge the same build as `kv_core` and `calypso_kvc` with the 1.2 GHz limits, the bench at 833 ps and kv_core's budgets of that grade.
+
+No RTL changed, and the RTL freeze stays at commit da3f12a. What moved the timing was synthesis and layout against the 1.2 GHz constraints: synthesis maps each stage to the clock it is given, and release 1.4's stages had been mapped for 909 ps. The plan's RTL fixes (operand bank and split stages in the rotation lanes, a registered page-table write, stage-page enables from registered state) were each built on a copy of the tree, tested and measured at synthesis level, and left out, since the layouts met both grades without them and each costs 109 to 1,180 flops (specification, Speed grades; the design review's section Speed grades). The clock plan changed: the top aims kv_core's clock by the mean arrival at kv_core's registers instead of its view's latest clock pin, kv_core 5 ps after the top's mean, and the pass-through's first stage 20 ps before it, so that the stage stays within the 41.65 ps window at 833 ps.
+
+Release 1.5 is commit eef8523 with the configuration fix of commit f3c2fcf. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of eef8523, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars and the goals at `kv_core` (28 checks), `kv_core_1g2` (28) and `calypso_kvc_1g2` (31, the record among them); every check of ours passed on the final netlists, flat timing passed at both grades in every mode with 0 ports beyond `kv_core`'s budgets of either grade, the LEF equalled release 1.1's, and it wrote the 1.5 hand-off set (`runs/release_1_5.rst`). It took 3,834 s with 8 layout threads and 12 sign-off cores. `calypso_kvc` failed only its record there: its configuration did not name which of kv_core's two runs it counts, and it took the 1.2 GHz run's power (55.43 mW against the recorded 52.74). Commit f3c2fcf names kv_core's 1.1 GHz run; the top's sign-off ran again on that commit in the same clone and build, and its verdict is in `runs/release_1_5.rst`. The figures below come from the release run; its GDS equal those of the work tree's record run and DRC draws.
+
+| target | specification | release 1.5 (1.4) | run |
+|---|---|---|---|
+| setup and hold at 1.2 GHz | setup 10 ps at SS, hold 5 ps at FF, each level and flat, every mode | kv_core +22.1 and +5.2 ps; top +24.8 and +6.2 ps; flat +22.1 and +7.8 ps | sign-off `slack`, `goals` of `kv_core_1g2`, `calypso_kvc_1g2`; `make check-flat-1g2` |
+| setup and hold at 1.1 GHz | as release 1.4 | kv_core +61.1 and +5.2 ps; top +66.8 and +6.2 ps; flat +64.1 and +7.8 ps (kv_core +26.8, +6.2; top +33.3, +9.0; flat +26.8, +6.2) | sign-off of `kv_core`, `calypso_kvc`; `make check-flat` |
+| power at 1.2 GHz | kv_core at most 40.0 mW, logic 10.2; top at most 70.0 mW, logic 10.9 | kv_core 33.42 mW, logic 9.68; top 57.47 mW, logic 9.80 | sign-off `power`, `goals` |
+| power at 1.1 GHz | kv_core at most 40.0 mW, logic 9.3; top at most 70.0 mW, logic 10.0 | kv_core 30.73 mW, logic 9.06 (30.57, 8.90); top 52.74 mW, logic 8.98 (52.49, 8.89) | sign-off `power`, `goals` |
+| kv_core's port budgets | derived at each grade from a flat run of the final layouts; 0 ports beyond | derived at both grades from the flat runs of commit 3dfa4e4's layouts; 0 ports beyond at SS and FF at both grades | `scripts/derive_budgets.py --grade`, `make check-flat`, `make check-flat-1g2` |
+| port registers | within 5% of the period (41.65 ps at 1.2 GHz) of the mean | sign-off `clocks` passes at all four; flat: within 24.6 ps of the flat mean at SS and 10.2 ps at FF (the pass-through's first stage) | sign-off `clocks`; flat check |
+| static IR drop | kv_core 0.5%, top 1.9% per rail, at each grade's memory figures | 1.2 GHz: kv_core VDD 0.23%, VSS 0.25%; top VDD 0.60%, VDD_KV 0.58%, VSS 0.86%. 1.1 GHz: kv_core 0.21%, 0.23%; top 0.55%, 0.54%, 0.79% | sign-off `ir` |
+| hold cells | 2,500 | 1,299: kv_core 658 (memory 341, scan 153, ports 29, rest 135), top 641 (pass-through 575, memory 20, scan 12, top ports 1, rest 33); 1.4: 1,281 | `make hold-classes` |
+| Vt mix, leakage | SLVT within 25%; leakage against 1.4's | SLVT 4.0% (2.0%); leakage kv_core 0.802 mW (0.794), top 0.780 mW (0.779) | `make check-slvt`, sign-off `power` |
+| spares | a wholly idle cluster within 25 um of every register | kv_core 27 clusters, worst register 21.6 um; top 18, worst 19.5 um | `make check-spares` |
+| scan, reset, power-down, gating, unit tests | as release 1.4 | 39 chains, longest 456; xprop pass; power-down seeds 5, 11, 17 pass; 12 gated memories clocked only on an access; 0 of 18 unit tests failed | `make signoff` steps |
+| outline, pins | as release 1.1 | die 28,284 um2; LEF equal to release 1.1's | sign-off `goals`, `make check-lef-1.1` |
+| the flat check's per-bit lookup | seen to fail on a bad input | a planted fault cuts one bit's own budget to 1 ps, and the check fails with exactly that port beyond | sign-off `faults` (`flat_bit_budget_cut`) |
+| DRC | clean, draws on the new layouts | 0 violations in the release run at all four configurations; 4 draws of kv_core and 2 of the top with their own seeds, 0 violations, 92 of 176 kv_core windows and 83 of 300 top windows drawn, the rest listed in `runs/release_1_5.rst` | sign-off `drc`, `--seed` runs |
+
+What changed for integration: every view but the LEF, that is the GDS (new layouts of both levels), both netlists, the SPEF, the Liberty models, the resolved SDC files and the UPF's net names, and the hand-off set gains the 1.2 GHz constraints (`calypso_kvc_1g2_{func,kvoff,shift}.sdc`). What did not: the pins, the pin order and the outline (the LEF equals release 1.1's), the UPF's power intent, the bump plan, the register map, the function at the ports and the latency (32 cycles a vector, the pass-through's two stages). `doc/integration.rst` lists the 1.5 set.
+
+Open in release 1.5: nothing of the specification; `signoff/pending` is empty.
+
+Known weaknesses of release 1.5:
+- kv_core's hold margin is 5.2 ps at both grades against the goal of 5 ps, in its memory inputs.
+- kv_core's sign-off budgets follow this layout of the top closely at both grades; a new layout of the top needs them derived again.
+- kv_core's layout is built on the 1.2 GHz budgets of release 1.4's flat run at 833 ps plus 20 ps; its reset's early budget there (102 ps) lies 12 ps after the final sign-off's (90 ps).
+- The RTL fixes of the plan were measured at synthesis level only; their gains after layout were not measured.
+- Release 1.4's weaknesses on the layout's output reference, the single measures' savings and the undrawn DRC windows stand.
 
 Release 1.4
 -----------
@@ -229,19 +266,20 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 514 s on a clean clone of commit d6d637f with an empty HOME (`1 passed, 0 failed`), beside DRC draws |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the bench of both levels at 1.2 GHz, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 514 s on a clean clone of commit d6d637f with an empty HOME (`1 passed, 0 failed`), beside DRC draws |
 | `bash tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
-| `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, our checks on the final netlists (scan, reset, power-down, gating, Vt, hold cells, spares, unit tests), flat timing, the hand-off views and the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, each at both speed grades (`kv_core`, `kv_core_1g2`, `calypso_kvc`, `calypso_kvc_1g2`), our checks on the final netlists (scan, reset, power-down, gating, Vt, hold cells, spares, unit tests), flat timing at both grades, the hand-off views and the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make unit-tests` | the eighteen unit tests under `tests/unit/`, each also as `make check-unit-NAME` |
 | `make check-spares spare-pictures` | the spare clusters on each level's final database, with their lists beside the layout, and a picture of each level with spares and decap in colour |
 | `make check-lef-1.1` | the top's hand-off LEF against release 1.1's SHA-256 |
-| `make check-flat-layout` | flat timing on the layout's own extraction, without a sign-off run |
+| `make check-flat-layout` | flat timing on the layout's own extraction, without a sign-off run (`FLAT_GRADE=1g2` for the 1.2 GHz grade; `make check-flat-1g2` on sign-off's runs) |
+| `make timing-record` | endpoints by setup slack and the worst path of each unit at both grades, both levels flat and kv_core alone, from sign-off's runs |
 | `make handoff` | the block's views for chip integration in `build/handoff/` (GDS, LEF, UPF, Liberty for both power states at SS, TT and FF, netlists and SPEF of both levels, resolved SDC, and a manifest with each file's SHA-256 and commit) |
 | `make equivalence` | RTL against synthesis and synthesis against placement for `kv_core`, the latter also with the pulse rule on a copy |
 | `make model` | the two Murphi models of the paging protocol (outside CI) |
 | `make check-xprop check-scan check-powerdown check-slvt check-flat` | the project's own checks (`mk/checks.mk`); sign-off's faults plant a bad input for each (`signoff/faults_checks.toml`) |
 | `make hold-classes` | hold cells of each level's final database by the class of path they mend, against the specification's 2,500 |
 | `make power-pictures` | each level's power density at the workload from sign-off's power tables |
-| `python3 scripts/derive_budgets.py build/checks/flat --source RUN` | kv_core's port budgets from the flat check's tables (`--layout` for the budgets its layout is built on, 20 ps past the flat arrival where sign-off's are 10) |
+| `python3 scripts/derive_budgets.py build/checks/flat --source RUN` | kv_core's port budgets from the flat check's tables (`--layout` for the budgets its layout is built on, 20 ps past the flat arrival where sign-off's are 10; `--grade 1g2` with `build/checks/flat_1g2` for the 1.2 GHz grade's) |
 | `python3 scripts/drc_windows.py LABEL=FOLDER ...` | the windows that each sign-off DRC draw checked, from its clips, and the die's windows never drawn; with `--nets` and `--layout` (and `--start`), the windows that an ECO's rerouted nets (or their changed wire) cross, failing while one is undrawn |
