@@ -208,3 +208,22 @@ started later and are not in this record.
       row 2 (y 19.73 to 29.59 um): columns 17
       row 1 (y 9.86 to 19.73 um): columns 11-12, 17-18
       row 0 (y 0.00 to 9.86 um): columns 1, 4-5
+
+Top at 1.1 GHz again
+--------------------
+
+``signoff run signoff/calypso_kvc.toml -j 10 --release`` on commit f3c2fcf, in the clone and build of the release run:
+
+::
+
+    PASS  slack        54 of 54 items passed, 82 s
+    PASS  power        4 of 4 items passed, 663 s
+    PASS  drc          3 of 3 items passed, 696 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       23 of 23 items passed, 503 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_vector_cycles=32 synth_cells=8518 die_area_um2=28284 core_area_um2=27556 cell_area_um2=2321.5 wire_length_um=2.0034e+05 power_mw=52.735 period_ns=0.909 setup_slack_ns=0.066764 hold_slack_ns=0.006185 timed_endpoints=20834 exceptions=12 excepted_endpoints=1198 max_delays_ns=0.909 logic_power_mw=8.9781
+    SIGNOFF PASS calypso_kvc: 31 passed; not applicable: lock, frozen, antenna
+
+The top's draws with seeds 3 and 4 finished after this record was first written; both passed with 0 violations (990 and 1,006 s); their windows were not counted.

@@ -14,7 +14,7 @@ Release 1.5 adds a 1.2 GHz speed grade: the same silicon, screened faster, with 
 
 No RTL changed, and the RTL freeze stays at commit da3f12a. What moved the timing was synthesis and layout against the 1.2 GHz constraints: synthesis maps each stage to the clock it is given, and release 1.4's stages had been mapped for 909 ps. The plan's RTL fixes (operand bank and split stages in the rotation lanes, a registered page-table write, stage-page enables from registered state) were each built on a copy of the tree, tested and measured at synthesis level, and left out, since the layouts met both grades without them and each costs 109 to 1,180 flops (specification, Speed grades; the design review's section Speed grades). The clock plan changed: the top aims kv_core's clock by the mean arrival at kv_core's registers instead of its view's latest clock pin, kv_core 5 ps after the top's mean, and the pass-through's first stage 20 ps before it, so that the stage stays within the 41.65 ps window at 833 ps.
 
-Release 1.5 is commit eef8523 with the configuration fix of commit f3c2fcf. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of eef8523, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars and the goals at `kv_core` (28 checks), `kv_core_1g2` (28) and `calypso_kvc_1g2` (31, the record among them); every check of ours passed on the final netlists, flat timing passed at both grades in every mode with 0 ports beyond `kv_core`'s budgets of either grade, the LEF equalled release 1.1's, and it wrote the 1.5 hand-off set (`runs/release_1_5.rst`). It took 3,834 s with 8 layout threads and 12 sign-off cores. `calypso_kvc` failed only its record there: its configuration did not name which of kv_core's two runs it counts, and it took the 1.2 GHz run's power (55.43 mW against the recorded 52.74). Commit f3c2fcf names kv_core's 1.1 GHz run; the top's sign-off ran again on that commit in the same clone and build, and its verdict is in `runs/release_1_5.rst`. The figures below come from the release run; its GDS equal those of the work tree's record run and DRC draws.
+Release 1.5 is commit eef8523 with the configuration fix of commit f3c2fcf. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of eef8523, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars and the goals at `kv_core` (28 checks), `kv_core_1g2` (28) and `calypso_kvc_1g2` (31, the record among them); every check of ours passed on the final netlists, flat timing passed at both grades in every mode with 0 ports beyond `kv_core`'s budgets of either grade, the LEF equalled release 1.1's, and it wrote the 1.5 hand-off set (`runs/release_1_5.rst`). It took 3,834 s with 8 layout threads and 12 sign-off cores. `calypso_kvc` failed only its record there: its configuration did not name which of kv_core's two runs it counts, and it took the 1.2 GHz run's power (55.43 mW against the recorded 52.74). Commit f3c2fcf names kv_core's 1.1 GHz run; `signoff run signoff/calypso_kvc.toml --release` then ran again on that commit in the same clone and build and gave SIGNOFF PASS (31 checks, the record and the 23 planted faults among them; `runs/release_1_5.rst`). A whole release run of f3c2fcf from an empty build was not made. The figures below come from the release run; its GDS equal those of the work tree's record run and DRC draws.
 
 | target | specification | release 1.5 (1.4) | run |
 |---|---|---|---|
