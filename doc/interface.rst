@@ -40,7 +40,7 @@ port            dir   width   meaning
 ``in_last``     in    1       high on the last beat of a vector
 =============== ===== ======= ===============================================================
 
-A vector is 32 beats, and beat *b* carries elements 4b to 4b+3 of the 128-element head vector. ``in_pos``, ``in_head`` and ``in_kv`` must be constant over a vector, and the block takes them from beat 0. ``in_last`` must be high on beat 31 and only there. The block counts beats itself. When ``in_last`` disagrees with its count, it sets ``STATUS.FRAMING`` and goes on by its count.
+A vector is 32 beats, and beat *b* carries elements 4b to 4b+3 of the 128-element head vector. ``in_pos``, ``in_head`` and ``in_kv`` must be constant over a vector, and the block takes them from beat 0. ``in_last`` must be high on beat 31 and only there. The block counts beats itself. When ``in_last`` disagrees with its count, it sets ``STATUS.FRAMING`` and goes on by its count. A vector that opens a page while every stage page of its kind is in use (specification, Units) has its first two beats taken, and ``in_ready`` then stays low until one of them is free.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -64,19 +64,19 @@ port                 dir   width   meaning
 ``m_axi_awready``    in    1
 ``m_axi_awaddr``     out   32      byte address, 32-byte aligned
 ``m_axi_awlen``      out   8       beats minus one (0 to 31)
-``m_axi_awsize``     out   3       always 5 (32 bytes)
-``m_axi_awburst``    out   2       always 1 (INCR)
+``m_axi_awsize``     out   3       5 (32 bytes) while the clamps are open
+``m_axi_awburst``    out   2       1 (INCR) while the clamps are open
 ``m_axi_wvalid``     out   1
 ``m_axi_wready``     in    1
 ``m_axi_wdata``      out   256     byte *n* of the beat in bits [8n+7:8n]
-``m_axi_wstrb``      out   32      always all ones
+``m_axi_wstrb``      out   32      all ones while the clamps are open
 ``m_axi_wlast``      out   1
 ``m_axi_bvalid``     in    1
 ``m_axi_bready``     out   1
 ``m_axi_bresp``      in    2       OKAY (0) and EXOKAY (1) are success; SLVERR and DECERR are errors
 ==================== ===== ======= ==========================================================
 
-Every burst uses one ID (the ports have none), so responses return in order. The master issues a burst's address before its data, and it may have up to four pages (eight bursts) waiting for responses. No burst crosses a 2 KB frame.
+Every burst uses one ID (the ports have none), so responses return in order. A burst's first W beat is offered only after its AW transfer, and the master may have up to four pages (eight bursts) waiting for responses. No burst crosses a 2 KB frame.
 
 Descriptor
 ~~~~~~~~~~
@@ -118,7 +118,7 @@ port            dir   width   meaning
 ``apb_slverr``  out   1       valid with ``apb_ready``
 =============== ===== ======= ===============================================================
 
-Every access crosses into the ``clk`` domain, so it takes at least four ``pclk`` cycles. An access refused because the ``clk`` side is not ready, or during ``presetn``, ends in its first cycle with ``apb_slverr``.
+Every access crosses into the ``clk`` domain, so it takes at least four ``pclk`` cycles after its setup phase. An access refused because the ``clk`` side is not ready, or during ``presetn``, ends in its first cycle with ``apb_slverr``.
 
 Registers
 ---------
@@ -133,7 +133,7 @@ offset  name          access reset      fields
 0x008   STATUS        RO/W1C 0          [1:0] POWER: 0 OFF, 1 UP, 2 ON, 3 DOWN; [4] INIT_DONE; [5] KV_IDLE; [8] FRAMING (W1C); [9] AXI_ERROR (W1C); [10] FREE_LOW (W1C, from release 1.1); [11] REFUSED (W1C, from release 1.3)
 0x00C   POOL_BASE     RW     0          [31:11] base of the frame pool; [10:0] read as zero
 0x010   BIAS          RW     0          [4:0] KEY_BIAS, [12:8] VALUE_BIAS, exponent bias of the group scale
-0x014   IDLE          RW     256        [15:0] cycles without a vector of a kind after which that kind's open page closes; 0 never closes
+0x014   IDLE          RW     256        [15:0] idle time that closes a kind's open page (Pages); 0 never closes
 0x018   FREE_COUNT    RO     1024       [10:0] frames in the free list
 0x01C   RELEASE       WO     --         [9:0] frame returned to the free list
 0x020   PT_INDEX      RW     0          [9:0] page-table entry addressed by PT_ENTRY and PT_FILLED
@@ -143,7 +143,7 @@ offset  name          access reset      fields
 0x030   LOW_MARK      RW     0          [10:0] THRESHOLD of the free list's low mark (from release 1.1)
 ======= ============= ====== ========== ======================================================================
 
-STATUS.INIT_DONE goes high once the free list holds pages 0 to 1,023 after ``rst_n``, and stays high. STATUS.KV_IDLE is high in OFF, and in the other states when the partition is stopped and empty, as defined under Power states, and paging has no lookup or completion under way. FRAMING is set when ``in_last`` disagrees with the beat count, and AXI_ERROR when any write response is an error. A write to PT_ENTRY replaces VALID, TAG and PAGE and keeps FILLED, so a write with VALID low clears the entry. A write with VALID high to an entry that is already valid is refused with ``apb_slverr`` and has no effect, so that a lookup that has just mapped the entry cannot be overwritten. RELEASE_COUNT lets software learn whether a release cut by ``presetn`` took effect.
+STATUS.INIT_DONE goes high once the free list holds pages 0 to 1,023 after ``rst_n``, and stays high. STATUS.KV_IDLE is high in OFF, and in the other states when the partition is stopped and empty, as defined under Power states, and paging has no lookup or completion under way. FRAMING is set when ``in_last`` disagrees with the beat count, and AXI_ERROR when any write response is an error. A write to PT_ENTRY replaces VALID, TAG and PAGE and keeps FILLED, so a write with VALID low clears the entry. A write with VALID high to an entry that is already valid is refused with ``apb_slverr`` and has no effect, so that a lookup that has just mapped the entry cannot be overwritten. A POOL_BASE write applies to the pages looked up after it lands, and a page's two bursts always use one base. RELEASE_COUNT lets software learn whether a release cut by ``presetn`` took effect.
 
 Free-list low mark
 ~~~~~~~~~~~~~~~~~~
@@ -172,7 +172,7 @@ REFUSED lives on VDD, so it keeps its value through OFF, UP and DOWN and while V
 Memory layout
 -------------
 
-A window is 16 consecutive positions (the same ``pos[15:4]``) of one head and one kind. Its page-table entry has the index {kind, head, pos[9:4]}, and its tag is pos[15:10]. A window owns one 2 KB frame at POOL_BASE + PAGE x 2048.
+A window is 16 consecutive positions (the same ``pos[15:4]``) of one head and one kind. Its page-table entry has the index {kind, head, pos[9:4]}, and its tag is pos[15:10]. A window owns one 2 KB frame at POOL_BASE + PAGE x 2048, a 32-bit sum that wraps at 4 GB.
 
 ============================ ======= ===================================================
 offset in the frame          bytes   contents
@@ -202,11 +202,11 @@ Pages
 The block keeps one open page for each kind. A vector extends the open page of its kind when it has the same head and window and its position is the next one. Otherwise the open page closes and the vector opens a new one. A page also closes:
 
 - after the vector at token 15 of its window,
-- when no vector of its kind has arrived for IDLE cycles,
-- on CTRL.FLUSH, after every vector accepted before the write has been packed,
+- when IDLE + 2 or more cycles without a beat of its kind lie at the port between the page's last beat and the next,
+- on CTRL.FLUSH, after every vector whose last beat was taken before the write began has been packed,
 - during power-down.
 
-In prefill a page therefore holds 16 tokens. In decode, where each kind's vectors go round the eight heads, every page holds one token.
+In prefill a page therefore holds 16 tokens. In decode, where each kind's vectors go round the eight heads, every page holds one token. A vector under way at the port when CTRL.FLUSH is written may fall on either side of the flush.
 
 When a page closes, the block looks up its window's entry:
 
@@ -258,7 +258,7 @@ The partition (everything but APB, registers, sequencer, paging, its memories, t
 STATUS.POWER     the partition
 ================ ======================================================================================
 OFF              clamped, in reset, clock stopped; ``in_ready`` low
-UP               clock on with reset held for 16 cycles, then reset released, then clamps opened; ``in_ready`` stays low until the cycle after the clamps open
+UP               clock on with reset held for 16 cycles, then reset released, then clamps opened at cycle 17 from the edge at which STATUS.POWER becomes UP; ``in_ready`` can first be high at cycle 20, three cycles after the clamps open
 ON               running
 DOWN             ``in_ready`` goes low after the 32nd beat of the vector under way by the block's own count, which is the beat with ``in_last`` in a well-formed stream (at once between vectors), open pages close, and the sequencer waits for KV_IDLE: no vector in the pipeline, no open, full or draining page, no lookup waiting or in flight, no write waiting for a response, and every completion taken; then it clamps, asserts the partition's reset and stops its clock
 ================ ======================================================================================

@@ -84,7 +84,7 @@ pass-through                     two register stages of the 512-bit activation b
 
 The running top-three merge is one cycle, because its result feeds the next cycle's compares. The four new magnitudes are sorted a stage ahead of it, so the loop only merges two sorted lists of three.
 
-The datapath never stalls. Ingress counts each kind's stage pages from the vector that opens a page until egress has read the page out, and it admits a vector that opens a page only while fewer than two are in use. Every accepted beat therefore reaches the packer, and the pipeline needs no advance signal. The group buffer releases a group's beats once its scale is known, so the latency after it varies with the gaps in the input, but the order never changes.
+The datapath never stalls. Ingress counts each kind's stage pages from the vector that opens a page until egress has read the page out, and it admits a vector that opens a page only while fewer than two are in use. A vector that opens a page while every stage page of its kind is in use has its first two beats taken at the port, and ``in_ready`` then stays low until one of them is free. Every accepted beat therefore reaches the packer, and the pipeline needs no advance signal. The group buffer releases a group's beats once its scale is known, so the latency after it varies with the gaps in the input, but the order never changes.
 
 Levels and power domains
 ------------------------
@@ -145,6 +145,7 @@ cycle  power-up
 16     the reset is released, after 16 clock edges in reset
 17     the clamps open
 18     ingress is released and STATUS.POWER reads ON
+20     ``in_ready`` can first be high, three cycles after the clamps open
 ====== ================================================================================
 
 Clearing CTRL.KV_ON in ON starts the power-down, and STATUS.POWER reads DOWN:
@@ -194,7 +195,7 @@ Both resets are synchronous and active low, because no ASAP7 scan flop has an as
 APB crossing
 ~~~~~~~~~~~~
 
-APB transfers cross into ``clk`` by a four-phase request and acknowledge through two-flop synchronizers (``kvc_sync2``). The request goes to ``clk``, and the acknowledge and the ready flag go to ``pclk``. The address, data and response are held in registers and stay stable while the request or the acknowledge is high. Every path between the clocks is therefore bounded to 909 ps without clock latency, in both directions, so that the held data lands before the synchronized request can sample it. Hold is not checked between the clocks, since they are asynchronous and the bound covers the data. An access takes at least four ``pclk`` cycles.
+APB transfers cross into ``clk`` by a four-phase request and acknowledge through two-flop synchronizers (``kvc_sync2``). The request goes to ``clk``, and the acknowledge and the ready flag go to ``pclk``. The address, data and response are held in registers and stay stable while the request or the acknowledge is high. Every path between the clocks is therefore bounded to 909 ps without clock latency, in both directions, so that the held data lands before the synchronized request can sample it. Hold is not checked between the clocks, since they are asynchronous and the bound covers the data. An access takes at least four ``pclk`` cycles after its setup phase.
 
 KV clock gate
 ~~~~~~~~~~~~~
