@@ -6,7 +6,7 @@
 UNIT_DIR := $(BUILD_DIR)/unit
 
 UNIT_TESTS := compress control egress gating-egress gating-free-list gating-memory gating-page-table gating-paging \
-	gating-rotate gating-scan ingress ingress-packer kv-clock kv-core-smoke low-mark paging refused rotate
+	gating-rotate gating-scan ingress ingress-idle ingress-packer kv-clock kv-core-smoke low-mark paging refused rotate
 
 # bench tops and PASS lines
 UNIT_TOP_compress := kvc_compress_tb
@@ -31,6 +31,8 @@ UNIT_TOP_gating-scan := tb_gating_scan
 UNIT_PASS_gating-scan := PASS tb_gating_scan
 UNIT_TOP_ingress := tb_ingress
 UNIT_PASS_ingress := ingress unit: PASS
+UNIT_TOP_ingress-idle := tb_ingress_idle
+UNIT_PASS_ingress-idle := ingress idle unit: PASS
 UNIT_TOP_ingress-packer := tb_ingress_packer
 UNIT_PASS_ingress-packer := PASS
 UNIT_TOP_kv-clock := tb_kv_clock

@@ -1,7 +1,8 @@
 // Switched partition of Calypso-KVC. Vectors pass from ingress through rotation and compression to the
-// packer, which fills one stage page and one outlier list half per kind while egress drains the other
-// over AXI. Every macro is written only while its page fills and read only while it drains, so a
-// plain select on its pins serves, and the outlier lists settle their rare collisions themselves.
+// packer, which fills one page slot and the outlier ring of each kind while egress drains the pages
+// closed before over AXI. A kind's four slots are the halves of its two stage pages, so a page can fill
+// while an older one drains from the same macro. The packer's row write wins the port and egress
+// repeats its read, as the outlier lists do for their entries.
 module kv_core (
     input clk,
     input rst_n,
@@ -71,6 +72,8 @@ module kv_core (
     wire pages_empty;
     wire free_valid;
     wire free_kind;
+    wire token_free_valid;
+    wire token_free_kind;
 
     kvc_ingress u_ingress (
         .clk(clk),
@@ -87,6 +90,8 @@ module kv_core (
         .cfg_idle_cycles(cfg_idle_cycles),
         .free_valid(free_valid),
         .free_kind(free_kind),
+        .token_free_valid(token_free_valid),
+        .token_free_kind(token_free_kind),
         .out_valid(ingress_valid),
         .out_data(ingress_data),
         .out_tag(ingress_tag),
@@ -159,7 +164,8 @@ module kv_core (
     wire [63:0] ol_wr_data;
     wire close_valid;
     wire close_kind;
-    wire close_sel;
+    wire [1:0] close_slot;
+    wire [4:0] close_ring;
     wire [2:0] close_head;
     wire [15:0] close_pos;
     wire [4:0] close_count;
@@ -183,7 +189,8 @@ module kv_core (
         .ol_wr_data(ol_wr_data),
         .close_valid(close_valid),
         .close_kind(close_kind),
-        .close_sel(close_sel),
+        .close_slot(close_slot),
+        .close_ring(close_ring),
         .close_head(close_head),
         .close_pos(close_pos),
         .close_count(close_count),
@@ -255,12 +262,16 @@ module kv_core (
         .cfg_pool_base(cfg_pool_base),
         .close_valid(close_valid),
         .close_kind(close_kind),
-        .close_sel(close_sel),
+        .close_slot(close_slot),
+        .close_ring(close_ring),
         .close_head(close_head),
         .close_pos(close_pos),
         .close_count(close_count),
         .free_valid(free_valid),
         .free_kind(free_kind),
+        .token_free_valid(token_free_valid),
+        .token_free_kind(token_free_kind),
+        .sp_write(page_write),
         .sp_ce(sp_ce),
         .sp_addr(sp_addr),
         .sp_rdata0(sp_rdata[0]),

@@ -1,7 +1,7 @@
 // Egress writes every closed page to its frame as two AXI bursts and then reports the page to paging.
-// Closed pages wait in a four-entry queue in close order, and three pointers walk it: one asks paging
+// Closed pages wait in an eight-entry queue in close order, and three pointers walk it: one asks paging
 // for the frame, one issues the residue and outlier addresses, and one reads the stage page and the
-// outlier list. Read data is registered beside its kind's column and reaches the bus through a W
+// outlier ring. Read data is registered beside its kind's column and reaches the bus through a W
 // register with a skid register. Write responses are counted two a page, and completions leave in order.
 module kvc_egress (
     input  wire         clk,
@@ -11,14 +11,18 @@ module kvc_egress (
 
     input  wire         close_valid,
     input  wire         close_kind,
-    input  wire         close_sel,
+    input  wire [1:0]   close_slot,
+    input  wire [4:0]   close_ring,
     input  wire [2:0]   close_head,
     input  wire [15:0]  close_pos,
     input  wire [4:0]   close_count,
 
     output reg          free_valid,
     output reg          free_kind,
+    output reg          token_free_valid,
+    output reg          token_free_kind,
 
+    input  wire [3:0]   sp_write,
     output wire [3:0]   sp_ce,
     output wire [5:0]   sp_addr,
     input  wire [255:0] sp_rdata0,
@@ -70,46 +74,47 @@ module kvc_egress (
     assign m_axi_wstrb = {32{1'b1}};
 
     // page queue
-    wire        queue_kind [0:3];
-    wire        queue_sel [0:3];
-    wire [2:0]  queue_head [0:3];
-    wire [15:0] queue_pos [0:3];
-    wire [4:0]  queue_count [0:3];
-    wire [31:11] queue_base [0:3];
+    wire        queue_kind [0:7];
+    wire [1:0]  queue_slot [0:7];
+    wire [4:0]  queue_ring [0:7];
+    wire [2:0]  queue_head [0:7];
+    wire [15:0] queue_pos [0:7];
+    wire [4:0]  queue_count [0:7];
+    wire [31:11] queue_base [0:7];
 
-    reg [2:0] close_ptr;
-    reg [2:0] lookup_ptr;
-    reg [2:0] frame_ptr;
-    reg [2:0] address_ptr;
-    reg [2:0] data_ptr;
+    reg [3:0] close_ptr;
+    reg [3:0] lookup_ptr;
+    reg [3:0] frame_ptr;
+    reg [3:0] address_ptr;
+    reg [3:0] data_ptr;
 
-    wire queue_full = close_ptr == {~data_ptr[2], data_ptr[1:0]};
     wire queue_empty = close_ptr == data_ptr;
 
     // Each queue entry is clocked only when a page closes into it or its frame arrives. The entries are
-    // registers of their own, since one array written on four gated clocks would be read as a memory.
-    wire [3:0] close_clk;
-    wire [3:0] frame_clk;
+    // registers of their own, since one array written on eight gated clocks would be read as a memory.
+    wire [7:0] close_clk;
+    wire [7:0] frame_clk;
 
     genvar entry;
     generate
-        for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_queue
             kvc_clock_gate u_close_gate (
                 .clk     (clk),
-                .en      ((close_valid & (close_ptr[1:0] == entry)) | ~rst_n),
+                .en      ((close_valid & (close_ptr[2:0] == entry)) | ~rst_n),
                 .scan_en (scan_en),
                 .gclk    (close_clk[entry])
             );
 
             kvc_clock_gate u_frame_gate (
                 .clk     (clk),
-                .en      ((pg_rsp_valid & (frame_ptr[1:0] == entry)) | ~rst_n),
+                .en      ((pg_rsp_valid & (frame_ptr[2:0] == entry)) | ~rst_n),
                 .scan_en (scan_en),
                 .gclk    (frame_clk[entry])
             );
 
             reg        kind;
-            reg        sel;
+            reg [1:0]  slot;
+            reg [4:0]  ring;
             reg [2:0]  head;
             reg [15:0] pos;
             reg [4:0]  count;
@@ -118,7 +123,8 @@ module kvc_egress (
             always @(posedge close_clk[entry]) begin
                 if (close_valid) begin
                     kind <= close_kind;
-                    sel <= close_sel;
+                    slot <= close_slot;
+                    ring <= close_ring;
                     head <= close_head;
                     pos <= close_pos;
                     count <= close_count;
@@ -131,7 +137,8 @@ module kvc_egress (
             end
 
             assign queue_kind[entry] = kind;
-            assign queue_sel[entry] = sel;
+            assign queue_slot[entry] = slot;
+            assign queue_ring[entry] = ring;
             assign queue_head[entry] = head;
             assign queue_pos[entry] = pos;
             assign queue_count[entry] = count;
@@ -141,9 +148,9 @@ module kvc_egress (
 
     always @(posedge clk) begin
         if (!rst_n)
-            close_ptr <= 3'd0;
+            close_ptr <= 4'd0;
         else if (close_valid)
-            close_ptr <= close_ptr + 3'd1;
+            close_ptr <= close_ptr + 4'd1;
     end
 
 
@@ -151,36 +158,36 @@ module kvc_egress (
     wire lookup_free = !pg_req_valid || pg_req_ready;
     wire lookup_load = lookup_free && lookup_ptr != close_ptr;
     wire lookup_sent = pg_req_valid && pg_req_ready;
-    reg [2:0] lookups_out;
+    reg [3:0] lookups_out;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             pg_req_valid <= 1'b0;
-            lookup_ptr <= 3'd0;
+            lookup_ptr <= 4'd0;
         end else if (lookup_free) begin
             pg_req_valid <= lookup_load;
             if (lookup_load)
-                lookup_ptr <= lookup_ptr + 3'd1;
+                lookup_ptr <= lookup_ptr + 4'd1;
         end
     end
 
     always @(posedge clk) begin
         if (lookup_load) begin
-            pg_req_index <= {queue_kind[lookup_ptr[1:0]], queue_head[lookup_ptr[1:0]], queue_pos[lookup_ptr[1:0]][9:4]};
-            pg_req_tag <= queue_pos[lookup_ptr[1:0]][15:10];
-            pg_req_first <= queue_pos[lookup_ptr[1:0]][3:0];
-            pg_req_count <= queue_count[lookup_ptr[1:0]];
+            pg_req_index <= {queue_kind[lookup_ptr[2:0]], queue_head[lookup_ptr[2:0]], queue_pos[lookup_ptr[2:0]][9:4]};
+            pg_req_tag <= queue_pos[lookup_ptr[2:0]][15:10];
+            pg_req_first <= queue_pos[lookup_ptr[2:0]][3:0];
+            pg_req_count <= queue_count[lookup_ptr[2:0]];
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            lookups_out <= 3'd0;
-            frame_ptr <= 3'd0;
+            lookups_out <= 4'd0;
+            frame_ptr <= 4'd0;
         end else begin
-            lookups_out <= lookups_out + {2'd0, lookup_sent} - {2'd0, pg_rsp_valid};
+            lookups_out <= lookups_out + {3'd0, lookup_sent} - {3'd0, pg_rsp_valid};
             if (pg_rsp_valid)
-                frame_ptr <= frame_ptr + 3'd1;
+                frame_ptr <= frame_ptr + 4'd1;
         end
     end
 
@@ -196,21 +203,21 @@ module kvc_egress (
     wire address_load = address_free && (address_outlier || residue_address_ok);
     wire address_sent = m_axi_awvalid && m_axi_awready;
 
-    wire [31:11] address_base = queue_base[address_ptr[1:0]];
-    wire [3:0]  address_first = queue_pos[address_ptr[1:0]][3:0];
-    wire [3:0]  address_last = queue_count[address_ptr[1:0]][3:0] - 4'd1;
+    wire [31:11] address_base = queue_base[address_ptr[2:0]];
+    wire [3:0]  address_first = queue_pos[address_ptr[2:0]][3:0];
+    wire [3:0]  address_last = queue_count[address_ptr[2:0]][3:0] - 4'd1;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             m_axi_awvalid <= 1'b0;
             address_outlier <= 1'b0;
-            address_ptr <= 3'd0;
+            address_ptr <= 4'd0;
         end else if (address_free) begin
             m_axi_awvalid <= address_load;
             if (address_load) begin
                 address_outlier <= !address_outlier;
                 if (address_outlier)
-                    address_ptr <= address_ptr + 3'd1;
+                    address_ptr <= address_ptr + 4'd1;
             end
         end
     end
@@ -244,9 +251,9 @@ module kvc_egress (
     reg       data_outlier;
     reg       outlier_next;
     reg       data_kind;
-    reg       data_sel;
+    reg [1:0] data_slot;
     reg [4:0] data_row;
-    reg [5:0] data_entry;
+    reg [6:0] data_entry;
     reg [6:0] data_left;
     reg [1:0] beats_held;
     reg [1:0] beats_staged;
@@ -258,15 +265,19 @@ module kvc_egress (
     wire residue_start = burst_start_ok && !outlier_next && beats_staged == 2'd0;
     wire outlier_start = burst_start_ok && outlier_next;
 
-    wire [1:0] data_index = data_ptr[1:0];
+    wire [2:0] data_index = data_ptr[2:0];
     wire [3:0] data_first = queue_pos[data_index][3:0];
     wire [4:0] data_count = queue_count[data_index];
+
+    // A row write of the packer wins the stage page's port, so a residue read waits while its page
+    // is being written.
+    wire row_free = !sp_write[{data_kind, data_slot[0]}];
 
     // Three beats fit in the kind's read register, the W register and the skid register.
     // A beat is held from its first read until it leaves on W.
     wire beat_room = beats_held != 2'd3 || beat_sent;
 
-    wire residue_read = data_active && !data_outlier && beat_room;
+    wire residue_read = data_active && !data_outlier && row_free && beat_room;
 
     wire entry_free = !entry_req || ol_rd_ready[data_kind];
     wire entry_first = data_entry[1:0] == 2'd0;
@@ -278,9 +289,9 @@ module kvc_egress (
     // m_axi_wready arrives late from the port, so the staged-beat count is formed for a beat sent and for none,
     // and beat_sent picks between them last.
     wire room_held = beats_held != 2'd3;
-    wire start_if_sent = (data_active && !data_outlier) ||
+    wire start_if_sent = (data_active && !data_outlier && row_free) ||
         (data_active && data_outlier && data_left != 7'd0 && entry_free && entry_first);
-    wire start_if_held = (data_active && !data_outlier && room_held) ||
+    wire start_if_held = (data_active && !data_outlier && row_free && room_held) ||
         (data_active && data_outlier && data_left != 7'd0 && entry_free && entry_first && room_held);
     wire beat_last = data_outlier ? data_left == 7'd4 : data_left == 7'd1;
     wire beat_page_end = data_outlier && data_left == 7'd4;
@@ -291,7 +302,7 @@ module kvc_egress (
             data_outlier <= 1'b0;
             outlier_next <= 1'b0;
             entry_req <= 1'b0;
-            data_ptr <= 3'd0;
+            data_ptr <= 4'd0;
         end else begin
             if (residue_start) begin
                 data_active <= 1'b1;
@@ -300,7 +311,7 @@ module kvc_egress (
                 data_active <= 1'b1;
                 data_outlier <= 1'b1;
                 outlier_next <= 1'b0;
-                data_ptr <= data_ptr + 3'd1;
+                data_ptr <= data_ptr + 4'd1;
             end else if (residue_read && data_left == 7'd1) begin
                 data_active <= 1'b0;
                 outlier_next <= 1'b1;
@@ -315,21 +326,21 @@ module kvc_egress (
     always @(posedge clk) begin
         if (residue_start) begin
             data_kind <= queue_kind[data_index];
-            data_sel <= queue_sel[data_index];
+            data_slot <= queue_slot[data_index];
             data_row <= {data_first, 1'b0};
             data_left <= {1'b0, data_count, 1'b0};
         end else if (outlier_start) begin
-            data_entry <= {data_first, 2'd0};
+            data_entry <= {queue_ring[data_index], 2'd0};
             data_left <= {data_count, 2'd0};
         end else if (residue_read) begin
             data_row <= data_row + 5'd1;
             data_left <= data_left - 7'd1;
         end else if (entry_load) begin
-            data_entry <= data_entry + 6'd1;
+            data_entry <= data_entry + 7'd1;
             data_left <= data_left - 7'd1;
         end
         if (entry_load)
-            entry_addr <= {data_sel, data_entry};
+            entry_addr <= data_entry;
     end
 
     always @(posedge clk) begin
@@ -339,8 +350,19 @@ module kvc_egress (
             bursts_addressed <= bursts_addressed + {3'd0, address_sent} - {3'd0, residue_start || outlier_start};
     end
 
-    assign sp_ce = {4{residue_read}} & (4'd1 << {data_kind, data_sel});
-    assign sp_addr = {1'b0, data_row};
+    // A token's place in the outlier ring is free once its last entry has been read.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            token_free_valid <= 1'b0;
+            token_free_kind <= 1'b0;
+        end else begin
+            token_free_valid <= entry_req && ol_rd_ready[data_kind] && entry_addr[1:0] == 2'd3;
+            token_free_kind <= data_kind;
+        end
+    end
+
+    assign sp_ce = {4{residue_read}} & (4'd1 << {data_kind, data_slot[0]});
+    assign sp_addr = {data_slot[1], data_row};
     assign ol_rd_req = {entry_req && data_kind, entry_req && !data_kind};
     assign ol_rd_addr0 = entry_addr;
     assign ol_rd_addr1 = entry_addr;
@@ -363,7 +385,7 @@ module kvc_egress (
     end
 
     always @(posedge clk) begin
-        row_sel <= data_sel;
+        row_sel <= data_slot[0];
     end
 
     kvc_egress_column u_column0 (

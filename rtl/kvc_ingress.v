@@ -1,7 +1,8 @@
 // Ingress of the vector stream. A two-entry skid buffer sits behind a registered in_ready, and one
 // stage after it counts beats, takes the tags from beat 0 and decides whether a vector extends the open
-// page of its kind. A vector that opens a page waits at its first beat while its kind has two stage
-// pages in use. Close markers for the idle timer, a flush and a stop are put out between vectors only.
+// page of its kind. A vector waits at its first beat while its kind's outlier ring is full, and one that
+// opens a page also while its kind has all four page slots in use. Close markers for the idle timer, a
+// flush and a stop are put out between vectors only.
 module kvc_ingress (
     input clk,
     input rst_n,
@@ -19,6 +20,8 @@ module kvc_ingress (
     input [15:0] cfg_idle_cycles,
     input free_valid,
     input free_kind,
+    input token_free_valid,
+    input token_free_kind,
 
     output reg out_valid,
     output reg [63:0] out_data,
@@ -121,7 +124,8 @@ module kvc_ingress (
     reg [1:0] open_valid;
     reg [2:0] open_head [0:1];
     reg [15:0] open_next [0:1];
-    reg [1:0] credits [0:1];
+    reg [2:0] pages [0:1];
+    reg [5:0] tokens [0:1];
 
     reg [4:0] proc_beat;
     reg [15:0] cur_pos;
@@ -131,7 +135,8 @@ module kvc_ingress (
     wire at_boundary;
     wire extend;
     wire open_new;
-    wire credit_full;
+    wire page_full;
+    wire ring_full;
 
     assign at_boundary = proc_beat == 5'd0;
 
@@ -147,7 +152,8 @@ module kvc_ingress (
     assign load_match = load_same[load_beat[83]];
     assign extend = open_valid[main_kv] & main_match;
     assign open_new = ~extend;
-    assign credit_full = credits[main_kv][1];
+    assign page_full = pages[main_kv][2];
+    assign ring_full = tokens[main_kv][5];
 
     // close requests
     reg flush_pending;
@@ -168,7 +174,7 @@ module kvc_ingress (
 
     assign close_mask = open_valid & (idle_hit | {2{flush_pending}} | {2{stop_close}});
     assign send_marker = at_boundary & (close_mask != 2'b00);
-    assign pop = main_valid & ~send_marker & ~(at_boundary & open_new & credit_full);
+    assign pop = main_valid & ~send_marker & ~(at_boundary & ((open_new & page_full) | ring_full));
 
     wire beat_kv;
     wire [15:0] beat_pos;
@@ -191,7 +197,7 @@ module kvc_ingress (
     end
 
     // Tags and the open page's head and next position load at every boundary cycle, which keeps the
-    // wide enables off pop. A beat 0 that waits for a credit reloads the same values, and nothing
+    // wide enables off pop. A beat 0 that waits for a slot reloads the same values, and nothing
     // compares against them until it has gone.
     always @(posedge clk) begin
         if (at_boundary) begin
@@ -221,22 +227,48 @@ module kvc_ingress (
         end
     end
 
+    // page slots and ring tokens in use
+    wire [1:0] page_take;
+    wire [1:0] page_give;
+    wire [1:0] token_take;
+    wire [1:0] token_give;
+
+    assign page_take[0] = pop & at_boundary & open_new & ~main_kv;
+    assign page_take[1] = pop & at_boundary & open_new & main_kv;
+    assign page_give[0] = free_valid & ~free_kind;
+    assign page_give[1] = free_valid & free_kind;
+    assign token_take[0] = pop & at_boundary & ~main_kv;
+    assign token_take[1] = pop & at_boundary & main_kv;
+    assign token_give[0] = token_free_valid & ~token_free_kind;
+    assign token_give[1] = token_free_valid & token_free_kind;
+
     always @(posedge clk) begin
         for (k = 0; k < 2; k = k + 1) begin
             if (!rst_n)
-                credits[k] <= 2'd0;
-            else if ((pop & at_boundary & open_new & (main_kv == k[0])) & ~(free_valid & (free_kind == k[0])))
-                credits[k] <= credits[k] + 2'd1;
-            else if (~(pop & at_boundary & open_new & (main_kv == k[0])) & (free_valid & (free_kind == k[0])))
-                credits[k] <= credits[k] - 2'd1;
+                pages[k] <= 3'd0;
+            else if (page_take[k] & ~page_give[k])
+                pages[k] <= pages[k] + 3'd1;
+            else if (~page_take[k] & page_give[k])
+                pages[k] <= pages[k] - 3'd1;
+
+            if (!rst_n)
+                tokens[k] <= 6'd0;
+            else if (token_take[k] & ~token_give[k])
+                tokens[k] <= tokens[k] + 6'd1;
+            else if (~token_take[k] & token_give[k])
+                tokens[k] <= tokens[k] - 6'd1;
         end
     end
 
-    assign pages_empty = (credits[0] == 2'd0) & (credits[1] == 2'd0);
+    assign pages_empty = (pages[0] == 3'd0) & (pages[1] == 3'd0) & (tokens[0] == 6'd0) & (tokens[1] == 6'd0);
 
     // idle timers and flush
     reg [15:0] idle_count [0:1];
     reg [1:0] kind_seen;
+    wire [1:0] beat_seen;
+
+    assign beat_seen[0] = pop & ~beat_kv;
+    assign beat_seen[1] = pop & beat_kv;
 
     always @(posedge clk) begin
         for (k = 0; k < 2; k = k + 1) begin
@@ -245,13 +277,16 @@ module kvc_ingress (
             else
                 kind_seen[k] <= pop & (beat_kv == k[0]);
 
-            if (!rst_n | ~open_valid[k] | kind_seen[k])
+            // The timer and its hit restart in the cycle a beat of the kind leaves the skid buffer, so a
+            // hit from a pause inside a vector is gone by the boundary after its last beat. The
+            // registered copy holds the count at zero one cycle more, as the close timing assumes.
+            if (!rst_n | ~open_valid[k] | beat_seen[k] | kind_seen[k])
                 idle_count[k] <= 16'd0;
             else if (~idle_hit[k])
                 idle_count[k] <= idle_count[k] + 16'd1;
 
             // The hit holds until the kind sends a beat, so it waits for the next vector boundary.
-            if (!rst_n | ~open_valid[k] | kind_seen[k])
+            if (!rst_n | ~open_valid[k] | beat_seen[k] | kind_seen[k])
                 idle_hit[k] <= 1'b0;
             else
                 idle_hit[k] <= (cfg_idle_cycles != 16'd0) & (idle_hit[k] | (idle_count[k] >= cfg_idle_cycles));
