@@ -75,7 +75,7 @@ rotation                         phase, quarter-wave sine and cosine, BF16 rotat
 group statistics                 sort of the four new magnitudes, then a one-cycle merge into the running top three
 group buffer                     holds a group's elements until its scale is known
 scale and quantizer              FP8 scale, 4-bit residues with outliers zeroed
-packer                           256-bit rows and outlier entries into the filling stage page
+packer                           256-bit rows and outlier entries into the filling page slot and outlier ring
 egress                           lookup request, two AXI bursts a page, write response tracking, completion
 paging (always on)               page table, free list, lookup, completion, descriptors, APB access to the table
 APB bridge, registers, sequencer APB crossing, control registers, the free list's low mark (from release 1.1, an ECO), power sequence, clamps and the partition's clock gate
@@ -84,7 +84,7 @@ pass-through                     two register stages of the 512-bit activation b
 
 The running top-three merge is one cycle, because its result feeds the next cycle's compares. The four new magnitudes are sorted a stage ahead of it, so the loop only merges two sorted lists of three.
 
-The datapath never stalls. Ingress counts each kind's stage pages from the vector that opens a page until egress has read the page out, and it admits a vector that opens a page only while fewer than two are in use. A vector that opens a page while every stage page of its kind is in use has its first two beats taken at the port, and ``in_ready`` then stays low until one of them is free. Every accepted beat therefore reaches the packer, and the pipeline needs no advance signal. The group buffer releases a group's beats once its scale is known, so the latency after it varies with the gaps in the input, but the order never changes.
+The datapath never stalls. Each kind has four page slots, the halves of its two stage pages, and an outlier ring of 32 tokens (Memories). Ingress counts a kind's pages from the vector that opens one until egress has sent the page's last W beat, and its ring tokens from each vector until egress has read the token's last outlier entry. It admits a vector only while its kind has fewer than 32 tokens in use, and a vector that opens a page only while its kind also has fewer than four pages in use. A vector that waits has its first two beats taken at the port, and ``in_ready`` then stays low until a page slot or ring token of its kind is free. Every accepted beat therefore reaches the packer, and the pipeline needs no advance signal. The group buffer releases a group's beats once its scale is known, so the latency after it varies with the gaps in the input, but the order never changes.
 
 Levels and power domains
 ------------------------
@@ -312,8 +312,8 @@ Every SRAM sits behind a wrapper of its own, which keeps the kit macro's pins (`
 =============== ==================== ===================== ====== =========== ==========================================================
 use             macro                wrapper               count  level       organisation
 =============== ==================== ===================== ====== =========== ==========================================================
-stage pages     fakeram7_64x256      ``kvc_sram_64x256``   4      kv_core     K0, K1, V0, V1, token *k* in rows 2k and 2k+1, 32 rows used
-outlier lists   fakeram7_128x64      ``kvc_sram_128x64``   2      kv_core     one a kind, entry {page, *k*, *g*}, a half for each stage page
+stage pages     fakeram7_64x256      ``kvc_sram_64x256``   4      kv_core     K0, K1, V0, V1, two page slots each, token *k* in rows 2k and 2k+1 of its half
+outlier lists   fakeram7_128x64      ``kvc_sram_128x64``   2      kv_core     one a kind, a ring of 32 tokens of four entries, entry {token, *g*}
 page table      fakeram7_256x32      ``kvc_sram_256x32``   4      top         entry *i* in memory i[9:8], word i[7:0]
 free list       fakeram7_256x32      ``kvc_sram_256x32``   2      top         ring of 1,024 slots, two a word
 =============== ==================== ===================== ====== =========== ==========================================================
@@ -321,12 +321,12 @@ free list       fakeram7_256x32      ``kvc_sram_256x32``   2      top         ri
 Stage pages
 ~~~~~~~~~~~
 
-Each kind fills one of its two stage pages while egress drains the other, and it changes page at every open. A 256-bit row holds 16 beats of residues, beat *b* in bits [16(b mod 16)+15 : 16(b mod 16)]. The packer writes row 2k after beat 15 and row 2k+1 after beat 31 of token *k*, so a row is exactly the 32 bytes at offset 64k + 32 x (b div 16) of the frame. Rows 32 to 63 are never used, because 64x256 is the kit's smallest memory 256 bits wide. A page is written only while it fills and read only while it drains, so a plain select on its pins serves both, and an assertion in ``kv_core`` checks that no stage page is written and read in one cycle.
+A page needs 32 rows, so each stage page holds two page slots. Slot *s* of a kind is stage page s[0] of that kind, rows 32 x s[1] to 32 x s[1] + 31. A kind uses its four slots in turn and moves to the next slot at every open, so a page can fill in one half of a stage page while an older page drains from the other. A 256-bit row holds 16 beats of residues, beat *b* in bits [16(b mod 16)+15 : 16(b mod 16)]. The packer writes row 2k after beat 15 and row 2k+1 after beat 31 of token *k*, at that offset in its slot, so a row is exactly the 32 bytes at offset 64k + 32 x (b div 16) of the frame. The memory is single-ported. A row write of the packer wins, and egress does not read a stage page in a cycle in which it is written but takes the read in the next free cycle. A row write comes twice in 32 beats of its kind. An assertion in the ``kv_core`` unit test checks that no stage page is written and read in one cycle.
 
 Outlier lists
 ~~~~~~~~~~~~~
 
-An outlier list holds the entries of both stage pages of its kind, at address {page, k, g}, in the format of the memory layout. The list is single-ported and serves the filling page and the draining page at once. The fill write wins, the drain read is refused for that cycle, and egress repeats it in the next. A fill write comes at most once in eight beats of its kind, and egress reads four entries ahead of each outlier beat.
+An outlier list is a ring of 32 token places of four entries, in the format of the memory layout. Every vector of the kind takes the next place, and its group *g* goes to entry {place, *g*}. A page keeps the place of its first token, and egress reads its 4 x COUNT entries from there, wrapping at 128. The list is single-ported and serves the filling page and the draining pages at once. The fill write wins, the drain read is refused for that cycle, and egress repeats it in the next. A fill write comes at most once in eight beats of its kind, and egress reads four entries ahead of each outlier beat.
 
 Page table
 ~~~~~~~~~~
@@ -659,18 +659,18 @@ scan ports      level      clock   chains   flops a chain
 38              top        pclk    1        86
 =============== ========== ======= ======== ==============
 
-The counts are from release 1.2's layouts: 5,850 flops in ``kv_core`` and 2,818 in the top, the low mark's twelve included, besides the idle spare flops, which stay off the chains. Release 1.3 links the spare flop that holds STATUS.REFUSED into chain 35 after ``u_regs.idle_cycles_q[9]``, so the top has 2,819 chained flops and chain 35 has 457. The RTL ties ``scan_out`` low, and the layout drives it. Every clock gate has its test enable on ``scan_en``, so that every bank is clocked in shift. Besides the KV clock gate, ``kv_core`` has 82 gates: 64 on its stage register banks (rotation stages, group statistics, the group buffer's entries, quantizer stages, the packer's row slices and egress's per-kind and W registers), 4 on the data of the last four rotation slots, 8 on egress's page queue and 6 in front of its memories. The top has 45: 32 on the page table's valid bits, 7 on paging's, the free list's and the table's banks and 6 in front of its memories (Power at the workload). Each gate's enable is the bank's load condition or the module's reset, so that no bank keeps an unknown after reset. ``scan_en`` also opens the clamps. In shift both rails must be up.
+The counts are from release 1.2's layouts: 5,850 flops in ``kv_core`` and 2,818 in the top, the low mark's twelve included, besides the idle spare flops, which stay off the chains. Release 1.3 links the spare flop that holds STATUS.REFUSED into chain 35 after ``u_regs.idle_cycles_q[9]``, so the top has 2,819 chained flops and chain 35 has 457. The RTL ties ``scan_out`` low, and the layout drives it. Every clock gate has its test enable on ``scan_en``, so that every bank is clocked in shift. Besides the KV clock gate, ``kv_core`` has 90 gates: 64 on its stage register banks (rotation stages, group statistics, the group buffer's entries, quantizer stages, the packer's row slices and egress's per-kind and W registers), 4 on the data of the last four rotation slots, 16 on egress's page queue of eight entries and 6 in front of its memories. The top has 45: 32 on the page table's valid bits, 7 on paging's, the free list's and the table's banks and 6 in front of its memories (Power at the workload). Each gate's enable is the bank's load condition or the module's reset, so that no bank keeps an unknown after reset. ``scan_en`` also opens the clamps. In shift both rails must be up.
 
 The floorplan check walks every chain through the placed netlist from its ``scan_in`` bit to its ``scan_out`` bit and passes at both levels (run record Floorplan check on a bad input).
 
 Throughput and latency
 ----------------------
 
-The datapath has ``LANES`` = 4 element lanes, so it takes one beat a cycle, and a 128-element head vector takes 32 cycles, keys and values alike. At 1.1 GHz that is 34 million vectors a second. A vector of 256 bytes leaves as 64 bytes of residues and 32 bytes of outlier entries, which is 3 bytes a cycle on a 32-byte AXI bus, so the AXI port is busy about a tenth of the time at full rate.
+The datapath has ``LANES`` = 4 element lanes, so it takes one beat a cycle, and a 128-element head vector takes 32 cycles, keys and values alike, in every order of kinds and heads, decode with the keys of every head before the values included. At 1.1 GHz that is 34 million vectors a second. A vector of 256 bytes leaves as 64 bytes of residues and 32 bytes of outlier entries, which is 3 bytes a cycle on a 32-byte AXI bus, so the AXI port is busy about a tenth of the time at full rate.
 
-The bench's workload run (``+test=workload``) streams eight heads of 32 prefill positions, keys and values, 512 vectors in all, with AXI and ``desc_ready`` always ready and random data on the pass-through. It measured 32.000 cycles a vector over vectors 64 to 448 and printed ``FIGURE vector_cycles 32``, against the specification's limit of 32.
+The bench's workload run (``+test=workload``) streams eight heads of 32 prefill positions, keys and values, 512 vectors in all, with AXI and ``desc_ready`` always ready and random data on the pass-through. It measured 32.000 cycles a vector over vectors 64 to 448 and printed ``FIGURE vector_cycles 32``, against the specification's limit of 32. The decode run (``+test=decode``) first streams 128 one-token pages at full rate, the keys of heads 0 to 7 and then their values at each of eight positions, and measured 32.000 cycles a vector over vectors 16 to 112 (commit b19fe4d, seeds 2 and 9).
 
-A stage page fills in 16 x 32 = 512 cycles in prefill, and draining it takes 32 residue beats, 16 outlier beats of up to four cycles each, the lookup and the responses, so the other page is free long before it is needed. In decode, where every vector closes a one-token page, paging's two operations a page take about 10 cycles of each 32.
+A page fills in 16 x 32 = 512 cycles in prefill, and draining it takes 32 residue beats, 16 outlier beats of up to four cycles each, the lookup and the responses, so the next slot is free long before it is needed. In decode every vector opens a one-token page, and the page closes only when the next vector of its kind reaches the packer, about 60 cycles after its own first beat arrived. With the lookup, three W beats and the free, a page is in use about 100 cycles, so a run of one kind's vectors at full rate keeps three or four of its pages in use, within the four slots, and four ring tokens of 32. Paging's two operations a page take about 10 cycles of each 32.
 
 ====================== ================== ================================================================
 unit                   latency (cycles)   stages
@@ -697,7 +697,7 @@ Ingress and the datapath
 - Beat *b* carries the rotation pairs 2b and 2b+1. Pair 2b is bits [31:0], with *x* (element 4b) in bits [15:0] and *y* (element 4b+1) in bits [31:16]. Pair 2b+1 is bits [63:32] in the same way.
 - An exact zero from the rotation is always 0x0000, while an underflow keeps the sign of the result, so 0x8000 can appear. Values pass with their sign, and an outlier is kept as its BF16 word, so a negative zero can be an outlier. A negative element that rounds to zero gets the residue 0x0, since the 4-bit code has no negative zero.
 - Ingress stops for power-down by its own beat count. It stops after the 32nd beat of a vector whether or not ``in_last`` was on it, and a framing error does not move the stop.
-- A kind's idle timer is cleared by every beat of that kind and runs only while the kind has an open page. Its close marker goes out IDLE + 3 cycles after the cycle in which the kind's last beat left the skid buffer, or at the end of the vector then in progress if that is later. With IDLE = 0 the timer never fires.
+- A kind's idle timer restarts with every beat of that kind, in the cycle the beat leaves the skid buffer, and runs only while the kind has an open page, so a pause inside a vector never closes its page by itself. Its close marker goes out IDLE + 3 cycles after the cycle in which the kind's last beat left the skid buffer, or at the end of the vector then in progress if that is later. With IDLE = 0 the timer never fires.
 - A close marker goes ahead of a vector that waits at the boundary. When one marker closes both kinds, the key page is reported to egress first, so its bursts and its descriptor come before the value page's.
 - A new exponent bias applies from the groups that end a cycle after the new value reaches the partition.
 
