@@ -16,12 +16,16 @@ module kvc_egress_tb;
 
     logic         close_valid = 1'b0;
     logic         close_kind = 1'b0;
-    logic         close_sel = 1'b0;
+    logic [1:0]   close_slot = 2'd0;
+    logic [4:0]   close_ring = 5'd0;
     logic [2:0]   close_head = 3'd0;
     logic [15:0]  close_pos = 16'd0;
     logic [4:0]   close_count = 5'd0;
     logic         free_valid;
     logic         free_kind;
+    logic         token_free_valid;
+    logic         token_free_kind;
+    logic [3:0]   sp_write = 4'd0;
     logic [3:0]   sp_ce;
     logic [5:0]   sp_addr;
     logic [255:0] sp_rdata [0:3];
@@ -66,12 +70,16 @@ module kvc_egress_tb;
         .cfg_pool_base (cfg_pool_base),
         .close_valid   (close_valid),
         .close_kind    (close_kind),
-        .close_sel     (close_sel),
+        .close_slot    (close_slot),
+        .close_ring    (close_ring),
         .close_head    (close_head),
         .close_pos     (close_pos),
         .close_count   (close_count),
         .free_valid    (free_valid),
         .free_kind     (free_kind),
+        .token_free_valid (token_free_valid),
+        .token_free_kind  (token_free_kind),
+        .sp_write      (sp_write),
         .sp_ce         (sp_ce),
         .sp_addr       (sp_addr),
         .sp_rdata0     (sp_rdata[0]),
@@ -114,13 +122,14 @@ module kvc_egress_tb;
         .st_axi_error  (st_axi_error)
     );
 
-    // behavioural stage pages (K0, K1, V0, V1) and outlier lists
+    // behavioural stage pages (K0, K1, V0, V1) and outlier rings
     logic [255:0] stage [0:3][0:63];
     logic [63:0]  outlier [0:1][0:127];
 
     // pages in close order
     logic         page_kind [0:MAX_PAGES-1];
-    logic         page_sel [0:MAX_PAGES-1];
+    logic [1:0]   page_slot [0:MAX_PAGES-1];
+    logic [4:0]   page_ring [0:MAX_PAGES-1];
     logic [2:0]   page_head [0:MAX_PAGES-1];
     logic [15:0]  page_pos [0:MAX_PAGES-1];
     logic [4:0]   page_count [0:MAX_PAGES-1];
@@ -151,15 +160,18 @@ module kvc_egress_tb;
     logic fast = 1'b0;
 
     int in_use [0:1];
-    logic next_sel [0:1];
+    int tokens_used [0:1];
+    logic [1:0] next_slot [0:1];
+    logic [4:0] next_ring [0:1];
     int free_queue [0:1][$];
+    logic [4:0] token_queue [0:1][$];
     int response_due [$];
     int response_burst [$];
     logic [1:0] response_code [$];
     int frame_due [$];
     int frame_page [$];
     int entry_due [0:1][$];
-    logic [6:0] entry_address [0:1][$];
+    logic [63:0] entry_data [0:1][$];
     logic [1:0] late_block;
     int last_entry_due [0:1];
     int last_frame_due;
@@ -176,6 +188,27 @@ module kvc_egress_tb;
     logic         residue_beat_open;
     int           idle_expected_low;
 
+    // residue and outlier reads in page order
+    int           read_page;
+    int           rows_read;
+    int           entry_page;
+    int           entries_read;
+
+    // ring tokens, row write conflicts and the queue of eight
+    int           token_frees [0:1];
+    int           tokens_closed [0:1];
+    logic         token_free_due;
+    logic         token_free_due_kind;
+    int           write_blocks = 0;
+    int           last_write_cycle = -100;
+    int           wrapped_pages = 0;
+    int           most_queued = 0;
+    logic         hold_bus = 1'b0;
+    logic         random_closes = 1'b0;
+    logic         write_phase = 1'b0;
+    int           queue_left = 0;
+    int           queue_counts [0:7] = '{16, 1, 7, 16, 8, 14, 1, 1};
+
     task automatic fail(input string what);
         errors++;
         if (errors < 20)
@@ -186,23 +219,32 @@ module kvc_egress_tb;
         return ($urandom_range(99, 0) < percent) ? 1 : 0;
     endfunction
 
-    // close a page of a kind with a free stage page
-    task automatic close_page(input logic kind);
+    // close a page of a kind into its next slot and ring place; count 0 picks one at random
+    task automatic close_page(input logic kind, input int count);
         int p;
         int first;
-        int count;
-        logic sel;
+        logic [1:0] slot;
+        logic [4:0] ring;
         p = closed;
-        sel = next_sel[kind];
-        next_sel[kind] = ~sel;
-        case ($urandom_range(3, 0))
-            0, 1: count = 1;
-            2: count = 16;
-            default: count = $urandom_range(16, 1);
-        endcase
+        slot = next_slot[kind];
+        ring = next_ring[kind];
+        if (count == 0) begin
+            case ($urandom_range(3, 0))
+                0, 1: count = 1;
+                2: count = 16;
+                default: count = $urandom_range(16, 1);
+            endcase
+        end
+        if (count > 32 - tokens_used[kind])
+            count = 32 - tokens_used[kind];
+        next_slot[kind] = slot + 2'd1;
+        next_ring[kind] = ring + 5'(count);
+        if (int'(ring) + count > 32)
+            wrapped_pages++;
         first = $urandom_range(16 - count, 0);
         page_kind[p] = kind;
-        page_sel[p] = sel;
+        page_slot[p] = slot;
+        page_ring[p] = ring;
         page_head[p] = 3'($urandom_range(7, 0));
         page_pos[p] = {6'($urandom_range(63, 0)), 6'($urandom_range(63, 0)), 4'(first)};
         page_count[p] = 5'(count);
@@ -214,7 +256,7 @@ module kvc_egress_tb;
             logic [255:0] row;
             for (int w = 0; w < 8; w++)
                 row[32*w +: 32] = $urandom;
-            stage[{kind, sel}][2 * first + r] = row;
+            stage[{kind, slot[0]}][{slot[1], 5'(2 * first + r)}] = row;
             page_rows[p][r] = row;
         end
         for (int t = 0; t < count; t++) begin
@@ -222,34 +264,41 @@ module kvc_egress_tb;
             for (int g = 0; g < 4; g++) begin
                 logic [63:0] entry;
                 entry = {$urandom, $urandom};
-                outlier[kind][{sel, 4'(first + t), 2'(g)}] = entry;
+                outlier[kind][{5'(ring + 5'(t)), 2'(g)}] = entry;
                 beat[64*g +: 64] = entry;
             end
             page_entries[p][t] = beat;
+            token_queue[kind].push_back(5'(ring + 5'(t)));
         end
         free_queue[kind].push_back(p);
         in_use[kind]++;
+        tokens_used[kind] += count;
+        tokens_closed[kind] += count;
         close_valid <= 1'b1;
         close_kind <= kind;
-        close_sel <= sel;
+        close_slot <= slot;
+        close_ring <= ring;
         close_head <= page_head[p];
         close_pos <= page_pos[p];
         close_count <= 5'(count);
         closed++;
     endtask
 
-    // overwrite a freed stage page, so a read after the free shows up as a data error
+    // overwrite a freed slot or ring token, so a read after the free shows up as a data error
     task automatic scramble(input int p);
         for (int r = 0; r < 32; r++)
-            stage[{page_kind[p], page_sel[p]}][r] = {8{32'hDEAD0000 | 32'(r)}};
-        for (int e = 0; e < 64; e++)
-            outlier[page_kind[p]][{page_sel[p], 6'(e)}] = 64'hBAD0_0000_0000_0000 | 64'(e);
+            stage[{page_kind[p], page_slot[p][0]}][{page_slot[p][1], 5'(r)}] = {8{32'hDEAD0000 | 32'(r)}};
     endtask
 
-    // stage page read: data in the cycle after ce, unknown otherwise
+    task automatic scramble_token(input logic kind, input logic [4:0] token);
+        for (int g = 0; g < 4; g++)
+            outlier[kind][{token, 2'(g)}] = 64'hBAD0_0000_0000_0000 | 64'({token, 2'(g)});
+    endtask
+
+    // stage page read: data in the cycle after ce, unknown otherwise or when the packer writes the macro
     always @(posedge clk) begin
         for (int m = 0; m < 4; m++) begin
-            if (sp_ce[m])
+            if (sp_ce[m] && !sp_write[m])
                 sp_rdata[m] <= stage[m][sp_addr];
             else
                 sp_rdata[m] <= 'x;
@@ -262,10 +311,20 @@ module kvc_egress_tb;
         if (pages_total > MAX_PAGES)
             pages_total = MAX_PAGES;
         fast_from = pages_total * 2 / 3;
-        in_use[0] = 0;
-        in_use[1] = 0;
-        next_sel[0] = 1'b0;
-        next_sel[1] = 1'b0;
+        for (int k = 0; k < 2; k++) begin
+            in_use[k] = 0;
+            tokens_used[k] = 0;
+            next_slot[k] = 2'd0;
+            next_ring[k] = 5'd0;
+            token_frees[k] = 0;
+            tokens_closed[k] = 0;
+        end
+        read_page = 0;
+        rows_read = 0;
+        entry_page = 0;
+        entries_read = 0;
+        token_free_due = 1'b0;
+        token_free_due_kind = 1'b0;
         last_entry_due[0] = 0;
         last_entry_due[1] = 0;
         last_frame_due = 0;
@@ -302,8 +361,32 @@ module kvc_egress_tb;
                 fail("awsize, awburst or wstrb wrong");
             if ($countones(sp_ce) > 1)
                 fail("two stage pages read at once");
-            if (sp_ce != 4'd0 && sp_addr >= 6'd32)
-                fail("stage page row out of range");
+
+            // residue reads: the page's slot, rows {slot[1], first, half} upwards, never a macro being written
+            if ((sp_ce & sp_write) != 4'd0)
+                fail($sformatf("stage page read while the packer writes it (ce %b, write %b)", sp_ce, sp_write));
+            if (read_page < closed && sp_write[{page_kind[read_page], page_slot[read_page][0]}] && rows_read > 0)
+                write_blocks++;
+            if (sp_write != 4'd0)
+                last_write_cycle = cycle;
+            if (sp_ce != 4'd0) begin
+                if (read_page >= closed) begin
+                    fail("stage page read without a closed page");
+                end else begin
+                    logic [1:0] macro;
+                    logic [5:0] row;
+                    macro = {page_kind[read_page], page_slot[read_page][0]};
+                    row = {page_slot[read_page][1], 5'(2 * page_pos[read_page][3:0] + rows_read)};
+                    if (sp_ce !== 4'd1 << macro || sp_addr !== row)
+                        fail($sformatf("page %0d read %0d: ce %b row %0d, expected ce %b row %0d", read_page, rows_read,
+                                       sp_ce, sp_addr, 4'd1 << macro, row));
+                    rows_read++;
+                    if (rows_read == 2 * page_count[read_page]) begin
+                        read_page++;
+                        rows_read = 0;
+                    end
+                end
+            end
 
             // handshakes hold
             if (held_req && (pg_req_valid !== 1'b1 || {pg_req_index, pg_req_tag, pg_req_first, pg_req_count} !== held_req_fields))
@@ -323,8 +406,9 @@ module kvc_egress_tb;
             held_cpl = pg_cpl_valid && !pg_cpl_ready;
             held_cpl_error = pg_cpl_error;
 
-            // full rate: once a residue burst has begun, every cycle offers a beat
-            if (residue_beat_open && wvalid !== 1'b1)
+            // full rate: once a residue burst has begun, every cycle offers a beat, unless a row write
+            // took the stage page's port in the last few cycles
+            if (residue_beat_open && wvalid !== 1'b1 && cycle - last_write_cycle > 6)
                 residue_gaps++;
 
             // lookup
@@ -357,7 +441,7 @@ module kvc_egress_tb;
             end else begin
                 pg_rsp_page <= 10'($urandom);
             end
-            pg_req_ready <= fast ? 1'b1 : 1'(chance(40));
+            pg_req_ready <= hold_bus ? 1'b0 : fast ? 1'b1 : 1'(chance(40));
 
             // write address
             if (awvalid && awready) begin
@@ -426,8 +510,8 @@ module kvc_egress_tb;
                 fail("more than four pages waiting for responses");
             if ((addressed + 1) / 2 - completed > most_waiting)
                 most_waiting = (addressed + 1) / 2 - completed;
-            awready <= fast ? 1'b1 : 1'(chance(50));
-            wready <= fast ? 1'b1 : 1'(chance(70));
+            awready <= hold_bus ? 1'b0 : fast ? 1'b1 : 1'(chance(50));
+            wready <= hold_bus ? 1'b0 : fast ? 1'b1 : 1'(chance(70));
 
             // write responses, in order, held until bready
             if (bvalid && bready) begin
@@ -458,7 +542,7 @@ module kvc_egress_tb;
                     fail($sformatf("completion error of page %0d", completed));
                 completed++;
             end
-            pg_cpl_ready <= fast ? 1'b1 : 1'(chance(50));
+            pg_cpl_ready <= hold_bus ? 1'b0 : fast ? 1'b1 : 1'(chance(50));
             if (st_axi_error)
                 error_pulses++;
 
@@ -476,7 +560,50 @@ module kvc_egress_tb;
                 end
             end
 
-            // outlier lists: refused or late reads, answers in request order
+            // a token is freed in the cycle after the read of its fourth entry was taken
+            if (token_free_due && !(token_free_valid === 1'b1 && token_free_kind === token_free_due_kind))
+                fail($sformatf("no token free of kind %0d after its fourth outlier entry was read", token_free_due_kind));
+            if (token_free_valid === 1'b1 && !(token_free_due && token_free_kind === token_free_due_kind))
+                fail($sformatf("token free of kind %0d without a fourth outlier entry read", token_free_kind));
+            if (token_free_valid === 1'b1) begin
+                if (token_queue[token_free_kind].size() == 0) begin
+                    fail("token free without a token in use");
+                end else begin
+                    scramble_token(token_free_kind, token_queue[token_free_kind].pop_front());
+                    tokens_used[token_free_kind]--;
+                    token_frees[token_free_kind]++;
+                end
+            end
+            token_free_due = 1'b0;
+
+            // outlier reads: the page's ring place upwards, four entries a token, modulo 128
+            for (int k = 0; k < 2; k++) begin
+                if (ol_rd_req[k] && ol_rd_ready[k]) begin
+                    logic [6:0] address;
+                    logic [6:0] expected;
+                    address = k == 0 ? ol_rd_addr0 : ol_rd_addr1;
+                    if (entry_page >= closed) begin
+                        fail("outlier read without a closed page");
+                    end else begin
+                        expected = {page_ring[entry_page], 2'b00} + 7'(entries_read);
+                        if (page_kind[entry_page] !== 1'(k) || address !== expected)
+                            fail($sformatf("page %0d entry %0d read from list %0d at %0d, expected list %0d at %0d", entry_page,
+                                           entries_read, k, address, page_kind[entry_page], expected));
+                        entries_read++;
+                        if (entries_read == 4 * page_count[entry_page]) begin
+                            entry_page++;
+                            entries_read = 0;
+                        end
+                    end
+                    if (address[1:0] == 2'd3) begin
+                        token_free_due = 1'b1;
+                        token_free_due_kind = 1'(k);
+                    end
+                end
+            end
+
+            // outlier lists: refused or late reads, answers in request order. The entry is read when the
+            // request is taken, as in the list, because a token is scrambled as soon as it is freed.
             for (int k = 0; k < 2; k++) begin
                 logic req;
                 logic [6:0] address;
@@ -501,12 +628,12 @@ module kvc_egress_tb;
                         due = last_entry_due[k] + 1;
                     last_entry_due[k] = due;
                     entry_due[k].push_back(due);
-                    entry_address[k].push_back(address);
+                    entry_data[k].push_back(outlier[k][address]);
                 end
                 if (entry_due[k].size() > 0 && entry_due[k][0] == cycle + 1) begin
                     void'(entry_due[k].pop_front());
                     ol_rd_valid[k] <= 1'b1;
-                    ol_rd_data[k] <= outlier[k][entry_address[k].pop_front()];
+                    ol_rd_data[k] <= entry_data[k].pop_front();
                 end else begin
                     ol_rd_valid[k] <= 1'b0;
                     ol_rd_data[k] <= 'x;
@@ -517,22 +644,49 @@ module kvc_egress_tb;
             // idle expectation for the next cycle
             idle_expected_low = (closed > completed) ? 1 : 0;
 
-            // closes, at most two stage pages of a kind in use
+            // row writes of the packer, at random in the middle of the run
+            for (int m = 0; m < 4; m++)
+                sp_write[m] <= write_phase && chance(20);
+
+            // closes, at most four pages and 32 ring tokens of a kind in use
             close_valid <= 1'b0;
             fast = closed >= fast_from;
-            if (closed < pages_total && chance(fast ? 30 : 15)) begin
+            write_phase = random_closes && closed >= pages_total / 3 && !fast;
+            if (hold_bus && closed - completed > most_queued)
+                most_queued = closed - completed;
+            if (queue_left > 0) begin
+                close_page(1'(queue_left % 2), queue_counts[8 - queue_left]);
+                queue_left--;
+            end else if (random_closes && closed < pages_total && chance(fast ? 30 : 15)) begin
                 logic kind;
                 kind = 1'($urandom_range(1, 0));
-                if (in_use[kind] >= 2)
+                if (in_use[kind] >= 4 || tokens_used[kind] >= 32)
                     kind = ~kind;
-                if (in_use[kind] < 2)
-                    close_page(kind);
+                if (in_use[kind] < 4 && tokens_used[kind] < 32)
+                    close_page(kind, 0);
             end
         end
     end
 
     initial begin
         wait (rst_n);
+
+        // eight pages back to back, four of each kind and 32 tokens a kind, while paging and the bus stall
+        repeat (3) @(posedge clk);
+        hold_bus = 1'b1;
+        queue_left = 8;
+        wait (queue_left == 0);
+        repeat (30) @(posedge clk);
+        if (closed - completed != 8 || tokens_used[0] != 32 || tokens_used[1] != 32)
+            fail($sformatf("%0d pages queued and %0d and %0d tokens in use behind a stalled bus, expected 8, 32 and 32",
+                           closed - completed, tokens_used[0], tokens_used[1]));
+        hold_bus = 1'b0;
+        while (completed < 8 && cycle < 20000)
+            @(posedge clk);
+        if (completed != 8)
+            fail($sformatf("%0d of the eight queued pages completed", completed));
+        random_closes = 1'b1;
+
         while (completed < pages_total && cycle < 200000)
             @(posedge clk);
         repeat (4) @(posedge clk);
@@ -544,12 +698,22 @@ module kvc_egress_tb;
             fail($sformatf("%0d error pulses for %0d error responses", error_pulses, error_responses));
         if (in_use[0] != 0 || in_use[1] != 0)
             fail("stage pages not freed");
+        for (int k = 0; k < 2; k++)
+            if (tokens_used[k] != 0 || token_frees[k] != tokens_closed[k])
+                fail($sformatf("kind %0d: %0d token frees for %0d tokens", k, token_frees[k], tokens_closed[k]));
+        if (read_page != pages_total || entry_page != pages_total)
+            fail($sformatf("residue reads of %0d pages and outlier reads of %0d, expected %0d", read_page, entry_page,
+                           pages_total));
         if (residue_gaps != 0)
             fail($sformatf("%0d gaps inside residue bursts", residue_gaps));
         if (refused_reads == 0 || late_reads == 0 || error_responses == 0 || most_waiting != 4)
             fail("refused reads, late reads, error responses or four pages waiting not exercised");
+        if (most_queued != 8 || write_blocks == 0 || wrapped_pages == 0)
+            fail("eight pages queued, reads blocked by row writes or ring wraps not exercised");
         $display("%0d pages in %0d cycles, refused reads %0d, late reads %0d, error responses %0d, most pages waiting %0d",
                  completed, cycle, refused_reads, late_reads, error_responses, most_waiting);
+        $display("most pages queued %0d, reads blocked by row writes %0d, pages across the ring's end %0d",
+                 most_queued, write_blocks, wrapped_pages);
         if (errors == 0)
             $display("PASS kvc_egress_tb");
         else
@@ -561,8 +725,8 @@ module kvc_egress_tb;
     // top, where the partition starts from random state before its registered reset arrives.
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(dut.close_valid && dut.queue_full));
-            assert (!(dut.pg_rsp_valid && dut.lookups_out == 3'd0 && !dut.lookup_sent));
+            assert (!(dut.close_valid && dut.close_ptr == {~dut.data_ptr[3], dut.data_ptr[2:0]}));
+            assert (!(dut.pg_rsp_valid && dut.lookups_out == 4'd0 && !dut.lookup_sent));
             assert (!(dut.beat_full[0] && dut.beat_full[1]));
             assert (!(dut.response_taken && dut.pages_out == 3'd0));
         end

@@ -14,12 +14,15 @@ module tb_gating_egress;
 
     logic         close_valid = 1'b0;
     logic         close_kind = 1'b0;
-    logic         close_sel = 1'b0;
+    logic [1:0]   close_slot = 2'd0;
+    logic [4:0]   close_ring = 5'd0;
     logic [2:0]   close_head = 3'd0;
     logic [15:0]  close_pos = 16'd0;
     logic [4:0]   close_count = 5'd1;
     logic         free_valid;
     logic         free_kind;
+    logic         token_free_valid;
+    logic         token_free_kind;
     logic [3:0]   sp_ce;
     logic [5:0]   sp_addr;
     logic [255:0] sp_rdata [0:3];
@@ -61,12 +64,16 @@ module tb_gating_egress;
         .cfg_pool_base (cfg_pool_base),
         .close_valid   (close_valid),
         .close_kind    (close_kind),
-        .close_sel     (close_sel),
+        .close_slot    (close_slot),
+        .close_ring    (close_ring),
         .close_head    (close_head),
         .close_pos     (close_pos),
         .close_count   (close_count),
         .free_valid    (free_valid),
         .free_kind     (free_kind),
+        .token_free_valid (token_free_valid),
+        .token_free_kind  (token_free_kind),
+        .sp_write      (4'd0),
         .sp_ce         (sp_ce),
         .sp_addr       (sp_addr),
         .sp_rdata0     (sp_rdata[0]),
@@ -125,10 +132,12 @@ module tb_gating_egress;
     end
 
     // gated clock edges
-    int close_edges [4] = '{0, 0, 0, 0};
-    int frame_edges [4] = '{0, 0, 0, 0};
+    localparam int ENTRIES = 8;
 
-    for (genvar e = 0; e < 4; e++) begin : g_count
+    int close_edges [ENTRIES] = '{default: 0};
+    int frame_edges [ENTRIES] = '{default: 0};
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_count
         always @(posedge dut.close_clk[e]) close_edges[e]++;
         always @(posedge dut.frame_clk[e]) frame_edges[e]++;
     end
@@ -148,24 +157,26 @@ module tb_gating_egress;
     int wlasts = 0;
     int responses = 0;
     int in_use [2] = '{0, 0};
-    bit next_sel [2] = '{1'b0, 1'b0};
+    int tokens_used [2] = '{0, 0};
+    bit [1:0] next_slot [2] = '{2'd0, 2'd0};
+    bit [4:0] next_ring [2] = '{5'd0, 5'd0};
     int frame_due [$];
     bit ol_due [2] = '{1'b0, 1'b0};
 
     // The queue pointers move with close_valid and pg_rsp_valid alone, so the gates follow from the ports.
     bit checking = 1'b0;
-    bit close_open [4];
-    bit frame_open [4];
+    bit close_open [ENTRIES];
+    bit frame_open [ENTRIES];
     int close_ptr = 0;
     int frame_ptr = 0;
-    int close_loads [4] = '{0, 0, 0, 0};
-    int frame_loads [4] = '{0, 0, 0, 0};
+    int close_loads [ENTRIES] = '{default: 0};
+    int frame_loads [ENTRIES] = '{default: 0};
     int reset_cycles = 0;
     int scan_cycles = 0;
     int most_waiting = 0;
 
     always @(posedge clk) begin
-        for (int e = 0; e < 4; e++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
             close_open[e] = (close_valid && close_ptr == e) || !rst_n || scan_en;
             frame_open[e] = (pg_rsp_valid && frame_ptr == e) || !rst_n || scan_en;
         end
@@ -180,11 +191,11 @@ module tb_gating_egress;
         end else if (!scan_en) begin
             if (close_valid) begin
                 close_loads[close_ptr]++;
-                close_ptr = (close_ptr + 1) % 4;
+                close_ptr = (close_ptr + 1) % ENTRIES;
             end
             if (pg_rsp_valid) begin
                 frame_loads[frame_ptr]++;
-                frame_ptr = (frame_ptr + 1) % 4;
+                frame_ptr = (frame_ptr + 1) % ENTRIES;
             end
 
             // lookup fields from the queue entry of the page
@@ -230,6 +241,8 @@ module tb_gating_egress;
             end
             if (free_valid)
                 in_use[free_kind]--;
+            if (token_free_valid)
+                tokens_used[token_free_kind]--;
             for (int k = 0; k < 2; k++)
                 ol_due[k] = ol_rd_req[k];
             if (closed - completed > most_waiting)
@@ -240,20 +253,21 @@ module tb_gating_egress;
     // Inputs change at the falling edge, so the gates seen here are those of the rising edge just past.
     task automatic check_cycle();
         if (checking) begin
-            for (int e = 0; e < 4; e++) begin
+            for (int e = 0; e < ENTRIES; e++) begin
                 if (close_edges[e] != int'(close_open[e]))
                     fail($sformatf("entry %0d close clock: %0d edges, expected %0d", e, close_edges[e], close_open[e]));
                 if (frame_edges[e] != int'(frame_open[e]))
                     fail($sformatf("entry %0d frame clock: %0d edges, expected %0d", e, frame_edges[e], frame_open[e]));
             end
         end
-        for (int e = 0; e < 4; e++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
             close_edges[e] = 0;
             frame_edges[e] = 0;
         end
     endtask
 
-    // paging, the outlier lists and the bus answer at random; closes keep at most two stage pages of a kind
+    // paging, the outlier lists and the bus answer at random; closes keep at most four pages and 32 ring
+    // tokens of a kind
     bit closing = 1'b0;
     int close_percent = 20;
 
@@ -272,23 +286,28 @@ module tb_gating_egress;
                 int first;
                 int count;
                 kind = 1'($urandom_range(1, 0));
-                if (in_use[kind] >= 2)
+                if (in_use[kind] >= 4 || tokens_used[kind] >= 32)
                     kind = ~kind;
-                if (in_use[kind] < 2) begin
+                if (in_use[kind] < 4 && tokens_used[kind] < 32) begin
                     first = $urandom_range(15, 0);
                     count = $urandom_range(16 - first, 1);
+                    if (count > 32 - tokens_used[kind])
+                        count = 32 - tokens_used[kind];
                     page_kind[closed] = kind;
                     page_head[closed] = 3'($urandom_range(7, 0));
                     page_pos[closed] = {10'($urandom), 2'($urandom), 4'(first)};
                     page_count[closed] = 5'(count);
                     close_valid <= 1'b1;
                     close_kind <= kind;
-                    close_sel <= next_sel[kind];
+                    close_slot <= next_slot[kind];
+                    close_ring <= next_ring[kind];
                     close_head <= page_head[closed];
                     close_pos <= page_pos[closed];
                     close_count <= 5'(count);
-                    next_sel[kind] = ~next_sel[kind];
+                    next_slot[kind] = next_slot[kind] + 2'd1;
+                    next_ring[kind] = next_ring[kind] + 5'(count);
                     in_use[kind]++;
+                    tokens_used[kind] += count;
                     closed++;
                 end
             end
@@ -333,6 +352,9 @@ module tb_gating_egress;
         wlasts = 0;
         responses = 0;
         in_use = '{0, 0};
+        tokens_used = '{0, 0};
+        next_slot = '{2'd0, 2'd0};
+        next_ring = '{5'd0, 5'd0};
     endtask
 
     initial begin
@@ -360,13 +382,17 @@ module tb_gating_egress;
         repeat (3000) @(negedge clk);
         drain();
 
-        for (int e = 0; e < 4; e++)
+        for (int e = 0; e < ENTRIES; e++)
             if (close_loads[e] < 50 || frame_loads[e] < 50)
                 fail($sformatf("entry %0d closed into %0d times and framed %0d times", e, close_loads[e], frame_loads[e]));
-        if (most_waiting < 4 || reset_cycles < 6 || scan_cycles != 30)
+        if (most_waiting < ENTRIES || reset_cycles < 6 || scan_cycles != 30)
             fail($sformatf("at most %0d pages waiting, %0d cycles in reset, %0d of shift", most_waiting, reset_cycles, scan_cycles));
-        $display("%0d cycles, entries closed into %0d %0d %0d %0d times, at most %0d pages waiting", cycle,
-                 close_loads[0], close_loads[1], close_loads[2], close_loads[3], most_waiting);
+        begin
+            string loads = "";
+            for (int e = 0; e < ENTRIES; e++)
+                loads = {loads, $sformatf(" %0d", close_loads[e])};
+            $display("%0d cycles, entries closed into%s times, at most %0d pages waiting", cycle, loads, most_waiting);
+        end
         if (errors != 0)
             $fatal(1, "FAIL tb_gating_egress: %0d errors", errors);
         $display("PASS tb_gating_egress");

@@ -20,6 +20,8 @@ module tb_ingress;
     reg [15:0] cfg_idle_cycles = 16'd0;
     reg free_valid = 1'b0;
     reg free_kind = 1'b0;
+    reg token_free_valid = 1'b0;
+    reg token_free_kind = 1'b0;
 
     wire out_valid;
     wire [63:0] out_data;
@@ -43,6 +45,8 @@ module tb_ingress;
         .cfg_idle_cycles(cfg_idle_cycles),
         .free_valid(free_valid),
         .free_kind(free_kind),
+        .token_free_valid(token_free_valid),
+        .token_free_kind(token_free_kind),
         .out_valid(out_valid),
         .out_data(out_data),
         .out_tag(out_tag),
@@ -73,12 +77,19 @@ module tb_ingress;
 
     beat_t accepted [$];
 
-    // open page of each kind and stage pages in use, as the interface's page rules give them
+    // open page of each kind, page slots and ring tokens in use, as the interface's page rules give them
     bit model_open [0:1];
     bit [2:0] model_head [0:1];
     bit [15:0] model_next [0:1];
+    int model_tokens [0:1];
     int in_use [0:1];
     int closed [0:1];
+    int tokens [0:1];
+    int page_tokens [0:1][$];
+    int tokens_closed [0:1];
+    int most_pages [0:1];
+    int most_tokens [0:1];
+    int vectors_out [0:1];
     bit in_vector = 1'b0;
 
     // coverage
@@ -97,6 +108,8 @@ module tb_ingress;
     function void close_page(input bit kind);
         model_open[kind] = 1'b0;
         closed[kind]++;
+        page_tokens[kind].push_back(model_tokens[kind]);
+        tokens_closed[kind] += model_tokens[kind];
     endfunction
 
     function void check_marker;
@@ -147,13 +160,23 @@ module tb_ingress;
             if (opens_page) begin
                 if (model_open[want.kind])
                     close_page(want.kind);
-                if (in_use[want.kind] >= 2)
-                    fail($sformatf("kind %0d opens a third stage page", want.kind));
+                if (in_use[want.kind] >= 4)
+                    fail($sformatf("kind %0d opens a fifth page", want.kind));
                 in_use[want.kind]++;
+                model_tokens[want.kind] = 0;
                 opens++;
             end else begin
                 extensions++;
             end
+            if (tokens[want.kind] >= 32)
+                fail($sformatf("kind %0d takes a 33rd ring token", want.kind));
+            tokens[want.kind]++;
+            model_tokens[want.kind]++;
+            vectors_out[want.kind]++;
+            if (in_use[want.kind] > most_pages[want.kind])
+                most_pages[want.kind] = in_use[want.kind];
+            if (tokens[want.kind] > most_tokens[want.kind])
+                most_tokens[want.kind] = tokens[want.kind];
             model_open[want.kind] = 1'b1;
             model_head[want.kind] = want.head;
             model_next[want.kind] = want.pos + 16'd1;
@@ -167,6 +190,19 @@ module tb_ingress;
         in_vector = want.beat != 5'd31;
     endfunction
 
+    // A vector that waits at beat 0 for ten cycles must have its kind at one of the limits.
+    function void check_wait;
+        beat_t next;
+        bit opens_page;
+        next = accepted[0];
+        opens_page = !(model_open[next.kind] && model_head[next.kind] == next.head && model_next[next.kind] == next.pos);
+        if (tokens[next.kind] < 32 && !(opens_page && in_use[next.kind] >= 4))
+            fail($sformatf("vector of kind %0d waits with %0d pages and %0d tokens in use", next.kind, in_use[next.kind],
+                tokens[next.kind]));
+    endfunction
+
+    int wait_cycles_seen = 0;
+
     // slots are registered, so each is looked at once, in the low half of its cycle
     always @(negedge clk) begin
         if (rst_n && out_valid) begin
@@ -175,26 +211,68 @@ module tb_ingress;
             else
                 check_beat();
         end
+        if (rst_n && !out_valid && accepted.size() > 0 && accepted[0].beat == 5'd0)
+            wait_cycles_seen++;
+        else
+            wait_cycles_seen = 0;
+        if (wait_cycles_seen == 10)
+            check_wait();
         if (rst_n && st_framing)
             framing_seen++;
     end
 
-    // Egress stand-in: a closed page is freed after a random wait, one a cycle.
+    // Egress stand-in: the tokens of a closed page are freed one a cycle after a random wait, and the
+    // page once all its tokens are. With hold_frees set, frees come only as requested.
     int free_percent = 20;
+    int token_percent = 60;
+    bit hold_frees = 1'b0;
+    int free_requests [0:1] = '{0, 0};
+    int token_requests [0:1] = '{0, 0};
+
+    function bit page_freeable(input bit kind);
+        return page_tokens[kind].size() > 0 && page_tokens[kind][0] == 0;
+    endfunction
 
     initial begin
         bit kind;
         forever begin
             @(negedge clk);
             free_valid = 1'b0;
+            token_free_valid = 1'b0;
+
+            // token frees
             kind = 1'($urandom);
-            if (closed[kind] == 0)
+            if (hold_frees ? token_requests[kind] == 0 : tokens_closed[kind] == 0)
                 kind = ~kind;
-            if (rst_n && closed[kind] > 0 && $urandom_range(0, 99) < free_percent) begin
+            if (rst_n && tokens_closed[kind] > 0 &&
+                (hold_frees ? token_requests[kind] > 0 : $urandom_range(0, 99) < token_percent)) begin
+                for (int i = 0; i < page_tokens[kind].size(); i++) begin
+                    if (page_tokens[kind][i] > 0) begin
+                        page_tokens[kind][i]--;
+                        break;
+                    end
+                end
+                token_free_valid = 1'b1;
+                token_free_kind = kind;
+                tokens_closed[kind]--;
+                tokens[kind]--;
+                if (hold_frees)
+                    token_requests[kind]--;
+            end
+
+            // page frees
+            kind = 1'($urandom);
+            if (hold_frees ? free_requests[kind] == 0 : !page_freeable(kind))
+                kind = ~kind;
+            if (rst_n && page_freeable(kind) &&
+                (hold_frees ? free_requests[kind] > 0 : $urandom_range(0, 99) < free_percent)) begin
+                void'(page_tokens[kind].pop_front());
                 free_valid = 1'b1;
                 free_kind = kind;
                 closed[kind]--;
                 in_use[kind]--;
+                if (hold_frees)
+                    free_requests[kind]--;
             end
         end
     end
@@ -229,6 +307,75 @@ module tb_ingress;
     task automatic wait_cycles(input int cycles);
         repeat (cycles)
             @(negedge clk);
+    endtask
+
+    // close both open pages with a flush and let the stand-in free every page and token
+    task automatic empty_pages();
+        wait_cycles(4);
+        cfg_flush = 1'b1;
+        @(negedge clk);
+        cfg_flush = 1'b0;
+        hold_frees = 1'b0;
+        free_percent = 100;
+        token_percent = 100;
+        while (in_use[0] != 0 || in_use[1] != 0 || tokens[0] != 0 || tokens[1] != 0)
+            @(negedge clk);
+        free_percent = 20;
+        token_percent = 60;
+        free_requests = '{0, 0};
+        token_requests = '{0, 0};
+    endtask
+
+    // Vectors sent below the limits must come out while frees are held. If they do not, the frees are let go.
+    task automatic expect_out(input bit kind, input int vectors, input int cycles);
+        int out_before;
+        out_before = vectors_out[kind];
+        wait_cycles(cycles);
+        if (vectors_out[kind] - out_before != vectors) begin
+            fail($sformatf("%0d of %0d vectors of kind %0d came out below the limits", vectors_out[kind] - out_before,
+                vectors, kind));
+            hold_frees = 1'b0;
+        end
+    endtask
+
+    // A vector of a kind at its limit is sent while frees are held. It must not come out on frees of the
+    // other kind or of the other sort, and must come out within a few cycles of the free that applies.
+    task automatic expect_wait(input bit kind, input bit [2:0] head, input bit [15:0] pos, input string what,
+                               input bit page_free);
+        int out_before;
+        int released;
+        out_before = vectors_out[kind];
+        fork
+            send_vector(kind, head, pos, 0);
+            begin
+                wait_cycles(40);
+                if (vectors_out[kind] != out_before)
+                    fail($sformatf("%0s of kind %0d came out without a free", what, kind));
+
+                // frees of the other kind, and a token free where a page free is needed
+                free_requests[~kind] = 1;
+                token_requests[~kind] = 1;
+                if (page_free)
+                    token_requests[kind] = 1;
+                wait_cycles(40);
+                if (vectors_out[kind] != out_before)
+                    fail($sformatf("%0s of kind %0d came out after a free that does not apply", what, kind));
+                if (free_requests[~kind] != 0 || token_requests[0] != 0 || token_requests[1] != 0)
+                    fail("held frees were not made");
+
+                if (page_free)
+                    free_requests[kind] = 1;
+                else
+                    token_requests[kind] = 1;
+                released = 0;
+                while (vectors_out[kind] == out_before && released < 20) begin
+                    @(negedge clk);
+                    released++;
+                end
+                if (vectors_out[kind] == out_before)
+                    fail($sformatf("%0s of kind %0d still waits after the free of its kind", what, kind));
+            end
+        join
     endtask
 
     task automatic expect_closed(input string what);
@@ -277,6 +424,37 @@ module tb_ingress;
         end
         free_percent = 20;
         decode_stalls = stall_cycles - decode_stalls;
+
+        // page limit: four one-token key pages in use, so a fifth waits for a key page free
+        empty_pages();
+        hold_frees = 1'b1;
+        send_vector(1'b1, 3'd0, 16'd900, 0);
+        send_vector(1'b1, 3'd1, 16'd900, 0);
+        fork
+            for (int h = 0; h < 4; h++)
+                send_vector(1'b0, 3'(h), 16'd900, 0);
+            expect_out(1'b0, 4, 400);
+        join
+        if (in_use[0] != 4)
+            fail($sformatf("%0d key pages in use, expected 4", in_use[0]));
+        expect_wait(1'b0, 3'd4, 16'd900, "a fifth page", 1'b1);
+
+        // ring limit: two 16-token value pages hold 32 tokens, so a third vector waits for a value token free
+        empty_pages();
+        hold_frees = 1'b1;
+        send_vector(1'b0, 3'd0, 16'd920, 0);
+        send_vector(1'b0, 3'd1, 16'd920, 0);
+        fork
+            for (int p = 1600; p < 1632; p++)
+                send_vector(1'b1, 3'd6, 16'(p), 0);
+            expect_out(1'b1, 32, 2000);
+        join
+        if (tokens[1] != 32 || in_use[1] != 2)
+            fail($sformatf("%0d value tokens in %0d pages, expected 32 in 2", tokens[1], in_use[1]));
+        expect_wait(1'b1, 3'd6, 16'd1632, "a 33rd token", 1'b0);
+        send_vector(1'b0, 3'd2, 16'd920, 0);
+        expect_wait(1'b1, 3'd6, 16'd1633, "a 33rd token that extends its page", 1'b0);
+        hold_frees = 1'b0;
 
         // flush between vectors closes both kinds
         send_vector(1'b0, 3'd1, 16'd500, 0);
@@ -327,6 +505,11 @@ module tb_ingress;
             fail($sformatf("%0d accepted beats never came out", accepted.size()));
         if (!pages_empty || in_use[0] != 0 || in_use[1] != 0)
             fail($sformatf("stage pages in use at the end: key %0d, value %0d", in_use[0], in_use[1]));
+        if (tokens[0] != 0 || tokens[1] != 0)
+            fail($sformatf("ring tokens in use at the end: key %0d, value %0d", tokens[0], tokens[1]));
+        if (most_pages[0] != 4 || most_tokens[1] != 32)
+            fail($sformatf("at most %0d key pages and %0d value tokens in use, expected 4 and 32", most_pages[0],
+                most_tokens[1]));
         if (framing_seen != framing_expected)
             fail($sformatf("%0d framing pulses, expected %0d", framing_seen, framing_expected));
 

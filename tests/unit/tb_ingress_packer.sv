@@ -21,6 +21,8 @@ module tb_ingress_packer;
     reg [15:0] cfg_idle_cycles = 16'd0;
     reg free_valid = 1'b0;
     reg free_kind = 1'b0;
+    reg token_free_valid = 1'b0;
+    reg token_free_kind = 1'b0;
 
     wire ingress_valid;
     wire [63:0] ingress_data;
@@ -44,6 +46,8 @@ module tb_ingress_packer;
         .cfg_idle_cycles(cfg_idle_cycles),
         .free_valid(free_valid),
         .free_kind(free_kind),
+        .token_free_valid(token_free_valid),
+        .token_free_kind(token_free_kind),
         .out_valid(ingress_valid),
         .out_data(ingress_data),
         .out_tag(ingress_tag),
@@ -95,7 +99,8 @@ module tb_ingress_packer;
     wire [63:0] ol_wr_data;
     wire close_valid;
     wire close_kind;
-    wire close_sel;
+    wire [1:0] close_slot;
+    wire [4:0] close_ring;
     wire [2:0] close_head;
     wire [15:0] close_pos;
     wire [4:0] close_count;
@@ -119,7 +124,8 @@ module tb_ingress_packer;
         .ol_wr_data(ol_wr_data),
         .close_valid(close_valid),
         .close_kind(close_kind),
-        .close_sel(close_sel),
+        .close_slot(close_slot),
+        .close_ring(close_ring),
         .close_head(close_head),
         .close_pos(close_pos),
         .close_count(close_count),
@@ -181,22 +187,29 @@ module tb_ingress_packer;
     int framing_pulses = 0;
     int collisions = 0;
     int stalls = 0;
-    bit [24:0] expected_closes [$];
-    bit [24:0] seen_closes [$];
+    bit [31:0] expected_closes [$];
+    bit [31:0] seen_closes [$];
     bit model_open [0:1];
     bit [2:0] model_head [0:1];
     bit [15:0] model_first [0:1];
     bit [15:0] model_next [0:1];
     int model_count [0:1];
-    bit last_sel [0:1];
-    bit sel_seen [0:1];
+    bit [1:0] model_slot [0:1];
+    bit [4:0] model_ring [0:1];
+    bit [1:0] next_slot [0:1];
+    bit [4:0] next_ring [0:1];
+    bit [1:0] drain_slot [0:1];
+    int wrapped_pages = 0;
 
     function int key_of(input bit kind, input bit [2:0] head, input bit [15:0] pos);
         key_of = {kind, head, pos};
     endfunction
 
     function void model_emit(input bit kind);
-        expected_closes.push_back({kind, model_head[kind], model_first[kind], model_count[kind][4:0]});
+        expected_closes.push_back({kind, model_head[kind], model_first[kind], model_count[kind][4:0], model_slot[kind],
+                                   model_ring[kind]});
+        if (int'(model_ring[kind]) + model_count[kind] > 32)
+            wrapped_pages++;
         model_open[kind] = 1'b0;
     endfunction
 
@@ -210,7 +223,11 @@ module tb_ingress_packer;
             model_head[kind] = head;
             model_first[kind] = pos;
             model_count[kind] = 1;
+            model_slot[kind] = next_slot[kind];
+            model_ring[kind] = next_ring[kind];
+            next_slot[kind] = next_slot[kind] + 2'd1;
         end
+        next_ring[kind] = next_ring[kind] + 5'd1;
         model_next[kind] = pos + 16'd1;
         if (pos[3:0] == 4'd15)
             model_emit(kind);
@@ -249,10 +266,68 @@ module tb_ingress_packer;
         model_vector(kind, head, pos);
     endtask
 
+    // Row and outlier writes, expected from the packer's input: each open takes the kind's next slot, and
+    // each vector the next ring token.
+    bit [1:0] write_slot [0:1] = '{2'd3, 2'd3};
+    bit [4:0] write_token [0:1] = '{5'd31, 5'd31};
+    bit [7:0] row_writes [0:1][$];
+    bit [6:0] entry_writes [0:1][$];
+    int rows_written = 0;
+    int entries_written = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && delay_valid[DELAY-1] && !delay_tag[DELAY-1][0]) begin
+            bit kind;
+            bit [4:0] beat;
+            bit [3:0] k;
+            kind = delay_tag[DELAY-1][1];
+            beat = delay_tag[DELAY-1][25:21];
+            k = delay_tag[DELAY-1][8:5];
+            if (beat == 5'd0) begin
+                if (delay_tag[DELAY-1][26])
+                    write_slot[kind] = write_slot[kind] + 2'd1;
+                write_token[kind] = write_token[kind] + 5'd1;
+            end
+            if (beat[3:0] == 4'd15)
+                row_writes[kind].push_back({kind, write_slot[kind][0], write_slot[kind][1], k, beat[4]});
+            if (delay_ol[DELAY-1])
+                entry_writes[kind].push_back({write_token[kind], beat[4:3]});
+        end
+        if (rst_n && row_wr_en) begin
+            bit kind;
+            kind = row_wr_page[1];
+            if (row_writes[kind].size() == 0) begin
+                $error("row write to stage page %0d row %0d without a row of its kind", row_wr_page, row_wr_addr);
+                errors++;
+            end else if ({row_wr_page, row_wr_addr} !== row_writes[kind][0]) begin
+                $error("row write to stage page %0d row %0d, expected page %0d row %0d", row_wr_page, row_wr_addr,
+                       row_writes[kind][0][7:6], row_writes[kind][0][5:0]);
+                errors++;
+            end
+            if (row_writes[kind].size() != 0)
+                void'(row_writes[kind].pop_front());
+            rows_written++;
+        end
+        for (int m = 0; m < 2; m++) begin
+            if (rst_n && ol_wr_en[m]) begin
+                if (entry_writes[m].size() == 0) begin
+                    $error("outlier write to list %0d entry %0d without an entry of its kind", m, ol_wr_addr);
+                    errors++;
+                end else if (ol_wr_addr !== entry_writes[m][0]) begin
+                    $error("outlier write to list %0d entry %0d, expected entry %0d", m, ol_wr_addr, entry_writes[m][0]);
+                    errors++;
+                end
+                if (entry_writes[m].size() != 0)
+                    void'(entry_writes[m].pop_front());
+                entries_written++;
+            end
+        end
+    end
+
     // egress model: drains pages in close order after a random delay, then frees them
     always @(posedge clk) begin
         if (close_valid)
-            seen_closes.push_back({close_kind, close_head, close_pos, close_count});
+            seen_closes.push_back({close_kind, close_head, close_pos, close_count, close_slot, close_ring});
         if (st_framing)
             framing_pulses = framing_pulses + 1;
         if ((ol_wr_en & ol_rd_req) != 2'd0)
@@ -261,15 +336,17 @@ module tb_ingress_packer;
             stalls = stalls + 1;
     end
 
-    bit [25:0] drain_queue [$];
+    bit [31:0] drain_queue [$];
 
     always @(posedge clk) begin
         if (close_valid)
-            drain_queue.push_back({close_sel, close_kind, close_head, close_pos, close_count});
+            drain_queue.push_back({close_slot, close_ring, close_kind, close_head, close_pos, close_count});
     end
 
-    task automatic drain_page(input bit [25:0] page);
-        bit sel;
+    task automatic drain_page(input bit [31:0] page);
+        bit [1:0] slot;
+        bit [4:0] ring;
+        bit [1:0] macro;
         bit kind;
         bit [2:0] head;
         bit [15:0] first;
@@ -279,14 +356,14 @@ module tb_ingress_packer;
         int key;
         bit [511:0] token;
         bit [63:0] entry;
-        {sel, kind, head, first} = page[25:5];
+        {slot, ring, kind, head, first} = page[31:5];
         count = page[4:0];
-        if (sel_seen[kind] && last_sel[kind] == sel) begin
-            $error("kind %0d used stage page %0d twice in a row", kind, sel);
+        macro = {kind, slot[0]};
+        if (slot != drain_slot[kind]) begin
+            $error("kind %0d used slot %0d, expected %0d", kind, slot, drain_slot[kind]);
             errors++;
         end
-        sel_seen[kind] = 1'b1;
-        last_sel[kind] = sel;
+        drain_slot[kind] = slot + 2'd1;
         for (int t = 0; t < count; t++) begin
             pos = first + 16'(t);
             k = pos[3:0];
@@ -298,18 +375,21 @@ module tb_ingress_packer;
             end
             covered[key] = covered.exists(key) ? covered[key] + 1 : 1;
             for (int half = 0; half < 2; half++) begin
-                sp_ce[{kind, sel}] = 1'b1;
-                sp_addr = {1'b0, k, half[0]};
+                // a row write of the packer takes the macro's port first
+                while (row_wr_en && row_wr_page == macro)
+                    @(negedge clk);
+                sp_ce[macro] = 1'b1;
+                sp_addr = {slot[1], k, half[0]};
                 @(negedge clk);
                 sp_ce = 4'd0;
-                if (sp_rdata[{kind, sel}] !== sent[key][256 * half +: 256]) begin
+                if (sp_rdata[macro] !== sent[key][256 * half +: 256]) begin
                     $error("row %0d of kind %0d head %0d pos %0d differs", 2 * k + half, kind, head, pos);
                     errors++;
                 end
             end
             for (int g = 0; g < 4; g++) begin
                 ol_rd_req[kind] = 1'b1;
-                ol_rd_addr = {sel, k, 2'(g)};
+                ol_rd_addr = {5'(ring + 5'(t)), 2'(g)};
                 while (!ol_rd_ready[kind])
                     @(negedge clk);
                 @(negedge clk);
@@ -320,6 +400,10 @@ module tb_ingress_packer;
                     errors++;
                 end
             end
+            token_free_valid = 1'b1;
+            token_free_kind = kind;
+            @(negedge clk);
+            token_free_valid = 1'b0;
         end
         free_valid = 1'b1;
         free_kind = kind;
@@ -328,7 +412,7 @@ module tb_ingress_packer;
     endtask
 
     initial begin
-        bit [25:0] page;
+        bit [31:0] page;
         @(posedge rst_n);
         forever begin
             @(negedge clk);
@@ -398,6 +482,10 @@ module tb_ingress_packer;
                 send_vector(1'b1, 3'(h), 16'(p), -1, 0);
             end
         end
+
+        // a value page of 16 tokens across the ring's end
+        for (int p = 2000; p < 2016; p++)
+            send_vector(1'b1, 3'd5, 16'(p), -1, 0);
 
         // idle close of each kind
         wait_quiet(10);
@@ -475,8 +563,15 @@ module tb_ingress_packer;
                 errors++;
             end
         end
+        if (row_writes[0].size() + row_writes[1].size() + entry_writes[0].size() + entry_writes[1].size() != 0) begin
+            $error("row or outlier writes missing");
+            errors++;
+        end
         $display("vectors %0d, pages %0d, outlier read retries %0d, stall cycles %0d", sent.size(), seen_closes.size(), collisions, stalls);
-        if (errors == 0 && sent.size() == 128 && collisions > 0 && stalls > 0)
+        $display("rows written %0d, outlier entries written %0d, pages across the ring's end %0d", rows_written,
+                 entries_written, wrapped_pages);
+        if (errors == 0 && sent.size() == 144 && collisions > 0 && stalls > 0 && wrapped_pages > 0 &&
+            rows_written == 2 * 144 && entries_written == 4 * 144)
             $display("PASS");
         else
             $error("FAIL with %0d errors", errors);
@@ -493,8 +588,10 @@ module tb_ingress_packer;
     // top, where the partition starts from random state before its registered reset arrives.
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(u_ingress.credits[0] == 2'd3 || u_ingress.credits[1] == 2'd3));
-            assert (!(u_ingress.free_valid && u_ingress.credits[u_ingress.free_kind] == 2'd0));
+            assert (u_ingress.pages[0] <= 3'd4 && u_ingress.pages[1] <= 3'd4);
+            assert (u_ingress.tokens[0] <= 6'd32 && u_ingress.tokens[1] <= 6'd32);
+            assert (!(u_ingress.free_valid && u_ingress.pages[u_ingress.free_kind] == 3'd0));
+            assert (!(u_ingress.token_free_valid && u_ingress.tokens[u_ingress.token_free_kind] == 6'd0));
             assert (!(u_packer.close_now[0] && u_packer.close_pending[0] && u_packer.close_pick != 1'b0));
             assert (!(u_packer.close_now[1] && u_packer.close_pending[1] && u_packer.close_pick != 1'b1));
         end
