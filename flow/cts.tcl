@@ -462,9 +462,11 @@ foreach gate [$block getInsts] {
 # builder gives the pin's clock gate no more than a tap near the root. The gate therefore moves to the tree net
 # that brings the block's registers closest to block_lag ps after the mean of this level's registers, as in the flat
 # runs that the block's budgets come from.
-# 5 ps since the 1.2 GHz layouts, whose kv_core came out 16.7 ps after the top's mean when aimed at 10 and so
-# moved the flat mean away from the pass-through's early stage.
-set block_lag 5.0
+# The aim lands late by the new wire to the gate, which the move does not see: with the throughput repair's
+# kv_core, an aim of 5 ps put the pin 11.5 ps past its target and kv_core 21.4 ps after the top in the flat run,
+# which moved the flat mean and cut desc_ready's flat setup at 1.2 GHz to 6.1 ps. The target is therefore 10 ps
+# earlier, for a landing near 5 ps after the mean.
+set block_lag -5.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [string match fakeram7_* [[$inst getMaster] getName]]} continue
     set pin [$inst findITerm clk]
