@@ -431,3 +431,33 @@ Grade 1g1 gives release 1.4's constraints exactly. The period is 909 ps, the por
      - minor
      - Fixed in the clock plan: the new layouts first put the stage 49.8 ps before the flat mean at SS, since kv_core's lag moves the flat mean later; the stage is now aimed 20 ps before the top's mean and kv_core 5 ps after it, which left it 27.3 ps before the flat mean. The section Power at the workload keeps its 45 ps, the 1.1 GHz window. The review proposed: check the stage's offset against 41.65 ps after the new layout, and lower the aim only if it does not hold, since each ps later costs delay cells on 512 bits. Correct the 45 ps in the section Power at the workload to the window of each grade.
      - flat check at 1g2 (clock window); calypso_kvc_1g2 sign-off clocks check
+
+Decode throughput repair
+------------------------
+
+The repair of the decode rate (specification, Units and Memories: four page slots a kind, the outlier ring, the stage page's port given to the row write, an eight-entry page queue, and the idle timer's restart) was reviewed by an engineer who wrote none of it, after the RTL was written and had passed the locked bench and before its layout. The review worked the ring, the slots, the shared stage page, the queue, power-down, the idle timer and the rate in other orders, and ran the locked bench (14 runs pass) and a differential bench outside the project's tests that drives release 1.5's kv_core and the repaired one with the same vectors in 14 orders, each at full rate and with the fabric stalled at 3 to 6 seeds, and compares their lookups, AW and W streams. No ring entry was overwritten before its read, no slot was reused while it drained, and no stage page was written and read in one cycle. Decode with the keys first, runs of two, alternating kinds, prefill, pages of 2, 4, 8 and 16 tokens and one kind at a time all ran at 32.000 cycles a vector, and random mixed page lengths at 32.012.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DT1
+     - A vector that extends its page now also waits at beat 0 while its kind has 32 ring tokens in use, which happens when closed pages of 17 or more tokens wait for a stalled fabric. The idle timer runs on while it waits, and the close marker goes out ahead of it, so the page splits although the port saw no gap (pages of 8, 16 and 12 tokens of one kind, IDLE 50, AXI stalled 1,200 cycles of every 1,500: 79 pages against release 1.5's 60, window 2 sent as 8 and 4 tokens instead of 12). Data is not lost.
+     - medium
+     - Open. The review tried, on a copy, counting a beat 0 that waits at the boundary as a beat of its kind, which removed the split and kept the close between vectors at IDLE + 2 cycles at the port. It needs a new layout and was not taken in this one.
+     - the review's differential bench (not in the project's tests); the specification states the case as open
+   * - DT2
+     - Each kind's 16-token page followed at once by one-token pages of its other seven heads, keys then values, six times: 34.36 cycles a vector over vectors 16 to 276 (release 1.5: 38.76). Egress drains in close order, so the one-token pages wait behind the long page's 64-entry outlier burst, and the fifth page of the kind waits for a slot about 51 cycles a round. The switch from prefill to decode loses 101 cycles once.
+     - medium
+     - Open. Freeing a slot when its outlier burst starts instead of after its last W beat gave 33.1 on a copy; a full fix needs egress to drain out of order, a faster outlier drain or more slots. The specification now states the orders that meet 32 and this one as open.
+     - the review's differential bench (not in the project's tests)
+   * - DT3
+     - The specification's Test section still counted 5,850 flops in kv_core and 177 to 183 flops a chain, and Power at the workload 188 flops and 8 gates in egress's queue; the change adds 294 flops (egress 246, packer 34, ingress 14).
+     - low
+     - Fixed: 6,144 flops, 32 chains of 192, 424 flops and 16 gates in the queue.
+     - ``check-scan``; ``check-gating``

@@ -632,9 +632,9 @@ Release 1.3 drew 46.57 mW in ``kv_core`` (10.11 mW of logic) and 87.98 mW at the
      - 0.2 mW kv_core
      - 4 gates
    * - the in-flight slots and the descriptor queue of paging, the free list's word and the table's row behind gates that open on a load, and likewise egress's page queue in ``kv_core``
-     - 292 flops at the top clocked in every cycle that load a few times a page, 64 that load on a read, and 188 in egress's queue
+     - 292 flops at the top clocked in every cycle that load a few times a page, 64 that load on a read, and 424 in egress's queue of eight entries
      - 0.4 mW top, 0.17 mW kv_core
-     - 7 gates at the top and 8 in egress; the descriptor queue's gate opens while a descriptor waits, so ``desc_ready`` stays off it
+     - 7 gates at the top and 16 in egress; the descriptor queue's gate opens while a descriptor waits, so ``desc_ready`` stays off it
    * - the pass-through's first stage on a tree of its own, clocked about 40 ps before the registers' mean at the slow corner
      - hold cells on every ``act_in`` bit under its min budget of 0 ps (677 cells that switch with the bus)
      - 0.1 mW top and about 600 hold cells
@@ -654,19 +654,19 @@ Every flop is a scan flop. Synthesis maps flops only to cells that have a scan t
 =============== ========== ======= ======== ==============
 scan ports      level      clock   chains   flops a chain
 =============== ========== ======= ======== ==============
-0 to 31         kv_core    clk     32       177 to 183
+0 to 31         kv_core    clk     32       192
 32 to 37        top        clk     6        452 to 457
 38              top        pclk    1        86
 =============== ========== ======= ======== ==============
 
-The counts are from release 1.2's layouts: 5,850 flops in ``kv_core`` and 2,818 in the top, the low mark's twelve included, besides the idle spare flops, which stay off the chains. Release 1.3 links the spare flop that holds STATUS.REFUSED into chain 35 after ``u_regs.idle_cycles_q[9]``, so the top has 2,819 chained flops and chain 35 has 457. The RTL ties ``scan_out`` low, and the layout drives it. Every clock gate has its test enable on ``scan_en``, so that every bank is clocked in shift. Besides the KV clock gate, ``kv_core`` has 90 gates: 64 on its stage register banks (rotation stages, group statistics, the group buffer's entries, quantizer stages, the packer's row slices and egress's per-kind and W registers), 4 on the data of the last four rotation slots, 16 on egress's page queue of eight entries and 6 in front of its memories. The top has 45: 32 on the page table's valid bits, 7 on paging's, the free list's and the table's banks and 6 in front of its memories (Power at the workload). Each gate's enable is the bank's load condition or the module's reset, so that no bank keeps an unknown after reset. ``scan_en`` also opens the clamps. In shift both rails must be up.
+The counts are from the layouts of commit 1fb637e (``kv_core``) and release 1.2 (the top): 6,144 flops in ``kv_core`` and 2,818 in the top, the low mark's twelve included, besides the idle spare flops, which stay off the chains. Release 1.3 links the spare flop that holds STATUS.REFUSED into chain 35 after ``u_regs.idle_cycles_q[9]``, so the top has 2,819 chained flops and chain 35 has 457. The RTL ties ``scan_out`` low, and the layout drives it. Every clock gate has its test enable on ``scan_en``, so that every bank is clocked in shift. Besides the KV clock gate, ``kv_core`` has 90 gates: 64 on its stage register banks (rotation stages, group statistics, the group buffer's entries, quantizer stages, the packer's row slices and egress's per-kind and W registers), 4 on the data of the last four rotation slots, 16 on egress's page queue of eight entries and 6 in front of its memories. The top has 45: 32 on the page table's valid bits, 7 on paging's, the free list's and the table's banks and 6 in front of its memories (Power at the workload). Each gate's enable is the bank's load condition or the module's reset, so that no bank keeps an unknown after reset. ``scan_en`` also opens the clamps. In shift both rails must be up.
 
 The floorplan check walks every chain through the placed netlist from its ``scan_in`` bit to its ``scan_out`` bit and passes at both levels (run record Floorplan check on a bad input).
 
 Throughput and latency
 ----------------------
 
-The datapath has ``LANES`` = 4 element lanes, so it takes one beat a cycle, and a 128-element head vector takes 32 cycles, keys and values alike, in every order of kinds and heads, decode with the keys of every head before the values included. At 1.1 GHz that is 34 million vectors a second. A vector of 256 bytes leaves as 64 bytes of residues and 32 bytes of outlier entries, which is 3 bytes a cycle on a 32-byte AXI bus, so the AXI port is busy about a tenth of the time at full rate.
+The datapath has ``LANES`` = 4 element lanes, so it takes one beat a cycle, and a 128-element head vector takes 32 cycles, keys and values alike. The requirement holds for every order of kinds and heads. The block meets it in prefill and in decode, the keys of every head before the values included, but not yet where a kind's 16-token page is followed at once by one-token pages of its other heads: egress drains pages in close order, so the one-token pages wait behind the long page's outlier burst, a fifth page of the kind waits for a slot, and a directed simulation of that order gave 34.4 cycles a vector. This is open. At 1.1 GHz that is 34 million vectors a second. A vector of 256 bytes leaves as 64 bytes of residues and 32 bytes of outlier entries, which is 3 bytes a cycle on a 32-byte AXI bus, so the AXI port is busy about a tenth of the time at full rate.
 
 The bench's workload run (``+test=workload``) streams eight heads of 32 prefill positions, keys and values, 512 vectors in all, with AXI and ``desc_ready`` always ready and random data on the pass-through. It measured 32.000 cycles a vector over vectors 64 to 448 and printed ``FIGURE vector_cycles 32``, against the specification's limit of 32. The decode run (``+test=decode``) first streams 128 one-token pages at full rate, the keys of heads 0 to 7 and then their values at each of eight positions, and measured 32.000 cycles a vector over vectors 16 to 112 (commit b19fe4d, seeds 2 and 9).
 
@@ -697,7 +697,7 @@ Ingress and the datapath
 - Beat *b* carries the rotation pairs 2b and 2b+1. Pair 2b is bits [31:0], with *x* (element 4b) in bits [15:0] and *y* (element 4b+1) in bits [31:16]. Pair 2b+1 is bits [63:32] in the same way.
 - An exact zero from the rotation is always 0x0000, while an underflow keeps the sign of the result, so 0x8000 can appear. Values pass with their sign, and an outlier is kept as its BF16 word, so a negative zero can be an outlier. A negative element that rounds to zero gets the residue 0x0, since the 4-bit code has no negative zero.
 - Ingress stops for power-down by its own beat count. It stops after the 32nd beat of a vector whether or not ``in_last`` was on it, and a framing error does not move the stop.
-- A kind's idle timer restarts with every beat of that kind, in the cycle the beat leaves the skid buffer, and runs only while the kind has an open page, so a pause inside a vector never closes its page by itself. Its close marker goes out IDLE + 3 cycles after the cycle in which the kind's last beat left the skid buffer, or at the end of the vector then in progress if that is later. With IDLE = 0 the timer never fires.
+- A kind's idle timer restarts with every beat of that kind, in the cycle the beat leaves the skid buffer, and runs only while the kind has an open page, so a pause inside a vector never closes its page by itself. The timer also runs while a vector of its kind waits at ingress for a ring token, so with the fabric stalled the page can close ahead of that vector although the port saw no gap; this is open. Its close marker goes out IDLE + 3 cycles after the cycle in which the kind's last beat left the skid buffer, or at the end of the vector then in progress if that is later. With IDLE = 0 the timer never fires.
 - A close marker goes ahead of a vector that waits at the boundary. When one marker closes both kinds, the key page is reported to egress first, so its bursts and its descriptor come before the value page's.
 - A new exponent bias applies from the groups that end a cycle after the new value reaches the partition.
 
