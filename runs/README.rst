@@ -53,6 +53,10 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `closure_1_5`_ round 2, flat          flat        0        0         +11.0      --         --    --
 `closure_1_5`_ kv_core 1.2 GHz        sign-off    0        0         +5.2       --         0     11,193
 `closure_1_5`_ top 1.2 GHz            sign-off    0        0         +6.2       --         0     20,777
+`decode_rate`_ first layout, flat      flat        0        0         --         --         --    --
+`decode_rate`_ second layout, flat     flat        0        0         +8.8       --         --    --
+`decode_rate`_ kv_core 1.2 GHz         sign-off    0        0         +7.5       --         0     11,349
+`decode_rate`_ top 1.2 GHz             sign-off    0        0         +8.3       --         0     20,764
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
@@ -84,6 +88,7 @@ typical-only views, so all of these are estimates.
 .. _eco_refused: eco_refused.rst
 .. _timing_1g2_before: timing_1g2_before.rst
 .. _closure_1_5: closure_1_5.rst
+.. _decode_rate: decode_rate.rst
 
 The `spares_decap`_ record gives release 1.2's spare clusters and decap, `decap_cells`_ the decap cells'
 leakage and capacitance in circuit simulation, and `mutants`_ the top's surviving mutants and their tests. The
