@@ -58,30 +58,30 @@ calypso_kvc_1g2,synth_cells,8518
 calypso_kvc_1g2,timed_endpoints,20834
 calypso_kvc_1g2,wire_length_um,200338
 kv_core,bench_vector_cycles,32
-kv_core,cell_area_um2,4198.02
+kv_core,cell_area_um2,4353.52
 kv_core,core_area_um2,16003
 kv_core,die_area_um2,16281.8
 kv_core,excepted_endpoints,0
 kv_core,exceptions,2
-kv_core,hold_slack_ns,0.005176
-kv_core,logic_power_mw,9.05813
+kv_core,hold_slack_ns,0.007478
+kv_core,logic_power_mw,9.31993
 kv_core,period_ns,0.909
-kv_core,power_mw,30.7304
-kv_core,setup_slack_ns,0.061119
-kv_core,synth_cells,22415
-kv_core,timed_endpoints,26664
-kv_core,wire_length_um,258775
+kv_core,power_mw,30.9923
+kv_core,setup_slack_ns,0.052964
+kv_core,synth_cells,23467
+kv_core,timed_endpoints,27858
+kv_core,wire_length_um,272042
 kv_core_1g2,bench_vector_cycles,32
-kv_core_1g2,cell_area_um2,4198.02
+kv_core_1g2,cell_area_um2,4353.52
 kv_core_1g2,core_area_um2,16003
 kv_core_1g2,die_area_um2,16281.8
 kv_core_1g2,excepted_endpoints,0
 kv_core_1g2,exceptions,2
-kv_core_1g2,hold_slack_ns,0.005176
-kv_core_1g2,logic_power_mw,9.68412
+kv_core_1g2,hold_slack_ns,0.007478
+kv_core_1g2,logic_power_mw,9.97135
 kv_core_1g2,period_ns,0.833
-kv_core_1g2,power_mw,33.4238
-kv_core_1g2,setup_slack_ns,0.022119
-kv_core_1g2,synth_cells,22415
-kv_core_1g2,timed_endpoints,26664
-kv_core_1g2,wire_length_um,258775
+kv_core_1g2,power_mw,33.7106
+kv_core_1g2,setup_slack_ns,0.013964
+kv_core_1g2,synth_cells,23467
+kv_core_1g2,timed_endpoints,27858
+kv_core_1g2,wire_length_um,272042
