@@ -6,7 +6,8 @@
 UNIT_DIR := $(BUILD_DIR)/unit
 
 UNIT_TESTS := compress control egress gating-egress gating-free-list gating-memory gating-page-table gating-paging \
-	gating-rotate gating-scan ingress ingress-idle ingress-packer kv-clock kv-core-smoke low-mark paging refused rotate
+	gating-rotate gating-scan ingress ingress-idle ingress-packer ingress-ring-wait kv-clock kv-core-rate kv-core-smoke \
+	low-mark paging refused rotate
 
 # bench tops and PASS lines
 UNIT_TOP_compress := kvc_compress_tb
@@ -35,8 +36,12 @@ UNIT_TOP_ingress-idle := tb_ingress_idle
 UNIT_PASS_ingress-idle := ingress idle unit: PASS
 UNIT_TOP_ingress-packer := tb_ingress_packer
 UNIT_PASS_ingress-packer := PASS
+UNIT_TOP_ingress-ring-wait := tb_ingress_ring_wait
+UNIT_PASS_ingress-ring-wait := ingress ring wait unit: PASS
 UNIT_TOP_kv-clock := tb_kv_clock
 UNIT_PASS_kv-clock := kv_clock unit: PASS
+UNIT_TOP_kv-core-rate := tb_kv_core_rate
+UNIT_PASS_kv-core-rate := kv_core rate unit: PASS
 UNIT_TOP_kv-core-smoke := tb_kv_core_smoke
 UNIT_PASS_kv-core-smoke := PASS
 UNIT_TOP_low-mark := tb_low_mark

@@ -1,8 +1,7 @@
 // Switched partition of Calypso-KVC. Vectors pass from ingress through rotation and compression to the
-// packer, which fills one page slot and the outlier ring of each kind while egress drains the pages
-// closed before over AXI. A kind's four slots are the halves of its two stage pages, so a page can fill
-// while an older one drains from the same macro. The packer's row write wins the port and egress
-// repeats its read, as the outlier lists do for their entries.
+// packer, which writes each token of a kind into the next place of the kind's ring, in its two stage
+// pages and its outlier list, while egress drains the pages closed before over AXI. The packer's row
+// write wins a stage page's port and egress repeats its read, as the outlier lists do for their entries.
 module kv_core (
     input clk,
     input rst_n,
@@ -71,7 +70,6 @@ module kv_core (
     wire ingress_stopped;
     wire pages_empty;
     wire free_valid;
-    wire free_kind;
     wire token_free_valid;
     wire token_free_kind;
 
@@ -89,7 +87,6 @@ module kv_core (
         .cfg_flush(cfg_flush),
         .cfg_idle_cycles(cfg_idle_cycles),
         .free_valid(free_valid),
-        .free_kind(free_kind),
         .token_free_valid(token_free_valid),
         .token_free_kind(token_free_kind),
         .out_valid(ingress_valid),
@@ -164,7 +161,6 @@ module kv_core (
     wire [63:0] ol_wr_data;
     wire close_valid;
     wire close_kind;
-    wire [1:0] close_slot;
     wire [4:0] close_ring;
     wire [2:0] close_head;
     wire [15:0] close_pos;
@@ -189,7 +185,6 @@ module kv_core (
         .ol_wr_data(ol_wr_data),
         .close_valid(close_valid),
         .close_kind(close_kind),
-        .close_slot(close_slot),
         .close_ring(close_ring),
         .close_head(close_head),
         .close_pos(close_pos),
@@ -262,13 +257,11 @@ module kv_core (
         .cfg_pool_base(cfg_pool_base),
         .close_valid(close_valid),
         .close_kind(close_kind),
-        .close_slot(close_slot),
         .close_ring(close_ring),
         .close_head(close_head),
         .close_pos(close_pos),
         .close_count(close_count),
         .free_valid(free_valid),
-        .free_kind(free_kind),
         .token_free_valid(token_free_valid),
         .token_free_kind(token_free_kind),
         .sp_write(page_write),

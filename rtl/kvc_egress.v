@@ -1,7 +1,8 @@
 // Egress writes every closed page to its frame as two AXI bursts and then reports the page to paging.
 // Closed pages wait in an eight-entry queue in close order, and three pointers walk it: one asks paging
-// for the frame, one issues the residue and outlier addresses, and one reads the stage page and the
-// outlier ring. Read data is registered beside its kind's column and reaches the bus through a W
+// for the frame, one issues the residue and outlier addresses, and one reads the page's tokens from the
+// kind's ring, residues from the stage pages and then outlier entries from the outlier list. A queue
+// entry is given back to ingress when its outlier burst starts. Read data is registered beside its kind's column and reaches the bus through a W
 // register with a skid register. Write responses are counted two a page, and completions leave in order.
 module kvc_egress (
     input  wire         clk,
@@ -11,14 +12,12 @@ module kvc_egress (
 
     input  wire         close_valid,
     input  wire         close_kind,
-    input  wire [1:0]   close_slot,
     input  wire [4:0]   close_ring,
     input  wire [2:0]   close_head,
     input  wire [15:0]  close_pos,
     input  wire [4:0]   close_count,
 
     output reg          free_valid,
-    output reg          free_kind,
     output reg          token_free_valid,
     output reg          token_free_kind,
 
@@ -75,7 +74,6 @@ module kvc_egress (
 
     // page queue
     wire        queue_kind [0:7];
-    wire [1:0]  queue_slot [0:7];
     wire [4:0]  queue_ring [0:7];
     wire [2:0]  queue_head [0:7];
     wire [15:0] queue_pos [0:7];
@@ -113,7 +111,6 @@ module kvc_egress (
             );
 
             reg        kind;
-            reg [1:0]  slot;
             reg [4:0]  ring;
             reg [2:0]  head;
             reg [15:0] pos;
@@ -123,7 +120,6 @@ module kvc_egress (
             always @(posedge close_clk[entry]) begin
                 if (close_valid) begin
                     kind <= close_kind;
-                    slot <= close_slot;
                     ring <= close_ring;
                     head <= close_head;
                     pos <= close_pos;
@@ -137,7 +133,6 @@ module kvc_egress (
             end
 
             assign queue_kind[entry] = kind;
-            assign queue_slot[entry] = slot;
             assign queue_ring[entry] = ring;
             assign queue_head[entry] = head;
             assign queue_pos[entry] = pos;
@@ -251,8 +246,7 @@ module kvc_egress (
     reg       data_outlier;
     reg       outlier_next;
     reg       data_kind;
-    reg [1:0] data_slot;
-    reg [4:0] data_row;
+    reg [5:0] data_row;
     reg [6:0] data_entry;
     reg [6:0] data_left;
     reg [1:0] beats_held;
@@ -266,12 +260,12 @@ module kvc_egress (
     wire outlier_start = burst_start_ok && outlier_next;
 
     wire [2:0] data_index = data_ptr[2:0];
-    wire [3:0] data_first = queue_pos[data_index][3:0];
     wire [4:0] data_count = queue_count[data_index];
 
-    // A row write of the packer wins the stage page's port, so a residue read waits while its page
-    // is being written.
-    wire row_free = !sp_write[{data_kind, data_slot[0]}];
+    // data_row counts the page's residue rows through the ring: token r's rows are {r, 0} and {r, 1},
+    // in stage page r mod 2. A row write of the packer wins the stage page's port, so a residue read
+    // waits while its page is being written.
+    wire row_free = !sp_write[{data_kind, data_row[1]}];
 
     // Three beats fit in the kind's read register, the W register and the skid register.
     // A beat is held from its first read until it leaves on W.
@@ -284,8 +278,6 @@ module kvc_egress (
     wire entry_load = data_active && data_outlier && data_left != 7'd0 && entry_free && (!entry_first || beat_room);
     wire outlier_end = data_active && data_outlier && data_left == 7'd0 && entry_free;
 
-    wire beat_start = residue_read || (entry_load && entry_first);
-
     // m_axi_wready arrives late from the port, so the staged-beat count is formed for a beat sent and for none,
     // and beat_sent picks between them last.
     wire room_held = beats_held != 2'd3;
@@ -294,7 +286,6 @@ module kvc_egress (
     wire start_if_held = (data_active && !data_outlier && row_free && room_held) ||
         (data_active && data_outlier && data_left != 7'd0 && entry_free && entry_first && room_held);
     wire beat_last = data_outlier ? data_left == 7'd4 : data_left == 7'd1;
-    wire beat_page_end = data_outlier && data_left == 7'd4;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -326,14 +317,13 @@ module kvc_egress (
     always @(posedge clk) begin
         if (residue_start) begin
             data_kind <= queue_kind[data_index];
-            data_slot <= queue_slot[data_index];
-            data_row <= {data_first, 1'b0};
+            data_row <= {queue_ring[data_index], 1'b0};
             data_left <= {1'b0, data_count, 1'b0};
         end else if (outlier_start) begin
             data_entry <= {queue_ring[data_index], 2'd0};
             data_left <= {data_count, 2'd0};
         end else if (residue_read) begin
-            data_row <= data_row + 5'd1;
+            data_row <= data_row + 6'd1;
             data_left <= data_left - 7'd1;
         end else if (entry_load) begin
             data_entry <= data_entry + 7'd1;
@@ -361,8 +351,13 @@ module kvc_egress (
         end
     end
 
-    assign sp_ce = {4{residue_read}} & (4'd1 << {data_kind, data_slot[0]});
-    assign sp_addr = {data_slot[1], data_row};
+    // The read enables reach the stage pages' clock gates, so they too are formed for a beat sent and
+    // for none, with beat_sent last.
+    wire [3:0] ce_if_sent = {4{data_active && !data_outlier && row_free}} & (4'd1 << {data_kind, data_row[1]});
+    wire [3:0] ce_if_held = ce_if_sent & {4{room_held}};
+
+    assign sp_ce = beat_sent ? ce_if_sent : ce_if_held;
+    assign sp_addr = {1'b0, data_row[5:2], data_row[0]};
     assign ol_rd_req = {entry_req && data_kind, entry_req && !data_kind};
     assign ol_rd_addr0 = entry_addr;
     assign ol_rd_addr1 = entry_addr;
@@ -385,7 +380,7 @@ module kvc_egress (
     end
 
     always @(posedge clk) begin
-        row_sel <= data_slot[0];
+        row_sel <= data_row[1];
     end
 
     kvc_egress_column u_column0 (
@@ -484,41 +479,35 @@ module kvc_egress (
         skid_data <= column_beat;
     end
 
-    // Beat flags wait in a three-entry shift queue from the first read to the W handshake,
-    // so the head always belongs to the beat in the W register.
+    // The last-beat flag waits in a three-entry shift queue from the first read to the W handshake,
+    // so its head always belongs to the beat in the W register. Queue and count are formed for a beat
+    // sent and for none, like the staged count.
     reg [2:0] flag_last;
-    reg [2:0] flag_end;
-    reg [2:0] flag_kind;
-    wire [1:0] flag_slot = beats_held - {1'b0, beat_sent};
-    wire [2:0] flag_last_shift = beat_sent ? {1'b0, flag_last[2:1]} : flag_last;
-    wire [2:0] flag_end_shift = beat_sent ? {1'b0, flag_end[2:1]} : flag_end;
-    wire [2:0] flag_kind_shift = beat_sent ? {1'b0, flag_kind[2:1]} : flag_kind;
-    wire [2:0] flag_write = {3{beat_start}} & (3'd1 << flag_slot);
+    wire [2:0] write_if_sent = {3{start_if_sent}} & (3'd1 << (beats_held - 2'd1));
+    wire [2:0] write_if_held = {3{start_if_held}} & (3'd1 << beats_held);
+    wire [2:0] flag_if_sent = ({1'b0, flag_last[2:1]} & ~write_if_sent) | ({3{beat_last}} & write_if_sent);
+    wire [2:0] flag_if_held = (flag_last & ~write_if_held) | ({3{beat_last}} & write_if_held);
+    wire [1:0] held_if_sent = beats_held - 2'd1 + {1'b0, start_if_sent};
+    wire [1:0] held_if_held = beats_held + {1'b0, start_if_held};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             beats_held <= 2'd0;
             flag_last <= 3'd0;
-            flag_end <= 3'd0;
-            flag_kind <= 3'd0;
         end else begin
-            beats_held <= flag_slot + {1'b0, beat_start};
-            flag_last <= (flag_last_shift & ~flag_write) | ({3{beat_last}} & flag_write);
-            flag_end <= (flag_end_shift & ~flag_write) | ({3{beat_page_end}} & flag_write);
-            flag_kind <= (flag_kind_shift & ~flag_write) | ({3{data_kind}} & flag_write);
+            beats_held <= beat_sent ? held_if_sent : held_if_held;
+            flag_last <= beat_sent ? flag_if_sent : flag_if_held;
         end
     end
 
     assign m_axi_wlast = flag_last[0];
 
+    // A page leaves the queue when its outlier burst starts: every later use of it reads registers.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             free_valid <= 1'b0;
-            free_kind <= 1'b0;
-        end else begin
-            free_valid <= beat_sent && flag_end[0];
-            free_kind <= flag_kind[0];
-        end
+        else
+            free_valid <= outlier_start;
     end
 
     // write responses, two a page, and completions in page order

@@ -1,8 +1,8 @@
 // Ingress of the vector stream. A two-entry skid buffer sits behind a registered in_ready, and one
 // stage after it counts beats, takes the tags from beat 0 and decides whether a vector extends the open
-// page of its kind. A vector waits at its first beat while its kind's outlier ring is full, and one that
-// opens a page also while its kind has all four page slots in use. Close markers for the idle timer, a
-// flush and a stop are put out between vectors only.
+// page of its kind. A vector waits at its first beat while its kind's ring of 32 tokens is full, and one
+// that opens a page also while eight pages, of both kinds, are open or in egress's queue. Close markers
+// for the idle timer, a flush and a stop are put out between vectors only.
 module kvc_ingress (
     input clk,
     input rst_n,
@@ -19,7 +19,6 @@ module kvc_ingress (
     input cfg_flush,
     input [15:0] cfg_idle_cycles,
     input free_valid,
-    input free_kind,
     input token_free_valid,
     input token_free_kind,
 
@@ -120,11 +119,12 @@ module kvc_ingress (
         end
     end
 
-    // open page, next position and stage pages in use, per kind
+    // open page, next position and ring tokens in use, per kind, and pages of both kinds counted from
+    // their first vector until egress takes them out of its queue
     reg [1:0] open_valid;
     reg [2:0] open_head [0:1];
     reg [15:0] open_next [0:1];
-    reg [2:0] pages [0:1];
+    reg [3:0] pages;
     reg [5:0] tokens [0:1];
 
     reg [4:0] proc_beat;
@@ -152,7 +152,7 @@ module kvc_ingress (
     assign load_match = load_same[load_beat[83]];
     assign extend = open_valid[main_kv] & main_match;
     assign open_new = ~extend;
-    assign page_full = pages[main_kv][2];
+    assign page_full = pages[3];
     assign ring_full = tokens[main_kv][5];
 
     // close requests
@@ -227,30 +227,28 @@ module kvc_ingress (
         end
     end
 
-    // page slots and ring tokens in use
-    wire [1:0] page_take;
-    wire [1:0] page_give;
+    // pages and ring tokens in use
+    wire page_take;
     wire [1:0] token_take;
     wire [1:0] token_give;
 
-    assign page_take[0] = pop & at_boundary & open_new & ~main_kv;
-    assign page_take[1] = pop & at_boundary & open_new & main_kv;
-    assign page_give[0] = free_valid & ~free_kind;
-    assign page_give[1] = free_valid & free_kind;
+    assign page_take = pop & at_boundary & open_new;
     assign token_take[0] = pop & at_boundary & ~main_kv;
     assign token_take[1] = pop & at_boundary & main_kv;
     assign token_give[0] = token_free_valid & ~token_free_kind;
     assign token_give[1] = token_free_valid & token_free_kind;
 
     always @(posedge clk) begin
-        for (k = 0; k < 2; k = k + 1) begin
-            if (!rst_n)
-                pages[k] <= 3'd0;
-            else if (page_take[k] & ~page_give[k])
-                pages[k] <= pages[k] + 3'd1;
-            else if (~page_take[k] & page_give[k])
-                pages[k] <= pages[k] - 3'd1;
+        if (!rst_n)
+            pages <= 4'd0;
+        else if (page_take & ~free_valid)
+            pages <= pages + 4'd1;
+        else if (~page_take & free_valid)
+            pages <= pages - 4'd1;
+    end
 
+    always @(posedge clk) begin
+        for (k = 0; k < 2; k = k + 1) begin
             if (!rst_n)
                 tokens[k] <= 6'd0;
             else if (token_take[k] & ~token_give[k])
@@ -260,15 +258,17 @@ module kvc_ingress (
         end
     end
 
-    assign pages_empty = (pages[0] == 3'd0) & (pages[1] == 3'd0) & (tokens[0] == 6'd0) & (tokens[1] == 6'd0);
+    assign pages_empty = (pages == 4'd0) & (tokens[0] == 6'd0) & (tokens[1] == 6'd0);
 
     // idle timers and flush
     reg [15:0] idle_count [0:1];
     reg [1:0] kind_seen;
     wire [1:0] beat_seen;
 
-    assign beat_seen[0] = pop & ~beat_kv;
-    assign beat_seen[1] = pop & beat_kv;
+    // A vector that waits at its first beat, for a ring token or a page, has already been taken at the
+    // port, so it holds its kind's timer as its beats do.
+    assign beat_seen[0] = (pop | (main_valid & at_boundary)) & ~beat_kv;
+    assign beat_seen[1] = (pop | (main_valid & at_boundary)) & beat_kv;
 
     always @(posedge clk) begin
         for (k = 0; k < 2; k = k + 1) begin

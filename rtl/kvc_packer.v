@@ -1,7 +1,8 @@
-// Packer of residues and outlier entries into the filling page of each kind. Sixteen beats of residues
-// make one 256-bit row, written as row 2k at beat 15 and row 2k+1 at beat 31 (k = pos[3:0]). Each kind
-// has four page slots, the halves of its two stage pages, used in turn, and its outlier list is a ring
-// of 32 tokens that every vector advances. A page that closes is reported once to egress, key before
+// Packer of residues and outlier entries into the filling page of each kind. Each kind keeps a ring of
+// 32 tokens that every vector advances, and a page is a run of consecutive tokens of its ring. Sixteen
+// beats of residues make one 256-bit row: token r's two rows are rows 2(r div 2) and 2(r div 2) + 1 of
+// the kind's stage page r mod 2, written at beats 15 and 31, and its four outlier entries are entries
+// 4r to 4r + 3 of the kind's outlier list. A page that closes is reported once to egress, key before
 // value when both close in one cycle.
 module kvc_packer (
     input clk,
@@ -25,7 +26,6 @@ module kvc_packer (
 
     output close_valid,
     output close_kind,
-    output [1:0] close_slot,
     output [4:0] close_ring,
     output [2:0] close_head,
     output [15:0] close_pos,
@@ -79,7 +79,6 @@ module kvc_packer (
 
     // page state per kind
     reg [1:0] fill_valid;
-    reg [1:0] fill_slot [0:1];
     reg [4:0] fill_ring [0:1];
     reg [4:0] ring_next [0:1];
     reg [2:0] fill_head [0:1];
@@ -98,15 +97,14 @@ module kvc_packer (
     end
 
     always @(posedge clk) begin
-        row_wr_page <= {kv, fill_slot[kv][0]};
-        row_wr_addr <= {fill_slot[kv][1], pos[3:0], beat[4]};
+        row_wr_page <= {kv, ring_next[kv][0]};
+        row_wr_addr <= {1'b0, ring_next[kv][4:1], beat[4]};
         ol_wr_addr <= {ring_next[kv], beat[4:3]};
         ol_wr_data <= in_ol_entry;
     end
 
     // close requests, held until reported
     reg [1:0] close_pending;
-    reg [1:0] close_snap_slot [0:1];
     reg [4:0] close_snap_ring [0:1];
     reg [2:0] close_snap_head [0:1];
     reg [15:0] close_snap_pos [0:1];
@@ -116,7 +114,6 @@ module kvc_packer (
     assign close_valid = close_pending != 2'b00;
     assign close_pick = ~close_pending[0];
     assign close_kind = close_pick;
-    assign close_slot = close_snap_slot[close_pick];
     assign close_ring = close_snap_ring[close_pick];
     assign close_head = close_snap_head[close_pick];
     assign close_pos = close_snap_pos[close_pick];
@@ -139,10 +136,8 @@ module kvc_packer (
         for (k = 0; k < 2; k = k + 1) begin
             if (!rst_n) begin
                 fill_valid[k] <= 1'b0;
-                fill_slot[k] <= 2'd3;
             end else if (open_now[k]) begin
                 fill_valid[k] <= 1'b1;
-                fill_slot[k] <= fill_slot[k] + 2'd1;
             end else if (close_now[k]) begin
                 fill_valid[k] <= 1'b0;
             end
@@ -172,7 +167,6 @@ module kvc_packer (
             // The snapshot follows the page until a close is held, which keeps close_now off its
             // enables. A close at beat 31 counts the vector that ends now.
             if (~close_pending[k] | (close_pick == k[0])) begin
-                close_snap_slot[k] <= fill_slot[k];
                 close_snap_ring[k] <= fill_ring[k];
                 close_snap_head[k] <= fill_head[k];
                 close_snap_pos[k] <= fill_first[k];

@@ -16,13 +16,11 @@ module kvc_egress_tb;
 
     logic         close_valid = 1'b0;
     logic         close_kind = 1'b0;
-    logic [1:0]   close_slot = 2'd0;
     logic [4:0]   close_ring = 5'd0;
     logic [2:0]   close_head = 3'd0;
     logic [15:0]  close_pos = 16'd0;
     logic [4:0]   close_count = 5'd0;
     logic         free_valid;
-    logic         free_kind;
     logic         token_free_valid;
     logic         token_free_kind;
     logic [3:0]   sp_write = 4'd0;
@@ -70,13 +68,11 @@ module kvc_egress_tb;
         .cfg_pool_base (cfg_pool_base),
         .close_valid   (close_valid),
         .close_kind    (close_kind),
-        .close_slot    (close_slot),
         .close_ring    (close_ring),
         .close_head    (close_head),
         .close_pos     (close_pos),
         .close_count   (close_count),
         .free_valid    (free_valid),
-        .free_kind     (free_kind),
         .token_free_valid (token_free_valid),
         .token_free_kind  (token_free_kind),
         .sp_write      (sp_write),
@@ -128,7 +124,6 @@ module kvc_egress_tb;
 
     // pages in close order
     logic         page_kind [0:MAX_PAGES-1];
-    logic [1:0]   page_slot [0:MAX_PAGES-1];
     logic [4:0]   page_ring [0:MAX_PAGES-1];
     logic [2:0]   page_head [0:MAX_PAGES-1];
     logic [15:0]  page_pos [0:MAX_PAGES-1];
@@ -138,7 +133,7 @@ module kvc_egress_tb;
     logic [255:0] page_entries [0:MAX_PAGES-1][0:15];
     int           page_responses [0:MAX_PAGES-1];
     logic         page_error [0:MAX_PAGES-1];
-    logic         page_written [0:MAX_PAGES-1];
+    int           page_first_entry [0:MAX_PAGES-1];
     logic         page_framed [0:MAX_PAGES-1];
 
     int cycle = 0;
@@ -159,11 +154,10 @@ module kvc_egress_tb;
     int most_waiting = 0;
     logic fast = 1'b0;
 
-    int in_use [0:1];
+    int in_use = 0;
+    int freed = 0;
     int tokens_used [0:1];
-    logic [1:0] next_slot [0:1];
     logic [4:0] next_ring [0:1];
-    int free_queue [0:1][$];
     logic [4:0] token_queue [0:1][$];
     int response_due [$];
     int response_burst [$];
@@ -207,7 +201,8 @@ module kvc_egress_tb;
     logic         random_closes = 1'b0;
     logic         write_phase = 1'b0;
     int           queue_left = 0;
-    int           queue_counts [0:7] = '{16, 1, 7, 16, 8, 14, 1, 1};
+    logic         queue_kinds [0:7] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
+    int           queue_counts [0:7] = '{16, 16, 1, 7, 16, 4, 1, 3};
 
     task automatic fail(input string what);
         errors++;
@@ -219,14 +214,12 @@ module kvc_egress_tb;
         return ($urandom_range(99, 0) < percent) ? 1 : 0;
     endfunction
 
-    // close a page of a kind into its next slot and ring place; count 0 picks one at random
+    // close a page of a kind at its next ring place; count 0 picks one at random
     task automatic close_page(input logic kind, input int count);
         int p;
         int first;
-        logic [1:0] slot;
         logic [4:0] ring;
         p = closed;
-        slot = next_slot[kind];
         ring = next_ring[kind];
         if (count == 0) begin
             case ($urandom_range(3, 0))
@@ -237,26 +230,26 @@ module kvc_egress_tb;
         end
         if (count > 32 - tokens_used[kind])
             count = 32 - tokens_used[kind];
-        next_slot[kind] = slot + 2'd1;
         next_ring[kind] = ring + 5'(count);
         if (int'(ring) + count > 32)
             wrapped_pages++;
         first = $urandom_range(16 - count, 0);
         page_kind[p] = kind;
-        page_slot[p] = slot;
         page_ring[p] = ring;
         page_head[p] = 3'($urandom_range(7, 0));
         page_pos[p] = {6'($urandom_range(63, 0)), 6'($urandom_range(63, 0)), 4'(first)};
         page_count[p] = 5'(count);
         page_responses[p] = 0;
         page_error[p] = 1'b0;
-        page_written[p] = 1'b0;
+        page_first_entry[p] = -1;
         page_framed[p] = 1'b0;
         for (int r = 0; r < 2 * count; r++) begin
             logic [255:0] row;
+            logic [4:0] token;
+            token = ring + 5'(r / 2);
             for (int w = 0; w < 8; w++)
                 row[32*w +: 32] = $urandom;
-            stage[{kind, slot[0]}][{slot[1], 5'(2 * first + r)}] = row;
+            stage[{kind, token[0]}][{1'b0, token[4:1], 1'(r)}] = row;
             page_rows[p][r] = row;
         end
         for (int t = 0; t < count; t++) begin
@@ -270,13 +263,11 @@ module kvc_egress_tb;
             page_entries[p][t] = beat;
             token_queue[kind].push_back(5'(ring + 5'(t)));
         end
-        free_queue[kind].push_back(p);
-        in_use[kind]++;
+        in_use++;
         tokens_used[kind] += count;
         tokens_closed[kind] += count;
         close_valid <= 1'b1;
         close_kind <= kind;
-        close_slot <= slot;
         close_ring <= ring;
         close_head <= page_head[p];
         close_pos <= page_pos[p];
@@ -284,10 +275,14 @@ module kvc_egress_tb;
         closed++;
     endtask
 
-    // overwrite a freed slot or ring token, so a read after the free shows up as a data error
+    // overwrite the rows of a freed page or the entries of a freed ring token, so a read after the free
+    // shows up as a data error
     task automatic scramble(input int p);
-        for (int r = 0; r < 32; r++)
-            stage[{page_kind[p], page_slot[p][0]}][{page_slot[p][1], 5'(r)}] = {8{32'hDEAD0000 | 32'(r)}};
+        for (int r = 0; r < 2 * page_count[p]; r++) begin
+            logic [4:0] token;
+            token = page_ring[p] + 5'(r / 2);
+            stage[{page_kind[p], token[0]}][{1'b0, token[4:1], 1'(r)}] = {8{32'hDEAD0000 | 32'(r)}};
+        end
     endtask
 
     task automatic scramble_token(input logic kind, input logic [4:0] token);
@@ -312,9 +307,7 @@ module kvc_egress_tb;
             pages_total = MAX_PAGES;
         fast_from = pages_total * 2 / 3;
         for (int k = 0; k < 2; k++) begin
-            in_use[k] = 0;
             tokens_used[k] = 0;
-            next_slot[k] = 2'd0;
             next_ring[k] = 5'd0;
             token_frees[k] = 0;
             tokens_closed[k] = 0;
@@ -362,11 +355,16 @@ module kvc_egress_tb;
             if ($countones(sp_ce) > 1)
                 fail("two stage pages read at once");
 
-            // residue reads: the page's slot, rows {slot[1], first, half} upwards, never a macro being written
+            // residue reads: token r of the page's ring run in stage page {kind, r[0]}, rows {0, r[4:1], half},
+            // never a macro being written
             if ((sp_ce & sp_write) != 4'd0)
                 fail($sformatf("stage page read while the packer writes it (ce %b, write %b)", sp_ce, sp_write));
-            if (read_page < closed && sp_write[{page_kind[read_page], page_slot[read_page][0]}] && rows_read > 0)
-                write_blocks++;
+            if (read_page < closed && rows_read > 0) begin
+                logic [4:0] token;
+                token = page_ring[read_page] + 5'(rows_read / 2);
+                if (sp_write[{page_kind[read_page], token[0]}])
+                    write_blocks++;
+            end
             if (sp_write != 4'd0)
                 last_write_cycle = cycle;
             if (sp_ce != 4'd0) begin
@@ -375,8 +373,10 @@ module kvc_egress_tb;
                 end else begin
                     logic [1:0] macro;
                     logic [5:0] row;
-                    macro = {page_kind[read_page], page_slot[read_page][0]};
-                    row = {page_slot[read_page][1], 5'(2 * page_pos[read_page][3:0] + rows_read)};
+                    logic [4:0] token;
+                    token = page_ring[read_page] + 5'(rows_read / 2);
+                    macro = {page_kind[read_page], token[0]};
+                    row = {1'b0, token[4:1], 1'(rows_read)};
                     if (sp_ce !== 4'd1 << macro || sp_addr !== row)
                         fail($sformatf("page %0d read %0d: ce %b row %0d, expected ce %b row %0d", read_page, rows_read,
                                        sp_ce, sp_addr, 4'd1 << macro, row));
@@ -497,8 +497,6 @@ module kvc_egress_tb;
                         response_due.push_back(cycle + 1 + delay);
                         response_burst.push_back(written_bursts);
                         response_code.push_back(code);
-                        if (written_bursts % 2 == 1)
-                            page_written[p] = 1'b1;
                         written_bursts++;
                         written_beats = 0;
                     end
@@ -546,19 +544,24 @@ module kvc_egress_tb;
             if (st_axi_error)
                 error_pulses++;
 
-            // free after the page's last beat
+            // one free a page, in close order, as its outlier burst starts: after its last residue read and
+            // at the latest in the cycle after its first outlier read
             if (free_valid) begin
-                int p;
-                if (free_queue[free_kind].size() == 0) begin
+                if (freed >= closed) begin
                     fail("free without a page");
                 end else begin
-                    p = free_queue[free_kind].pop_front();
-                    if (!page_written[p])
-                        fail($sformatf("page %0d freed before its last beat", p));
-                    scramble(p);
-                    in_use[free_kind]--;
+                    if (read_page <= freed)
+                        fail($sformatf("page %0d freed before its residue reads ended", freed));
+                    if (page_first_entry[freed] >= 0 && cycle - page_first_entry[freed] > 1)
+                        fail($sformatf("page %0d freed %0d cycles after its first outlier read", freed,
+                                       cycle - page_first_entry[freed]));
+                    scramble(freed);
+                    freed++;
+                    in_use--;
                 end
             end
+            if (freed < closed && page_first_entry[freed] >= 0 && cycle - page_first_entry[freed] == 2)
+                fail($sformatf("page %0d not freed in the cycle after its first outlier read", freed));
 
             // a token is freed in the cycle after the read of its fourth entry was taken
             if (token_free_due && !(token_free_valid === 1'b1 && token_free_kind === token_free_due_kind))
@@ -586,6 +589,8 @@ module kvc_egress_tb;
                         fail("outlier read without a closed page");
                     end else begin
                         expected = {page_ring[entry_page], 2'b00} + 7'(entries_read);
+                        if (entries_read == 0)
+                            page_first_entry[entry_page] = cycle;
                         if (page_kind[entry_page] !== 1'(k) || address !== expected)
                             fail($sformatf("page %0d entry %0d read from list %0d at %0d, expected list %0d at %0d", entry_page,
                                            entries_read, k, address, page_kind[entry_page], expected));
@@ -648,21 +653,21 @@ module kvc_egress_tb;
             for (int m = 0; m < 4; m++)
                 sp_write[m] <= write_phase && chance(20);
 
-            // closes, at most four pages and 32 ring tokens of a kind in use
+            // closes, at most eight pages in the queue and 32 ring tokens of a kind in use
             close_valid <= 1'b0;
             fast = closed >= fast_from;
             write_phase = random_closes && closed >= pages_total / 3 && !fast;
             if (hold_bus && closed - completed > most_queued)
                 most_queued = closed - completed;
             if (queue_left > 0) begin
-                close_page(1'(queue_left % 2), queue_counts[8 - queue_left]);
+                close_page(queue_kinds[8 - queue_left], queue_counts[8 - queue_left]);
                 queue_left--;
-            end else if (random_closes && closed < pages_total && chance(fast ? 30 : 15)) begin
+            end else if (random_closes && closed < pages_total && in_use < 8 && chance(fast ? 30 : 15)) begin
                 logic kind;
                 kind = 1'($urandom_range(1, 0));
-                if (in_use[kind] >= 4 || tokens_used[kind] >= 32)
+                if (tokens_used[kind] >= 32)
                     kind = ~kind;
-                if (in_use[kind] < 4 && tokens_used[kind] < 32)
+                if (tokens_used[kind] < 32)
                     close_page(kind, 0);
             end
         end
@@ -671,7 +676,7 @@ module kvc_egress_tb;
     initial begin
         wait (rst_n);
 
-        // eight pages back to back, four of each kind and 32 tokens a kind, while paging and the bus stall
+        // eight pages back to back, six keys and two values with 32 tokens a kind, while paging and the bus stall
         repeat (3) @(posedge clk);
         hold_bus = 1'b1;
         queue_left = 8;
@@ -696,8 +701,8 @@ module kvc_egress_tb;
             fail("not idle at the end");
         if (error_pulses != error_responses)
             fail($sformatf("%0d error pulses for %0d error responses", error_pulses, error_responses));
-        if (in_use[0] != 0 || in_use[1] != 0)
-            fail("stage pages not freed");
+        if (in_use != 0 || freed != pages_total)
+            fail($sformatf("%0d of %0d pages freed", freed, pages_total));
         for (int k = 0; k < 2; k++)
             if (tokens_used[k] != 0 || token_frees[k] != tokens_closed[k])
                 fail($sformatf("kind %0d: %0d token frees for %0d tokens", k, token_frees[k], tokens_closed[k]));

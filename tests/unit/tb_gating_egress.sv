@@ -14,13 +14,11 @@ module tb_gating_egress;
 
     logic         close_valid = 1'b0;
     logic         close_kind = 1'b0;
-    logic [1:0]   close_slot = 2'd0;
     logic [4:0]   close_ring = 5'd0;
     logic [2:0]   close_head = 3'd0;
     logic [15:0]  close_pos = 16'd0;
     logic [4:0]   close_count = 5'd1;
     logic         free_valid;
-    logic         free_kind;
     logic         token_free_valid;
     logic         token_free_kind;
     logic [3:0]   sp_ce;
@@ -64,13 +62,11 @@ module tb_gating_egress;
         .cfg_pool_base (cfg_pool_base),
         .close_valid   (close_valid),
         .close_kind    (close_kind),
-        .close_slot    (close_slot),
         .close_ring    (close_ring),
         .close_head    (close_head),
         .close_pos     (close_pos),
         .close_count   (close_count),
         .free_valid    (free_valid),
-        .free_kind     (free_kind),
         .token_free_valid (token_free_valid),
         .token_free_kind  (token_free_kind),
         .sp_write      (4'd0),
@@ -156,9 +152,8 @@ module tb_gating_egress;
     int completed = 0;
     int wlasts = 0;
     int responses = 0;
-    int in_use [2] = '{0, 0};
+    int in_use = 0;
     int tokens_used [2] = '{0, 0};
-    bit [1:0] next_slot [2] = '{2'd0, 2'd0};
     bit [4:0] next_ring [2] = '{5'd0, 5'd0};
     int frame_due [$];
     bit ol_due [2] = '{1'b0, 1'b0};
@@ -239,8 +234,11 @@ module tb_gating_egress;
                     fail($sformatf("completion of page %0d with an error", completed));
                 completed++;
             end
-            if (free_valid)
-                in_use[free_kind]--;
+            if (free_valid) begin
+                if (in_use == 0)
+                    fail("free with no page in the queue");
+                in_use--;
+            end
             if (token_free_valid)
                 tokens_used[token_free_kind]--;
             for (int k = 0; k < 2; k++)
@@ -266,8 +264,8 @@ module tb_gating_egress;
         end
     endtask
 
-    // paging, the outlier lists and the bus answer at random; closes keep at most four pages and 32 ring
-    // tokens of a kind
+    // paging, the outlier lists and the bus answer at random; closes keep at most eight pages in the queue
+    // and 32 ring tokens of a kind
     bit closing = 1'b0;
     int close_percent = 20;
 
@@ -281,14 +279,14 @@ module tb_gating_egress;
         pg_rsp_valid <= 1'b0;
         pg_rsp_page <= 10'($urandom);
         if (rst_n && !scan_en) begin
-            if (closing && closed < MAX_PAGES && $urandom_range(99, 0) < close_percent) begin
+            if (closing && closed < MAX_PAGES && in_use < 8 && $urandom_range(99, 0) < close_percent) begin
                 logic kind;
                 int first;
                 int count;
                 kind = 1'($urandom_range(1, 0));
-                if (in_use[kind] >= 4 || tokens_used[kind] >= 32)
+                if (tokens_used[kind] >= 32)
                     kind = ~kind;
-                if (in_use[kind] < 4 && tokens_used[kind] < 32) begin
+                if (tokens_used[kind] < 32) begin
                     first = $urandom_range(15, 0);
                     count = $urandom_range(16 - first, 1);
                     if (count > 32 - tokens_used[kind])
@@ -299,14 +297,12 @@ module tb_gating_egress;
                     page_count[closed] = 5'(count);
                     close_valid <= 1'b1;
                     close_kind <= kind;
-                    close_slot <= next_slot[kind];
                     close_ring <= next_ring[kind];
                     close_head <= page_head[closed];
                     close_pos <= page_pos[closed];
                     close_count <= 5'(count);
-                    next_slot[kind] = next_slot[kind] + 2'd1;
                     next_ring[kind] = next_ring[kind] + 5'(count);
-                    in_use[kind]++;
+                    in_use++;
                     tokens_used[kind] += count;
                     closed++;
                 end
@@ -341,6 +337,8 @@ module tb_gating_egress;
         while (completed != closed || !idle)
             @(negedge clk);
         repeat (4) @(negedge clk);
+        if (in_use != 0)
+            fail($sformatf("%0d pages not freed after the drain", in_use));
     endtask
 
     task automatic forget();
@@ -351,9 +349,8 @@ module tb_gating_egress;
         closed = 0;
         wlasts = 0;
         responses = 0;
-        in_use = '{0, 0};
+        in_use = 0;
         tokens_used = '{0, 0};
-        next_slot = '{2'd0, 2'd0};
         next_ring = '{5'd0, 5'd0};
     endtask
 

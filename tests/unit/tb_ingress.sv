@@ -19,7 +19,6 @@ module tb_ingress;
     reg cfg_flush = 1'b0;
     reg [15:0] cfg_idle_cycles = 16'd0;
     reg free_valid = 1'b0;
-    reg free_kind = 1'b0;
     reg token_free_valid = 1'b0;
     reg token_free_kind = 1'b0;
 
@@ -44,7 +43,6 @@ module tb_ingress;
         .cfg_flush(cfg_flush),
         .cfg_idle_cycles(cfg_idle_cycles),
         .free_valid(free_valid),
-        .free_kind(free_kind),
         .token_free_valid(token_free_valid),
         .token_free_kind(token_free_kind),
         .out_valid(out_valid),
@@ -77,17 +75,17 @@ module tb_ingress;
 
     beat_t accepted [$];
 
-    // open page of each kind, page slots and ring tokens in use, as the interface's page rules give them
+    // open page of each kind, pages of both kinds and ring tokens of each in use, as the interface's page
+    // rules give them
     bit model_open [0:1];
     bit [2:0] model_head [0:1];
     bit [15:0] model_next [0:1];
     int model_tokens [0:1];
-    int in_use [0:1];
-    int closed [0:1];
+    int in_use = 0;
+    int closed = 0;
     int tokens [0:1];
-    int page_tokens [0:1][$];
     int tokens_closed [0:1];
-    int most_pages [0:1];
+    int most_pages = 0;
     int most_tokens [0:1];
     int vectors_out [0:1];
     bit in_vector = 1'b0;
@@ -107,8 +105,7 @@ module tb_ingress;
 
     function void close_page(input bit kind);
         model_open[kind] = 1'b0;
-        closed[kind]++;
-        page_tokens[kind].push_back(model_tokens[kind]);
+        closed++;
         tokens_closed[kind] += model_tokens[kind];
     endfunction
 
@@ -160,9 +157,9 @@ module tb_ingress;
             if (opens_page) begin
                 if (model_open[want.kind])
                     close_page(want.kind);
-                if (in_use[want.kind] >= 4)
-                    fail($sformatf("kind %0d opens a fifth page", want.kind));
-                in_use[want.kind]++;
+                if (in_use >= 8)
+                    fail($sformatf("kind %0d opens a ninth page", want.kind));
+                in_use++;
                 model_tokens[want.kind] = 0;
                 opens++;
             end else begin
@@ -173,8 +170,8 @@ module tb_ingress;
             tokens[want.kind]++;
             model_tokens[want.kind]++;
             vectors_out[want.kind]++;
-            if (in_use[want.kind] > most_pages[want.kind])
-                most_pages[want.kind] = in_use[want.kind];
+            if (in_use > most_pages)
+                most_pages = in_use;
             if (tokens[want.kind] > most_tokens[want.kind])
                 most_tokens[want.kind] = tokens[want.kind];
             model_open[want.kind] = 1'b1;
@@ -190,18 +187,24 @@ module tb_ingress;
         in_vector = want.beat != 5'd31;
     endfunction
 
-    // A vector that waits at beat 0 for ten cycles must have its kind at one of the limits.
+    // A vector that waits at beat 0 for ten cycles must have its kind at one of the limits. A free reaches
+    // the vector two cycles after the stand-in counts it, so the check waits for two cycles without a free
+    // that could apply.
+    int last_page_free = -10;
+    int last_token_free [0:1] = '{-10, -10};
+
     function void check_wait;
         beat_t next;
         bit opens_page;
         next = accepted[0];
         opens_page = !(model_open[next.kind] && model_head[next.kind] == next.head && model_next[next.kind] == next.pos);
-        if (tokens[next.kind] < 32 && !(opens_page && in_use[next.kind] >= 4))
-            fail($sformatf("vector of kind %0d waits with %0d pages and %0d tokens in use", next.kind, in_use[next.kind],
+        if (tokens[next.kind] < 32 && !(opens_page && in_use >= 8))
+            fail($sformatf("vector of kind %0d waits with %0d pages and %0d tokens in use", next.kind, in_use,
                 tokens[next.kind]));
     endfunction
 
     int wait_cycles_seen = 0;
+    bit wait_checked = 1'b0;
 
     // slots are registered, so each is looked at once, in the low half of its cycle
     always @(negedge clk) begin
@@ -215,23 +218,25 @@ module tb_ingress;
             wait_cycles_seen++;
         else
             wait_cycles_seen = 0;
-        if (wait_cycles_seen == 10)
+        if (wait_cycles_seen >= 10 && !wait_checked && cycle - last_page_free > 1 &&
+                cycle - last_token_free[accepted[0].kind] > 1) begin
             check_wait();
+            wait_checked = 1'b1;
+        end
+        if (wait_cycles_seen == 0)
+            wait_checked = 1'b0;
         if (rst_n && st_framing)
             framing_seen++;
     end
 
-    // Egress stand-in: the tokens of a closed page are freed one a cycle after a random wait, and the
-    // page once all its tokens are. With hold_frees set, frees come only as requested.
+    // Egress stand-in: closed pages are freed in close order and the tokens of closed pages one a cycle,
+    // each after a random wait. Ingress counts pages and tokens apart, so the two kinds of free come in
+    // either order. With hold_frees set, frees come only as requested.
     int free_percent = 20;
     int token_percent = 60;
     bit hold_frees = 1'b0;
-    int free_requests [0:1] = '{0, 0};
+    int free_requests = 0;
     int token_requests [0:1] = '{0, 0};
-
-    function bit page_freeable(input bit kind);
-        return page_tokens[kind].size() > 0 && page_tokens[kind][0] == 0;
-    endfunction
 
     initial begin
         bit kind;
@@ -246,14 +251,9 @@ module tb_ingress;
                 kind = ~kind;
             if (rst_n && tokens_closed[kind] > 0 &&
                 (hold_frees ? token_requests[kind] > 0 : $urandom_range(0, 99) < token_percent)) begin
-                for (int i = 0; i < page_tokens[kind].size(); i++) begin
-                    if (page_tokens[kind][i] > 0) begin
-                        page_tokens[kind][i]--;
-                        break;
-                    end
-                end
                 token_free_valid = 1'b1;
                 token_free_kind = kind;
+                last_token_free[kind] = cycle;
                 tokens_closed[kind]--;
                 tokens[kind]--;
                 if (hold_frees)
@@ -261,18 +261,14 @@ module tb_ingress;
             end
 
             // page frees
-            kind = 1'($urandom);
-            if (hold_frees ? free_requests[kind] == 0 : !page_freeable(kind))
-                kind = ~kind;
-            if (rst_n && page_freeable(kind) &&
-                (hold_frees ? free_requests[kind] > 0 : $urandom_range(0, 99) < free_percent)) begin
-                void'(page_tokens[kind].pop_front());
+            if (rst_n && closed > 0 &&
+                (hold_frees ? free_requests > 0 : $urandom_range(0, 99) < free_percent)) begin
+                closed--;
                 free_valid = 1'b1;
-                free_kind = kind;
-                closed[kind]--;
-                in_use[kind]--;
+                in_use--;
+                last_page_free = cycle;
                 if (hold_frees)
-                    free_requests[kind]--;
+                    free_requests--;
             end
         end
     end
@@ -318,11 +314,11 @@ module tb_ingress;
         hold_frees = 1'b0;
         free_percent = 100;
         token_percent = 100;
-        while (in_use[0] != 0 || in_use[1] != 0 || tokens[0] != 0 || tokens[1] != 0)
+        while (in_use != 0 || tokens[0] != 0 || tokens[1] != 0)
             @(negedge clk);
         free_percent = 20;
         token_percent = 60;
-        free_requests = '{0, 0};
+        free_requests = 0;
         token_requests = '{0, 0};
     endtask
 
@@ -338,8 +334,10 @@ module tb_ingress;
         end
     endtask
 
-    // A vector of a kind at its limit is sent while frees are held. It must not come out on frees of the
-    // other kind or of the other sort, and must come out within a few cycles of the free that applies.
+    // A vector of a kind at a limit is sent while frees are held. It must not come out on frees that do not
+    // apply, and must come out within a few cycles of the one that does. A page free has no kind, so a vector
+    // that waits for a page sees token frees of both kinds, and one that waits for a token sees a page free
+    // and a token free of the other kind.
     task automatic expect_wait(input bit kind, input bit [2:0] head, input bit [15:0] pos, input string what,
                                input bit page_free);
         int out_before;
@@ -352,19 +350,20 @@ module tb_ingress;
                 if (vectors_out[kind] != out_before)
                     fail($sformatf("%0s of kind %0d came out without a free", what, kind));
 
-                // frees of the other kind, and a token free where a page free is needed
-                free_requests[~kind] = 1;
+                // frees that do not apply
                 token_requests[~kind] = 1;
                 if (page_free)
                     token_requests[kind] = 1;
+                else
+                    free_requests = 1;
                 wait_cycles(40);
                 if (vectors_out[kind] != out_before)
                     fail($sformatf("%0s of kind %0d came out after a free that does not apply", what, kind));
-                if (free_requests[~kind] != 0 || token_requests[0] != 0 || token_requests[1] != 0)
+                if (free_requests != 0 || token_requests[0] != 0 || token_requests[1] != 0)
                     fail("held frees were not made");
 
                 if (page_free)
-                    free_requests[kind] = 1;
+                    free_requests = 1;
                 else
                     token_requests[kind] = 1;
                 released = 0;
@@ -373,7 +372,7 @@ module tb_ingress;
                     released++;
                 end
                 if (vectors_out[kind] == out_before)
-                    fail($sformatf("%0s of kind %0d still waits after the free of its kind", what, kind));
+                    fail($sformatf("%0s of kind %0d still waits after the free it needs", what, kind));
             end
         join
     endtask
@@ -414,7 +413,7 @@ module tb_ingress;
         send_vector(1'b1, 3'd0, 16'd48, 0);
 
         // decode order, a page a vector, with egress slow enough that opens wait for a free page
-        free_percent = 2;
+        free_percent = 1;
         decode_stalls = stall_cycles;
         for (int p = 300; p < 302; p++) begin
             for (int h = 0; h < 8; h++) begin
@@ -425,19 +424,25 @@ module tb_ingress;
         free_percent = 20;
         decode_stalls = stall_cycles - decode_stalls;
 
-        // page limit: four one-token key pages in use, so a fifth waits for a key page free
+        // page limit: eight one-token pages in use, three values and five keys, so a ninth page of either kind
+        // waits for a page free, while a vector that extends its page does not
         empty_pages();
         hold_frees = 1'b1;
-        send_vector(1'b1, 3'd0, 16'd900, 0);
-        send_vector(1'b1, 3'd1, 16'd900, 0);
+        for (int h = 0; h < 3; h++)
+            send_vector(1'b1, 3'(h), 16'd900, 0);
         fork
-            for (int h = 0; h < 4; h++)
+            for (int h = 0; h < 5; h++)
                 send_vector(1'b0, 3'(h), 16'd900, 0);
-            expect_out(1'b0, 4, 400);
+            expect_out(1'b0, 5, 400);
         join
-        if (in_use[0] != 4)
-            fail($sformatf("%0d key pages in use, expected 4", in_use[0]));
-        expect_wait(1'b0, 3'd4, 16'd900, "a fifth page", 1'b1);
+        if (in_use != 8)
+            fail($sformatf("%0d pages in use, expected 8", in_use));
+        expect_wait(1'b0, 3'd5, 16'd900, "a ninth page", 1'b1);
+        expect_wait(1'b1, 3'd3, 16'd900, "a ninth page", 1'b1);
+        fork
+            send_vector(1'b1, 3'd3, 16'd901, 0);
+            expect_out(1'b1, 1, 100);
+        join
 
         // ring limit: two 16-token value pages hold 32 tokens, so a third vector waits for a value token free
         empty_pages();
@@ -449,8 +454,8 @@ module tb_ingress;
                 send_vector(1'b1, 3'd6, 16'(p), 0);
             expect_out(1'b1, 32, 2000);
         join
-        if (tokens[1] != 32 || in_use[1] != 2)
-            fail($sformatf("%0d value tokens in %0d pages, expected 32 in 2", tokens[1], in_use[1]));
+        if (tokens[1] != 32 || in_use != 4)
+            fail($sformatf("%0d value tokens and %0d pages in use, expected 32 and 4", tokens[1], in_use));
         expect_wait(1'b1, 3'd6, 16'd1632, "a 33rd token", 1'b0);
         send_vector(1'b0, 3'd2, 16'd920, 0);
         expect_wait(1'b1, 3'd6, 16'd1633, "a 33rd token that extends its page", 1'b0);
@@ -503,12 +508,12 @@ module tb_ingress;
         wait_cycles(600);
         if (accepted.size() != 0)
             fail($sformatf("%0d accepted beats never came out", accepted.size()));
-        if (!pages_empty || in_use[0] != 0 || in_use[1] != 0)
-            fail($sformatf("stage pages in use at the end: key %0d, value %0d", in_use[0], in_use[1]));
+        if (!pages_empty || in_use != 0)
+            fail($sformatf("%0d pages in use at the end", in_use));
         if (tokens[0] != 0 || tokens[1] != 0)
             fail($sformatf("ring tokens in use at the end: key %0d, value %0d", tokens[0], tokens[1]));
-        if (most_pages[0] != 4 || most_tokens[1] != 32)
-            fail($sformatf("at most %0d key pages and %0d value tokens in use, expected 4 and 32", most_pages[0],
+        if (most_pages != 8 || most_tokens[1] != 32)
+            fail($sformatf("at most %0d pages and %0d value tokens in use, expected 8 and 32", most_pages,
                 most_tokens[1]));
         if (framing_seen != framing_expected)
             fail($sformatf("%0d framing pulses, expected %0d", framing_seen, framing_expected));

@@ -19,7 +19,6 @@ module tb_ingress_idle;
     reg cfg_flush = 1'b0;
     reg [15:0] cfg_idle_cycles = 16'd0;
     reg free_valid = 1'b0;
-    reg free_kind = 1'b0;
     reg token_free_valid = 1'b0;
     reg token_free_kind = 1'b0;
 
@@ -44,7 +43,6 @@ module tb_ingress_idle;
         .cfg_flush(cfg_flush),
         .cfg_idle_cycles(cfg_idle_cycles),
         .free_valid(free_valid),
-        .free_kind(free_kind),
         .token_free_valid(token_free_valid),
         .token_free_kind(token_free_kind),
         .out_valid(out_valid),
@@ -126,7 +124,6 @@ module tb_ingress_idle;
             token_free_valid = 1'b0;
             if (freed < opens_seen) begin
                 free_valid = 1'b1;
-                free_kind = KIND;
                 freed++;
             end
             if (tokens_freed < tokens_seen) begin

@@ -20,7 +20,6 @@ module tb_ingress_packer;
     reg cfg_flush = 1'b0;
     reg [15:0] cfg_idle_cycles = 16'd0;
     reg free_valid = 1'b0;
-    reg free_kind = 1'b0;
     reg token_free_valid = 1'b0;
     reg token_free_kind = 1'b0;
 
@@ -45,7 +44,6 @@ module tb_ingress_packer;
         .cfg_flush(cfg_flush),
         .cfg_idle_cycles(cfg_idle_cycles),
         .free_valid(free_valid),
-        .free_kind(free_kind),
         .token_free_valid(token_free_valid),
         .token_free_kind(token_free_kind),
         .out_valid(ingress_valid),
@@ -99,7 +97,6 @@ module tb_ingress_packer;
     wire [63:0] ol_wr_data;
     wire close_valid;
     wire close_kind;
-    wire [1:0] close_slot;
     wire [4:0] close_ring;
     wire [2:0] close_head;
     wire [15:0] close_pos;
@@ -124,7 +121,6 @@ module tb_ingress_packer;
         .ol_wr_data(ol_wr_data),
         .close_valid(close_valid),
         .close_kind(close_kind),
-        .close_slot(close_slot),
         .close_ring(close_ring),
         .close_head(close_head),
         .close_pos(close_pos),
@@ -187,18 +183,16 @@ module tb_ingress_packer;
     int framing_pulses = 0;
     int collisions = 0;
     int stalls = 0;
-    bit [31:0] expected_closes [$];
-    bit [31:0] seen_closes [$];
+    bit [29:0] expected_closes [$];
+    bit [29:0] seen_closes [$];
     bit model_open [0:1];
     bit [2:0] model_head [0:1];
     bit [15:0] model_first [0:1];
     bit [15:0] model_next [0:1];
     int model_count [0:1];
-    bit [1:0] model_slot [0:1];
     bit [4:0] model_ring [0:1];
-    bit [1:0] next_slot [0:1];
     bit [4:0] next_ring [0:1];
-    bit [1:0] drain_slot [0:1];
+    bit [4:0] drain_ring [0:1];
     int wrapped_pages = 0;
 
     function int key_of(input bit kind, input bit [2:0] head, input bit [15:0] pos);
@@ -206,8 +200,7 @@ module tb_ingress_packer;
     endfunction
 
     function void model_emit(input bit kind);
-        expected_closes.push_back({kind, model_head[kind], model_first[kind], model_count[kind][4:0], model_slot[kind],
-                                   model_ring[kind]});
+        expected_closes.push_back({kind, model_head[kind], model_first[kind], model_count[kind][4:0], model_ring[kind]});
         if (int'(model_ring[kind]) + model_count[kind] > 32)
             wrapped_pages++;
         model_open[kind] = 1'b0;
@@ -223,9 +216,7 @@ module tb_ingress_packer;
             model_head[kind] = head;
             model_first[kind] = pos;
             model_count[kind] = 1;
-            model_slot[kind] = next_slot[kind];
             model_ring[kind] = next_ring[kind];
-            next_slot[kind] = next_slot[kind] + 2'd1;
         end
         next_ring[kind] = next_ring[kind] + 5'd1;
         model_next[kind] = pos + 16'd1;
@@ -266,9 +257,8 @@ module tb_ingress_packer;
         model_vector(kind, head, pos);
     endtask
 
-    // Row and outlier writes, expected from the packer's input: each open takes the kind's next slot, and
-    // each vector the next ring token.
-    bit [1:0] write_slot [0:1] = '{2'd3, 2'd3};
+    // Row and outlier writes, expected from the packer's input: each vector takes its kind's next ring token
+    // r, whose rows go to stage page {kind, r[0]} at rows {0, r[4:1], half}.
     bit [4:0] write_token [0:1] = '{5'd31, 5'd31};
     bit [7:0] row_writes [0:1][$];
     bit [6:0] entry_writes [0:1][$];
@@ -279,17 +269,12 @@ module tb_ingress_packer;
         if (rst_n && delay_valid[DELAY-1] && !delay_tag[DELAY-1][0]) begin
             bit kind;
             bit [4:0] beat;
-            bit [3:0] k;
             kind = delay_tag[DELAY-1][1];
             beat = delay_tag[DELAY-1][25:21];
-            k = delay_tag[DELAY-1][8:5];
-            if (beat == 5'd0) begin
-                if (delay_tag[DELAY-1][26])
-                    write_slot[kind] = write_slot[kind] + 2'd1;
+            if (beat == 5'd0)
                 write_token[kind] = write_token[kind] + 5'd1;
-            end
             if (beat[3:0] == 4'd15)
-                row_writes[kind].push_back({kind, write_slot[kind][0], write_slot[kind][1], k, beat[4]});
+                row_writes[kind].push_back({kind, write_token[kind][0], 1'b0, write_token[kind][4:1], beat[4]});
             if (delay_ol[DELAY-1])
                 entry_writes[kind].push_back({write_token[kind], beat[4:3]});
         end
@@ -327,7 +312,7 @@ module tb_ingress_packer;
     // egress model: drains pages in close order after a random delay, then frees them
     always @(posedge clk) begin
         if (close_valid)
-            seen_closes.push_back({close_kind, close_head, close_pos, close_count, close_slot, close_ring});
+            seen_closes.push_back({close_kind, close_head, close_pos, close_count, close_ring});
         if (st_framing)
             framing_pulses = framing_pulses + 1;
         if ((ol_wr_en & ol_rd_req) != 2'd0)
@@ -336,37 +321,39 @@ module tb_ingress_packer;
             stalls = stalls + 1;
     end
 
-    bit [31:0] drain_queue [$];
+    bit [29:0] drain_queue [$];
 
     always @(posedge clk) begin
         if (close_valid)
-            drain_queue.push_back({close_slot, close_ring, close_kind, close_head, close_pos, close_count});
+            drain_queue.push_back({close_ring, close_kind, close_head, close_pos, close_count});
     end
 
-    task automatic drain_page(input bit [31:0] page);
-        bit [1:0] slot;
+    // Residues are read first, through the kind's ring from the page's first token, then the page is freed
+    // as its outlier burst would start, and each token is freed after its fourth outlier entry.
+    task automatic drain_page(input bit [29:0] page);
         bit [4:0] ring;
+        bit [4:0] token;
         bit [1:0] macro;
         bit kind;
         bit [2:0] head;
         bit [15:0] first;
         int count;
         bit [15:0] pos;
-        bit [3:0] k;
         int key;
-        bit [511:0] token;
         bit [63:0] entry;
-        {slot, ring, kind, head, first} = page[31:5];
+        {ring, kind, head, first} = page[29:5];
         count = page[4:0];
-        macro = {kind, slot[0]};
-        if (slot != drain_slot[kind]) begin
-            $error("kind %0d used slot %0d, expected %0d", kind, slot, drain_slot[kind]);
+        if (ring != drain_ring[kind]) begin
+            $error("kind %0d page at ring place %0d, expected %0d", kind, ring, drain_ring[kind]);
             errors++;
         end
-        drain_slot[kind] = slot + 2'd1;
+        drain_ring[kind] = ring + 5'(count);
+
+        // residues
         for (int t = 0; t < count; t++) begin
             pos = first + 16'(t);
-            k = pos[3:0];
+            token = ring + 5'(t);
+            macro = {kind, token[0]};
             key = key_of(kind, head, pos);
             if (!sent.exists(key)) begin
                 $error("page holds kind %0d head %0d pos %0d, which was never sent", kind, head, pos);
@@ -379,14 +366,24 @@ module tb_ingress_packer;
                 while (row_wr_en && row_wr_page == macro)
                     @(negedge clk);
                 sp_ce[macro] = 1'b1;
-                sp_addr = {slot[1], k, half[0]};
+                sp_addr = {1'b0, token[4:1], half[0]};
                 @(negedge clk);
                 sp_ce = 4'd0;
                 if (sp_rdata[macro] !== sent[key][256 * half +: 256]) begin
-                    $error("row %0d of kind %0d head %0d pos %0d differs", 2 * k + half, kind, head, pos);
+                    $error("stage page %0d row %0d of kind %0d head %0d pos %0d differs", macro, sp_addr, kind, head,
+                           pos);
                     errors++;
                 end
             end
+        end
+
+        free_valid = 1'b1;
+        @(negedge clk);
+        free_valid = 1'b0;
+
+        // outlier entries
+        for (int t = 0; t < count; t++) begin
+            pos = first + 16'(t);
             for (int g = 0; g < 4; g++) begin
                 ol_rd_req[kind] = 1'b1;
                 ol_rd_addr = {5'(ring + 5'(t)), 2'(g)};
@@ -405,14 +402,10 @@ module tb_ingress_packer;
             @(negedge clk);
             token_free_valid = 1'b0;
         end
-        free_valid = 1'b1;
-        free_kind = kind;
-        @(negedge clk);
-        free_valid = 1'b0;
     endtask
 
     initial begin
-        bit [31:0] page;
+        bit [29:0] page;
         @(posedge rst_n);
         forever begin
             @(negedge clk);
@@ -588,9 +581,9 @@ module tb_ingress_packer;
     // top, where the partition starts from random state before its registered reset arrives.
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (u_ingress.pages[0] <= 3'd4 && u_ingress.pages[1] <= 3'd4);
+            assert (u_ingress.pages <= 4'd8);
             assert (u_ingress.tokens[0] <= 6'd32 && u_ingress.tokens[1] <= 6'd32);
-            assert (!(u_ingress.free_valid && u_ingress.pages[u_ingress.free_kind] == 3'd0));
+            assert (!(u_ingress.free_valid && u_ingress.pages == 4'd0));
             assert (!(u_ingress.token_free_valid && u_ingress.tokens[u_ingress.token_free_kind] == 6'd0));
             assert (!(u_packer.close_now[0] && u_packer.close_pending[0] && u_packer.close_pick != 1'b0));
             assert (!(u_packer.close_now[1] && u_packer.close_pending[1] && u_packer.close_pick != 1'b1));
