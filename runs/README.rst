@@ -57,6 +57,11 @@ run                                   stage       WNS (ps) TNS (ps)  hold (ps)  
 `decode_rate`_ second layout, flat     flat        0        0         +8.8       --         --    --
 `decode_rate`_ kv_core 1.2 GHz         sign-off    0        0         +7.5       --         0     11,349
 `decode_rate`_ top 1.2 GHz             sign-off    0        0         +8.3       --         0     20,764
+`ring_places`_ kv_core first layout   eco         -15.2    -91.3     +5.8       --         --    11,327
+`ring_places`_ kv_core second layout  eco         0        0         +5.7       --         --    11,320
+`ring_places`_ flat                   flat        0        0         +8.9       --         --    --
+`ring_places`_ kv_core 1.2 GHz        sign-off    0        0         +7.2       --         0     11,320
+`ring_places`_ top 1.2 GHz            sign-off    0        0         +8.6       --         0     20,795
 ===================================== =========== ======== ========= ========== ========== ===== ============
 
 Areas are the placed design's, memories and kv_core's block included (report_design_area); the synthesis rows
@@ -89,6 +94,7 @@ typical-only views, so all of these are estimates.
 .. _timing_1g2_before: timing_1g2_before.rst
 .. _closure_1_5: closure_1_5.rst
 .. _decode_rate: decode_rate.rst
+.. _ring_places: ring_places.rst
 
 The `spares_decap`_ record gives release 1.2's spare clusters and decap, `decap_cells`_ the decap cells'
 leakage and capacitance in circuit simulation, and `mutants`_ the top's surviving mutants and their tests. The

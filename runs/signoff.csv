@@ -1,19 +1,19 @@
 name,figure,value
 calypso_kvc,bench_vector_cycles,32
-calypso_kvc,cell_area_um2,2321.54
+calypso_kvc,cell_area_um2,2339.38
 calypso_kvc,core_area_um2,27556.2
 calypso_kvc,die_area_um2,28284
 calypso_kvc,excepted_endpoints,1198
 calypso_kvc,exceptions,12
-calypso_kvc,hold_slack_ns,0.006185
-calypso_kvc,logic_power_mw,8.9781
+calypso_kvc,hold_slack_ns,0.008623
+calypso_kvc,logic_power_mw,9.00012
 calypso_kvc,max_delays_ns,0.909
 calypso_kvc,period_ns,0.909
-calypso_kvc,power_mw,52.735
-calypso_kvc,setup_slack_ns,0.066764
+calypso_kvc,power_mw,52.995
+calypso_kvc,setup_slack_ns,0.071568
 calypso_kvc,synth_cells,8518
 calypso_kvc,timed_endpoints,20834
-calypso_kvc,wire_length_um,200338
+calypso_kvc,wire_length_um,201299
 calypso_kvc_1_1,bench_vector_cycles,32
 calypso_kvc_1_1,cell_area_um2,2456.72
 calypso_kvc_1_1,core_area_um2,27556.2
@@ -43,45 +43,45 @@ calypso_kvc_1_3,synth_cells,10775
 calypso_kvc_1_3,timed_endpoints,20702
 calypso_kvc_1_3,wire_length_um,208469
 calypso_kvc_1g2,bench_vector_cycles,32
-calypso_kvc_1g2,cell_area_um2,2321.54
+calypso_kvc_1g2,cell_area_um2,2339.38
 calypso_kvc_1g2,core_area_um2,27556.2
 calypso_kvc_1g2,die_area_um2,28284
 calypso_kvc_1g2,excepted_endpoints,1198
 calypso_kvc_1g2,exceptions,12
-calypso_kvc_1g2,hold_slack_ns,0.006185
-calypso_kvc_1g2,logic_power_mw,9.79688
+calypso_kvc_1g2,hold_slack_ns,0.008623
+calypso_kvc_1g2,logic_power_mw,9.81993
 calypso_kvc_1g2,max_delays_ns,0.833
 calypso_kvc_1g2,period_ns,0.833
-calypso_kvc_1g2,power_mw,57.4658
-calypso_kvc_1g2,setup_slack_ns,0.024764
+calypso_kvc_1g2,power_mw,57.751
+calypso_kvc_1g2,setup_slack_ns,0.034454
 calypso_kvc_1g2,synth_cells,8518
 calypso_kvc_1g2,timed_endpoints,20834
-calypso_kvc_1g2,wire_length_um,200338
+calypso_kvc_1g2,wire_length_um,201299
 kv_core,bench_vector_cycles,32
-kv_core,cell_area_um2,4353.52
+kv_core,cell_area_um2,4324.84
 kv_core,core_area_um2,16003
 kv_core,die_area_um2,16281.8
 kv_core,excepted_endpoints,0
 kv_core,exceptions,2
-kv_core,hold_slack_ns,0.007478
-kv_core,logic_power_mw,9.31993
+kv_core,hold_slack_ns,0.007147
+kv_core,logic_power_mw,9.29402
 kv_core,period_ns,0.909
-kv_core,power_mw,30.9923
-kv_core,setup_slack_ns,0.052964
-kv_core,synth_cells,23467
-kv_core,timed_endpoints,27858
-kv_core,wire_length_um,272042
+kv_core,power_mw,30.9684
+kv_core,setup_slack_ns,0.051683
+kv_core,synth_cells,23229
+kv_core,timed_endpoints,27720
+kv_core,wire_length_um,267876
 kv_core_1g2,bench_vector_cycles,32
-kv_core_1g2,cell_area_um2,4353.52
+kv_core_1g2,cell_area_um2,4324.84
 kv_core_1g2,core_area_um2,16003
 kv_core_1g2,die_area_um2,16281.8
 kv_core_1g2,excepted_endpoints,0
 kv_core_1g2,exceptions,2
-kv_core_1g2,hold_slack_ns,0.007478
-kv_core_1g2,logic_power_mw,9.97135
+kv_core_1g2,hold_slack_ns,0.007147
+kv_core_1g2,logic_power_mw,9.94426
 kv_core_1g2,period_ns,0.833
-kv_core_1g2,power_mw,33.7106
-kv_core_1g2,setup_slack_ns,0.013964
-kv_core_1g2,synth_cells,23467
-kv_core_1g2,timed_endpoints,27858
-kv_core_1g2,wire_length_um,272042
+kv_core_1g2,power_mw,33.6859
+kv_core_1g2,setup_slack_ns,0.012684
+kv_core_1g2,synth_cells,23229
+kv_core_1g2,timed_endpoints,27720
+kv_core_1g2,wire_length_um,267876
