@@ -449,13 +449,13 @@ The repair of the decode rate (specification, Units and Memories: four page slot
    * - DT1
      - A vector that extends its page now also waits at beat 0 while its kind has 32 ring tokens in use, which happens when closed pages of 17 or more tokens wait for a stalled fabric. The idle timer runs on while it waits, and the close marker goes out ahead of it, so the page splits although the port saw no gap (pages of 8, 16 and 12 tokens of one kind, IDLE 50, AXI stalled 1,200 cycles of every 1,500: 79 pages against release 1.5's 60, window 2 sent as 8 and 4 tokens instead of 12). Data is not lost.
      - medium
-     - Open. The review tried, on a copy, counting a beat 0 that waits at the boundary as a beat of its kind, which removed the split and kept the close between vectors at IDLE + 2 cycles at the port. It needs a new layout and was not taken in this one.
-     - the review's differential bench (not in the project's tests); the specification states the case as open
+     - Fixed. A vector that waits at its first beat, for a ring token or a page, holds its kind's idle timer as its beats do, and a gap at the port still closes the page after IDLE + 2 cycles (specification, Details of operation).
+     - unit test ``ingress-ring-wait`` (37 errors on the ingress of commit b19fe4d)
    * - DT2
      - Each kind's 16-token page followed at once by one-token pages of its other seven heads, keys then values, six times: 34.36 cycles a vector over vectors 16 to 276 (release 1.5: 38.76). Egress drains in close order, so the one-token pages wait behind the long page's 64-entry outlier burst, and the fifth page of the kind waits for a slot about 51 cycles a round. The switch from prefill to decode loses 101 cycles once.
      - medium
-     - Open. Freeing a slot when its outlier burst starts instead of after its last W beat gave 33.1 on a copy; a full fix needs egress to drain out of order, a faster outlier drain or more slots. The specification now states the orders that meet 32 and this one as open.
-     - the review's differential bench (not in the project's tests)
+     - Fixed. Stage rows belong to ring places, so a page needs no slot, and pages are counted over both kinds until their outlier burst starts, within egress's queue of eight (specification, Units and Memories). Freeing a slot at the outlier burst alone had given 33.1 on a copy.
+     - bench ``decode`` (34.174 on commit b19fe4d, 32.000 now); unit test ``kv-core-rate``
    * - DT3
      - The specification's Test section still counted 5,850 flops in kv_core and 177 to 183 flops a chain, and Power at the workload 188 flops and 8 gates in egress's queue; the change adds 294 flops (egress 246, packer 34, ingress 14).
      - low

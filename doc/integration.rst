@@ -244,9 +244,9 @@ The spare flop ``spare_regs_1_sdff_1`` holds REFUSED at its QN and is linked int
 Release 1.6
 -----------
 
-Release 1.6 repairs the decode rate and the idle close inside a vector in ``kv_core`` (specification, Units, Throughput and latency, and Details of operation) and lays out both levels again. It is not signed off: ``kv_core``'s logic power at 1.1 GHz is 0.02 mW over its goal, and one order of pages still runs below the full rate (README, Release 1.6). The pins, the pin order, the outline, the register map, the UPF's power intent, the bump plan and the pass-through's two stages are those of release 1.5. At the ports, decode with one kind's vectors back to back now takes 32 cycles a vector, and a pause inside a vector no longer closes its page. The GDS, both netlists, the SPEF, the Liberty models, the resolved SDC files and the UPF's net names change with the new layouts. ``make signoff`` writes the set to ``build/handoff/``.
+Release 1.6 repairs the input rate and the idle close in ``kv_core`` (specification, Units, Memories, Throughput and latency, and Details of operation) and lays out both levels again. Every order of kinds, heads and page lengths now runs at 32 cycles a vector with a fabric that keeps up, apart from one cycle at the port for each page that the idle timer or a flush closes while vectors stream. A pause inside a vector, or a vector that waits at ingress for a ring place or a page, no longer closes its page. The pins, the pin order, the outline, the register map, the UPF's power intent, the bump plan and the pass-through's two stages are those of release 1.5. The GDS, both netlists, the SPEF, the Liberty models, the resolved SDC files and the UPF's net names change with the new layouts. ``make signoff`` writes the set to ``build/handoff/``.
 
-For the chip's power budget, sign-off's power at the bench's workload on these layouts (typical corner, extracted wires, memories at the specification's every-cycle figures) is 53.10 mW for the block with 30.99 mW in ``kv_core`` at 1.1 GHz, and 57.86 mW with 33.71 mW at 1.2 GHz.
+For the chip's power budget, sign-off's power at the bench's workload on these layouts (typical corner, extracted wires, memories at the specification's every-cycle figures) is 52.99 mW for the block with 30.97 mW in ``kv_core`` at 1.1 GHz, and 57.75 mW with 33.69 mW at 1.2 GHz.
 
 Release 1.5
 -----------

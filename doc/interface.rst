@@ -40,7 +40,7 @@ port            dir   width   meaning
 ``in_last``     in    1       high on the last beat of a vector
 =============== ===== ======= ===============================================================
 
-A vector is 32 beats, and beat *b* carries elements 4b to 4b+3 of the 128-element head vector. ``in_pos``, ``in_head`` and ``in_kv`` must be constant over a vector, and the block takes them from beat 0. ``in_last`` must be high on beat 31 and only there. The block counts beats itself. When ``in_last`` disagrees with its count, it sets ``STATUS.FRAMING`` and goes on by its count. A vector that waits for a page slot or an outlier ring place of its kind (specification, Units) has its first two beats taken, and ``in_ready`` then stays low until one is free.
+A vector is 32 beats, and beat *b* carries elements 4b to 4b+3 of the 128-element head vector. ``in_pos``, ``in_head`` and ``in_kv`` must be constant over a vector, and the block takes them from beat 0. ``in_last`` must be high on beat 31 and only there. The block counts beats itself. When ``in_last`` disagrees with its count, it sets ``STATUS.FRAMING`` and goes on by its count. A vector that waits for a ring place of its kind or for a page (specification, Units) has its first two beats taken, and ``in_ready`` then stays low until one is free.
 
 Pass-through
 ~~~~~~~~~~~~

@@ -75,7 +75,7 @@ rotation                         phase, quarter-wave sine and cosine, BF16 rotat
 group statistics                 sort of the four new magnitudes, then a one-cycle merge into the running top three
 group buffer                     holds a group's elements until its scale is known
 scale and quantizer              FP8 scale, 4-bit residues with outliers zeroed
-packer                           256-bit rows and outlier entries into the filling page slot and outlier ring
+packer                           256-bit rows and outlier entries into the next place of the kind's ring
 egress                           lookup request, two AXI bursts a page, write response tracking, completion
 paging (always on)               page table, free list, lookup, completion, descriptors, APB access to the table
 APB bridge, registers, sequencer APB crossing, control registers, the free list's low mark (from release 1.1, an ECO), power sequence, clamps and the partition's clock gate
@@ -84,7 +84,7 @@ pass-through                     two register stages of the 512-bit activation b
 
 The running top-three merge is one cycle, because its result feeds the next cycle's compares. The four new magnitudes are sorted a stage ahead of it, so the loop only merges two sorted lists of three.
 
-The datapath never stalls. Each kind has four page slots, the halves of its two stage pages, and an outlier ring of 32 tokens (Memories). Ingress counts a kind's pages from the vector that opens one until egress has sent the page's last W beat, and its ring tokens from each vector until egress has read the token's last outlier entry. It admits a vector only while its kind has fewer than 32 tokens in use, and a vector that opens a page only while its kind also has fewer than four pages in use. A vector that waits has its first two beats taken at the port, and ``in_ready`` then stays low until a page slot or ring token of its kind is free. Every accepted beat therefore reaches the packer, and the pipeline needs no advance signal. The group buffer releases a group's beats once its scale is known, so the latency after it varies with the gaps in the input, but the order never changes.
+The datapath never stalls. Each kind keeps a ring of 32 token places, which holds a token's residues in the kind's stage pages and its outlier entries in the kind's outlier list (Memories), and a page is a run of consecutive places. Egress queues up to eight closed pages. Ingress counts a kind's ring tokens from each vector until egress has read the token's last outlier entry, and the pages of both kinds from the vector that opens one until egress starts the page's outlier burst and takes it out of its queue. It admits a vector only while its kind has fewer than 32 tokens in use, and a vector that opens a page only while fewer than eight pages are counted. A vector that waits has its first two beats taken at the port, and ``in_ready`` then stays low until a ring token or a page is free. Every accepted beat therefore reaches the packer, and the pipeline needs no advance signal. The group buffer releases a group's beats once its scale is known, so the latency after it varies with the gaps in the input, but the order never changes.
 
 Levels and power domains
 ------------------------
@@ -312,7 +312,7 @@ Every SRAM sits behind a wrapper of its own, which keeps the kit macro's pins (`
 =============== ==================== ===================== ====== =========== ==========================================================
 use             macro                wrapper               count  level       organisation
 =============== ==================== ===================== ====== =========== ==========================================================
-stage pages     fakeram7_64x256      ``kvc_sram_64x256``   4      kv_core     K0, K1, V0, V1, two page slots each, token *k* in rows 2k and 2k+1 of its half
+stage pages     fakeram7_64x256      ``kvc_sram_64x256``   4      kv_core     K0, K1, V0, V1, ring place *r* in rows {r[4:1], 0} and {r[4:1], 1} of page r[0]
 outlier lists   fakeram7_128x64      ``kvc_sram_128x64``   2      kv_core     one a kind, a ring of 32 tokens of four entries, entry {token, *g*}
 page table      fakeram7_256x32      ``kvc_sram_256x32``   4      top         entry *i* in memory i[9:8], word i[7:0]
 free list       fakeram7_256x32      ``kvc_sram_256x32``   2      top         ring of 1,024 slots, two a word
@@ -321,7 +321,7 @@ free list       fakeram7_256x32      ``kvc_sram_256x32``   2      top         ri
 Stage pages
 ~~~~~~~~~~~
 
-A page needs 32 rows, so each stage page holds two page slots. Slot *s* of a kind is stage page s[0] of that kind, rows 32 x s[1] to 32 x s[1] + 31. A kind uses its four slots in turn and moves to the next slot at every open, so a page can fill in one half of a stage page while an older page drains from the other. A 256-bit row holds 16 beats of residues, beat *b* in bits [16(b mod 16)+15 : 16(b mod 16)]. The packer writes row 2k after beat 15 and row 2k+1 after beat 31 of token *k*, at that offset in its slot, so a row is exactly the 32 bytes at offset 64k + 32 x (b div 16) of the frame. The memory is single-ported. A row write of the packer wins, and egress does not read a stage page in a cycle in which it is written but takes the read in the next free cycle. A row write comes twice in 32 beats of its kind. An assertion in the ``kv_core`` unit test checks that no stage page is written and read in one cycle.
+A token's residues take two rows, and the two stage pages of a kind hold its ring of 32 places, the even places in the first and the odd ones in the second. Place *r* takes rows {r[4:1], 0} and {r[4:1], 1} of stage page r[0], so rows 32 to 63 are not used. A 256-bit row holds 16 beats of residues, beat *b* in bits [16(b mod 16)+15 : 16(b mod 16)]. The packer writes the first row after beat 15 and the second after beat 31 of the token, and egress reads a page's 2 x COUNT rows place by place from the page's first place. The residue burst starts at the page's first position, so row *h* of the token at position *p* is exactly the 32 bytes at offset 64 x p[3:0] + 32h of the frame. Since consecutive places alternate between the two stage pages, a token can be written while its neighbour drains. The memory is single-ported. A row write of the packer wins, and egress does not read a stage page in a cycle in which it is written but takes the read in the next free cycle. A row write comes twice in 32 beats of its kind. An assertion in the ``kv_core`` unit test checks that no stage page is written and read in one cycle.
 
 Outlier lists
 ~~~~~~~~~~~~~
@@ -632,7 +632,7 @@ Release 1.3 drew 46.57 mW in ``kv_core`` (10.11 mW of logic) and 87.98 mW at the
      - 0.2 mW kv_core
      - 4 gates
    * - the in-flight slots and the descriptor queue of paging, the free list's word and the table's row behind gates that open on a load, and likewise egress's page queue in ``kv_core``
-     - 292 flops at the top clocked in every cycle that load a few times a page, 64 that load on a read, and 424 in egress's queue of eight entries
+     - 292 flops at the top clocked in every cycle that load a few times a page, 64 that load on a read, and 408 in egress's queue of eight entries
      - 0.4 mW top, 0.17 mW kv_core
      - 7 gates at the top and 16 in egress; the descriptor queue's gate opens while a descriptor waits, so ``desc_ready`` stays off it
    * - the pass-through's first stage on a tree of its own, clocked about 40 ps before the registers' mean at the slow corner
@@ -654,23 +654,23 @@ Every flop is a scan flop. Synthesis maps flops only to cells that have a scan t
 =============== ========== ======= ======== ==============
 scan ports      level      clock   chains   flops a chain
 =============== ========== ======= ======== ==============
-0 to 31         kv_core    clk     32       192
+0 to 31         kv_core    clk     32       189 to 191
 32 to 37        top        clk     6        452 to 457
 38              top        pclk    1        86
 =============== ========== ======= ======== ==============
 
-The counts are from the layouts of commit 1fb637e (``kv_core``) and release 1.2 (the top): 6,144 flops in ``kv_core`` and 2,818 in the top, the low mark's twelve included, besides the idle spare flops, which stay off the chains. Release 1.3 links the spare flop that holds STATUS.REFUSED into chain 35 after ``u_regs.idle_cycles_q[9]``, so the top has 2,819 chained flops and chain 35 has 457. The RTL ties ``scan_out`` low, and the layout drives it. Every clock gate has its test enable on ``scan_en``, so that every bank is clocked in shift. Besides the KV clock gate, ``kv_core`` has 90 gates: 64 on its stage register banks (rotation stages, group statistics, the group buffer's entries, quantizer stages, the packer's row slices and egress's per-kind and W registers), 4 on the data of the last four rotation slots, 16 on egress's page queue of eight entries and 6 in front of its memories. The top has 45: 32 on the page table's valid bits, 7 on paging's, the free list's and the table's banks and 6 in front of its memories (Power at the workload). Each gate's enable is the bank's load condition or the module's reset, so that no bank keeps an unknown after reset. ``scan_en`` also opens the clamps. In shift both rails must be up.
+The counts are from the layouts of commit e095426 (``kv_core``) and release 1.2 (the top): 6,110 flops in ``kv_core`` and 2,818 in the top, the low mark's twelve included, besides the idle spare flops, which stay off the chains. Release 1.3 links the spare flop that holds STATUS.REFUSED into chain 35 after ``u_regs.idle_cycles_q[9]``, so the top has 2,819 chained flops and chain 35 has 457. The RTL ties ``scan_out`` low, and the layout drives it. Every clock gate has its test enable on ``scan_en``, so that every bank is clocked in shift. Besides the KV clock gate, ``kv_core`` has 90 gates: 64 on its stage register banks (rotation stages, group statistics, the group buffer's entries, quantizer stages, the packer's row slices and egress's per-kind and W registers), 4 on the data of the last four rotation slots, 16 on egress's page queue of eight entries and 6 in front of its memories. The top has 45: 32 on the page table's valid bits, 7 on paging's, the free list's and the table's banks and 6 in front of its memories (Power at the workload). Each gate's enable is the bank's load condition or the module's reset, so that no bank keeps an unknown after reset. ``scan_en`` also opens the clamps. In shift both rails must be up.
 
 The floorplan check walks every chain through the placed netlist from its ``scan_in`` bit to its ``scan_out`` bit and passes at both levels (run record Floorplan check on a bad input).
 
 Throughput and latency
 ----------------------
 
-The datapath has ``LANES`` = 4 element lanes, so it takes one beat a cycle, and a 128-element head vector takes 32 cycles, keys and values alike. The requirement holds for every order of kinds and heads. The block meets it in prefill and in decode, the keys of every head before the values included, but not yet where a kind's 16-token page is followed at once by one-token pages of its other heads: egress drains pages in close order, so the one-token pages wait behind the long page's outlier burst, a fifth page of the kind waits for a slot, and a directed simulation of that order gave 34.4 cycles a vector. This is open. At 1.1 GHz that is 34 million vectors a second. A vector of 256 bytes leaves as 64 bytes of residues and 32 bytes of outlier entries, which is 3 bytes a cycle on a 32-byte AXI bus, so the AXI port is busy about a tenth of the time at full rate.
+The datapath has ``LANES`` = 4 element lanes, so it takes one beat a cycle, and a 128-element head vector takes 32 cycles, keys and values alike. The requirement holds for every order of kinds, heads and page lengths, decode with the keys of every head before the values included. A page that closes by the idle timer or a flush while vectors stream costs one cycle at the port, since its close marker passes ingress as a beat of its own. At 1.1 GHz that is 34 million vectors a second. A vector of 256 bytes leaves as 64 bytes of residues and 32 bytes of outlier entries, which is 3 bytes a cycle on a 32-byte AXI bus, so the AXI port is busy about a tenth of the time at full rate.
 
-The bench's workload run (``+test=workload``) streams eight heads of 32 prefill positions, keys and values, 512 vectors in all, with AXI and ``desc_ready`` always ready and random data on the pass-through. It measured 32.000 cycles a vector over vectors 64 to 448 and printed ``FIGURE vector_cycles 32``, against the specification's limit of 32. The decode run (``+test=decode``) first streams 128 one-token pages at full rate, the keys of heads 0 to 7 and then their values at each of eight positions, and measured 32.000 cycles a vector over vectors 16 to 112 (commit b19fe4d, seeds 2 and 9).
+The bench's workload run (``+test=workload``) streams eight heads of 32 prefill positions, keys and values, 512 vectors in all, with AXI and ``desc_ready`` always ready and random data on the pass-through. It measured 32.000 cycles a vector over vectors 64 to 448 and printed ``FIGURE vector_cycles 32``, against the specification's limit of 32. The decode run (``+test=decode``) first streams 128 one-token pages at full rate, the keys of heads 0 to 7 and then their values at each of eight positions, and then, round after round, each kind's 16-token page followed at once by one-token pages of its other seven heads. It measured 32.000 cycles a vector in both orders (commit e095426, seeds 2 and 9). The unit test ``kv-core-rate`` drives ``kv_core`` alone with these orders, prefill and random orders of kinds, heads and page lengths and measured 32.000 cycles a vector in every one, with ``in_ready`` high throughout the measured span (commit e095426).
 
-A page fills in 16 x 32 = 512 cycles in prefill, and draining it takes 32 residue beats, 16 outlier beats of up to four cycles each, the lookup and the responses, so the next slot is free long before it is needed. In decode every vector opens a one-token page, and the page closes only when the next vector of its kind reaches the packer, about 60 cycles after its own first beat arrived. With the lookup, three W beats and the free, a page is in use about 100 cycles, so a run of one kind's vectors at full rate keeps three or four of its pages in use, within the four slots, and four ring tokens of 32. Paging's two operations a page take about 10 cycles of each 32.
+Egress drains pages in close order, and a page of 16 tokens takes about 100 cycles to drain: the lookup, 32 residue beats and 64 outlier entry reads, one a cycle, for its 16 outlier beats. One-token pages that close behind it wait that long, so a page is counted far longer than it takes to fill. This is why a page's stage rows belong to its ring places rather than to a page slot of its own, and why pages are counted only until their outlier burst starts. In decode every vector opens a one-token page, and the page closes only when the next vector of its kind reaches the packer, about 60 cycles after its own first beat arrived. A kind's 32 ring tokens cover 1,024 cycles of its vectors and eight pages cover 256 cycles of one-token pages, both well beyond the longest drain. Paging's two operations a page take about 10 cycles of each 32.
 
 ====================== ================== ================================================================
 unit                   latency (cycles)   stages
@@ -697,7 +697,7 @@ Ingress and the datapath
 - Beat *b* carries the rotation pairs 2b and 2b+1. Pair 2b is bits [31:0], with *x* (element 4b) in bits [15:0] and *y* (element 4b+1) in bits [31:16]. Pair 2b+1 is bits [63:32] in the same way.
 - An exact zero from the rotation is always 0x0000, while an underflow keeps the sign of the result, so 0x8000 can appear. Values pass with their sign, and an outlier is kept as its BF16 word, so a negative zero can be an outlier. A negative element that rounds to zero gets the residue 0x0, since the 4-bit code has no negative zero.
 - Ingress stops for power-down by its own beat count. It stops after the 32nd beat of a vector whether or not ``in_last`` was on it, and a framing error does not move the stop.
-- A kind's idle timer restarts with every beat of that kind, in the cycle the beat leaves the skid buffer, and runs only while the kind has an open page, so a pause inside a vector never closes its page by itself. The timer also runs while a vector of its kind waits at ingress for a ring token, so with the fabric stalled the page can close ahead of that vector although the port saw no gap; this is open. Its close marker goes out IDLE + 3 cycles after the cycle in which the kind's last beat left the skid buffer, or at the end of the vector then in progress if that is later. With IDLE = 0 the timer never fires.
+- A kind's idle timer restarts with every beat of that kind, in the cycle the beat leaves the skid buffer, and runs only while the kind has an open page, so a pause inside a vector never closes its page by itself. The timer is also held while a vector of its kind waits at ingress for a ring token or a page, since its first beats have been taken at the port. A vector of the other kind that is held at the port behind the waiting one has no beat taken, so its kind's timer runs on. Its close marker goes out IDLE + 3 cycles after the cycle in which the kind's last beat left the skid buffer, or at the end of the vector then in progress if that is later. With IDLE = 0 the timer never fires.
 - A close marker goes ahead of a vector that waits at the boundary. When one marker closes both kinds, the key page is reported to egress first, so its bursts and its descriptor come before the value page's.
 - A new exponent bias applies from the groups that end a cycle after the new value reaches the partition.
 

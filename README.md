@@ -3,43 +3,44 @@ Calypso-KVC
 
 Calypso-KVC is the key/value cache compression and paging unit of an on-device NPU. It takes key and value head vectors from the vector unit, four BF16 elements a cycle, rotates the keys by their position, keeps the two largest elements of every 32-element group as BF16 outliers and packs the rest as signed 4-bit residues against an FP8 scale. Pages of 16 tokens go to memory over a 256-bit AXI4 write master, and a descriptor tells software what landed where. The block also carries the 512-bit activation bus from the matrix engine to the vector unit, two register stages deep. The datapath is a hardened partition, `kv_core`, on the switched supply VDD_KV; the top level, `calypso_kvc`, is always on.
 
-The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, and from release 1.5 the same layout is signed off at 1.2 GHz (833 ps) as well. Release 1.6, the current work, is not signed off: its open items are listed in its section below and in `signoff/pending`.
+The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, and from release 1.5 the same layout is signed off at 1.2 GHz (833 ps) as well. Release 1.6, the current work, gave SIGNOFF PASS at all four configurations in the work tree on commit 0ddba8e; no release run from a clean checkout was made.
 
 ![calypso_kvc after routing, with kv_core as a block at the north west and the memory column at the east](runs/calypso_kvc_route.png)
 
-Release 1.6 (not signed off)
-----------------------------
+Release 1.6
+-----------
 
-Release 1.6 repairs two faults of release 1.5's RTL and lays out both levels again. Decode at full rate with one kind's one-token pages back to back, the keys of every head before the values, took 48.6 cycles a vector against the requirement's 32, because each kind could hold only two pages in use and a one-token page stays in use about 100 cycles. Each kind now has four page slots, the halves of its two stage pages, and its outlier list is a ring of 32 tokens (specification, Units and Memories). A pause inside a vector could close its page by the idle timer when it fell before beat 31; the timer now restarts with every beat of its kind. `runs/decode_rate.rst` has both faults with their causes and the layout, and the design review's section Decode throughput repair the review of the change. The RTL freeze moves to commit b19fe4d, which brought in the change. No script or patch of an earlier ECO or metal change is left in the tree; releases 1.1 and 1.3 are rebuilt from their own commits (below).
+Release 1.6 repairs the input rate and the idle close of release 1.5's RTL and lays out both levels again. Decode at full rate with one kind's one-token pages back to back took 48.6 cycles a vector against the requirement's 32, and a kind's 16-token page followed by one-token pages of its other heads later took 34.2, because a page held a stage page slot of its kind until egress had written it, and egress drains pages in close order. Each kind's two stage pages now hold its ring of 32 token places, as its outlier list does, so a page needs no slot, and pages are counted over both kinds only until egress starts their outlier burst (specification, Units and Memories). A pause inside a vector could close its page by the idle timer, and so could a wait at ingress for a ring place; the timer now restarts with every beat of its kind and is held while a vector of its kind waits at its first beat. `runs/decode_rate.rst` and `runs/ring_places.rst` have the faults, their causes, the layouts and the sign-off, and the design review's section Decode throughput repair the review. The RTL freeze moves to commit e095426, which brought in the change. No script or patch of an earlier ECO or metal change is left in the tree; releases 1.1 and 1.3 are rebuilt from their own commits (below).
 
-The figures below come from `make signoff` in the work tree on commit 273ce9a's build (layouts of commit 1fb637e's flow, kv_core's budgets of commit 273ce9a), with kv_core's record figures renewed by `--record` runs of the checks that carry them. It is not a release run from a clean checkout.
+The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the work tree on commit 0ddba8e, which gave SIGNOFF PASS at all four configurations and passed every check of ours (`runs/ring_places.rst`). It is not a release run from a clean checkout.
 
 | target | specification | release 1.6 (1.5) | run |
 |---|---|---|---|
-| throughput | at most 32 cycles a vector in every order of kinds and heads | prefill workload 32.000 (32.000); decode with the keys of every head before the values 32.000 at seeds 2 and 9 (48.625); a kind's 16-token page followed by one-token pages of its other heads 34.36 (38.76), **open** | bench `workload` and `decode` (`FIGURE vector_cycles`, goal `bench_max_vector_cycles`); the last order in the design review's differential bench, outside the project's tests |
-| idle close | a pause inside a vector never closes its page | unit test `ingress-idle` passes (22 checks failed on release 1.5's ingress); a page can still close ahead of a vector that waits for a ring token with the fabric stalled, **open** | `make check-unit-ingress-idle`; design review DT1 |
-| setup and hold at 1.2 GHz | setup 10 ps at SS, hold 5 ps at FF, each level and flat, every mode | kv_core +14.0 and +7.5 ps; top +30.9 and +8.3 ps; flat +30.8 and +7.3 ps, 0 ports beyond kv_core's budgets | sign-off `slack`, `goals`; `make check-flat-1g2` |
-| setup and hold at 1.1 GHz | as release 1.5 | kv_core +53.0 and +7.5 ps; top +65.9 and +8.3 ps; flat +69.8 and +7.3 ps, 0 ports beyond | sign-off; `make check-flat` |
-| power at 1.2 GHz | kv_core at most 40.0 mW, logic 10.2; top at most 70.0 mW, logic 10.9 | kv_core 33.71 mW, logic 9.97 (9.68); top 57.86 mW, logic 9.91 (9.80) | sign-off `power`, `goals` |
-| power at 1.1 GHz | kv_core at most 40.0 mW, logic 9.3; top at most 70.0 mW, logic 10.0 | kv_core 30.99 mW, logic **9.32, 0.02 mW over** (9.06); top 53.10 mW, logic 9.08 (52.74, 8.98) | sign-off `power`, `goals` |
-| kv_core's port budgets | derived at each grade from a flat run of the final layouts | derived at both grades from the flat run of commit 1fb637e's layouts; 0 ports beyond at SS and FF in every mode at both grades on the sign-off runs | `scripts/derive_budgets.py`, `make check-flat`, `make check-flat-1g2` |
-| static IR drop | kv_core 0.5%, top 1.9% per rail | worst rail at 1.2 GHz: kv_core 0.26%, top 0.92%; at 1.1 GHz: kv_core 0.24%, top 0.84% | sign-off `ir` |
-| hold cells | 2,500 | 1,266 in both levels (1,299) | `make hold-classes` |
-| Vt mix | SLVT within 25% | SLVT 1.9% of 43,859 instances (4.0%) | `make check-slvt` |
-| spares | a wholly idle cluster within 25 um of every register | kv_core 29 clusters, worst register 21.9 um; top 19, worst 20.1 um | `make check-spares` |
-| scan, reset, power-down, gating, unit tests | as release 1.5 | 39 chains, longest 456 (kv_core 32 of 192); xprop pass; power-down seeds 5, 11, 17 pass; 12 gated memories clocked only on an access, 135 gates; 0 of 19 unit tests failed | `make signoff` steps |
-| cells | kv_core at most 44,000 | kv_core synthesizes to 23,467 cells (22,415), 6,144 registers (5,850 in release 1.2) | sign-off `size` |
+| throughput | at most 32 cycles a vector in every order of kinds, heads and page lengths | 32.000 in the prefill workload, in decode with the keys of every head before the values, and in each kind's 16-token page followed by one-token pages of its other heads, at seeds 2 and 9 (48.625 and 34.174 on the earlier RTL); 32.000 in kv_core's rate test over these orders and six random ones. A page closed by the idle timer or a flush while vectors stream costs one cycle at the port | bench `workload` and `decode` (`FIGURE vector_cycles`, goal `bench_max_vector_cycles`); `make check-unit-kv-core-rate` |
+| idle close | a page closes only after IDLE + 2 cycles without a beat of its kind at the port, a flush or power-down | a pause inside a vector and a vector waiting at ingress for a ring place or a page never close its page | `make check-unit-ingress-idle`, `make check-unit-ingress-ring-wait` (37 errors on the earlier RTL) |
+| setup and hold at 1.2 GHz | setup 10 ps at SS, hold 5 ps at FF, each level and flat, every mode | kv_core +12.7 and +7.2 ps; top +34.5 and +8.6 ps; flat +29.1 and +7.1 ps, 0 ports beyond kv_core's budgets | sign-off `slack`, `goals`; `make check-flat-1g2` |
+| setup and hold at 1.1 GHz | as release 1.5 | kv_core +51.7 and +7.2 ps; top +71.6 and +8.6 ps; flat +68.1 and +7.1 ps, 0 ports beyond | sign-off; `make check-flat` |
+| power at 1.2 GHz | kv_core at most 40.0 mW, logic 10.2; top at most 70.0 mW, logic 10.9 | kv_core 33.69 mW, logic 9.94 (9.68); top 57.75 mW, logic 9.82 (9.80) | sign-off `power`, `goals` |
+| power at 1.1 GHz | kv_core at most 40.0 mW, logic 9.3; top at most 70.0 mW, logic 10.0 | kv_core 30.97 mW, logic 9.294 (9.06); top 52.99 mW, logic 9.00 (8.98) | sign-off `power`, `goals` |
+| kv_core's port budgets | derived at each grade from a flat run of the final layouts | derived at both grades from the flat run of commit e095426's layouts; 0 ports beyond at SS and FF in every mode at both grades on the sign-off runs | `scripts/derive_budgets.py`, `make check-flat`, `make check-flat-1g2` |
+| static IR drop | kv_core 0.5%, top 1.9% per rail | worst rail at 1.2 GHz: kv_core 0.25%, top 0.88%; at 1.1 GHz: kv_core 0.23%, top 0.80% | sign-off `ir` |
+| hold cells | 2,500 | 1,212 in both levels (1,299) | `make hold-classes` |
+| Vt mix | SLVT within 25% | SLVT 1.2% of 43,728 instances (4.0%) | `make check-slvt` |
+| spares | a wholly idle cluster within 25 um of every register | kv_core 29 clusters, worst register 21.8 um; top 21, worst 19.8 um | `make check-spares` |
+| scan, reset, power-down, gating, unit tests | as release 1.5 | 39 chains, longest 456 (kv_core 31 of 191 and one of 189); xprop pass; power-down seeds 5, 11, 17 pass; 12 gated memories clocked only on an access, 135 gates; 0 of 21 unit tests failed | `make signoff` steps |
+| cells | kv_core at most 44,000 | kv_core synthesizes to 23,229 cells (22,415), 6,110 registers (5,850 in release 1.2) | sign-off `size` |
 | outline, pins | as release 1.1 | die 28,284 um2; LEF equal to release 1.1's | sign-off `goals`, `make check-lef-1.1` |
 | DRC | clean | 0 violations at all four configurations, one draw each; no further draws | sign-off `drc` |
 
-What changes for integration: the GDS (new layouts of both levels), both netlists, the SPEF, the Liberty models, the resolved SDC files and the UPF's net names, and the behaviour at the ports in the two cases above: decode with one kind's vectors back to back runs at full rate, and a pause inside a vector no longer closes the page. What does not: the pins, the pin order and the outline, the UPF's power intent, the bump plan, the register map and the latency (the pass-through's two stages).
+What changes for integration: the GDS (new layouts of both levels), both netlists, the SPEF, the Liberty models, the resolved SDC files and the UPF's net names, and the behaviour at the ports: every order of pages runs at full rate, and a page no longer closes on a pause inside a vector or a wait at ingress. What does not: the pins, the pin order and the outline, the UPF's power intent, the bump plan, the register map and the latency (the pass-through's two stages).
 
-Open in release 1.6 (`signoff/pending`):
-- kv_core's logic power at 1.1 GHz, 9.32 mW against the goal of 9.3 mW, so `kv_core` fails its goals and the top its `levels` check at 1.1 GHz. The repair added 294 flops and the new layout 5% of wire; the power was not recovered in this layout.
-- The rate in an order that follows a kind's 16-token page with one-token pages of its other heads (34.36 cycles a vector), and the idle close ahead of a vector that waits for a ring token (design review DT1 and DT2). The review's differential bench that measured both is not among the project's tests.
+Open in release 1.6: nothing of the specification; `signoff/pending` is empty.
 
 Known weaknesses of release 1.6:
 - No release run from a clean checkout was made, and no DRC draws beyond sign-off's own.
+- kv_core's logic power at 1.1 GHz meets its goal by 6 uW (9.294 against 9.3 mW); no power recovery was run.
+- The record check was written again by `--record` in the sign-off run and not compared there.
+- A vector of the other kind held at the port behind a vector that waits at ingress does not hold its kind's idle timer, since none of its beats has been taken (specification, Details of operation).
 - kv_core's layout still stands on release 1.4's 1.2 GHz layout budgets plus 20 ps.
 - The top aims kv_core's clock gate 5 ps before the registers' mean to make up for the aim's late landing (`flow/cts.tcl`); the move itself still does not see the wire to the gate.
 - Release 1.5's weaknesses on hold margin and on budgets that follow the top's layout stand.
@@ -295,6 +296,7 @@ Documents
 | `runs/closure_1_4.rst`, `runs/power_record.rst` | what closed the 1.4 layouts, with the figures before and after; the power at the workload by unit and kind, before and after, with the power pictures |
 | `runs/release_1_3.rst` | release 1.3's run: the rebuild of release 1.2, sign-off report lines of all three configurations, the checks of ours on the ECO and the 1.3 hand-off set |
 | `runs/decode_rate.rst` | release 1.6's repair of the decode rate and the idle close: causes, the bench before and after, the two layouts and their flat timing |
+| `runs/ring_places.rst` | release 1.6's stage rows by ring place and the idle close of a waiting vector: causes, tests before and after, the layout's timing fix, flat timing and the sign-off of all four configurations |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 Building and testing
@@ -308,7 +310,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 | `bash tests/run_bench.sh` | the fourteen bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
 | `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, each at both speed grades (`kv_core`, `kv_core_1g2`, `calypso_kvc`, `calypso_kvc_1g2`), our checks on the final netlists (scan, reset, power-down, gating, Vt, hold cells, spares, unit tests), flat timing at both grades, the hand-off views and the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make unit-tests` | the nineteen unit tests under `tests/unit/`, each also as `make check-unit-NAME` |
+| `make unit-tests` | the twenty-one unit tests under `tests/unit/`, each also as `make check-unit-NAME` |
 | `make check-spares spare-pictures` | the spare clusters on each level's final database, with their lists beside the layout, and a picture of each level with spares and decap in colour |
 | `make check-lef-1.1` | the top's hand-off LEF against release 1.1's SHA-256 |
 | `make check-flat-layout` | flat timing on the layout's own extraction, without a sign-off run (`FLAT_GRADE=1g2` for the 1.2 GHz grade; `make check-flat-1g2` on sign-off's runs) |
