@@ -2,8 +2,9 @@
 // Closed pages wait in an eight-entry queue in close order, and three pointers walk it: one asks paging
 // for the frame, one issues the residue and outlier addresses, and one reads the page's tokens from the
 // kind's ring, residues from the stage pages and then outlier entries from the outlier list. A queue
-// entry is given back to ingress when its outlier burst starts. Read data is registered beside its kind's column and reaches the bus through a W
-// register with a skid register. Write responses are counted two a page, and completions leave in order.
+// entry is given back to ingress when its outlier burst starts. Read data is registered beside its
+// kind's column and reaches the bus through a W register with a skid register. Write responses are
+// counted two a page, and completions leave in order.
 module kvc_egress (
     input  wire         clk,
     input  wire         rst_n,

@@ -197,8 +197,8 @@ module kvc_ingress (
     end
 
     // Tags and the open page's head and next position load at every boundary cycle, which keeps the
-    // wide enables off pop. A beat 0 that waits for a slot reloads the same values, and nothing
-    // compares against them until it has gone.
+    // wide enables off pop. A beat 0 that waits for a ring token or a page reloads the same values,
+    // and nothing compares against them until it has gone.
     always @(posedge clk) begin
         if (at_boundary) begin
             cur_pos <= main_pos;
