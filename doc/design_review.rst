@@ -461,3 +461,33 @@ The repair of the decode rate (specification, Units and Memories: four page slot
      - low
      - Fixed: 6,144 flops, 32 chains of 192, 424 flops and 16 gates in the queue.
      - ``check-scan``; ``check-gating``
+
+Stage rows by ring place
+------------------------
+
+The fix of DT1 and DT2 (specification, Units and Memories: stage rows by ring place, pages counted over both kinds until their outlier burst starts, the idle timer held by a waiting vector, and egress's W-ready paths formed for a beat sent and for none) was reviewed by an engineer who wrote none of it, on the RTL before its layout. The review worked ring overwrite, the egress queue's bound, the stage pages' port and read alignment, ``kv_idle``, the idle timer and the rate, with a copy of the top-level bench that adds probes of every ring place, the queue, the ports and ``kv_idle``, and with a ``kv_core`` stress bench (280 seeds with random AXI stalls, paging delays, gaps, IDLE, flushes and power-down). Five mutants of the change were each caught by the probe meant for it. No token was overwritten before its reads, the queue never took a ninth page, no stage page was written and read in one cycle, and ``kv_idle`` never rose with work in flight. Every order tried at full rate with an ideal fabric ran at 32.000 cycles a vector, and with the idle timer or flushes at full rate the cycles with ``in_ready`` low never outnumbered the close markers. An exhaustive comparison over all 2^26 inputs found egress's new forms of the held-beat count, the last-beat flags and the read enables equal to the earlier ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RP1
+     - The unit benches of ingress, the packer and egress did not build on the change (removed ports) and modelled four pages a kind, and the ingress idle test passed with or without the timer's hold.
+     - major for the tests
+     - Fixed with the change: the five benches follow the ring addressing and the shared page limit, and the new ``ingress-ring-wait`` test fails on the earlier ingress (the review worked from the RTL alone).
+     - ``make unit-tests``
+   * - RP2
+     - Two comments still spoke of slots, and egress's header had an unwrapped line.
+     - trivial
+     - Fixed in commit 3bda72c; the netlist is unchanged.
+     - --
+   * - RP3
+     - Not a fault: two 15-token pages of the two kinds interleaved vector by vector, then one-token pages alternating kinds, brings the page count to all eight without a stall. About 15 more cycles of egress delay would have cost one.
+     - note
+     - The specification's Throughput and latency gives the margin, and the order is part of ``kv-core-rate``.
+     - ``make check-unit-kv-core-rate``

@@ -10,7 +10,7 @@ The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, and from release 1
 Release 1.6
 -----------
 
-Release 1.6 repairs the input rate and the idle close of release 1.5's RTL and lays out both levels again. Decode at full rate with one kind's one-token pages back to back took 48.6 cycles a vector against the requirement's 32, and a kind's 16-token page followed by one-token pages of its other heads later took 34.2, because a page held a stage page slot of its kind until egress had written it, and egress drains pages in close order. Each kind's two stage pages now hold its ring of 32 token places, as its outlier list does, so a page needs no slot, and pages are counted over both kinds only until egress starts their outlier burst (specification, Units and Memories). A pause inside a vector could close its page by the idle timer, and so could a wait at ingress for a ring place; the timer now restarts with every beat of its kind and is held while a vector of its kind waits at its first beat. `runs/decode_rate.rst` and `runs/ring_places.rst` have the faults, their causes, the layouts and the sign-off, and the design review's section Decode throughput repair the review. The RTL freeze moves to commit e095426, which brought in the change. No script or patch of an earlier ECO or metal change is left in the tree; releases 1.1 and 1.3 are rebuilt from their own commits (below).
+Release 1.6 repairs the input rate and the idle close of release 1.5's RTL and lays out both levels again. Decode at full rate with one kind's one-token pages back to back took 48.6 cycles a vector against the requirement's 32, and a kind's 16-token page followed by one-token pages of its other heads later took 34.2, because a page held a stage page slot of its kind until egress had written it, and egress drains pages in close order. Each kind's two stage pages now hold its ring of 32 token places, as its outlier list does, so a page needs no slot, and pages are counted over both kinds only until egress starts their outlier burst (specification, Units and Memories). A pause inside a vector could close its page by the idle timer, and so could a wait at ingress for a ring place; the timer now restarts with every beat of its kind and is held while a vector of its kind waits at its first beat. `runs/decode_rate.rst` and `runs/ring_places.rst` have the faults, their causes, the layouts and the sign-off, and the design review's section Decode throughput repair the review. The RTL freeze moves to commit e095426, which brought in the change, with two comments mended in commit 3bda72c (synthesis gives the same netlist). No script or patch of an earlier ECO or metal change is left in the tree; releases 1.1 and 1.3 are rebuilt from their own commits (below).
 
 The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the work tree on commit 0ddba8e, which gave SIGNOFF PASS at all four configurations and passed every check of ours (`runs/ring_places.rst`). It is not a release run from a clean checkout.
 
@@ -306,7 +306,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the bench of both levels at 1.2 GHz, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 567 s on a clean clone of commit a28927b with an empty HOME (`1 passed, 0 failed`) |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the bench of both levels at 1.2 GHz, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 598 s on a clean clone of commit 9d52ab3 with an empty HOME (`1 passed, 0 failed`) |
 | `bash tests/run_bench.sh` | the fourteen bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
 | `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, each at both speed grades (`kv_core`, `kv_core_1g2`, `calypso_kvc`, `calypso_kvc_1g2`), our checks on the final netlists (scan, reset, power-down, gating, Vt, hold cells, spares, unit tests), flat timing at both grades, the hand-off views and the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
