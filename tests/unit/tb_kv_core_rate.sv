@@ -294,6 +294,20 @@ module tb_kv_core_rate;
         waiting = in_valid && !in_ready ? waiting + 1 : 0;
     end
 
+    // peak pages and ring tokens at ingress
+    int peak_pages = 0;
+    int peak_tokens [2] = '{0, 0};
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (u_core.u_ingress.pages > peak_pages)
+                peak_pages = u_core.u_ingress.pages;
+            for (int k = 0; k < 2; k++)
+                if (u_core.u_ingress.tokens[k] > peak_tokens[k])
+                    peak_tokens[k] = u_core.u_ingress.tokens[k];
+        end
+    end
+
     // order generators
     int unsigned random_state;
 
@@ -327,6 +341,21 @@ module tb_kv_core_rate;
             for (int p = 0; p < 16; p++)
                 for (int kind = 0; kind < 2; kind++)
                     add_vector(kind, window % 8, 8192 + 16 * window + p);
+    endtask
+
+    // Keys and values of head 0 alternate over a page of each kind, which starts a window and stays
+    // open until the next vector of its kind. One-token pages of the other seven heads follow, kinds
+    // alternating. Of the orders we tried this one comes closest to eight pages, and with the paging
+    // stub slowed it is the first to lose rate, at page lengths 14 and 15.
+    task automatic order_paired_pages(input int length, input int rounds);
+        for (int round = 0; round < rounds; round++) begin
+            for (int p = 0; p < length; p++)
+                for (int kind = 0; kind < 2; kind++)
+                    add_vector(kind, 0, 12288 + 16 * round + p);
+            for (int head = 1; head < 8; head++)
+                for (int kind = 0; kind < 2; kind++)
+                    add_vector(kind, head, 12288 + 16 * round + length);
+        end
     endtask
 
     // Mode 0 picks the kind of every vector, mode 1 of every page and mode 2 keeps a kind for a run of
@@ -387,6 +416,8 @@ module tb_kv_core_rate;
         int vectors_before;
         real per_vector;
         vectors_before = vector_cycle.size();
+        peak_pages = 0;
+        peak_tokens = '{0, 0};
 
         foreach (order[i]) begin
             for (int b = 0; b < 32; b++) begin
@@ -441,8 +472,12 @@ module tb_kv_core_rate;
         $display("%s: %0.3f cycles a vector, in_ready low %0d of %0d cycles, vectors %0d to %0d of %0d in %0d pages",
             name, per_vector, vector_low[last] - vector_low[first], vector_cycle[last] - vector_cycle[first],
             first - vectors_before, last - vectors_before, order.size(), order_pages);
+        $display("%s: peak %0d pages, %0d key and %0d value tokens", name, peak_pages, peak_tokens[0], peak_tokens[1]);
         if (per_vector > 32.0)
             report($sformatf("%s: %0.3f cycles a vector, more than 32", name, per_vector));
+        if (peak_pages > 8 || peak_tokens[0] > 32 || peak_tokens[1] > 32)
+            report($sformatf("%s: %0d pages or %0d and %0d ring tokens counted, more than 8 or 32", name, peak_pages,
+                peak_tokens[0], peak_tokens[1]));
         order.delete();
         order_pages = 0;
     endtask
@@ -463,6 +498,14 @@ module tb_kv_core_rate;
         if (!hung) begin
             order_prefill(24);
             run_order("prefill, keys and values alternating");
+        end
+        if (!hung) begin
+            order_paired_pages(15, 8);
+            run_order("15-token pages of both kinds, one-token pages");
+        end
+        if (!hung) begin
+            order_paired_pages(14, 8);
+            run_order("14-token pages of both kinds, one-token pages");
         end
         for (int r = 0; r < RANDOM_ORDERS && !hung; r++) begin
             order_random(32'h1234_5679 + 32'd7919 * r, r % 3, RANDOM_VECTORS);
