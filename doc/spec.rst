@@ -668,9 +668,9 @@ Throughput and latency
 
 The datapath has ``LANES`` = 4 element lanes, so it takes one beat a cycle, and a 128-element head vector takes 32 cycles, keys and values alike. The requirement holds for every order of kinds, heads and page lengths, decode with the keys of every head before the values included. A page that closes by the idle timer or a flush while vectors stream costs one cycle at the port, since its close marker passes ingress as a beat of its own. At 1.1 GHz that is 34 million vectors a second. A vector of 256 bytes leaves as 64 bytes of residues and 32 bytes of outlier entries, which is 3 bytes a cycle on a 32-byte AXI bus, so the AXI port is busy about a tenth of the time at full rate.
 
-The bench's workload run (``+test=workload``) streams eight heads of 32 prefill positions, keys and values, 512 vectors in all, with AXI and ``desc_ready`` always ready and random data on the pass-through. It measured 32.000 cycles a vector over vectors 64 to 448 and printed ``FIGURE vector_cycles 32``, against the specification's limit of 32. The decode run (``+test=decode``) first streams 128 one-token pages at full rate, the keys of heads 0 to 7 and then their values at each of eight positions, and then, round after round, each kind's 16-token page followed at once by one-token pages of its other seven heads. It measured 32.000 cycles a vector in both orders (commit e095426, seeds 2 and 9). The unit test ``kv-core-rate`` drives ``kv_core`` alone with these orders, prefill and random orders of kinds, heads and page lengths and measured 32.000 cycles a vector in every one, with ``in_ready`` high throughout the measured span (commit e095426).
+The bench's workload run (``+test=workload``) streams eight heads of 32 prefill positions, keys and values, 512 vectors in all, with AXI and ``desc_ready`` always ready and random data on the pass-through. It measured 32.000 cycles a vector over vectors 64 to 448 and printed ``FIGURE vector_cycles 32``, against the specification's limit of 32. The decode run (``+test=decode``) first streams 128 one-token pages at full rate, the keys of heads 0 to 7 and then their values at each of eight positions, and then, round after round, each kind's 16-token page followed at once by one-token pages of its other seven heads. It measured 32.000 cycles a vector in both orders (commit e095426, seeds 2 and 9). The unit test ``kv-core-rate`` drives ``kv_core`` alone with these orders, prefill, the paired long pages below and random orders of kinds, heads and page lengths and measured 32.000 cycles a vector in every one, with ``in_ready`` high throughout the measured span (commit 0b74bd3).
 
-Egress drains pages in close order, and a page of 16 tokens takes about 100 cycles to drain: the lookup, 32 residue beats and 64 outlier entry reads, one a cycle, for its 16 outlier beats. One-token pages that close behind it wait that long, so a page is counted far longer than it takes to fill. This is why a page's stage rows belong to its ring places rather than to a page slot of its own, and why pages are counted only until their outlier burst starts. In decode every vector opens a one-token page, and the page closes only when the next vector of its kind reaches the packer, about 60 cycles after its own first beat arrived. A kind's 32 ring tokens cover 1,024 cycles of its vectors and eight pages cover 256 cycles of one-token pages, both well beyond the longest drain. Paging's two operations a page take about 10 cycles of each 32.
+Egress drains pages in close order, and a page of 16 tokens takes about 100 cycles to drain: the lookup, 32 residue beats and 64 outlier entry reads, one a cycle, for its 16 outlier beats. One-token pages that close behind it wait that long, so a page is counted far longer than it takes to fill. This is why a page's stage rows belong to its ring places rather than to a page slot of its own, and why pages are counted only until their outlier burst starts. In decode every vector opens a one-token page, and the page closes only when the next vector of its kind reaches the packer, about 60 cycles after its own first beat arrived. The tightest order found pairs a 15-token page of each kind, keys and values interleaved, and follows it with one-token pages of alternating kinds. In the unit test ``kv-core-rate``, with a paging stub that answers a lookup in 3 cycles, it holds at most 7 of the 8 pages and 18 of a kind's 32 tokens, and it keeps the full rate with lookups of up to 33 cycles. With the top's paging, a bench of the design review (RP3) saw it reach all eight pages without a stall, about 15 cycles of egress delay short of one. Paging's two operations a page take about 10 cycles of each 32.
 
 ====================== ================== ================================================================
 unit                   latency (cycles)   stages

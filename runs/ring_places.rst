@@ -43,7 +43,9 @@ unit ``ingress-ring-wait``                 37 errors          pass
 The bench figures are cycles a vector from ``tests/run_bench.sh``, at seed 2 on the RTL of commit b19fe4d and at
 seeds 2 and 9 (equal at both) on commit e095426, where all 14 runs passed. ``kv-core-rate`` drives kv_core alone at full rate with an ideal fabric and a paging
 stub that answers in 3 cycles, over the mixed order, decode, prefill and six random orders of kinds, heads and page
-lengths, and checks every page's bursts. The five unit benches of ingress, the packer and egress were brought to
+lengths, and checks every page's bursts. The design review's tightest order, a 15-token or 14-token page of each
+kind interleaved and then one-token pages of alternating kinds, was added after the sign-off run (commit
+0b74bd3): 32.000 cycles a vector at a peak of 7 pages, and it first misses the rate with lookups of 34 cycles. The five unit benches of ingress, the packer and egress were brought to
 the ring addressing and the shared page limit, and each changed check was seen to fail on a faulty copy of the
 RTL (rows swapped, the wrong stage page, the free at the last W beat, a page limit of 4 or 9 and others). Unit
 tests: 0 of 21 failed.
