@@ -3,7 +3,7 @@ Calypso-KVC
 
 Calypso-KVC is the key/value cache compression and paging unit of an on-device NPU. It takes key and value head vectors from the vector unit, four BF16 elements a cycle, rotates the keys by their position, keeps the two largest elements of every 32-element group as BF16 outliers and packs the rest as signed 4-bit residues against an FP8 scale. Pages of 16 tokens go to memory over a 256-bit AXI4 write master, and a descriptor tells software what landed where. The block also carries the 512-bit activation bus from the matrix engine to the vector unit, two register stages deep. The datapath is a hardened partition, `kv_core`, on the switched supply VDD_KV; the top level, `calypso_kvc`, is always on.
 
-The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, and from release 1.5 the same layout is signed off at 1.2 GHz (833 ps) as well. Release 1.6, the current work, gave SIGNOFF PASS at all four configurations in the work tree on commit 0ddba8e; no release run from a clean checkout was made.
+The target is ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, and from release 1.5 the same layout is signed off at 1.2 GHz (833 ps) as well. Release 1.6 is signed off: a whole release run from a clean checkout of commit 048ddc4 gave SIGNOFF PASS at all four configurations (`runs/release_1_6.rst`).
 
 ![calypso_kvc after routing, with kv_core as a block at the north west and the memory column at the east](runs/calypso_kvc_route.png)
 
@@ -12,7 +12,7 @@ Release 1.6
 
 Release 1.6 repairs the input rate and the idle close of release 1.5's RTL and lays out both levels again. Decode at full rate with one kind's one-token pages back to back took 48.6 cycles a vector against the requirement's 32, and a kind's 16-token page followed by one-token pages of its other heads later took 34.2, because a page held a stage page slot of its kind until egress had written it, and egress drains pages in close order. Each kind's two stage pages now hold its ring of 32 token places, as its outlier list does, so a page needs no slot, and pages are counted over both kinds only until egress starts their outlier burst (specification, Units and Memories). A pause inside a vector could close its page by the idle timer, and so could a wait at ingress for a ring place; the timer now restarts with every beat of its kind and is held while a vector of its kind waits at its first beat. `runs/decode_rate.rst` and `runs/ring_places.rst` have the faults, their causes, the layouts and the sign-off, and the design review's section Decode throughput repair the review. The RTL freeze moves to commit e095426, which brought in the change, with two comments mended in commit 3bda72c (synthesis gives the same netlist). No script or patch of an earlier ECO or metal change is left in the tree; releases 1.1 and 1.3 are rebuilt from their own commits (below).
 
-The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the work tree on commit 0ddba8e, which gave SIGNOFF PASS at all four configurations and passed every check of ours (`runs/ring_places.rst`). It is not a release run from a clean checkout.
+Release 1.6 is commit 048ddc4. A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it, with `build/` empty, built both levels to GDS and gave SIGNOFF PASS with the release bars at `kv_core`, `kv_core_1g2`, `calypso_kvc` and `calypso_kvc_1g2`, the records and the planted faults among them; every check of ours passed, the LEF equalled release 1.1's, and it wrote the 1.6 hand-off set (`runs/release_1_6.rst`, about 3,900 s). Its GDS and figures equal those of the work tree's run of commit 0ddba8e with `--record` (`runs/ring_places.rst`), from which the figures below are taken.
 
 | target | specification | release 1.6 (1.5) | run |
 |---|---|---|---|
@@ -37,9 +37,9 @@ What changes for integration: the GDS (new layouts of both levels), both netlist
 Open in release 1.6: nothing of the specification; `signoff/pending` is empty.
 
 Known weaknesses of release 1.6:
-- No release run from a clean checkout was made, and no DRC draws beyond sign-off's own.
+- No DRC draws beyond sign-off's own were made.
 - kv_core's logic power at 1.1 GHz meets its goal by 6 uW (9.294 against 9.3 mW); no power recovery was run.
-- The record check was written again by `--record` in the sign-off run and not compared there.
+- The records were written by the work tree's run with `--record` and compared only in the release run, which built the same GDS.
 - A vector of the other kind held at the port behind a vector that waits at ingress does not hold its kind's idle timer, since none of its beats has been taken (specification, Details of operation).
 - kv_core's layout still stands on release 1.4's 1.2 GHz layout budgets plus 20 ps.
 - The top aims kv_core's clock gate 5 ps before the registers' mean to make up for the aim's late landing (`flow/cts.tcl`); the move itself still does not see the wire to the gate.
@@ -296,6 +296,7 @@ Documents
 | `runs/closure_1_4.rst`, `runs/power_record.rst` | what closed the 1.4 layouts, with the figures before and after; the power at the workload by unit and kind, before and after, with the power pictures |
 | `runs/release_1_3.rst` | release 1.3's run: the rebuild of release 1.2, sign-off report lines of all three configurations, the checks of ours on the ECO and the 1.3 hand-off set |
 | `runs/decode_rate.rst` | release 1.6's repair of the decode rate and the idle close: causes, the bench before and after, the two layouts and their flat timing |
+| `runs/release_1_6.rst` | release 1.6's run: sign-off report lines of all four configurations, the checks of ours and the hand-off set |
 | `runs/ring_places.rst` | release 1.6's stage rows by ring place and the idle close of a waiting vector: causes, tests before and after, the layout's timing fix, flat timing and the sign-off of all four configurations |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
