@@ -307,7 +307,7 @@ The project needs the machine's chip tools: synthesis, place and route, simulati
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the bench of both levels at 1.2 GHz, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 598 s on a clean clone of commit 9d52ab3 with an empty HOME (`1 passed, 0 failed`) |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of both levels, the bench of both levels at 1.2 GHz, the unit tests, the flow of `kv_core` through placement with its equivalence proofs and floorplan check, and the early sign-off of both levels; 512 s on a clean clone of commit c083daf with an empty HOME (`1 passed, 0 failed`) |
 | `bash tests/run_bench.sh` | the fourteen bench runs in Verilator, with a pass count |
 | `make synth floorplan pdn place cts route final gds` | the flow stage by stage, `kv_core` first, since the top is built on its routed views |
 | `make signoff` | both levels to GDS, the sign-off command at kv_core and then at the top, each at both speed grades (`kv_core`, `kv_core_1g2`, `calypso_kvc`, `calypso_kvc_1g2`), our checks on the final netlists (scan, reset, power-down, gating, Vt, hold cells, spares, unit tests), flat timing at both grades, the hand-off views and the check that the top's LEF equals release 1.1's (outside CI; `SIGNOFF_FLAGS=--release` applies the release bars) |
